@@ -1,0 +1,522 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst
+.. Architecture, timing and floorplan of sublette-tso
+.. ---------------------------------------------------------------------------
+
+==========================
+sublette-tso specification
+==========================
+
+1. Design summary
+=================
+
+sublette-tso segments large TCP sends for transmission on one port of a 400G
+DPU, which holds one instance per port. A send arrives from host DMA on the
+west side as a 512-bit AXI4-Stream, with a header template ahead of at most
+64 KB of payload. Each MSS-sized piece of payload leaves on the east side
+towards the AES-GCM cipher lanes as a segment with a patched copy of the
+template (outer IPv4, UDP, VXLAN, inner Ethernet, inner IPv4, ESP and TCP) and
+an ESP trailer. Ports, packet formats, registers and reset behaviour at the
+ports are given in *sublette-tso interface* and are not repeated here.
+
+The block is built flat as the single level ``tso``. At its size a flat run
+takes about two hours, while partitions would bring boundary budgets and no
+shorter loop. A flat block also gives the B0 timing ECO one routed database to
+work on. The main figures are listed below.
+
+====================== ======================================================
+Item                   Value
+====================== ======================================================
+Process                ASAP7, routing and supply on M1 to M7
+Core clock             ``core_clk``, 943 ps (1.06 GHz)
+Configuration clock    ``cfg_clk``, 1886 ps, divided from ``core_clk``
+Standard cells         about 50,000 (estimate until the first synthesis)
+Memories               ten single-port fakeram macros, 18,800.9 um2
+Core outline           about 252 x 194 um at 53% utilisation
+====================== ======================================================
+
+2. Units and pipeline
+=====================
+
+2.1 Units
+---------
+
+The units are listed below in the order of the data flow. Every module has a
+file of its own in ``rtl/``, and its instance in ``tso`` is named after the
+module with ``u_`` in place of ``tso_`` (``u_merge``). The cell counts are
+estimates that the first synthesis replaces.
+
+================== ================ ====== ===========================================
+Unit               Module           Cells  Function
+================== ================ ====== ===========================================
+Host input         tso_host_rx      2,500  west port registers, two-entry skid buffer,
+                                           hold on ``host_tready``
+Ingest             tso_ingest       5,000  template and payload split, template write
+                                           into its slot, ``DESC_DEPTH`` descriptors
+Realigner          tso_realign      8,000  two-stage 64-byte rotator, cut at the MSS,
+                                           each segment from byte 0 of a line
+Checksum           tso_csum         3,000  two-stage one's complement sum of each line,
+                                           accumulated per segment
+Staging buffer     tso_stage        4,000  bank selection, write and read registers,
+                                           four-slot segment queue
+Header store       tso_hdr_store    2,500  slot allocation, template write against read
+Sequence allocator tso_seq_alloc    2,000  ESN fetch, increment and write-back, SA
+                                           commands, sole writer of the counter table
+Header rebuilder   tso_rebuild      9,000  patch multiplexers and checksum arithmetic
+Output merge       tso_merge        11,000 64-byte header and payload shifter, ESP
+                                           trailer, sideband, credits, east port wall
+Configuration      tso_cfg          3,000  AXI4-Lite slave and registers on ``cfg_clk``
+Wrappers           tso_sram_*,      small  kit macros (one wrapper per size), clock gate,
+                   tso_clock_gate,         reset synchroniser (section 5.2)
+                   tso_reset_sync
+================== ================ ====== ===========================================
+
+Both 64-byte rotators (realigner and merge) select bytes 8:1 in each of two
+stages. Each group of eight byte lanes has its own copy of the select
+registers, which keeps every select net at 64 loads or fewer.
+
+2.2 Header latency path
+-----------------------
+
+Header latency is counted from the acceptance of the host beat that holds a
+segment's last payload byte to the segment's first cipher beat. The path runs
+through the checksum, because the header's second beat carries the TCP
+checksum and must follow the first beat in the next cycle. Its stages are
+listed below.
+
+============================================== ======
+Stage                                          Cycles
+============================================== ======
+west port register and skid buffer             1
+realigner, two rotate stages                   2
+checksum adder tree, two stages                2
+fold and final TCP checksum add                1
+patch of the first header beat                 1
+west-to-east zone register                     1
+merge select and east port register            1
+Total                                          9
+============================================== ======
+
+The bound is 10 cycles, so one cycle is spare. The staging and header-store
+read ports have a fixed latency of two cycles and do not stall, and a read has
+priority over a write to the same macro. For a short segment the header can
+leave while the last line is still waiting in the staging write register, and
+``tso_stage`` then serves the read from that register. The allocator fetches,
+increments and forwards an SA's ESN within one cycle, so two segments of the
+same SA in consecutive cycles get consecutive numbers.
+
+3. Throughput and header latency
+================================
+
+3.1 Large send
+--------------
+
+The reference case is a 64 KB send at an MSS of 1,400 with a 106-byte header
+(20-byte TCP header), with credits returned at once. Its figures are derived
+below.
+
+================================= ============== ============================
+Quantity                          Value          Derivation
+================================= ============== ============================
+Segments                          47             65,536 / 1,400, rounded up
+Last segment payload              1,136 bytes    65,536 - 46 x 1,400
+Full segment on the wire          1,510 bytes    106 + 1,400 + 2 pad + 2
+Beats per full segment            24             1,510 / 64, rounded up
+Last segment on the wire          1,246 bytes    106 + 1,136 + 2 pad + 2
+Beats of the last segment         20             1,246 / 64, rounded up
+Cipher beats of the send          1,124          46 x 24 + 20
+Host beats per full segment       21.9           1,400 / 64
+================================= ============== ============================
+
+Counting bytes, beats and cycles from 0, the first segment's last payload byte
+is byte 1,505 of the send, in host beat 23. The host stream stalls for one
+cycle after the first beat, so that beat is accepted at about cycle 24, and
+the first header beat follows by cycle 34. If the merge starts each segment's
+header in the cycle after the previous segment's last beat, the 1,124 beats
+leave back to back and the last is presented near cycle 1,157, 43 cycles
+inside the limit of 1,200. The merge must therefore not leave an idle cycle
+between segments while credits are available.
+
+The testbench prints the send's cycle count as ``FIGURE large_send_cycles N``
+and the worst header latency over all segments as ``FIGURE
+header_latency_cycles N``, at an MSS of 1,400 and of 8,192. Sign-off holds
+them as the goals ``bench_large_send_cycles`` and
+``bench_header_latency_cycles``. At 8,192 the send is eight segments of
+8,302 bytes, each 130 cipher beats against 128 host beats.
+
+3.2 Hold on host_tready
+-----------------------
+
+The host delivers a full segment's payload in 21.9 beats, while the cipher
+port needs 24 cycles to send the segment. The input therefore runs ahead of
+the output by about two cycles for each segment. Unthrottled, each segment's
+last payload beat would arrive about two cycles earlier against its header
+slot than the previous one, and the header latency would pass 10 cycles by
+segment 2 and keep growing until the staging buffer filled (*sublette-tso
+design review*, finding O1).
+
+To stop this, ``host_tready`` is kept low ahead of any beat that can carry the
+last payload byte of a segment, and is released once the merge will reach that
+segment's first header beat within 8 cycles. ``tso_host_rx`` finds those beats
+from the MSS, header length and payload length in the sideband, so it does not
+stall before other beats. It keeps a count of the beats still owed to the
+cipher port. When a segment's last payload beat is accepted, the count is
+raised by that segment's beat count, ``(hdr_len + P + pad + 2) / 64`` rounded
+up, and each cipher beat lowers it by one. The stall costs no throughput,
+because the cipher port stays the bottleneck and the stalls only absorb the
+host's gain.
+
+4. Memories
+===========
+
+4.1 Macros
+----------
+
+All memories are ASAP7 fakeram macros on ``core_clk``, each inside a wrapper.
+The header-store wrappers are instances of ``u_hdr_store``, the staging
+wrappers of ``u_stage`` and the SA tables of ``u_seq_alloc``, and each wrapper
+names its macro ``u_macro``. The ten macros are listed below with the sizes of
+their LEF views.
+
+============== ================ ===== ============= ========= ===================================
+Use            Macro            Count Size (um)     Area um2  Instances
+============== ================ ===== ============= ========= ===================================
+Header store   fakeram7_64x256  4     33.25 x 46.80 6,224.4   u_part0 to u_part3
+Staging buffer fakeram7_256x256 4     33.25 x 84.00 11,172.0  u_bank0_low, u_bank0_high,
+                                                              u_bank1_low, u_bank1_high
+SA keys        fakeram_256x64   1     16.72 x 42.00 702.2     u_key_table
+SA counters    fakeram_256x64   1     16.72 x 42.00 702.2     u_counter_table
+Total                           10                  18,800.9
+============== ================ ===== ============= ========= ===================================
+
+One macro of each kind takes 33.25 x 46.8 = 1,556.1 um2, 33.25 x 84.0 =
+2,793.0 um2 and 16.72 x 42.0 = 702.24 um2, so the ten take 4 x 1,556.1 +
+4 x 2,793.0 + 2 x 702.24 = 18,800.9 um2.
+
+The header store holds 64 templates of up to 128 bytes, one 1024-bit row per
+template, and ``u_part<i>`` holds template bytes 32i to 32i+31. A send's slot
+is its send number modulo 64.
+
+4.2 Staging buffer
+------------------
+
+The staging buffer in the requirements is four 256x128 macros, 16 KB or two
+segments of the largest MSS (8 KB). All ASAP7 fakerams have a single port, and
+a payload line costs one macro cycle to write and another to read. With four
+128-bit macros side by side the buffer moves 512 bits in a cycle, one line in
+or one line out. A 64 KB send is at least 1,024 lines, so it would occupy the
+macros for about 2,050 cycles, well over the 1,200 allowed.
+
+The buffer is therefore built from four 256x256 macros in two banks of two.
+Each bank is a 512-bit line by 256 lines, and the two banks carry 1,024 bits a
+cycle, so one line can be written into one bank while the merge reads a line
+from the other. A 256-bit macro of 128 words is not in the kit, so the
+256-word one is used and the capacity doubles to 32 KB, four slots of 8 KB. A
+segment's slot is its segment number modulo 4. Slot bit 0 selects the bank and
+bit 1 the half of the bank, so consecutive segments alternate between banks.
+The ``_low`` macro of a bank holds bytes 0 to 31 of each line.
+
+4.3 SA tables
+-------------
+
+The key table holds the SPI and salt of 256 SAs, and the counter table their
+64-bit extended sequence numbers. Neither macro has a second port or a write
+mask, so only the sequence allocator writes the counter table. A counter write
+from the configuration port is gathered into a single 64-bit command, which
+passes down the allocator's pipeline, writes the macro and overwrites the
+forwarding register if the SA is the one in flight. Key writes take their turn
+against the allocator's reads in that pipeline too. The resulting order
+against traffic is given in *sublette-tso interface*, section 5.3.
+
+4.4 Models and timing views
+---------------------------
+
+The kit's fakeram simulation models corrupt data on unknown inputs and OR a
+write into the old contents, and some macros have none. Each wrapper therefore
+has its own behavioural model, and the testbench uses only those. The kit's
+Liberty views are typical-only. They give 218 ps from clock to output and
+50 ps of setup and hold at each input, and sign-off uses them at all corners
+with a 10% derate, so figures that rest on them are marked as estimates here.
+Each read is registered before any logic.
+
+5. Clocks, resets and modes
+===========================
+
+5.1 Clocks
+----------
+
+The design has the two clocks listed below and no other.
+
+============ ========== ========== ===========================================
+Clock        Functional Shift      Drives
+============ ========== ========== ===========================================
+core_clk     943 ps     10 ns      every datapath register, all ten SRAMs
+cfg_clk      1886 ps    10 ns      ``tso_cfg`` and its registers
+============ ========== ========== ===========================================
+
+``cfg_clk`` is divided from ``core_clk`` outside the block, and its rising
+edges are aligned with every other rising edge of ``core_clk``. Because the
+two clocks are synchronous, a path from one to the other is an ordinary
+one-cycle path of 943 ps and needs no synchroniser. The insertion delay of the
+``cfg_clk`` tree matches that of ``core_clk`` to within 30 ps.
+
+Configuration flops see only alternate core edges. A one-cycle pulse from the
+core can therefore be missed, and a one-cycle configuration pulse can be seen
+twice, so signals between the domains are levels, or toggles that hold until
+they are acknowledged. ``CREDIT_LIMIT`` and its written flag cross as levels.
+An SA command crosses as a request toggle with its fields held stable, and its
+result returns with an acknowledge toggle. Both toggles of each request pair
+are cleared by a reset of either domain, so no reset creates or replays a
+request.
+
+5.2 Resets
+----------
+
+Each domain has a reset synchroniser (``tso_reset_sync``, instances
+``u_core_reset`` and ``u_cfg_reset``) of four flops, none of them scanned. Its
+signals are listed below.
+
+======== ======================== ======================= =========================================
+Signal   Asserts                  Releases                Drives
+======== ======================== ======================= =========================================
+early_n  with the pin, at once    on the second edge      ready gates only
+rst_n    two edges after early_n  two edges after early_n all other resets, credit updates, SRAM
+                                                          write and chip enables
+both_rst both rst_n low           either rst_n high       credit counter and its loaded flag,
+                                                          ``cipher_credit`` input flop, in-send
+                                                          and in-segment flags
+======== ======================== ======================= =========================================
+
+The first two flops have an asynchronous clear. Their output ``early_n`` is
+ANDed into the ready outputs (``host_tready`` and the three AXI4-Lite
+readies), so a port stops accepting as soon as its reset pin falls. A
+synchronously reset ready flop would take one more transfer. The next two
+flops are plain, and their output ``rst_n`` is the synchronous reset of the
+domain. No ASAP7 scan flop has an asynchronous clear, so all other flops use
+``rst_n`` synchronously.
+
+``rst_n`` is timed as an ordinary one-cycle path. If ``early_n`` drove the
+synchronous resets, its assertion at an arbitrary point in the cycle would
+reach some flops before an edge and others after it, and a credit update, an
+SRAM write or a counter could be half reset. With the timed signal an
+asynchronous assertion never reaches state that must survive the reset. The
+core runs on for the two cycles between ``early_n`` and ``rst_n``, which is
+why up to two more cipher beats can leave after ``core_rst_n`` falls.
+
+Both synchronised resets are visible in both domains. The in-send and
+in-segment flags let a core reset alone close both streams cleanly, and the
+configuration slave answers SLVERR to an SA access that a core reset cuts. The
+behaviour at the ports is given in *sublette-tso interface*, section 6.
+
+5.3 Modes
+---------
+
+The design has two modes, named ``func`` and ``shift``. In ``func``,
+``scan_en`` is 0 and the clocks run at their functional periods. In ``shift``,
+case analysis sets ``scan_en`` to 1, both clocks run at 10 ns and every port
+has 40% of the period outside the block.
+
+6. Timing budgets
+=================
+
+6.1 Ports
+---------
+
+Setup is checked at SS, 0.63 V, 100 C, and hold at SS and FF, both with 5%
+OCV. SLVT cells are at most 28% of the cell count. The internal time at each
+port is the period less the outside delay and the 28 ps setup uncertainty, as
+listed below. Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs drive
+3 fF. The scan ports have 40% of the period outside in both modes.
+
+============== ============ ======== ======= ======= ========================
+Interface      Ports        Clock    Period  Outside Inside
+============== ============ ======== ======= ======= ========================
+Host stream    ``host_*``   core_clk 943 ps  425 ps  943 - 425 - 28 = 490 ps
+Cipher lanes   ``cipher_*`` core_clk 943 ps  613 ps  943 - 613 - 28 = 302 ps
+AXI4-Lite      ``axil_*``   cfg_clk  1886 ps 755 ps  1886 - 755 - 28 = 1103 ps
+============== ============ ======== ======= ======= ========================
+
+With 302 ps left at the cipher lanes, each of their inputs and outputs
+connects directly to a flop at the east edge. The merge shifter drives this
+row of port flops from the preceding stage. The path from a reset pin through
+``early_n`` to a ready output has no clock, so it is bounded by a
+``set_max_delay`` whose reason is written beside it in the constraints.
+
+Registers on port paths are not clock-gated. At sign-off their clock arrivals
+must lie within 30 ps of the group's mean at all corners, and an ``ICGx1``
+delays the clock by 33 to 93 ps at SS and does not track a buffer from SS to
+FF. A gated port register could not then sit next to the ungated valid and
+credit flops, so port registers use enable multiplexers.
+
+6.2 Early SRAM clock
+--------------------
+
+Each macro input needs 50 ps of hold at every corner (estimate, typical-only
+view). The macros have no write mask, so the ten have 2,268 inputs besides the
+clock (4 x 264 + 4 x 266 + 2 x 74). At FF a scan flop gives about 38 ps from
+clock to output, so each input would need 20 to 35 ps more, or 330 to 830 um2
+of hold buffers. That is 5 to 12% of the cell area before any other hold fix,
+against B0's allowance of 8%.
+
+Instead, the clock of each macro arrives about 50 ps before that of the
+registers driving it, through a dedicated buffer above the leaf level. Write
+paths still have about 700 ps of setup slack, and read paths gain the 50 ps
+(estimates, typical-only view).
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The outline is a rectangle 1.3 times as wide as it is high, filled to 53%. The
+utilisation counts standard cells as placed after scan insertion, with no
+clock tree or repair buffers yet, adds the macros and divides by the core
+area, which is how the OpenROAD floorplan step counts it. About 7,000 um2 of
+cells (estimate) and 18,800.9 um2 of macros give a core area of 25,800 / 0.53
+= 48,700 um2. The height is the square root of 48,700 / 1.3, or 193.5 um, and
+the width 251.6 um, so the core is about 252 x 194 um. The outline is set from
+the first synthesis and frozen at RTL freeze.
+
+7.2 Placement
+-------------
+
+The datapath runs from west to east in a band through the middle of the core,
+and the macros line the north and south edges, so that no bus has to pass over
+a macro. The regions are listed below.
+
+=================== ======================================================================
+Region              Contents
+=================== ======================================================================
+North edge, centre  staging buffer as a row of two mirrored macro pairs (one per bank),
+                    with its write and read registers where the channels meet the band
+South edge, west    header store as two mirrored macro pairs, template read register
+                    at the channel openings, header rebuilder to the north of them
+South edge, centre  SA key and counter tables, next to the sequence allocator and the
+                    AXI4-Lite slave
+Band, west end      host port registers, ingest and descriptor queue, realigner,
+                    checksum
+Band, east end      merge shifter, credit counter, cipher port flops
+=================== ======================================================================
+
+The north row holds 4 x 33.25 = 133 um of macros, 84 um tall. The south row
+holds 133 + 2 x 16.72 = 166.4 um of macros, 46.8 um tall under the header
+store. Where the rows overlap, the band is 194 - 84 - 46.8 = 63 um tall before
+halos.
+
+All fakeram signal pins are on M4 along the macro's west side. In each pair
+the west macro is flipped (MY) and the east one is not (R0), so that both face
+the channel between them, and the channel opens into the band. Macro blockages
+take M1 to M4, and M5 and M7 are vertical, which leaves M6 as the only layer
+for an east-west bus over a macro. The roughly 1,130 nets between the west and
+east zones would take about 70% of the M6 tracks left over a staging macro
+after straps, so no bus is routed over a macro. Orientations, pin sides and
+keep-outs are set by the floorplan script and checked in CI.
+
+Ahead of the first placement, two or more macro arrangements are ranked by a
+probabilistic congestion estimate that spreads each net over its one- and
+two-bend routes (alpha about 0.6), and then by global routing.
+
+7.3 Pins
+--------
+
+The pins are placed by edge as listed below. The pitch is the mean space per
+pin along the edge.
+
+===== ============================================= ===== ====== =============
+Edge  Pins                                          Count Length Pitch
+===== ============================================= ===== ====== =============
+West  host stream                                   625   194 um 0.31 um
+East  cipher lanes                                  666   194 um 0.29 um
+South AXI4-Lite, clocks, resets, scan               141   252 um 1.79 um
+===== ============================================= ===== ====== =============
+
+On the west and east edges a pin has about six M4 tracks (48 nm pitch). The
+south pins are placed between and beside the south macros.
+
+8. Clock tree
+=============
+
+The ``core_clk`` tree serves about 10,000 flops and the ten macro clock pins.
+Left to itself, the tree builder would give the SRAMs a separate macro tree.
+Their clock pins are therefore detached while the tree is built and attached
+afterwards, each through a separate buffer that sets the 50 ps early clock of
+section 6.2. The wide datapath registers (512-bit stages, template and header
+registers) are clock-gated by ``ICGx1_ASAP7_75t_R`` cells with ``scan_en`` on
+their SE pin.
+
+The constraints limit clock nets to 110 ps transition at SS. Sign-off limits
+clock pins to 60 ps at TT, which is about 1.5 times faster than SS, so 110 ps
+at SS would read about 73 ps at TT and fail. For this reason the tree is built
+and repaired to a 90 ps target at SS, and the flow reports clock slew at TT.
+
+9. Power grid
+=============
+
+The grid has M1 and M2 rails along the standard-cell rows, M5 straps that run
+over the macros onto their M4 supply pins, M6 straps, and M7 straps that are
+also the block's supply pins. No layer above M7 is used.
+
+Static IR drop may not exceed 2% on either rail, 12.6 mV at 0.63 V, with 3 mW
+assumed for each macro (30 mW for the ten). The grid is designed for 1.5%, or
+9.5 mV. The cell power comes from the activity of the sustained workload in
+the testbench. In a hierarchy the limit is shared between the levels, because
+the parent's drop to the block's supply pins adds to the block's, so the 1.5%
+design point leaves 0.5% for the grid of the level above.
+
+10. Scan
+========
+
+There are eight scan chains. Seven hold ``core_clk`` flops and one holds
+``cfg_clk`` flops, and no chain has flops of both clocks. The seven core
+chains are balanced within 10% of one another, and the ``cfg_clk`` chain holds
+every configuration flop. Reset synchroniser flops and macros stay off the
+chains.
+
+``scan_replace`` does not work on ASAP7, so an odb script in the flow swaps
+the flops for SDFH cells and links the chains in order of location. SDFH cells
+only have a QN output, so the chains invert, and the scan shift simulation
+expects a value to be inverted once per flop passed.
+
+11. Revisions A0 and B0
+=======================
+
+A0 is closed against its figures. B0 is a script run on the routed A0 database
+that brings hold and transition within tighter figures while setup stays
+clean. The targets that differ are listed below.
+
+=========================== ====== ======
+Target                      A0     B0
+=========================== ====== ======
+Hold uncertainty            5 ps   10 ps
+Maximum transition          150 ps 110 ps
+Clock net transition        110 ps 110 ps
+=========================== ====== ======
+
+The ECO must keep to the following rules:
+
+* At most 4% of instances (about 2,000 at 50,000 cells) are added, resized
+  or moved, and no instance moves more than 2 um.
+* The RTL, clock tree, pins, macros and flops are frozen.
+* B0 is proved equivalent to A0, with A0's final netlist as the reference.
+* Hold buffers stay under 8% of cell area, about 560 um2 at 7,000 um2.
+
+A0 is not closed to B0's figures, although its floorplan keeps free sites next
+to hold-critical endpoints. An ``SDFHx1`` at SS gives 110 ps into about 6.7 fF
+and 150 ps into about 9.6 fF, while a 40 um net loads 7.6 to 8.5 fF. Some
+2,200 nets of that length would need one buffer each in B0, so in A0 a long
+flop-driven net is driven by a strong flop or by a buffer beside it. B0 is
+signed off with the same limits plus its targets and a frozen table, and its
+hold-buffer area and changed-instance count are recorded in the runs record.
+
+12. Sizing
+==========
+
+The sizing parameter is ``DESC_DEPTH``, the number of descriptor queue
+entries, accepted from 8 to 24 with 16 planned. It is set once, after the
+first synthesis, to bring the cell count nearest 50,000. A descriptor is 196
+bits, so an entry costs about 600 cells in storage, load enables and read
+selection (estimate), and the range moves the count by about 4,800 cells
+either way. A 64 KB send holds at most two entries at a time, so the
+throughput is the same across the range. The value chosen and the cell count
+of the first synthesis are recorded in the runs record.

@@ -1,0 +1,109 @@
+# ----------------------------------------------------------------------------
+# setup.tcl
+# Flow settings and libraries for every stage
+# ----------------------------------------------------------------------------
+
+set flow_dir  [file normalize [file dirname [info script]]]
+set tso_root  [file dirname $flow_dir]
+set build_dir [expr {[info exists ::env(TSO_BUILD)] ? $::env(TSO_BUILD) : "$tso_root/build/tso"}]
+set netlist   $build_dir/synth.v
+set sdc_func  $tso_root/constraints/tso_func.sdc
+set threads   [expr {[info exists ::env(TSO_THREADS)] ? $::env(TSO_THREADS) : 8}]
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+set target_utilisation 53.0
+set target_aspect      1.3
+set slvt_limit         28.0
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Core at the target aspect and utilisation, where utilisation is the cell
+# area after the scan swap plus the ten macros, over the core area.
+set core_width    268.866
+set core_height   206.820
+set core_margin   1.08
+set macro_halo    1.5
+set channel_width 18.0
+set pin_layers    {M4 M5}
+
+# ----------------------------------------------------------------------------
+# Placement and routing
+# ----------------------------------------------------------------------------
+
+set place_density      0.60
+set max_fanout         32
+set route_bottom_layer M2
+set route_top_layer    M7
+set clock_bottom_layer M4
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_core_chains 7
+set scan_cfg_chains  1
+set scan_exclude     {u_core_reset u_cfg_reset}
+
+# ----------------------------------------------------------------------------
+# Libraries, slow corner
+# ----------------------------------------------------------------------------
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set sram_masters {fakeram7_64x256 fakeram7_256x256 fakeram_256x64}
+
+# The cell libraries come first: the SDC takes its units (ps, fF) from the
+# first library read, and the fakeram views are in ns and pF.
+foreach vt {LVT RVT SLVT} {
+  foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
+    read_liberty $lib
+  }
+}
+foreach master $sram_masters {
+  read_liberty $lib_dir/$master.lib
+}
+
+set_thread_count $threads
+
+# ----------------------------------------------------------------------------
+# Pin placement
+# ----------------------------------------------------------------------------
+
+# Host stream west, cipher lanes east, everything else south. Macros that
+# stand on an edge take its pin slots, halo included.
+proc place_block_pins {args} {
+  global pin_layers macro_halo
+  set block [ord::get_db_block]
+  set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+
+  set excluded {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [expr {double([$box xMin]) / $dbu - $macro_halo}]
+    set x1 [expr {double([$box xMax]) / $dbu + $macro_halo}]
+    set y0 [expr {double([$box yMin]) / $dbu - $macro_halo}]
+    set y1 [expr {double([$box yMax]) / $dbu + $macro_halo}]
+    if {[$box yMin] <= [$core yMin]} { lappend excluded -exclude bottom:[format %.3f-%.3f $x0 $x1] }
+    if {[$box yMax] >= [$core yMax]} { lappend excluded -exclude top:[format %.3f-%.3f $x0 $x1] }
+    if {[$box xMin] <= [$core xMin]} { lappend excluded -exclude left:[format %.3f-%.3f $y0 $y1] }
+    if {[$box xMax] >= [$core xMax]} { lappend excluded -exclude right:[format %.3f-%.3f $y0 $y1] }
+  }
+
+  set south {}
+  foreach pattern {axil_* scan_* core_clk cfg_clk core_rst_n cfg_rst_n} {
+    lappend south {*}[get_ports $pattern]
+  }
+  set_io_pin_constraint -pin_names [get_ports host_*]   -region left:*
+  set_io_pin_constraint -pin_names [get_ports cipher_*] -region right:*
+  set_io_pin_constraint -pin_names $south               -region bottom:*
+
+  place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] \
+    -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks {*}$excluded {*}$args
+}

@@ -1,0 +1,383 @@
+// ----------------------------------------------------------------------------
+// tso_host_rx.sv
+// Host stream port registers, skid buffer and latency hold
+// ----------------------------------------------------------------------------
+
+module tso_host_rx #(
+  // A segment's last beat is taken only when its first cipher beat can leave
+  // within LATENCY_BOUND cycles. Two estimates must allow it: the beats of
+  // earlier segments still unsent, at most HOLD_THRESHOLD, and the cycles
+  // until the cipher port is free, counted with PIPELINE_LATENCY cycles from
+  // a segment's last beat to its first cipher beat. The second also covers a
+  // port left idle while a short segment crosses the pipeline, which the
+  // beat count alone does not see. The beat count lags the port by up to one
+  // cycle either way, so its threshold keeps one cycle of margin.
+  parameter int HOLD_THRESHOLD   = 10,
+  parameter int LATENCY_BOUND    = 10,
+  parameter int PIPELINE_LATENCY = 10
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         early_n,
+  input  logic         both_rst,
+
+  input  logic         host_tvalid,
+  output logic         host_tready,
+  input  logic [511:0] host_tdata,
+  input  logic [63:0]  host_tkeep,
+  input  logic         host_tlast,
+  input  logic [7:0]   host_tuser_sa,
+  input  logic [13:0]  host_tuser_mss,
+  input  logic [6:0]   host_tuser_hdr_len,
+  input  logic [16:0]  host_tuser_payload_len,
+
+  input  logic         cipher_beat,
+
+  output logic         beat_valid,
+  input  logic         beat_ready,
+  output logic [511:0] beat_data,
+  output logic [63:0]  beat_keep,
+  output logic         beat_last,
+  output logic         beat_first,
+  output logic         beat_ok,
+  output logic [7:0]   beat_sa,
+  output logic [13:0]  beat_mss,
+  output logic [6:0]   beat_hdr_len,
+  output logic [16:0]  beat_payload_len
+);
+
+  import tso_pkg::*;
+
+  typedef struct packed {
+    logic [511:0] data;
+    logic [63:0]  keep;
+    logic         last;
+    logic         first;
+    logic         ok;
+    logic [7:0]   sa;
+    logic [13:0]  mss;
+    logic [6:0]   hdr_len;
+    logic [16:0]  payload_len;
+  } beat_t;
+
+  // --------------------------------------------------------------------------
+  // Port registers
+  // --------------------------------------------------------------------------
+
+  logic         tready_q;
+  logic         port_valid;
+  logic [511:0] port_data;
+  logic [63:0]  port_keep;
+  logic         port_last;
+  logic [7:0]   port_sa;
+  logic [13:0]  port_mss;
+  logic [6:0]   port_hdr_len;
+  logic [16:0]  port_payload_len;
+
+  assign host_tready = tready_q & early_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= host_tvalid & host_tready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_data        <= host_tdata;
+    port_keep        <= host_tkeep;
+    port_last        <= host_tlast;
+    port_sa          <= host_tuser_sa;
+    port_mss         <= host_tuser_mss;
+    port_hdr_len     <= host_tuser_hdr_len;
+    port_payload_len <= host_tuser_payload_len;
+  end
+
+  // --------------------------------------------------------------------------
+  // Send framing
+  // --------------------------------------------------------------------------
+
+  // in_send survives a core reset alone, so the rest of a send cut by it is
+  // recognised and dropped through its last beat.
+  logic in_send;
+  logic orphan;
+  logic port_first;
+  logic port_forward;
+  logic port_ok;
+  logic expecting_first;
+
+  always_ff @(posedge clk) begin
+    if (both_rst) begin
+      in_send <= 1'b0;
+    end else if (port_valid) begin
+      in_send <= !port_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      orphan <= in_send;
+    end else if (port_valid && port_last) begin
+      orphan <= 1'b0;
+    end
+  end
+
+  assign port_first      = port_valid & !in_send;
+  assign port_forward    = port_valid & !orphan;
+  assign expecting_first = port_valid ? port_last : !in_send;
+
+  // Descriptor check
+  assign port_ok = (port_mss >= 14'(MSS_MIN)) && (port_mss <= 14'(MSS_MAX))
+                && (port_hdr_len >= 7'(HDR_LEN_MIN)) && (port_hdr_len <= 7'(HDR_LEN_MAX))
+                && (port_hdr_len[1:0] == 2'd2)
+                && (port_payload_len != 17'd0) && (port_payload_len <= 17'(PAYLOAD_MAX))
+                && !port_last;
+
+  // --------------------------------------------------------------------------
+  // Skid buffer
+  // --------------------------------------------------------------------------
+
+  beat_t       port_beat;
+  beat_t       out_beat;
+  beat_t       entry [2];
+  logic        write_pointer;
+  logic        read_pointer;
+  logic [1:0]  count;
+  logic [1:0]  count_next;
+  logic        push;
+  logic        pop;
+  logic        buffered;
+
+  assign port_beat.data        = port_data;
+  assign port_beat.keep        = port_keep;
+  assign port_beat.last        = port_last;
+  assign port_beat.first       = port_first;
+  assign port_beat.ok          = port_ok;
+  assign port_beat.sa          = port_sa;
+  assign port_beat.mss         = port_mss;
+  assign port_beat.hdr_len     = port_hdr_len;
+  assign port_beat.payload_len = port_payload_len;
+
+  assign buffered   = count != 2'd0;
+  assign beat_valid = buffered | port_forward;
+  assign out_beat   = buffered ? entry[read_pointer] : port_beat;
+  assign pop        = beat_valid & beat_ready;
+  assign push       = port_forward & (buffered | !beat_ready);
+  assign count_next = count + {1'b0, push} - {1'b0, pop & buffered};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count         <= 2'd0;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+    end else begin
+      count <= count_next;
+      if (push) begin
+        write_pointer <= !write_pointer;
+      end
+      if (pop && buffered) begin
+        read_pointer <= !read_pointer;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_pointer] <= port_beat;
+    end
+  end
+
+  assign beat_data        = out_beat.data;
+  assign beat_keep        = out_beat.keep;
+  assign beat_last        = out_beat.last;
+  assign beat_first       = out_beat.first;
+  assign beat_ok          = out_beat.ok;
+  assign beat_sa          = out_beat.sa;
+  assign beat_mss         = out_beat.mss;
+  assign beat_hdr_len     = out_beat.hdr_len;
+  assign beat_payload_len = out_beat.payload_len;
+
+  // --------------------------------------------------------------------------
+  // Segment end tracker
+  // --------------------------------------------------------------------------
+
+  // distance is the stream index of the current segment's last payload byte
+  // minus that of the first byte not yet seen in the port register, plus 64.
+  logic               tracking;
+  logic               priming;
+  logic signed [19:0] distance;
+  logic        [13:0] send_mss;
+  logic        [6:0]  send_hdr_len;
+  logic        [13:0] next_size;
+  logic        [16:0] rest;
+  logic               has_next;
+  logic        [7:0]  beats_current;
+  logic signed [9:0]  owed_limit;
+  logic signed [9:0]  free_limit;
+  logic               start_ok;
+  logic        [8:0]  owed;
+  logic        [8:0]  free_cycles;
+
+  logic               track_beat;
+  logic               load;
+  logic        [6:0]  port_count;
+  logic        [63:0] keep_seen;
+  logic        [5:0]  distance_low;
+  logic               below_64;
+  logic               below_128;
+  logic               below_192;
+  logic               below_256;
+  logic               advance;
+  logic               step;
+  logic        [5:0]  overshoot;
+  logic        [13:0] first_size;
+  logic        [13:0] size_following;
+  logic        [16:0] rest_following;
+  logic        [7:0]  beats_next;
+  logic               short_send;
+
+  assign track_beat   = port_valid & tracking;
+  assign load         = port_first & port_ok;
+  assign port_count   = keep_count(port_keep);
+  assign keep_seen    = track_beat ? port_keep : 64'd0;
+  assign distance_low = distance[5:0];
+  assign below_64     = distance < 20'sd64;
+  assign below_128    = distance < 20'sd128;
+  assign below_192    = distance < 20'sd192;
+  assign below_256    = distance < 20'sd256;
+
+  // Segment end inside the beat in the port register
+  assign advance   = track_beat & (below_64 | (below_128 & port_keep[distance_low]));
+  assign step      = advance | priming;
+  assign overshoot = distance_low - port_count[5:0];
+
+  assign first_size     = (port_payload_len <= {3'd0, port_mss}) ? port_payload_len[13:0] : port_mss;
+  assign size_following = (rest > {3'd0, send_mss}) ? send_mss : rest[13:0];
+  assign rest_following = (rest > {3'd0, send_mss}) ? rest - {3'd0, send_mss} : 17'd0;
+  assign beats_next     = beat_total(send_hdr_len, next_size);
+  assign short_send     = {10'd0, port_hdr_len} + port_payload_len <= 17'd128;
+
+  // Cipher beats of one segment, header plus payload, padding and trailer
+  function automatic logic [7:0] beat_total(input logic [6:0]  header,
+                                            input logic [13:0] size);
+    logic [13:0] padded;
+    logic [13:0] total;
+    padded = (size + 14'd5) & ~14'd3;
+    total  = padded + {7'd0, header} + 14'd63;
+    return 8'(total >> 6);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tracking <= 1'b0;
+      priming  <= 1'b0;
+    end else begin
+      priming <= load;
+      if (load) begin
+        tracking <= 1'b1;
+      end else if (track_beat && (port_last || (advance && !has_next))) begin
+        tracking <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      send_mss     <= port_mss;
+      send_hdr_len <= port_hdr_len;
+      next_size    <= first_size;
+      rest         <= port_payload_len - {3'd0, first_size};
+      has_next     <= 1'b1;
+      distance     <= 20'(port_hdr_len) + 20'(first_size) - 20'sd1;
+    end else begin
+      if (step) begin
+        beats_current <= beats_next;
+        owed_limit    <= 10'(HOLD_THRESHOLD) - 10'(beats_next);
+        free_limit    <= 10'(LATENCY_BOUND + 1) - 10'(beats_next);
+        start_ok      <= 10'(PIPELINE_LATENCY - 1) + 10'(beats_next) <= 10'(LATENCY_BOUND + 1);
+        next_size     <= size_following;
+        rest          <= rest_following;
+        has_next      <= rest != 17'd0;
+      end
+      if (advance) begin
+        distance <= 20'(next_size) + 20'(overshoot);
+      end else if (track_beat) begin
+        distance <= distance - 20'(port_count);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Cipher port estimates
+  // --------------------------------------------------------------------------
+
+  logic [8:0] owed_added;
+  logic [8:0] owed_after;
+  logic [8:0] free_started;
+  logic [8:0] free_base;
+
+  assign owed_added = owed + (advance ? {1'b0, beats_current} : 9'd0);
+  assign owed_after = (owed_added != 9'd0) ? owed_added - {8'd0, cipher_beat} : 9'd0;
+
+  // A segment's first beat leaves after its pipeline or after the previous
+  // segment, whichever is later
+  assign free_started = (free_cycles > 9'(PIPELINE_LATENCY - 1)) ? free_cycles : 9'(PIPELINE_LATENCY - 1);
+  assign free_base    = advance ? free_started + {1'b0, beats_current} : free_cycles;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed        <= 9'd0;
+      free_cycles <= 9'd0;
+    end else begin
+      owed        <= owed_after;
+      free_cycles <= (free_base != 9'd0) ? free_base - 9'd1 : 9'd0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Ready
+  // --------------------------------------------------------------------------
+
+  // A beat that may hold a segment end is taken only with no other beat in
+  // flight or buffered, so the decision always sees every earlier segment.
+  logic risky;
+  logic owed_ok;
+  logic free_ok;
+  logic hold;
+  logic room;
+  logic gap;
+  logic within_one;
+  logic within_two;
+
+  assign within_one = below_128 | (below_192 & keep_seen[distance_low]);
+  assign within_two = below_192 | (below_256 & keep_seen[distance_low]);
+
+  always_comb begin
+    risky = 1'b0;
+    if (load) begin
+      risky = short_send;
+    end else if (tracking && !priming && advance) begin
+      risky = has_next & (tready_q | (next_size < 14'd128));
+    end else if (tracking) begin
+      risky = tready_q ? within_two : within_one;
+    end
+  end
+
+  assign owed_ok = advance ? $signed({1'b0, owed}) <= owed_limit
+                           : owed <= 9'(HOLD_THRESHOLD);
+  assign free_ok = advance ? start_ok & ($signed({1'b0, free_cycles}) <= free_limit)
+                           : free_cycles <= 9'(LATENCY_BOUND + 1);
+  assign hold    = risky & (tready_q | !owed_ok | !free_ok | (count_next != 2'd0));
+  assign room    = ({1'b0, count_next} + {2'd0, tready_q}) <= 3'd1;
+  assign gap     = host_tvalid & tready_q & expecting_first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tready_q <= 1'b0;
+    end else begin
+      tready_q <= room & !gap & !hold;
+    end
+  end
+
+endmodule

@@ -1,0 +1,1625 @@
+// ----------------------------------------------------------------------------
+// tso_tb.sv
+// Self-checking top-level testbench of sublette-tso
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+// Clock and reset delays are run-time values
+/* verilator lint_off ZERODLY */
+
+module tso_tb;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int OPS_MAX          = 1024;
+  localparam int HOST_MAX         = 4096;
+  localparam int EXPECT_MAX       = 4096;
+  localparam int SEGS_MAX         = 1024;
+  localparam int SEND_QUEUE       = 256;
+  localparam int RING             = 1024;
+  localparam int LATENCY_BOUND    = 10;
+  localparam int LARGE_SEND_BOUND = 1200;
+  localparam int ERRORS_SHOWN     = 25;
+  localparam int BYTES_SHOWN      = 4;
+  localparam int AXI_TIMEOUT      = 3000;
+  localparam int QUIET_CYCLES     = 16;
+
+  // operations
+  localparam int OP_RUN             = 'h01;
+  localparam int OP_GROUP           = 'h02;
+  localparam int OP_END             = 'h03;
+  localparam int OP_CORE_FALL       = 'h04;
+  localparam int OP_CORE_RISE       = 'h05;
+  localparam int OP_CFG_FALL        = 'h06;
+  localparam int OP_CFG_RISE        = 'h07;
+  localparam int OP_SEND            = 'h08;
+  localparam int OP_WAIT_HOST_IDLE  = 'h09;
+  localparam int OP_WAIT_QUIET      = 'h0A;
+  localparam int OP_WAIT_CYCLES     = 'h0B;
+  localparam int OP_WAIT_SEG_BEAT   = 'h0C;
+  localparam int OP_WAIT_HOST_BEAT  = 'h0D;
+  localparam int OP_AXI_WRITE       = 'h0E;
+  localparam int OP_AXI_READ        = 'h0F;
+  localparam int OP_AXI_JOIN        = 'h10;
+  localparam int OP_CREDIT_POLICY   = 'h11;
+  localparam int OP_CAPACITY        = 'h12;
+  localparam int OP_CHECK_CREDITS   = 'h13;
+  localparam int OP_MEASURE         = 'h14;
+  localparam int OP_FIGURES         = 'h15;
+  localparam int OP_HOST_GAPS       = 'h16;
+  localparam int OP_READ_ESN        = 'h17;
+  localparam int OP_WAIT_HOST_READY = 'h18;
+  localparam int OP_WAIT_AXI_ISSUE  = 'h19;
+
+  // response codes
+  localparam int RESP_OKAY           = 0;
+  localparam int RESP_SLVERR         = 2;
+  localparam int RESP_DROPPED        = 4;
+  localparam int RESP_OKAY_OR_SLVERR = 5;
+  localparam int RESP_OKAY_OR_DROP   = 6;
+  localparam int RESP_SLVERR_IF_CUT  = 8;
+
+  // AXI4-Lite master options
+  localparam int AXI_BACKGROUND = 32'h01;
+  localparam int AXI_W_FIRST    = 32'h10;
+  localparam int AXI_AW_FIRST   = 32'h20;
+
+  // receiver credit policies
+  localparam int POLICY_ONCE    = 0;
+  localparam int POLICY_DELAYED = 1;
+  localparam int POLICY_STARVED = 2;
+  localparam int POLICY_TRICKLE = 3;
+
+  // segment flags
+  localparam int SEG_ESN_RULE = 1;
+  localparam int SEG_LATENCY  = 2;
+  localparam int SEG_NOTE     = 4;
+
+  // registers
+  localparam logic [15:0] REG_CREDIT_LIMIT = 16'h0004;
+  localparam logic [15:0] REG_CREDIT_COUNT = 16'h0008;
+  localparam logic [15:0] REG_SA_INDEX     = 16'h0040;
+  localparam logic [15:0] REG_SA_ESN_LOW   = 16'h004C;
+  localparam logic [15:0] REG_SA_ESN_HIGH  = 16'h0050;
+  localparam logic [15:0] REG_SA_COMMAND   = 16'h0054;
+
+  // ==========================================================================
+  // Ports and design
+  // ==========================================================================
+
+  logic         core_clk;
+  logic         cfg_clk;
+  logic         core_rst_n;
+  logic         cfg_rst_n;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  wire  [7:0]   scan_out;
+
+  logic         host_tvalid;
+  wire          host_tready;
+  logic [511:0] host_tdata;
+  logic [63:0]  host_tkeep;
+  logic         host_tlast;
+  logic [7:0]   host_tuser_sa;
+  logic [13:0]  host_tuser_mss;
+  logic [6:0]   host_tuser_hdr_len;
+  logic [16:0]  host_tuser_payload_len;
+
+  wire          cipher_tvalid;
+  wire  [511:0] cipher_tdata;
+  wire  [63:0]  cipher_tkeep;
+  wire          cipher_tlast;
+  wire  [7:0]   cipher_tuser_sa;
+  wire  [31:0]  cipher_tuser_salt;
+  wire  [31:0]  cipher_tuser_esn_hi;
+  wire  [13:0]  cipher_tuser_length;
+  wire          cipher_tuser_abort;
+  logic         cipher_credit;
+
+  logic         axil_awvalid;
+  wire          axil_awready;
+  logic [15:0]  axil_awaddr;
+  logic [2:0]   axil_awprot;
+  logic         axil_wvalid;
+  wire          axil_wready;
+  logic [31:0]  axil_wdata;
+  logic [3:0]   axil_wstrb;
+  wire          axil_bvalid;
+  logic         axil_bready;
+  wire  [1:0]   axil_bresp;
+  logic         axil_arvalid;
+  wire          axil_arready;
+  logic [15:0]  axil_araddr;
+  logic [2:0]   axil_arprot;
+  wire          axil_rvalid;
+  logic         axil_rready;
+  wire  [31:0]  axil_rdata;
+  wire  [1:0]   axil_rresp;
+
+  tso dut (
+    .core_clk               (core_clk),
+    .core_rst_n             (core_rst_n),
+    .cfg_clk                (cfg_clk),
+    .cfg_rst_n              (cfg_rst_n),
+    .scan_en                (scan_en),
+    .scan_in                (scan_in),
+    .scan_out               (scan_out),
+    .host_tvalid            (host_tvalid),
+    .host_tready            (host_tready),
+    .host_tdata             (host_tdata),
+    .host_tkeep             (host_tkeep),
+    .host_tlast             (host_tlast),
+    .host_tuser_sa          (host_tuser_sa),
+    .host_tuser_mss         (host_tuser_mss),
+    .host_tuser_hdr_len     (host_tuser_hdr_len),
+    .host_tuser_payload_len (host_tuser_payload_len),
+    .cipher_tvalid          (cipher_tvalid),
+    .cipher_tdata           (cipher_tdata),
+    .cipher_tkeep           (cipher_tkeep),
+    .cipher_tlast           (cipher_tlast),
+    .cipher_tuser_sa        (cipher_tuser_sa),
+    .cipher_tuser_salt      (cipher_tuser_salt),
+    .cipher_tuser_esn_hi    (cipher_tuser_esn_hi),
+    .cipher_tuser_length    (cipher_tuser_length),
+    .cipher_tuser_abort     (cipher_tuser_abort),
+    .cipher_credit          (cipher_credit),
+    .axil_awvalid           (axil_awvalid),
+    .axil_awready           (axil_awready),
+    .axil_awaddr            (axil_awaddr),
+    .axil_awprot            (axil_awprot),
+    .axil_wvalid            (axil_wvalid),
+    .axil_wready            (axil_wready),
+    .axil_wdata             (axil_wdata),
+    .axil_wstrb             (axil_wstrb),
+    .axil_bvalid            (axil_bvalid),
+    .axil_bready            (axil_bready),
+    .axil_bresp             (axil_bresp),
+    .axil_arvalid           (axil_arvalid),
+    .axil_arready           (axil_arready),
+    .axil_araddr            (axil_araddr),
+    .axil_arprot            (axil_arprot),
+    .axil_rvalid            (axil_rvalid),
+    .axil_rready            (axil_rready),
+    .axil_rdata             (axil_rdata),
+    .axil_rresp             (axil_rresp)
+  );
+
+  // ==========================================================================
+  // Case tables and run state
+  // ==========================================================================
+
+  logic [255:0] ops_mem    [OPS_MAX];
+  logic [519:0] host_mem   [HOST_MAX];
+  logic [511:0] expect_mem [EXPECT_MAX];
+  logic [255:0] segs_mem   [SEGS_MAX];
+
+  string  test_name;
+  string  group_name;
+  int     errors;
+  int     group_errors;
+  int     group_segments;
+  int     group_worst_latency;
+  bit     checks_on;
+  longint watchdog_cycles;
+  int     segment_total;
+  bit     finishing;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real    period_ns;
+  real    high_ns;
+  real    low_ns;
+  longint core_cycle;
+  real    edge_time;
+
+  // cfg_clk toggles in the same step as each core_clk rise, so both clocks rise together
+  initial begin : clock_generator
+    int period_ps;
+    core_clk   = 1'b0;
+    cfg_clk    = 1'b0;
+    core_cycle = 0;
+    edge_time  = 0.0;
+    period_ns  = 0.943;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    high_ns   = (period_ps / 2) / 1000.0;
+    low_ns    = (period_ps - period_ps / 2) / 1000.0;
+    forever begin
+      #(low_ns);
+      core_cycle = core_cycle + 1;
+      edge_time  = $realtime;
+      core_clk   = 1'b1;
+      cfg_clk    = core_cycle[0];
+      #(high_ns);
+      core_clk   = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  task automatic report_error(input string text);
+    if (finishing)
+      return;
+    errors       = errors + 1;
+    group_errors = group_errors + 1;
+    if (group_errors <= ERRORS_SHOWN)
+      $display("ERROR [%0s] cycle %0d: %0s", group_name, core_cycle, text);
+    else if (group_errors == ERRORS_SHOWN + 1)
+      $display("ERROR [%0s] further errors of this group are only counted", group_name);
+  endtask
+
+  task automatic close_group();
+    if (group_name != "") begin
+      if (group_errors == 0 && group_worst_latency >= 0)
+        $display("CHECK %0s PASS (%0d segments, worst header latency %0d cycles)",
+                 group_name, group_segments, group_worst_latency);
+      else if (group_errors == 0)
+        $display("CHECK %0s PASS (%0d segments)", group_name, group_segments);
+      else
+        $display("CHECK %0s FAIL (%0d errors)", group_name, group_errors);
+    end
+    group_errors        = 0;
+    group_segments      = 0;
+    group_worst_latency = -1;
+  endtask
+
+  task automatic finish_run(input string reason);
+    if (!finishing) begin
+      if (reason != "")
+        report_error(reason);
+      finishing = 1'b1;
+      close_group();
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL (%0d errors)", errors);
+      $finish;
+    end
+  endtask
+
+  function automatic logic [63:0] keep_of(input int count);
+    if (count >= 64)
+      return '1;
+    return (64'd1 << count) - 64'd1;
+  endfunction
+
+  function automatic logic [31:0] merge_strobes(input logic [31:0] old_value,
+                                                input logic [31:0] new_value,
+                                                input logic [3:0]  strobes);
+    logic [31:0] value;
+    value = old_value;
+    for (int lane = 0; lane < 4; lane++)
+      if (strobes[lane])
+        value[8*lane +: 8] = new_value[8*lane +: 8];
+    return value;
+  endfunction
+
+  // ==========================================================================
+  // Host stream driver
+  // ==========================================================================
+
+  int          queue_first [SEND_QUEUE];
+  int          queue_beats [SEND_QUEUE];
+  logic [31:0] queue_side  [SEND_QUEUE];
+  logic [31:0] queue_len   [SEND_QUEUE];
+  int          queue_head;
+  int          queue_tail;
+
+  longint      host_accept [HOST_MAX];
+  int          host_line;
+  int          host_left;
+  bit          host_active;
+  bit          host_first;
+  logic [31:0] host_side;
+  logic [31:0] host_len;
+  int          host_gap_percent;
+  logic [31:0] host_random;
+  bit          first_beat_taken;
+
+  function automatic bit host_idle();
+    return !host_active && queue_head == queue_tail && !host_tvalid;
+  endfunction
+
+  always @(posedge core_clk) begin : host_driver
+    bit          handshake;
+    bit          gap;
+    logic [519:0] line;
+    int          count;
+    handshake = host_tvalid && host_tready;
+
+    // port rules
+    if (checks_on) begin
+      if (handshake && !core_rst_n)
+        report_error($sformatf("host beat %0d accepted while core_rst_n is low", host_line));
+      if (first_beat_taken && host_tready && core_rst_n)
+        report_error("host_tready is high in the cycle after a send's first beat");
+    end
+    first_beat_taken = handshake && host_first && core_rst_n;
+
+    // accepted beat
+    if (handshake) begin
+      host_accept[host_line] = core_cycle;
+      host_line  = host_line + 1;
+      host_left  = host_left - 1;
+      host_first = 1'b0;
+      if (host_left == 0)
+        host_active = 1'b0;
+    end
+
+    // next send
+    if (!host_active && queue_head != queue_tail) begin
+      host_line   = queue_first[queue_head % SEND_QUEUE];
+      host_left   = queue_beats[queue_head % SEND_QUEUE];
+      host_side   = queue_side[queue_head % SEND_QUEUE];
+      host_len    = queue_len[queue_head % SEND_QUEUE];
+      host_first  = 1'b1;
+      host_active = 1'b1;
+      queue_head  = queue_head + 1;
+    end
+
+    // present, holding a beat until it is taken
+    if (!(host_tvalid && !handshake)) begin
+      host_random = host_random ^ (host_random << 13);
+      host_random = host_random ^ (host_random >> 17);
+      host_random = host_random ^ (host_random << 5);
+      gap = (host_random % 100) < host_gap_percent;
+      if (host_active && !gap) begin
+        line  = host_mem[host_line];
+        count = int'(line[518:512]);
+        host_tvalid <= 1'b1;
+        host_tdata  <= line[511:0];
+        host_tkeep  <= keep_of(count);
+        host_tlast  <= line[519];
+        if (host_first) begin
+          host_tuser_sa          <= host_side[31:24];
+          host_tuser_hdr_len     <= host_side[22:16];
+          host_tuser_mss         <= host_side[13:0];
+          host_tuser_payload_len <= host_len[16:0];
+        end else begin
+          host_tuser_sa          <= ~host_side[31:24];
+          host_tuser_hdr_len     <= ~host_side[22:16];
+          host_tuser_mss         <= ~host_side[13:0];
+          host_tuser_payload_len <= ~host_len[16:0];
+        end
+      end else begin
+        host_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Cipher receiver, credits and segment checker
+  // ==========================================================================
+
+  // receiver buffer
+  int          capacity;
+  int          occupancy;
+  int          policy;
+  longint      policy_delay;
+  longint      policy_spread;
+  longint      trickle_wait;
+  longint      release_at [RING];
+  int          ring_head;
+  int          ring_count;
+  logic [31:0] credit_random;
+
+  // credit accounting
+  longint      bench_credits;
+  bit          credits_loaded;
+  longint      last_beat_cycle;
+  longint      last_credit_cycle;
+
+  // segment position
+  int          segment_index;
+  int          beat_index;
+  int          cut_state;
+  int          cut_resume;
+  int          beats_after_fall;
+  longint      segment_first_cycle;
+  logic [31:0] segment_esn_hi;
+  int          worst_latency;
+  int          abort_beats;
+
+  // large send
+  bit          measure_on;
+  int          measure_line;
+  int          measure_segment;
+  longint      large_send_cycles;
+
+  // ESN tracking per SA
+  bit          esn_known    [256];
+  logic [63:0] esn_next     [256];
+  bit          esn_skip     [256];
+  bit          write_pend   [256];
+  logic [63:0] write_value  [256];
+  longint      write_issue  [256];
+  longint      write_done   [256];
+  bit          read_pend    [256];
+  logic [63:0] read_value   [256];
+  longint      read_done    [256];
+
+  // ESNs seen while a counter read is on its way
+  bit          read_watch;
+  int          read_watch_sa;
+  int          read_seen_count;
+  logic [63:0] read_seen_esn     [64];
+  longint      read_seen_payload [64];
+
+  // configuration shadow
+  logic [31:0] shadow_limit;
+  logic [7:0]  shadow_index;
+  logic [31:0] shadow_esn_low;
+  logic [31:0] shadow_esn_high;
+
+  task automatic track_esn(input int number, input int sa, input logic [63:0] esn,
+                           input longint first_beat, input longint first_payload);
+    bit          good;
+    logic [63:0] step;
+    good = 1'b0;
+    step = esn - esn_next[sa];
+    if (write_pend[sa] && esn == write_value[sa]) begin
+      if (first_beat < write_issue[sa])
+        report_error($sformatf("segment %0d of SA %0d uses the written ESN %016h before the counter write was issued",
+                               number, sa, esn));
+      write_pend[sa] = 1'b0;
+      good = 1'b1;
+    end else if (!esn_known[sa]) begin
+      good = !(write_pend[sa] && write_done[sa] >= 0 && first_payload >= write_done[sa]);
+    end else if (esn == esn_next[sa]) begin
+      if (write_pend[sa] && write_done[sa] >= 0 && first_payload >= write_done[sa])
+        report_error($sformatf("segment %0d of SA %0d took its first payload byte after the counter write response but used ESN %016h, not the written %016h",
+                               number, sa, esn, write_value[sa]));
+      good = 1'b1;
+    end else if (esn_skip[sa] && step != 0 && step <= 64) begin
+      good = 1'b1;
+    end
+    if (!good)
+      report_error($sformatf("segment %0d of SA %0d has ESN %016h, expected %016h%0s",
+                             number, sa, esn, esn_next[sa],
+                             write_pend[sa] ? $sformatf(" or the written %016h", write_value[sa]) : ""));
+
+    // counter read during traffic
+    if (read_watch && sa == read_watch_sa && read_seen_count < 64) begin
+      read_seen_esn[read_seen_count]     = esn;
+      read_seen_payload[read_seen_count] = first_payload;
+      read_seen_count                    = read_seen_count + 1;
+    end
+    if (read_pend[sa]) begin
+      if (esn == read_value[sa])
+        read_pend[sa] = 1'b0;
+      else if (longint'(esn - read_value[sa]) > 0) begin
+        report_error($sformatf("counter read of SA %0d returned %016h, but segment %0d went past it with %016h",
+                               sa, read_value[sa], number, esn));
+        read_pend[sa] = 1'b0;
+      end else if (first_payload >= read_done[sa])
+        report_error($sformatf("segment %0d of SA %0d took its first payload byte after the counter read but used %016h, below the %016h read",
+                               number, sa, esn, read_value[sa]));
+    end
+
+    esn_known[sa] = 1'b1;
+    esn_next[sa]  = esn + 64'd1;
+    esn_skip[sa]  = 1'b0;
+  endtask
+
+  task automatic check_abort_beat();
+    if (!cipher_tlast || cipher_tkeep != 0 || cipher_tdata != 0 || cipher_tuser_sa != 0 ||
+        cipher_tuser_salt != 0 || cipher_tuser_esn_hi != 0 || cipher_tuser_length != 0)
+      report_error($sformatf("abort beat malformed: tlast %0b tkeep %016h tdata zero %0b sa %0d salt %08h esn_hi %08h length %0d",
+                             cipher_tlast, cipher_tkeep, cipher_tdata == 0, cipher_tuser_sa,
+                             cipher_tuser_salt, cipher_tuser_esn_hi, cipher_tuser_length));
+    abort_beats = abort_beats + 1;
+    $display("NOTE cycle %0d: abort beat closes segment %0d after %0d beats", core_cycle,
+             segment_index, beat_index);
+  endtask
+
+  task automatic check_beat();
+    logic [255:0] segment;
+    logic [511:0] expected;
+    logic [63:0]  esn;
+    logic [31:0]  sequence_field;
+    int           first_line;
+    int           beats;
+    int           flags;
+    int           sa;
+    int           length;
+    int           count;
+    int           latency;
+    int           shown;
+    int           wrong;
+    longint       hold;
+    bit           masked;
+    longint       last_payload;
+
+    // receiver space and credits
+    if (bench_credits <= 0)
+      report_error($sformatf("beat sent without a credit (credits returned minus beats sent is %0d)",
+                             bench_credits));
+    bench_credits   = bench_credits - 1;
+    last_beat_cycle = core_cycle;
+    if (occupancy >= capacity)
+      report_error($sformatf("receiver buffer overflow: beat arrived with all %0d entries in use", capacity));
+    else begin
+      occupancy = occupancy + 1;
+      credit_random = credit_random ^ (credit_random << 13);
+      credit_random = credit_random ^ (credit_random >> 17);
+      credit_random = credit_random ^ (credit_random << 5);
+      hold = policy_delay;
+      if (policy_spread > 0)
+        hold = hold + {32'd0, credit_random} % (policy_spread + 1);
+      release_at[(ring_head + ring_count) % RING] = core_cycle + hold;
+      ring_count = ring_count + 1;
+    end
+
+    // core reset window
+    if (cut_state == 1 && !core_rst_n) begin
+      beats_after_fall = beats_after_fall + 1;
+      if (beats_after_fall > 2)
+        report_error($sformatf("beat %0d after core_rst_n fell; at most two may leave", beats_after_fall));
+    end
+    if (cut_state == 2) begin
+      cut_state = 0;
+      if (beat_index > 0) begin
+        if (cipher_tuser_abort) begin
+          check_abort_beat();
+          beat_index    = 0;
+          segment_index = cut_resume;
+          return;
+        end
+        report_error($sformatf("segment %0d was cut by the core reset after %0d beats but the next beat is no abort beat",
+                               segment_index, beat_index));
+        beat_index = 0;
+      end
+      segment_index = cut_resume;
+    end
+    if (cipher_tuser_abort) begin
+      report_error($sformatf("abort beat at segment %0d beat %0d without a segment cut by a core reset",
+                             segment_index, beat_index));
+      return;
+    end
+    if (segment_index >= segment_total) begin
+      report_error("beat after the last expected segment");
+      return;
+    end
+
+    // expected segment
+    segment    = segs_mem[segment_index];
+    first_line = int'(segment[255:224]);
+    beats      = int'(segment[223:208]);
+    flags      = int'(segment[207:192]);
+    sa         = int'(segment[191:184]);
+    length     = int'(segment[173:160]);
+    count      = (beat_index == beats - 1) ? length - 64 * (beats - 1) : 64;
+
+    // framing
+    if (cipher_tkeep !== keep_of(count))
+      report_error($sformatf("segment %0d beat %0d: tkeep %016h, expected %016h", segment_index,
+                             beat_index, cipher_tkeep, keep_of(count)));
+    if (cipher_tlast !== (beat_index == beats - 1))
+      report_error($sformatf("segment %0d beat %0d of %0d: tlast %0b", segment_index, beat_index,
+                             beats, cipher_tlast));
+
+    // sideband
+    if (beat_index == 0) begin
+      segment_first_cycle = core_cycle;
+      segment_esn_hi      = cipher_tuser_esn_hi;
+      if (cipher_tuser_sa !== segment[191:184] || cipher_tuser_salt !== segment[159:128] ||
+          cipher_tuser_length !== segment[173:160] ||
+          ((flags & SEG_ESN_RULE) == 0 && cipher_tuser_esn_hi !== segment[127:96]))
+        report_error($sformatf("segment %0d sideband: sa %0d salt %08h esn_hi %08h length %0d, expected sa %0d salt %08h esn_hi %08h length %0d",
+                               segment_index, cipher_tuser_sa, cipher_tuser_salt, cipher_tuser_esn_hi,
+                               cipher_tuser_length, sa, segment[159:128], segment[127:96], length));
+
+      // header latency
+      last_payload = host_accept[int'(segment[31:0])];
+      if (last_payload < 0)
+        report_error($sformatf("segment %0d left before the host beat holding its last payload byte was accepted",
+                               segment_index));
+      else begin
+        latency = int'(core_cycle - last_payload);
+        if ((flags & SEG_LATENCY) != 0) begin
+          if (latency > worst_latency)
+            worst_latency = latency;
+          if (latency > group_worst_latency)
+            group_worst_latency = latency;
+          if (latency > LATENCY_BOUND)
+            report_error($sformatf("segment %0d header latency %0d cycles, bound %0d", segment_index,
+                                   latency, LATENCY_BOUND));
+        end
+        if ((flags & SEG_NOTE) != 0)
+          $display("CHECK segment_%0d_latency %0s (%0d bytes, header latency %0d cycles)", segment_index,
+                   ((flags & SEG_LATENCY) != 0 && latency <= LATENCY_BOUND) ? "PASS" : "FAIL", length, latency);
+      end
+    end else if (cipher_tuser_sa != 0 || cipher_tuser_salt != 0 || cipher_tuser_esn_hi != 0 ||
+                 cipher_tuser_length != 0) begin
+      report_error($sformatf("segment %0d beat %0d: sideband is not zero after the first beat",
+                             segment_index, beat_index));
+    end
+
+    // data
+    expected = expect_mem[first_line + beat_index];
+    shown    = 0;
+    wrong    = 0;
+    for (int lane = 0; lane < count; lane++) begin
+      masked = (flags & SEG_ESN_RULE) != 0 && beat_index == 1 && lane >= 10 && lane < 22;
+      if (!masked && cipher_tdata[8*lane +: 8] !== expected[8*lane +: 8]) begin
+        wrong = wrong + 1;
+        if (shown < BYTES_SHOWN) begin
+          report_error($sformatf("segment %0d (SA %0d) byte %0d: expected %02h, seen %02h", segment_index,
+                                 sa, 64 * beat_index + lane, expected[8*lane +: 8],
+                                 cipher_tdata[8*lane +: 8]));
+          shown = shown + 1;
+        end
+      end
+    end
+    if (wrong > shown)
+      report_error($sformatf("segment %0d beat %0d: %0d more bytes differ", segment_index, beat_index,
+                             wrong - shown));
+
+    // ESN fields
+    if (beat_index == 1) begin
+      esn            = cipher_tdata[8*14 +: 64];
+      esn            = {<<8{esn}};
+      sequence_field = cipher_tdata[8*10 +: 32];
+      sequence_field = {<<8{sequence_field}};
+      if (sequence_field != esn[31:0] || segment_esn_hi != esn[63:32])
+        report_error($sformatf("segment %0d: ESP sequence %08h and esn_hi %08h disagree with IV %016h",
+                               segment_index, sequence_field, segment_esn_hi, esn));
+      track_esn(segment_index, sa, esn, segment_first_cycle, host_accept[int'(segment[63:32])]);
+    end
+
+    // segment done
+    beat_index = beat_index + 1;
+    if (beat_index == beats) begin
+      if (measure_on && segment_index == measure_segment) begin
+        large_send_cycles = core_cycle - host_accept[measure_line];
+        measure_on        = 1'b0;
+      end
+      beat_index     = 0;
+      segment_index  = segment_index + 1;
+      group_segments = group_segments + 1;
+    end
+  endtask
+
+  always @(posedge core_clk) begin : cipher_side
+    bit credit_next;
+    if (checks_on) begin
+      if (cipher_tvalid)
+        check_beat();
+      if (cipher_credit) begin
+        bench_credits     = bench_credits + 1;
+        last_credit_cycle = core_cycle;
+      end
+      if (!core_rst_n && !cfg_rst_n) begin
+        bench_credits  = 0;
+        credits_loaded = 1'b0;
+      end
+    end
+
+    // credit for the next cycle
+    credit_next = 1'b0;
+    if (ring_count > 0) begin
+      case (policy)
+        POLICY_ONCE:    credit_next = 1'b1;
+        POLICY_DELAYED: credit_next = release_at[ring_head] <= core_cycle;
+        POLICY_TRICKLE: begin
+          if (trickle_wait <= 0) begin
+            credit_next  = 1'b1;
+            trickle_wait = policy_delay - 1;
+          end else
+            trickle_wait = trickle_wait - 1;
+        end
+        default:        credit_next = 1'b0;
+      endcase
+    end
+    if (credit_next) begin
+      ring_head  = (ring_head + 1) % RING;
+      ring_count = ring_count - 1;
+      occupancy  = occupancy - 1;
+    end
+    cipher_credit <= credit_next;
+  end
+
+  // ==========================================================================
+  // Reset monitors
+  // ==========================================================================
+
+  int cfg_epoch;
+
+  always @(negedge core_rst_n) begin
+    cut_state        = 1;
+    beats_after_fall = 0;
+    for (int sa = 0; sa < 256; sa++)
+      esn_skip[sa] = 1'b1;
+    #0.001;
+    if (checks_on && host_tready)
+      report_error("host_tready is still high after core_rst_n fell");
+  end
+
+  always @(posedge core_rst_n) begin
+    if (cut_state == 1)
+      cut_state = 2;
+  end
+
+  always @(negedge cfg_rst_n) begin
+    cfg_epoch       = cfg_epoch + 1;
+    shadow_limit    = 0;
+    shadow_index    = 0;
+    shadow_esn_low  = 0;
+    shadow_esn_high = 0;
+    #0.001;
+    if (checks_on && (axil_awready || axil_wready || axil_arready))
+      report_error($sformatf("AXI4-Lite ready still high after cfg_rst_n fell (aw %0b w %0b ar %0b)",
+                             axil_awready, axil_wready, axil_arready));
+  end
+
+  // ==========================================================================
+  // AXI4-Lite master and monitor
+  // ==========================================================================
+
+  logic write_wait_b;
+  logic read_wait_r;
+  logic previous_bvalid;
+  logic previous_bready;
+  logic [1:0] previous_bresp;
+  logic previous_rvalid;
+  logic previous_rready;
+  logic [1:0] previous_rresp;
+  logic [31:0] previous_rdata;
+  int   cfg_reset_edges;
+
+  always @(posedge cfg_clk) begin : axil_monitor
+    if (checks_on) begin
+      if (!cfg_rst_n) begin
+        cfg_reset_edges = cfg_reset_edges + 1;
+        if ((axil_awvalid && axil_awready) || (axil_wvalid && axil_wready) || (axil_arvalid && axil_arready))
+          report_error("AXI4-Lite transfer accepted while cfg_rst_n is low");
+        if (cfg_reset_edges > 1 && (axil_bvalid || axil_rvalid))
+          report_error("AXI4-Lite response valid while cfg_rst_n is low");
+      end else begin
+        cfg_reset_edges = 0;
+        if (axil_bvalid && !write_wait_b)
+          report_error("write response without a write waiting for one");
+        if (axil_rvalid && !read_wait_r)
+          report_error("read response without a read waiting for one");
+        if (previous_bvalid && !previous_bready && (!axil_bvalid || axil_bresp != previous_bresp))
+          report_error("write response changed before it was accepted");
+        if (previous_rvalid && !previous_rready &&
+            (!axil_rvalid || axil_rresp != previous_rresp || axil_rdata != previous_rdata))
+          report_error("read response changed before it was accepted");
+        if (axil_bvalid && axil_bresp != 2'd0 && axil_bresp != 2'd2)
+          report_error($sformatf("write response code %0d is neither OKAY nor SLVERR", axil_bresp));
+        if (axil_rvalid && axil_rresp != 2'd0 && axil_rresp != 2'd2)
+          report_error($sformatf("read response code %0d is neither OKAY nor SLVERR", axil_rresp));
+      end
+    end
+    previous_bvalid = axil_bvalid && cfg_rst_n;
+    previous_bready = axil_bready;
+    previous_bresp  = axil_bresp;
+    previous_rvalid = axil_rvalid && cfg_rst_n;
+    previous_rready = axil_rready;
+    previous_rresp  = axil_rresp;
+    previous_rdata  = axil_rdata;
+  end
+
+  // background access
+  bit          background_busy;
+  bit          background_issued;
+  bit          background_read;
+  logic [15:0] background_addr;
+  logic [31:0] background_data;
+  logic [3:0]  background_strb;
+  logic [31:0] background_mask;
+  int          background_resp_code;
+  int          background_flags;
+  int          background_tolerance;
+  int          background_resp;
+  logic [31:0] background_result;
+  bit          background_cut;
+
+  // Shadow registers track what software wrote, for the credit and ESN rules
+  task automatic note_write_issue(input logic [15:0] addr, input logic [31:0] data,
+                                  input logic [3:0] strb);
+    case (addr & 16'hFFFC)
+      REG_CREDIT_LIMIT: begin
+        shadow_limit = merge_strobes(shadow_limit, data, strb);
+        if (!credits_loaded) begin
+          bench_credits  = bench_credits + longint'(shadow_limit[9:0]);
+          credits_loaded = 1'b1;
+        end
+      end
+      REG_SA_INDEX:    shadow_index    = merge_strobes({24'd0, shadow_index}, data, strb)[7:0];
+      REG_SA_ESN_LOW:  shadow_esn_low  = merge_strobes(shadow_esn_low, data, strb);
+      REG_SA_ESN_HIGH: shadow_esn_high = merge_strobes(shadow_esn_high, data, strb);
+      REG_SA_COMMAND: begin
+        if (data == 32'd2) begin
+          write_pend[shadow_index]  = 1'b1;
+          write_value[shadow_index] = {shadow_esn_high, shadow_esn_low};
+          write_issue[shadow_index] = core_cycle;
+          write_done[shadow_index]  = -1;
+        end
+      end
+      default: ;
+    endcase
+  endtask
+
+  // A task waiting on an edge resumes before the design's flops of that edge
+  // are evaluated, so the master samples at the edge and drives 1 ps after it.
+  task automatic axil_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                            input int flags, output int resp);
+    int   epoch;
+    int   waited;
+    bit   address_done;
+    bit   data_done;
+    bit   address_taken;
+    bit   data_taken;
+    bit   response_taken;
+    logic [1:0] response;
+    logic [7:0] sa;
+    epoch        = cfg_epoch;
+    address_done = 1'b0;
+    data_done    = 1'b0;
+    waited       = 0;
+    resp         = RESP_DROPPED;
+    @(posedge cfg_clk);
+    #0.001;
+    axil_awaddr  = addr;
+    axil_wdata   = data;
+    axil_wstrb   = strb;
+    axil_awvalid = (flags & AXI_W_FIRST) == 0;
+    axil_wvalid  = (flags & AXI_AW_FIRST) == 0;
+    while (!(address_done && data_done)) begin
+      @(posedge cfg_clk);
+      address_taken = axil_awvalid && axil_awready;
+      data_taken    = axil_wvalid && axil_wready;
+      #0.001;
+      if (cfg_epoch != epoch) begin
+        axil_awvalid = 1'b0;
+        axil_wvalid  = 1'b0;
+        return;
+      end
+      if (address_taken) begin
+        address_done = 1'b1;
+        axil_awvalid = 1'b0;
+      end
+      if (data_taken) begin
+        data_done   = 1'b1;
+        axil_wvalid = 1'b0;
+      end
+      if (address_done && !data_done)
+        axil_wvalid = 1'b1;
+      if (data_done && !address_done)
+        axil_awvalid = 1'b1;
+      waited = waited + 1;
+      if (waited > AXI_TIMEOUT) begin
+        finish_run($sformatf("write to %04h not accepted within %0d cfg_clk cycles", addr, AXI_TIMEOUT));
+        return;
+      end
+    end
+
+    // response
+    sa = shadow_index;
+    note_write_issue(addr, data, strb);
+    if ((flags & AXI_BACKGROUND) != 0)
+      background_issued = 1'b1;
+    write_wait_b = 1'b1;
+    repeat ((flags >> 1) & 7) begin
+      @(posedge cfg_clk);
+      #0.001;
+      if (cfg_epoch != epoch) begin
+        write_wait_b = 1'b0;
+        return;
+      end
+    end
+    axil_bready = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      response_taken = axil_bvalid && axil_bready;
+      response       = axil_bresp;
+      #0.001;
+      if (cfg_epoch != epoch) begin
+        axil_bready  = 1'b0;
+        write_wait_b = 1'b0;
+        return;
+      end
+      waited = waited + 1;
+      if (waited > AXI_TIMEOUT) begin
+        finish_run($sformatf("no write response from %04h within %0d cfg_clk cycles", addr, AXI_TIMEOUT));
+        return;
+      end
+    end while (!response_taken);
+    resp = int'(response);
+    axil_bready  = 1'b0;
+    write_wait_b = 1'b0;
+    if ((addr & 16'hFFFC) == REG_SA_COMMAND && data == 32'd2 && resp == RESP_OKAY && write_pend[sa])
+      write_done[sa] = core_cycle;
+  endtask
+
+  task automatic axil_read(input logic [15:0] addr, input int flags, output int resp,
+                           output logic [31:0] value);
+    int          epoch;
+    int          waited;
+    bit          taken;
+    logic [1:0]  response;
+    logic [31:0] data;
+    epoch  = cfg_epoch;
+    waited = 0;
+    resp   = RESP_DROPPED;
+    value  = 0;
+    @(posedge cfg_clk);
+    #0.001;
+    axil_araddr  = addr;
+    axil_arvalid = 1'b1;
+    do begin
+      @(posedge cfg_clk);
+      taken = axil_arvalid && axil_arready;
+      #0.001;
+      if (cfg_epoch != epoch) begin
+        axil_arvalid = 1'b0;
+        return;
+      end
+      waited = waited + 1;
+      if (waited > AXI_TIMEOUT) begin
+        finish_run($sformatf("read of %04h not accepted within %0d cfg_clk cycles", addr, AXI_TIMEOUT));
+        return;
+      end
+    end while (!taken);
+    axil_arvalid = 1'b0;
+    read_wait_r  = 1'b1;
+    if ((flags & AXI_BACKGROUND) != 0)
+      background_issued = 1'b1;
+
+    // response
+    repeat ((flags >> 1) & 7) begin
+      @(posedge cfg_clk);
+      #0.001;
+      if (cfg_epoch != epoch) begin
+        read_wait_r = 1'b0;
+        return;
+      end
+    end
+    axil_rready = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      taken    = axil_rvalid && axil_rready;
+      response = axil_rresp;
+      data     = axil_rdata;
+      #0.001;
+      if (cfg_epoch != epoch) begin
+        axil_rready = 1'b0;
+        read_wait_r = 1'b0;
+        return;
+      end
+      waited = waited + 1;
+      if (waited > AXI_TIMEOUT) begin
+        finish_run($sformatf("no read response from %04h within %0d cfg_clk cycles", addr, AXI_TIMEOUT));
+        return;
+      end
+    end while (!taken);
+    resp  = int'(response);
+    value = data;
+    axil_rready = 1'b0;
+    read_wait_r = 1'b0;
+  endtask
+
+  function automatic bit response_matches(input int code, input int resp);
+    case (code)
+      RESP_OKAY:           return resp == RESP_OKAY;
+      RESP_SLVERR:         return resp == RESP_SLVERR;
+      RESP_DROPPED:        return resp == RESP_DROPPED;
+      RESP_OKAY_OR_SLVERR: return resp == RESP_OKAY || resp == RESP_SLVERR;
+      RESP_OKAY_OR_DROP:   return resp == RESP_OKAY || resp == RESP_DROPPED;
+      default:             return 1'b1;
+    endcase
+  endfunction
+
+  function automatic string response_name(input int resp);
+    case (resp)
+      RESP_OKAY:    return "OKAY";
+      RESP_SLVERR:  return "SLVERR";
+      RESP_DROPPED: return "no response";
+      default:      return $sformatf("code %0d", resp);
+    endcase
+  endfunction
+
+  task automatic check_write(input logic [15:0] addr, input logic [31:0] data, input int code,
+                             input int resp);
+    if (!response_matches(code, resp))
+      report_error($sformatf("write %08h to %04h ended with %0s, expected %0s", data, addr,
+                             response_name(resp), response_name(code)));
+  endtask
+
+  task automatic check_read(input logic [15:0] addr, input logic [31:0] expected, input logic [31:0] mask,
+                            input int code, input int tolerance, input int resp, input logic [31:0] value);
+    logic [31:0] seen;
+    logic [31:0] wanted;
+    if (!response_matches(code, resp))
+      report_error($sformatf("read of %04h ended with %0s, expected %0s", addr, response_name(resp),
+                             response_name(code)));
+    else if (resp == RESP_OKAY) begin
+      seen   = value & mask;
+      wanted = expected & mask;
+      if (seen < wanted || seen > wanted + tolerance)
+        report_error($sformatf("read of %04h gave %08h, expected %08h%0s (mask %08h)", addr, value, expected,
+                               tolerance > 0 ? $sformatf(" up to +%0d", tolerance) : "", mask));
+    end
+  endtask
+
+  task automatic start_background();
+    background_busy   = 1'b1;
+    background_issued = 1'b0;
+    fork
+      begin
+        if (background_read)
+          axil_read(background_addr, background_flags, background_resp, background_result);
+        else
+          axil_write(background_addr, background_data, background_strb, background_flags, background_resp);
+        background_busy = 1'b0;
+      end
+    join_none
+  endtask
+
+  // ==========================================================================
+  // Operation helpers
+  // ==========================================================================
+
+  task automatic next_edge();
+    @(posedge core_clk);
+    #0.001;
+  endtask
+
+  task automatic delay_to(input real target);
+    if (target <= $realtime)
+      report_error("reset edge asked for a time already past");
+    else
+      #(target - $realtime);
+  endtask
+
+  function automatic bit receiver_settled();
+    return (policy == POLICY_STARVED || ring_count == 0) &&
+           core_cycle - last_beat_cycle >= longint'(QUIET_CYCLES) &&
+           core_cycle - last_credit_cycle >= 4 && !cipher_credit;
+  endfunction
+
+  task automatic show_state(input string what);
+    $display("ERROR [%0s] %0s: segment %0d beat %0d of %0d expected, host line %0d left %0d, occupancy %0d, credits %0d, cut state %0d",
+             group_name, what, segment_index, beat_index, segment_total, host_line, host_left, occupancy,
+             bench_credits, cut_state);
+  endtask
+
+  task automatic wait_quiet(input int expected, input int timeout);
+    int waited;
+    waited = 0;
+    forever begin
+      if (cut_state == 2 && beat_index == 0 && core_rst_n) begin
+        cut_state     = 0;
+        segment_index = cut_resume;
+      end
+      if (host_idle() && segment_index >= expected && beat_index == 0 && receiver_settled())
+        break;
+      next_edge();
+      waited = waited + 1;
+      if (waited > timeout) begin
+        show_state("traffic did not finish");
+        finish_run($sformatf("no quiet port within %0d cycles", timeout));
+        return;
+      end
+    end
+    if (segment_index != expected)
+      report_error($sformatf("checker at segment %0d, expected %0d", segment_index, expected));
+    for (int sa = 0; sa < 256; sa++)
+      if (read_pend[sa]) begin
+        if (esn_next[sa] != read_value[sa])
+          report_error($sformatf("counter read of SA %0d returned %016h, which no segment used (next %016h)",
+                                 sa, read_value[sa], esn_next[sa]));
+        read_pend[sa] = 1'b0;
+      end
+  endtask
+
+  task automatic check_credits(input logic [31:0] expected, input int timeout);
+    int          waited;
+    int          resp;
+    int          free_space;
+    logic [31:0] value;
+    waited = 0;
+    while (!receiver_settled()) begin
+      next_edge();
+      waited = waited + 1;
+      if (waited > timeout) begin
+        show_state("credits did not settle");
+        finish_run("receiver did not settle");
+        return;
+      end
+    end
+    axil_read(REG_CREDIT_COUNT, 0, resp, value);
+    if (resp != RESP_OKAY)
+      report_error($sformatf("CREDIT_COUNT read ended with %0s", response_name(resp)));
+    else begin
+      if (value[9:0] != bench_credits[9:0] || value[31:10] != 0)
+        report_error($sformatf("CREDIT_COUNT %0d, but credits returned minus beats sent is %0d", value,
+                               bench_credits));
+      if (expected != 32'hFFFFFFFF && value != expected)
+        report_error($sformatf("CREDIT_COUNT %0d, expected %0d", value, expected));
+      free_space = capacity - occupancy;
+      if (longint'(free_space) != bench_credits)
+        report_error($sformatf("credit count %0d differs from the receiver's free space %0d", bench_credits,
+                               capacity - occupancy));
+    end
+  endtask
+
+  task automatic read_esn(input int sa, input bit in_flight);
+    int          resp;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] value;
+    logic [63:0] floor_value;
+    logic [63:0] step;
+    bit          found;
+    axil_write(REG_SA_INDEX, sa, 4'hF, 0, resp);
+    check_write(REG_SA_INDEX, sa, RESP_OKAY, resp);
+    floor_value     = esn_next[sa];
+    read_watch      = in_flight;
+    read_watch_sa   = sa;
+    read_seen_count = 0;
+    axil_write(REG_SA_COMMAND, 32'd4, 4'hF, 0, resp);
+    check_write(REG_SA_COMMAND, 32'd4, RESP_OKAY, resp);
+    read_done[sa] = core_cycle;
+    axil_read(REG_SA_ESN_LOW, 0, resp, low);
+    check_read(REG_SA_ESN_LOW, 0, 0, RESP_OKAY, 0, resp, low);
+    axil_read(REG_SA_ESN_HIGH, 0, resp, high);
+    check_read(REG_SA_ESN_HIGH, 0, 0, RESP_OKAY, 0, resp, high);
+    value      = {high, low};
+    read_watch = 1'b0;
+
+    // Segments that left since the command are checked here, later ones by track_esn
+    if (in_flight) begin
+      if (longint'(value - floor_value) < 0)
+        report_error($sformatf("counter read of SA %0d during traffic gave %016h, below %016h already used",
+                               sa, value, floor_value));
+      found = 1'b0;
+      for (int index = 0; index < read_seen_count; index++) begin
+        if (read_seen_esn[index] == value)
+          found = 1'b1;
+        if (read_seen_payload[index] >= read_done[sa] && longint'(read_seen_esn[index] - value) < 0)
+          report_error($sformatf("segment of SA %0d with ESN %016h took its first payload byte after the counter read of %016h",
+                                 sa, read_seen_esn[index], value));
+      end
+      if (!found) begin
+        for (int index = 0; index < read_seen_count; index++)
+          if (longint'(read_seen_esn[index] - value) > 0)
+            report_error($sformatf("counter read of SA %0d returned %016h, which the segments skipped", sa,
+                                   value));
+        read_pend[sa]  = 1'b1;
+        read_value[sa] = value;
+      end
+    end else if (write_pend[sa] && write_done[sa] >= 0) begin
+      if (value != write_value[sa])
+        report_error($sformatf("counter read of SA %0d gave %016h, expected the written %016h", sa, value,
+                               write_value[sa]));
+    end else if (!esn_known[sa]) begin
+      report_error($sformatf("counter read of SA %0d before any ESN of it is known", sa));
+    end else if (esn_skip[sa]) begin
+      step = value - esn_next[sa];
+      if (step > 64)
+        report_error($sformatf("counter read of SA %0d after a core reset gave %016h, expected %016h to %016h",
+                               sa, value, esn_next[sa], esn_next[sa] + 64));
+      esn_next[sa] = value;
+      esn_skip[sa] = 1'b0;
+    end else if (value != esn_next[sa]) begin
+      report_error($sformatf("counter read of SA %0d gave %016h, expected %016h from the segments sent", sa,
+                             value, esn_next[sa]));
+    end
+  endtask
+
+  // ==========================================================================
+  // Operation interpreter
+  // ==========================================================================
+
+  initial begin : interpreter
+    logic [255:0] operation;
+    logic [31:0]  word [8];
+    string        path;
+    string        name;
+    int           pc;
+    int           waited;
+    int           resp;
+    logic [31:0]  value;
+    real          target;
+    int           periods;
+    int           offset_ps;
+
+    // bench state
+    core_rst_n   = 1'b0;
+    cfg_rst_n    = 1'b0;
+    scan_en      = 1'b0;
+    scan_in      = 8'd0;
+    host_tvalid  = 1'b0;
+    host_tdata   = '0;
+    host_tkeep   = '0;
+    host_tlast   = 1'b0;
+    host_tuser_sa          = '0;
+    host_tuser_mss         = '0;
+    host_tuser_hdr_len     = '0;
+    host_tuser_payload_len = '0;
+    cipher_credit = 1'b0;
+    axil_awvalid  = 1'b0;
+    axil_awaddr   = '0;
+    axil_awprot   = 3'b010;
+    axil_wvalid   = 1'b0;
+    axil_wdata    = '0;
+    axil_wstrb    = '0;
+    axil_bready   = 1'b0;
+    axil_arvalid  = 1'b0;
+    axil_araddr   = '0;
+    axil_arprot   = 3'b010;
+    axil_rready   = 1'b0;
+    write_wait_b  = 1'b0;
+    read_wait_r   = 1'b0;
+    errors = 0;
+    group_errors = 0;
+    group_segments = 0;
+    group_worst_latency = -1;
+    group_name = "";
+    checks_on = 1'b0;
+    finishing = 1'b0;
+    watchdog_cycles = 0;
+    segment_total = 0;
+    queue_head = 0;
+    queue_tail = 0;
+    host_line = 0;
+    host_left = 0;
+    host_active = 1'b0;
+    host_first = 1'b0;
+    host_side = 0;
+    host_len = 0;
+    host_gap_percent = 0;
+    host_random = 32'h2545F491;
+    first_beat_taken = 1'b0;
+    capacity = 0;
+    occupancy = 0;
+    policy = POLICY_ONCE;
+    policy_delay = 0;
+    policy_spread = 0;
+    trickle_wait = 0;
+    ring_head = 0;
+    ring_count = 0;
+    credit_random = 32'h9E3779B9;
+    bench_credits = 0;
+    credits_loaded = 1'b0;
+    last_beat_cycle = 0;
+    last_credit_cycle = 0;
+    segment_index = 0;
+    beat_index = 0;
+    cut_state = 0;
+    cut_resume = 0;
+    beats_after_fall = 0;
+    segment_first_cycle = 0;
+    segment_esn_hi = 0;
+    worst_latency = -1;
+    abort_beats = 0;
+    measure_on = 1'b0;
+    measure_line = 0;
+    measure_segment = 0;
+    large_send_cycles = -1;
+    shadow_limit = 0;
+    shadow_index = 0;
+    shadow_esn_low = 0;
+    shadow_esn_high = 0;
+    cfg_epoch = 0;
+    cfg_reset_edges = 0;
+    previous_bvalid = 1'b0;
+    previous_bready = 1'b0;
+    previous_bresp = 2'd0;
+    previous_rvalid = 1'b0;
+    previous_rready = 1'b0;
+    previous_rresp = 2'd0;
+    previous_rdata = 0;
+    background_busy = 1'b0;
+    background_issued = 1'b0;
+    background_read = 1'b0;
+    background_resp = 0;
+    background_result = 0;
+    background_cut = 1'b0;
+    read_watch = 1'b0;
+    read_watch_sa = 0;
+    read_seen_count = 0;
+    for (int sa = 0; sa < 256; sa++) begin
+      esn_known[sa]   = 1'b0;
+      esn_next[sa]    = 0;
+      esn_skip[sa]    = 1'b0;
+      write_pend[sa]  = 1'b0;
+      write_value[sa] = 0;
+      write_issue[sa] = 0;
+      write_done[sa]  = -1;
+      read_pend[sa]   = 1'b0;
+      read_value[sa]  = 0;
+      read_done[sa]   = 0;
+    end
+    for (int line = 0; line < HOST_MAX; line++)
+      host_accept[line] = -1;
+
+    // case files
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("ERROR no +test=NAME given");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    path = {"tests/cases/", test_name, "/"};
+    $readmemh({path, "ops.hex"}, ops_mem);
+    $readmemh({path, "host.hex"}, host_mem);
+    $readmemh({path, "expect.hex"}, expect_mem);
+    $readmemh({path, "segs.hex"}, segs_mem);
+    if (ops_mem[0][255:224] != OP_RUN) begin
+      $display("ERROR case files of test %0s missing or unreadable under %0s", test_name, path);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $display("NOTE test %0s, core_clk period %0.3f ns", test_name, period_ns);
+
+    // Outputs are judged only after the reset has acted
+    repeat (4) @(posedge core_clk);
+    checks_on = 1'b1;
+    #0.001;
+
+    for (pc = 0; pc < OPS_MAX; pc++) begin
+      if (finishing)
+        break;
+      operation = ops_mem[pc];
+      for (int index = 0; index < 8; index++)
+        word[index] = operation[255 - 32*index -: 32];
+      case (int'(word[0]))
+
+        OP_RUN: begin
+          watchdog_cycles = longint'(word[1]);
+          segment_total   = int'(word[2]);
+        end
+
+        OP_GROUP: begin
+          close_group();
+          name = "";
+          for (int index = 0; index < 28; index++) begin
+            value = word[1 + index / 4];
+            value = value >> (24 - 8 * (index % 4));
+            if (value[7:0] != 0)
+              name = $sformatf("%0s%c", name, value[7:0]);
+          end
+          group_name = name;
+        end
+
+        OP_END: begin
+          wait_quiet(int'(word[1]), int'(word[2]));
+          if (background_busy)
+            report_error("background access still open at the end of the run");
+          if (segment_index != segment_total)
+            report_error($sformatf("%0d of %0d expected segments seen", segment_index, segment_total));
+          finish_run("");
+        end
+
+        OP_CORE_FALL: begin
+          cut_resume = int'(word[2]);
+          periods    = int'(word[3]);
+          offset_ps  = int'(word[1]);
+          target     = edge_time + $itor(periods) * period_ns + $itor(offset_ps) / 1000.0;
+          delay_to(target);
+          core_rst_n     = 1'b0;
+          background_cut = background_busy && !(background_read ? axil_rvalid : axil_bvalid);
+          #0.002;
+        end
+
+        OP_CORE_RISE: begin
+          if (word[2] != 2) begin
+            do @(posedge core_clk); while (int'(core_cycle % 2) != int'(word[2]));
+          end
+          offset_ps = int'(word[1]);
+          target    = edge_time + $itor(offset_ps) / 1000.0;
+          delay_to(target);
+          core_rst_n = 1'b1;
+          #0.002;
+        end
+
+        OP_CFG_FALL: begin
+          periods   = int'(word[2]);
+          offset_ps = int'(word[1]);
+          target    = edge_time + $itor(periods) * period_ns + $itor(offset_ps) / 1000.0;
+          delay_to(target);
+          cfg_rst_n = 1'b0;
+          #0.002;
+        end
+
+        OP_CFG_RISE: begin
+          offset_ps = int'(word[1]);
+          target    = edge_time + $itor(offset_ps) / 1000.0;
+          delay_to(target);
+          cfg_rst_n = 1'b1;
+          #0.002;
+        end
+
+        OP_SEND: begin
+          queue_first[queue_tail % SEND_QUEUE] = int'(word[1]);
+          queue_beats[queue_tail % SEND_QUEUE] = int'(word[2]);
+          queue_side[queue_tail % SEND_QUEUE]  = word[3];
+          queue_len[queue_tail % SEND_QUEUE]   = word[4];
+          queue_tail = queue_tail + 1;
+        end
+
+        OP_WAIT_HOST_IDLE: begin
+          waited = 0;
+          while (!host_idle()) begin
+            next_edge();
+            waited = waited + 1;
+            if (waited > int'(word[1])) begin
+              show_state("host stream stalled");
+              finish_run($sformatf("host beats not accepted within %0d cycles", word[1]));
+            end
+          end
+        end
+
+        OP_WAIT_QUIET:
+          wait_quiet(int'(word[1]), int'(word[2]));
+
+        OP_WAIT_CYCLES:
+          repeat (int'(word[1])) next_edge();
+
+        OP_WAIT_SEG_BEAT: begin
+          waited = 0;
+          while (!(segment_index > int'(word[1]) ||
+                   (segment_index == int'(word[1]) && beat_index > int'(word[2])))) begin
+            next_edge();
+            waited = waited + 1;
+            if (waited > int'(word[3])) begin
+              show_state($sformatf("segment %0d beat %0d never left", word[1], word[2]));
+              finish_run("segment wait timed out");
+            end
+          end
+        end
+
+        OP_WAIT_HOST_BEAT: begin
+          waited = 0;
+          while (host_accept[int'(word[1])] < 0) begin
+            next_edge();
+            waited = waited + 1;
+            if (waited > int'(word[2])) begin
+              show_state($sformatf("host line %0d never accepted", word[1]));
+              finish_run("host beat wait timed out");
+            end
+          end
+        end
+
+        OP_AXI_WRITE: begin
+          if ((word[5] & AXI_BACKGROUND) != 0) begin
+            background_read      = 1'b0;
+            background_addr      = word[1][15:0];
+            background_data      = word[2];
+            background_strb      = word[3][3:0];
+            background_resp_code = int'(word[4]);
+            background_flags     = int'(word[5]);
+            start_background();
+          end else begin
+            axil_write(word[1][15:0], word[2], word[3][3:0], int'(word[5]), resp);
+            check_write(word[1][15:0], word[2], int'(word[4]), resp);
+          end
+        end
+
+        OP_AXI_READ: begin
+          if ((word[5] & AXI_BACKGROUND) != 0) begin
+            background_read      = 1'b1;
+            background_addr      = word[1][15:0];
+            background_data      = word[2];
+            background_mask      = word[3];
+            background_resp_code = int'(word[4]);
+            background_flags     = int'(word[5]);
+            background_tolerance = int'(word[6]);
+            start_background();
+          end else begin
+            axil_read(word[1][15:0], int'(word[5]), resp, value);
+            check_read(word[1][15:0], word[2], word[3], int'(word[4]), int'(word[6]), resp, value);
+          end
+        end
+
+        OP_AXI_JOIN: begin
+          waited = 0;
+          while (background_busy) begin
+            next_edge();
+            waited = waited + 1;
+            if (waited > int'(word[1]))
+              finish_run("background access did not end");
+          end
+          if (background_read)
+            check_read(background_addr, background_data, background_mask, background_resp_code,
+                       background_tolerance, background_resp, background_result);
+          else if (background_resp_code == RESP_SLVERR_IF_CUT) begin
+            $display("NOTE cycle %0d: SA command %0d %0s the core reset", core_cycle, background_data,
+                     background_cut ? "cut by" : "answered before");
+            check_write(background_addr, background_data, background_cut ? RESP_SLVERR : RESP_OKAY,
+                        background_resp);
+          end else
+            check_write(background_addr, background_data, background_resp_code, background_resp);
+        end
+
+        OP_WAIT_AXI_ISSUE: begin
+          waited = 0;
+          while (!background_issued) begin
+            next_edge();
+            waited = waited + 1;
+            if (waited > int'(word[1]))
+              finish_run("background access was never accepted");
+          end
+          if (!background_busy)
+            report_error("background access ended before the reset it was meant to meet");
+        end
+
+        OP_CREDIT_POLICY: begin
+          policy        = int'(word[1]);
+          policy_delay  = longint'(word[2]);
+          policy_spread = longint'(word[3]);
+          trickle_wait  = 0;
+        end
+
+        OP_CAPACITY:
+          capacity = int'(word[1]);
+
+        OP_CHECK_CREDITS:
+          check_credits(word[1], int'(word[2]));
+
+        OP_MEASURE: begin
+          measure_on      = 1'b1;
+          measure_line    = int'(word[1]);
+          measure_segment = int'(word[2]);
+        end
+
+        OP_FIGURES: begin
+          $display("FIGURE large_send_cycles %0d", large_send_cycles);
+          $display("FIGURE header_latency_cycles %0d", worst_latency);
+          if (large_send_cycles < 0)
+            report_error("large send was not measured");
+          else if (large_send_cycles > longint'(LARGE_SEND_BOUND))
+            report_error($sformatf("large send took %0d cycles, bound %0d", large_send_cycles,
+                                   LARGE_SEND_BOUND));
+          if (worst_latency < 0)
+            report_error("no header latency was measured");
+          else if (worst_latency > LATENCY_BOUND)
+            report_error($sformatf("worst header latency %0d cycles, bound %0d", worst_latency,
+                                   LATENCY_BOUND));
+        end
+
+        OP_HOST_GAPS:
+          host_gap_percent = int'(word[1]);
+
+        OP_READ_ESN:
+          read_esn(int'(word[1]), word[2] != 0);
+
+        OP_WAIT_HOST_READY: begin
+          waited = 0;
+          do begin
+            next_edge();
+            waited = waited + 1;
+            if (waited > int'(word[1]))
+              finish_run("host_tready did not rise");
+          end while (!host_tready);
+        end
+
+        default:
+          finish_run($sformatf("unknown operation %08h at line %0d of ops.hex", word[0], pc + 1));
+      endcase
+    end
+    finish_run("ops.hex has no end operation");
+  end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  always @(posedge core_clk) begin
+    if (watchdog_cycles > 0 && core_cycle > watchdog_cycles)
+      finish_run($sformatf("watchdog: run did not end within %0d cycles", watchdog_cycles));
+  end
+
+endmodule
