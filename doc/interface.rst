@@ -126,9 +126,10 @@ axil_rresp              out   2     OKAY (0) or SLVERR (2)
 
 A send is a header template of ``hdr_len`` bytes followed directly by
 ``payload_len`` bytes of TCP payload, with no padding between them. The first
-beat carries the sideband and must be full. Every beat but a send's last is
-full, except where section 3.4 asks the host to shorten one. ``host_tlast``
-marks the beat that holds the send's last byte.
+beat carries the sideband and must be full, and the second beat must hold the
+rest of the template, so it carries at least ``hdr_len - 64`` bytes. Every
+beat but a send's last is full, except where section 3.4 asks the host to
+shorten one. ``host_tlast`` marks the beat that holds the send's last byte.
 
 The template always has the layout below, with no IPv4 options. Offsets are
 bytes from the start of the send.
@@ -225,7 +226,8 @@ No host beat may hold the last payload byte of two segments. Where a full
 beat would, the host ends the beat after the first of those bytes, with a
 shorter ``host_tkeep``, and sends the rest in the next beat. With an MSS of
 64 or more this arises only where the send's last segment is shorter than
-64 bytes. The engine accepts a shortened beat at any point of a send.
+64 bytes. The engine accepts a shortened beat at any point of a send after the
+template.
 
 3.5 Throughput and header latency
 ---------------------------------
@@ -359,9 +361,10 @@ memories keep whatever they held. Both readies are low.
 
 ``host_tready`` falls as soon as ``core_rst_n`` falls, without waiting for a
 clock edge, and no host beat is accepted from then until the reset has been
-released and synchronised. The core logic stops two ``core_clk`` cycles after
-``core_rst_n`` falls, so ``cipher_tvalid`` may stay high for up to two more
-beats, each with a credit. Every send and segment inside the block is then
+released and synchronised. The assertion is synchronised too, and the core
+logic stops at the third rising edge of ``core_clk`` after ``core_rst_n``
+falls. The cipher port can therefore still present a beat at each of the
+first three edges after the fall, and each such beat takes a credit. Every send and segment inside the block is then
 lost, the status counters clear, and the ESNs already taken by lost segments
 are never used again.
 
@@ -376,16 +379,18 @@ also kept, so that both streams are closed cleanly afterwards:
   ``tkeep`` and ``tdata`` 0, ``cipher_tuser_abort`` 1 and the other sideband
   fields 0. It takes a credit like any beat.
 
-An AXI4-Lite access to the SA tables that is outstanding when the core reset
-is applied, or that starts while it is applied, completes with SLVERR. The
-configuration registers keep their values and stay accessible.
+An SA command that starts while the core is in reset, or that is still
+outstanding four ``core_clk`` cycles after ``core_rst_n`` falls, completes
+with SLVERR. A command that was in progress when the reset fell can complete
+either way, and a write command that ends with SLVERR may have been carried
+out. The configuration registers keep their values and stay accessible.
 
 6.3 Configuration reset alone
 -----------------------------
 
-The AXI4-Lite readies fall as soon as ``cfg_rst_n`` falls, the registers
-return to their reset values and any outstanding response is dropped. The
-core keeps running and traffic continues. An SA command that the core has
+The AXI4-Lite readies and response valids fall as soon as ``cfg_rst_n``
+falls, the registers return to their reset values and any outstanding
+response is dropped. The core keeps running and traffic continues. An SA command that the core has
 already taken completes in the core without a response. The credit counter
 keeps its value, and the next ``CREDIT_LIMIT`` write does not reload it.
 

@@ -4,6 +4,7 @@
 # Testbench cases and expected outputs for sublette-tso
 # ----------------------------------------------------------------------------
 
+import argparse
 import os
 import random
 import sys
@@ -269,7 +270,7 @@ class Run:
 
     # traffic
     def send(self, sa, mss, hdr_len, payload_len, actual=None, template=None, payload=None,
-             shorten=0.0, tlast_first=False, latency=True, note=False, rule=False):
+             shorten=0.0, header_cut=None, tlast_first=False, latency=True, note=False, rule=False):
         if actual is None:
             actual = payload_len
         if template is None:
@@ -285,10 +286,12 @@ class Run:
         if tlast_first:
             beats = [stream[:tm.BEAT_BYTES]]
         else:
-            cut = None
-            if shorten:
-                def cut(position, size):
-                    return self.rng.randint(1, size) if self.rng.random() < shorten else size
+            def cut(position, size):
+                if header_cut is not None and position == tm.BEAT_BYTES:
+                    return min(header_cut, size)
+                if shorten and position >= hdr_len and self.rng.random() < shorten:
+                    return self.rng.randint(1, size)
+                return size
             beats = tm.split_beats(stream, hdr_len, mss if valid else 0, cut)
             if valid:
                 tm.check_beats(beats, hdr_len, mss)
@@ -572,6 +575,13 @@ def sa_mix():
         mss = run.rng.choice((64, 536, 1400, 1460, 8192, run.rng.randint(64, 8192)))
         run.send(run.rng.choice(sas), mss, run.rng.choice(HEADER_LENGTHS),
                  run.rng.randint(1, 4500), shorten=0.05)
+    run.wait_quiet()
+
+    # Beat 1 ends exactly at the template's end or just after it
+    run.group("short_beat_in_header")
+    for index, header_cut in enumerate((42, 43, 46, 62, 63)):
+        hdr_len = (106, 106, 110, 126, 126)[index]
+        run.send(sas[index], 1400, hdr_len, 3000, header_cut=header_cut)
     run.wait_quiet()
 
     run.group("same_sa_back_to_back")
@@ -1032,7 +1042,9 @@ RUNS = (workload, short_sends, limits, malformed, sa_mix, esn_write, config, cre
 
 
 def main():
-    root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    root = parser.parse_args().out
     for build in RUNS:
         run = build()
         run.write_files(root)

@@ -195,7 +195,7 @@ def split_beats(stream, hdr_len, mss, shorten=None):
     """Cut a send into host beats as the host must present them.
 
     shorten(position, size) may return a smaller size for any beat after the
-    first, to exercise shortened beats anywhere in a send.
+    first, to exercise shortened beats anywhere after the template.
     """
     ends = segment_ends(hdr_len, mss, len(stream)) if mss > 0 else []
     beats = []
@@ -204,6 +204,8 @@ def split_beats(stream, hdr_len, mss, shorten=None):
         size = min(BEAT_BYTES, len(stream) - position)
         if position > 0 and shorten is not None:
             size = shorten(position, size)
+            if position == BEAT_BYTES:
+                size = max(size, min(hdr_len - BEAT_BYTES, len(stream) - position))
         inside = [end for end in ends if position <= end < position + size]
         if len(inside) >= 2:
             size = inside[0] - position + 1
@@ -212,10 +214,16 @@ def split_beats(stream, hdr_len, mss, shorten=None):
     return beats
 
 
+def stream_length_of(beats):
+    return sum(len(beat) for beat in beats)
+
+
 def check_beats(beats, hdr_len, mss):
     """Host-side rules of a send, so that the cases never break them."""
     if len(beats[0]) != BEAT_BYTES:
         raise ValueError("first beat of a send must be full")
+    if len(beats) > 1 and BEAT_BYTES + len(beats[1]) < min(hdr_len, stream_length_of(beats)):
+        raise ValueError("the second beat of a send must hold the rest of the template")
     stream_length = sum(len(beat) for beat in beats)
     ends = segment_ends(hdr_len, mss, stream_length)
     position = 0

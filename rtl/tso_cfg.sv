@@ -228,24 +228,28 @@ module tso_cfg (
   // Write response
   // --------------------------------------------------------------------------
 
+  // The response valids drop with the readies at the reset pin's fall,
+  // because an AXI4-Lite slave must hold them low during reset.
+  logic bvalid_q;
   logic respond;
   logic bvalid_next;
   logic address_held_next;
   logic data_held_next;
   assign respond           = (execute & !command_start) | command_done | command_cut;
-  assign bvalid_next       = (axil_bvalid & !axil_bready) | respond;
+  assign bvalid_next       = (bvalid_q & !axil_bready) | respond;
+  assign axil_bvalid       = bvalid_q & early_n;
   assign address_held_next = (address_held | address_take) & !execute;
   assign data_held_next    = (data_held | data_take) & !execute;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      axil_bvalid  <= 1'b0;
+      bvalid_q     <= 1'b0;
       address_held <= 1'b0;
       data_held    <= 1'b0;
       awready_q    <= 1'b0;
       wready_q     <= 1'b0;
     end else begin
-      axil_bvalid  <= bvalid_next;
+      bvalid_q     <= bvalid_next;
       address_held <= address_held_next;
       data_held    <= data_held_next;
       awready_q    <= !address_held_next & !bvalid_next & !busy_next;
@@ -264,6 +268,7 @@ module tso_cfg (
   // --------------------------------------------------------------------------
 
   logic        arready_q;
+  logic        rvalid_q;
   logic        read_take;
   logic        rvalid_next;
   logic [13:0] read_address;
@@ -273,7 +278,8 @@ module tso_cfg (
   assign axil_arready = arready_q & early_n;
   assign read_take    = axil_arvalid & axil_arready;
   assign read_address = axil_araddr[15:2];
-  assign rvalid_next  = (axil_rvalid & !axil_rready) | read_take;
+  assign rvalid_next  = (rvalid_q & !axil_rready) | read_take;
+  assign axil_rvalid  = rvalid_q & early_n;
 
   always_comb begin
     read_known = 1'b1;
@@ -301,10 +307,10 @@ module tso_cfg (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      axil_rvalid <= 1'b0;
+      rvalid_q    <= 1'b0;
       arready_q   <= 1'b0;
     end else begin
-      axil_rvalid <= rvalid_next;
+      rvalid_q    <= rvalid_next;
       arready_q   <= !rvalid_next;
     end
   end

@@ -14,7 +14,8 @@ module tso_host_rx #(
   // cycle either way, so its threshold keeps one cycle of margin.
   parameter int HOLD_THRESHOLD   = 10,
   parameter int LATENCY_BOUND    = 10,
-  parameter int PIPELINE_LATENCY = 10
+  parameter int PIPELINE_LATENCY = 10,
+  parameter int MISMATCH_CYCLES  = 140
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -317,13 +318,43 @@ module tso_host_rx #(
   logic [8:0] free_started;
   logic [8:0] free_base;
 
+  // A send whose length disagrees with its sideband has segments that were
+  // never counted, so the port is then taken as busy for a whole largest
+  // segment. Counting it any higher than the truth would hold the port for good.
+  logic        counting;
+  logic [17:0] send_bytes;
+  logic [17:0] send_total;
+  logic        mismatch;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      counting <= 1'b0;
+    end else if (load) begin
+      counting <= 1'b1;
+    end else if (port_valid && port_last) begin
+      counting <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      send_bytes <= 18'(port_count);
+      send_total <= 18'(port_hdr_len) + 18'(port_payload_len);
+    end else if (port_valid) begin
+      send_bytes <= send_bytes + 18'(port_count);
+    end
+  end
+
+  assign mismatch = counting & port_valid & port_last & (send_bytes + 18'(port_count) != send_total);
+
   assign owed_added = owed + (advance ? {1'b0, beats_current} : 9'd0);
   assign owed_after = (owed_added != 9'd0) ? owed_added - {8'd0, cipher_beat} : 9'd0;
 
   // A segment's first beat leaves after its pipeline or after the previous
   // segment, whichever is later
   assign free_started = (free_cycles > 9'(PIPELINE_LATENCY - 1)) ? free_cycles : 9'(PIPELINE_LATENCY - 1);
-  assign free_base    = advance ? free_started + {1'b0, beats_current} : free_cycles;
+  assign free_base    = mismatch ? 9'(MISMATCH_CYCLES)
+                      : advance ? free_started + {1'b0, beats_current} : free_cycles;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -53,7 +53,9 @@ module tso_seq_alloc (
   logic        command_read_key;
   logic        command_read_counter;
 
-  assign command_pending = (sa_req_toggle != sa_ack_toggle) & !command_busy;
+  // The two sides clear their toggles at different edges when the
+  // configuration domain is reset, so no command is taken during that reset.
+  assign command_pending = (sa_req_toggle != sa_ack_toggle) & !command_busy & cfg_rst_n;
 
   assign issue_segment = rst_n & !issued_last & alloc_valid;
   assign issue_command = rst_n & !issued_last & !alloc_valid & command_pending;

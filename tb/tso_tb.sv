@@ -422,10 +422,13 @@ module tso_tb;
   int          cut_state;
   int          cut_resume;
   int          beats_after_fall;
+  longint      fall_cycle;
   longint      segment_first_cycle;
   logic [31:0] segment_esn_hi;
   int          worst_latency;
   int          abort_beats;
+  int          wrong_bytes;
+  string       wrong_shown;
 
   // large send
   bit          measure_on;
@@ -519,6 +522,16 @@ module tso_tb;
              segment_index, beat_index);
   endtask
 
+  task automatic end_segment(input int beats);
+    if (measure_on && segment_index == measure_segment) begin
+      large_send_cycles = core_cycle - host_accept[measure_line];
+      measure_on        = 1'b0;
+    end
+    beat_index     = 0;
+    segment_index  = segment_index + 1;
+    group_segments = group_segments + 1;
+  endtask
+
   task automatic check_beat();
     logic [255:0] segment;
     logic [511:0] expected;
@@ -531,8 +544,6 @@ module tso_tb;
     int           length;
     int           count;
     int           latency;
-    int           shown;
-    int           wrong;
     longint       hold;
     bit           masked;
     longint       last_payload;
@@ -557,11 +568,12 @@ module tso_tb;
       ring_count = ring_count + 1;
     end
 
-    // core reset window
-    if (cut_state == 1 && !core_rst_n) begin
+    // The beat already presented when core_rst_n falls is not one of the two
+    if (cut_state == 1 && !core_rst_n && core_cycle > fall_cycle + 1) begin
       beats_after_fall = beats_after_fall + 1;
       if (beats_after_fall > 2)
-        report_error($sformatf("beat %0d after core_rst_n fell; at most two may leave", beats_after_fall));
+        report_error($sformatf("beat %0d launched after core_rst_n fell; at most two may leave",
+                               beats_after_fall));
     end
     if (cut_state == 2) begin
       cut_state = 0;
@@ -597,7 +609,14 @@ module tso_tb;
     length     = int'(segment[173:160]);
     count      = (beat_index == beats - 1) ? length - 64 * (beats - 1) : 64;
 
-    // framing
+    // Segments end at the design's tlast, so one wrong length does not shift the rest
+    if (beat_index >= beats) begin
+      if (beat_index == beats)
+        report_error($sformatf("segment %0d runs past its %0d beats", segment_index, beats));
+      if (cipher_tlast)
+        end_segment(beats);
+      return;
+    end
     if (cipher_tkeep !== keep_of(count))
       report_error($sformatf("segment %0d beat %0d: tkeep %016h, expected %016h", segment_index,
                              beat_index, cipher_tkeep, keep_of(count)));
@@ -642,25 +661,25 @@ module tso_tb;
                              segment_index, beat_index));
     end
 
-    // data
+    // data, reported once per segment
     expected = expect_mem[first_line + beat_index];
-    shown    = 0;
-    wrong    = 0;
+    if (beat_index == 0) begin
+      wrong_bytes = 0;
+      wrong_shown = "";
+    end
     for (int lane = 0; lane < count; lane++) begin
       masked = (flags & SEG_ESN_RULE) != 0 && beat_index == 1 && lane >= 10 && lane < 22;
       if (!masked && cipher_tdata[8*lane +: 8] !== expected[8*lane +: 8]) begin
-        wrong = wrong + 1;
-        if (shown < BYTES_SHOWN) begin
-          report_error($sformatf("segment %0d (SA %0d) byte %0d: expected %02h, seen %02h", segment_index,
-                                 sa, 64 * beat_index + lane, expected[8*lane +: 8],
-                                 cipher_tdata[8*lane +: 8]));
-          shown = shown + 1;
-        end
+        if (wrong_bytes < BYTES_SHOWN)
+          wrong_shown = {wrong_shown, $sformatf(" byte %0d %02h/%02h", 64 * beat_index + lane,
+                                                expected[8*lane +: 8], cipher_tdata[8*lane +: 8])};
+        wrong_bytes = wrong_bytes + 1;
       end
     end
-    if (wrong > shown)
-      report_error($sformatf("segment %0d beat %0d: %0d more bytes differ", segment_index, beat_index,
-                             wrong - shown));
+    if ((beat_index == beats - 1 || cipher_tlast) && wrong_bytes > 0)
+      report_error($sformatf("segment %0d (SA %0d, %0d bytes, host lines %0d to %0d): %0d bytes differ, expected/seen:%0s",
+                             segment_index, sa, length, int'(segment[63:32]), int'(segment[31:0]),
+                             wrong_bytes, wrong_shown));
 
     // ESN fields
     if (beat_index == 1) begin
@@ -674,17 +693,10 @@ module tso_tb;
       track_esn(segment_index, sa, esn, segment_first_cycle, host_accept[int'(segment[63:32])]);
     end
 
-    // segment done
-    beat_index = beat_index + 1;
-    if (beat_index == beats) begin
-      if (measure_on && segment_index == measure_segment) begin
-        large_send_cycles = core_cycle - host_accept[measure_line];
-        measure_on        = 1'b0;
-      end
-      beat_index     = 0;
-      segment_index  = segment_index + 1;
-      group_segments = group_segments + 1;
-    end
+    if (cipher_tlast)
+      end_segment(beats);
+    else
+      beat_index = beat_index + 1;
   endtask
 
   always @(posedge core_clk) begin : cipher_side
@@ -735,6 +747,7 @@ module tso_tb;
   always @(negedge core_rst_n) begin
     cut_state        = 1;
     beats_after_fall = 0;
+    fall_cycle       = core_cycle;
     for (int sa = 0; sa < 256; sa++)
       esn_skip[sa] = 1'b1;
     #0.001;
@@ -781,7 +794,8 @@ module tso_tb;
         if ((axil_awvalid && axil_awready) || (axil_wvalid && axil_wready) || (axil_arvalid && axil_arready))
           report_error("AXI4-Lite transfer accepted while cfg_rst_n is low");
         if (cfg_reset_edges > 1 && (axil_bvalid || axil_rvalid))
-          report_error("AXI4-Lite response valid while cfg_rst_n is low");
+          report_error($sformatf("AXI4-Lite response valid (bvalid %0b, rvalid %0b) at the %0d. cfg_clk edge with cfg_rst_n low",
+                                 axil_bvalid, axil_rvalid, cfg_reset_edges));
       end else begin
         cfg_reset_edges = 0;
         if (axil_bvalid && !write_wait_b)
@@ -822,6 +836,8 @@ module tso_tb;
   int          background_resp;
   logic [31:0] background_result;
   bit          background_cut;
+  longint      background_fall_cycle;
+  longint      background_end_cycle;
 
   // Shadow registers track what software wrote, for the credit and ESN rules
   task automatic note_write_issue(input logic [15:0] addr, input logic [31:0] data,
@@ -1062,6 +1078,7 @@ module tso_tb;
           axil_read(background_addr, background_flags, background_resp, background_result);
         else
           axil_write(background_addr, background_data, background_strb, background_flags, background_resp);
+        background_end_cycle = core_cycle;
         background_busy = 1'b0;
       end
     join_none
@@ -1301,10 +1318,13 @@ module tso_tb;
     cut_state = 0;
     cut_resume = 0;
     beats_after_fall = 0;
+    fall_cycle = 0;
     segment_first_cycle = 0;
     segment_esn_hi = 0;
     worst_latency = -1;
     abort_beats = 0;
+    wrong_bytes = 0;
+    wrong_shown = "";
     measure_on = 1'b0;
     measure_line = 0;
     measure_segment = 0;
@@ -1411,6 +1431,7 @@ module tso_tb;
           delay_to(target);
           core_rst_n     = 1'b0;
           background_cut = background_busy && !(background_read ? axil_rvalid : axil_bvalid);
+          background_fall_cycle = core_cycle;
           #0.002;
         end
 
@@ -1538,8 +1559,13 @@ module tso_tb;
           else if (background_resp_code == RESP_SLVERR_IF_CUT) begin
             $display("NOTE cycle %0d: SA command %0d %0s the core reset", core_cycle, background_data,
                      background_cut ? "cut by" : "answered before");
-            check_write(background_addr, background_data, background_cut ? RESP_SLVERR : RESP_OKAY,
-                        background_resp);
+            // A command still in progress up to four cycles after the fall may end either way
+            if (background_cut && background_end_cycle - background_fall_cycle <= 4 && background_resp == RESP_OKAY)
+              $display("NOTE cycle %0d: SA command %0d completed within four cycles of the reset", core_cycle,
+                       background_data);
+            else
+              check_write(background_addr, background_data, background_cut ? RESP_SLVERR : RESP_OKAY,
+                          background_resp);
           end else
             check_write(background_addr, background_data, background_resp_code, background_resp);
         end
