@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module tso #(
-  parameter int DESC_DEPTH = 16
+  parameter int DESC_DEPTH = 8
 ) (
   // Clocks, resets and scan
   input  logic           core_clk,

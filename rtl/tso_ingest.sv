@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module tso_ingest #(
-  parameter int DESC_DEPTH = 16
+  parameter int DESC_DEPTH = 8
 ) (
   input  logic            clk,
   input  logic            rst_n,
