@@ -349,6 +349,8 @@ module tso_ingest #(
 
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] read_pointer_next;
+  desc_t                   head_next;
   desc_t                   queue_entry [DESC_DEPTH];
 
   for (genvar entry = 0; entry < DESC_DEPTH; entry++) begin : g_entry
@@ -378,14 +380,23 @@ module tso_ingest #(
       if (sum_valid) begin
         write_pointer <= (write_pointer == POINTER_BITS'(DESC_DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
-      if (desc_pop) begin
-        read_pointer <= (read_pointer == POINTER_BITS'(DESC_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
-      end
+      read_pointer <= read_pointer_next;
       queue_count <= queue_count + COUNT_BITS'(sum_valid) - COUNT_BITS'(desc_pop);
     end
   end
 
+  // Registered head
+  // The head entry is copied into a register as the pointer moves, so the
+  // rebuilder's arithmetic starts from a flop and not from the entry select.
+  assign read_pointer_next = !desc_pop ? read_pointer
+                           : (read_pointer == POINTER_BITS'(DESC_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+  assign head_next         = (sum_valid && write_pointer == read_pointer_next) ? complete
+                           : queue_entry[read_pointer_next];
+
+  always_ff @(posedge clk) begin
+    desc <= head_next;
+  end
+
   assign desc_valid = queue_count != '0;
-  assign desc       = queue_entry[read_pointer];
 
 endmodule
