@@ -270,7 +270,8 @@ class Run:
 
     # traffic
     def send(self, sa, mss, hdr_len, payload_len, actual=None, template=None, payload=None,
-             shorten=0.0, header_cut=None, tlast_first=False, latency=True, note=False, rule=False):
+             shorten=0.0, header_cut=None, tlast_first=False, latency=True, note=False, rule=False,
+             decoy=False):
         if actual is None:
             actual = payload_len
         if template is None:
@@ -309,7 +310,7 @@ class Run:
             self.host.append(word)
         self.send_beats += len(beats)
         sideband = ((sa & 0xFF) << 24) | ((hdr_len & 0x7F) << 16) | (mss & 0x3FFF)
-        self.op(OP_SEND, first_line, len(beats), sideband, payload_len & 0x1FFFF)
+        self.op(OP_SEND, first_line, len(beats), sideband, payload_len & 0x1FFFF, int(decoy))
 
         def line_of(offset):
             line = 0
@@ -556,6 +557,16 @@ def malformed():
     run.wait_quiet()
     run.check_counters()
 
+    # Sends that end with the template's last byte are counted but give no segment
+    run.group("template_only")
+    for hdr_len, mss, payload_len in ((106, 1400, 600), (126, 64, 2000), (114, 8192, 1)):
+        run.send(1, mss, hdr_len, payload_len, actual=0)
+        good()
+        run.send(2, mss, hdr_len, 300, actual=0)
+        run.send(1, mss, hdr_len, 200)
+    run.wait_quiet()
+    run.check_counters()
+
     run.group("malformed_readback")
     run.sa_read_counter(1)
     run.sa_read_counter(2)
@@ -577,6 +588,14 @@ def sa_mix():
                  run.rng.randint(1, 4500), shorten=0.05)
     run.wait_quiet()
 
+    # Beats after the first carry the valid sideband of other sends
+    run.group("decoy_sideband")
+    for index in range(16):
+        mss = run.rng.choice((64, 536, 1400, 8192, run.rng.randint(64, 8192)))
+        run.send(run.rng.choice(sas), mss, run.rng.choice(HEADER_LENGTHS),
+                 run.rng.randint(1, 4500), shorten=0.05, decoy=index % 4 != 3)
+    run.wait_quiet()
+
     # Beat 1 ends exactly at the template's end or just after it
     run.group("short_beat_in_header")
     for index, header_cut in enumerate((42, 43, 46, 62, 63)):
@@ -585,8 +604,8 @@ def sa_mix():
     run.wait_quiet()
 
     run.group("same_sa_back_to_back")
-    for _ in range(6):
-        run.send(42, 512, 118, run.rng.randint(600, 2000))
+    for index in range(6):
+        run.send(42, 512, 118, run.rng.randint(600, 2000), decoy=index % 2 == 1)
     run.wait_quiet()
 
     run.group("sa_readback")
@@ -703,6 +722,23 @@ def config():
         run.write(tm.REG_SA_SALT, value, flags=flags)
         run.read(tm.REG_SA_SALT, flags=flags & 0xE)
     run.read(tm.REG_ID, flags=0x8)
+
+    # Every response waits seven cycles for its ready, after one of the other kind
+    run.group("held_responses")
+    held = 0xE
+    run.write(tm.REG_SA_INDEX, 3, flags=held)
+    run.write(0x0030, 0x0BADF00D, flags=held)
+    run.write(tm.REG_SA_SPI, 0x13579BDF, flags=held)
+    run.write(tm.REG_SA_COMMAND, 0, flags=held)
+    run.write(tm.REG_SA_COMMAND, tm.CMD_READ_KEY, flags=held)
+    run.write(tm.REG_SA_COMMAND, 7, flags=held | AXI_W_FIRST)
+    run.write(tm.REG_SA_SALT, 0x2468ACE0, flags=held | AXI_AW_FIRST)
+    run.write(0x4000, 0x0BADF00D, flags=held | AXI_AW_FIRST)
+    run.read(tm.REG_SA_SPI, flags=held)
+    run.read(0x0060, mask=0, flags=held)
+    run.read(tm.REG_ID, flags=held)
+    run.read(0xFFFC, mask=0, flags=held)
+    run.read(tm.REG_SA_SALT, flags=held)
 
     for parity, name in ((0, "sa_table_phase_a"), (1, "sa_table_phase_b")):
         run.group(name)
@@ -998,6 +1034,8 @@ def command_reset():
     run.write(tm.REG_SA_SPI, 0x0BAD0BAD)
     run.write(tm.REG_SA_COMMAND, tm.CMD_WRITE_KEY)
     run.write(tm.REG_SA_COMMAND, tm.CMD_READ_COUNTER)
+    run.write(tm.REG_SA_INDEX, 2, flags=0xE)
+    run.write(tm.REG_SA_COMMAND, tm.CMD_READ_KEY, flags=0xE)
     run.read(tm.REG_ID)
     run.read(tm.REG_CREDIT_LIMIT)
     run.read(tm.REG_SA_SPI)

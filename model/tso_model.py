@@ -366,11 +366,13 @@ class TsoModel:
         self.send_count += 1
         if len(stream) != hdr_len + payload_len:
             self.length_error_count += 1
-        if len(stream) <= hdr_len:
-            raise ValueError("a send without payload bytes is not defined")
+        if len(stream) < hdr_len:
+            raise ValueError("a send shorter than its template is not defined")
 
         template = stream[:hdr_len]
         payload = stream[hdr_len:]
+
+        # A send that ends with its template has no payload and gives no segment
         count = (len(payload) + mss - 1) // mss
         segments = []
         for number in range(count):

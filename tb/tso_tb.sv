@@ -79,12 +79,14 @@ module tso_tb;
   localparam int SEG_NOTE     = 4;
 
   // registers
+  localparam logic [15:0] REG_ID           = 16'h0000;
   localparam logic [15:0] REG_CREDIT_LIMIT = 16'h0004;
   localparam logic [15:0] REG_CREDIT_COUNT = 16'h0008;
   localparam logic [15:0] REG_SA_INDEX     = 16'h0040;
   localparam logic [15:0] REG_SA_ESN_LOW   = 16'h004C;
   localparam logic [15:0] REG_SA_ESN_HIGH  = 16'h0050;
   localparam logic [15:0] REG_SA_COMMAND   = 16'h0054;
+  localparam logic [15:0] REG_UNMAPPED     = 16'hFFF0;
 
   // ==========================================================================
   // Ports and design
@@ -290,6 +292,13 @@ module tso_tb;
     return (64'd1 << count) - 64'd1;
   endfunction
 
+  function automatic logic [31:0] xorshift(input logic [31:0] value);
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
   function automatic logic [31:0] merge_strobes(input logic [31:0] old_value,
                                                 input logic [31:0] new_value,
                                                 input logic [3:0]  strobes);
@@ -309,6 +318,7 @@ module tso_tb;
   int          queue_beats [SEND_QUEUE];
   logic [31:0] queue_side  [SEND_QUEUE];
   logic [31:0] queue_len   [SEND_QUEUE];
+  bit          queue_decoy [SEND_QUEUE];
   int          queue_head;
   int          queue_tail;
 
@@ -319,13 +329,45 @@ module tso_tb;
   bit          host_first;
   logic [31:0] host_side;
   logic [31:0] host_len;
+  bit          host_decoy;
   int          host_gap_percent;
   logic [31:0] host_random;
   bit          first_beat_taken;
 
+  // decoy sideband
+  logic [31:0] decoy_random;
+  logic [31:0] decoy_side;
+  logic [31:0] decoy_len;
+
   function automatic bit host_idle();
     return !host_active && queue_head == queue_tail && !host_tvalid;
   endfunction
+
+  // A decoy is the sideband of another queued send, with every field made
+  // valid and different from the open send's own, so that a design taking
+  // the sideband again after the first beat builds a wrong segment.
+  task automatic draw_decoy();
+    int sends;
+    decoy_random = xorshift(decoy_random);
+    sends        = queue_tail < SEND_QUEUE ? queue_tail : SEND_QUEUE;
+    decoy_side   = queue_side[decoy_random % sends];
+    decoy_len    = queue_len[decoy_random % sends];
+    if (decoy_side[31:24] == host_side[31:24])
+      decoy_side[31:24] = decoy_side[31:24] + 8'd1;
+    while (decoy_side[22:16] < 7'd106 || decoy_side[22:16] > 7'd126 || decoy_side[17:16] != 2'd2 ||
+           decoy_side[22:16] == host_side[22:16]) begin
+      decoy_random      = xorshift(decoy_random);
+      decoy_side[22:16] = 7'(106 + 4 * (decoy_random % 6));
+    end
+    while (decoy_side[13:0] < 14'd64 || decoy_side[13:0] > 14'd8192 || decoy_side[13:0] == host_side[13:0]) begin
+      decoy_random     = xorshift(decoy_random);
+      decoy_side[13:0] = 14'(64 + decoy_random % 8129);
+    end
+    while (decoy_len == 0 || decoy_len > 65536 || decoy_len[16:0] == host_len[16:0]) begin
+      decoy_random = xorshift(decoy_random);
+      decoy_len    = 1 + decoy_random % 65536;
+    end
+  endtask
 
   always @(posedge core_clk) begin : host_driver
     bit          handshake;
@@ -359,6 +401,7 @@ module tso_tb;
       host_left   = queue_beats[queue_head % SEND_QUEUE];
       host_side   = queue_side[queue_head % SEND_QUEUE];
       host_len    = queue_len[queue_head % SEND_QUEUE];
+      host_decoy  = queue_decoy[queue_head % SEND_QUEUE];
       host_first  = 1'b1;
       host_active = 1'b1;
       queue_head  = queue_head + 1;
@@ -366,9 +409,7 @@ module tso_tb;
 
     // present, holding a beat until it is taken
     if (!(host_tvalid && !handshake)) begin
-      host_random = host_random ^ (host_random << 13);
-      host_random = host_random ^ (host_random >> 17);
-      host_random = host_random ^ (host_random << 5);
+      host_random = xorshift(host_random);
       gap = (host_random % 100) < host_gap_percent;
       if (host_active && !gap) begin
         line  = host_mem[host_line];
@@ -382,6 +423,12 @@ module tso_tb;
           host_tuser_hdr_len     <= host_side[22:16];
           host_tuser_mss         <= host_side[13:0];
           host_tuser_payload_len <= host_len[16:0];
+        end else if (host_decoy) begin
+          draw_decoy();
+          host_tuser_sa          <= decoy_side[31:24];
+          host_tuser_hdr_len     <= decoy_side[22:16];
+          host_tuser_mss         <= decoy_side[13:0];
+          host_tuser_payload_len <= decoy_len[16:0];
         end else begin
           host_tuser_sa          <= ~host_side[31:24];
           host_tuser_hdr_len     <= ~host_side[22:16];
@@ -558,9 +605,7 @@ module tso_tb;
       report_error($sformatf("receiver buffer overflow: beat arrived with all %0d entries in use", capacity));
     else begin
       occupancy = occupancy + 1;
-      credit_random = credit_random ^ (credit_random << 13);
-      credit_random = credit_random ^ (credit_random >> 17);
-      credit_random = credit_random ^ (credit_random << 5);
+      credit_random = xorshift(credit_random);
       hold = policy_delay;
       if (policy_spread > 0)
         hold = hold + {32'd0, credit_random} % (policy_spread + 1);
@@ -867,6 +912,8 @@ module tso_tb;
 
   // A task waiting on an edge resumes before the design's flops of that edge
   // are evaluated, so the master samples at the edge and drives 1 ps after it.
+  // Address and data are changed once taken, so a slave that samples them
+  // again while its response is pending gives a wrong or unstable response.
   task automatic axil_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
                             input int flags, output int resp);
     int   epoch;
@@ -903,10 +950,13 @@ module tso_tb;
       if (address_taken) begin
         address_done = 1'b1;
         axil_awvalid = 1'b0;
+        axil_awaddr  = ~addr;
       end
       if (data_taken) begin
         data_done   = 1'b1;
         axil_wvalid = 1'b0;
+        axil_wdata  = ~data;
+        axil_wstrb  = ~strb;
       end
       if (address_done && !data_done)
         axil_wvalid = 1'b1;
@@ -988,6 +1038,7 @@ module tso_tb;
       end
     end while (!taken);
     axil_arvalid = 1'b0;
+    axil_araddr  = addr[15:2] == 14'd0 ? REG_UNMAPPED : REG_ID;
     read_wait_r  = 1'b1;
     if ((flags & AXI_BACKGROUND) != 0)
       background_issued = 1'b1;
@@ -1297,8 +1348,12 @@ module tso_tb;
     host_first = 1'b0;
     host_side = 0;
     host_len = 0;
+    host_decoy = 1'b0;
     host_gap_percent = 0;
     host_random = 32'h2545F491;
+    decoy_random = 32'h6A09E667;
+    decoy_side = 0;
+    decoy_len = 0;
     first_beat_taken = 1'b0;
     capacity = 0;
     occupancy = 0;
@@ -1468,6 +1523,7 @@ module tso_tb;
           queue_beats[queue_tail % SEND_QUEUE] = int'(word[2]);
           queue_side[queue_tail % SEND_QUEUE]  = word[3];
           queue_len[queue_tail % SEND_QUEUE]   = word[4];
+          queue_decoy[queue_tail % SEND_QUEUE] = word[5][0];
           queue_tail = queue_tail + 1;
         end
 
