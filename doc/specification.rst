@@ -30,7 +30,7 @@ Item                   Value
 Process                ASAP7, routing and supply on M1 to M7
 Core clock             ``core_clk``, 943 ps (1.06 GHz)
 Configuration clock    ``cfg_clk``, 1886 ps, divided from ``core_clk``
-Standard cells         about 50,000 (estimate until the first synthesis)
+Standard cells         about 67,000 (first synthesis, section 12)
 Memories               ten single-port fakeram macros, 18,800.9 um2
 Core outline           about 252 x 194 um at 53% utilisation
 ====================== ======================================================
@@ -495,11 +495,11 @@ Clock net transition        110 ps 110 ps
 
 The ECO must keep to the following rules:
 
-* At most 4% of instances (about 2,000 at 50,000 cells) are added, resized
+* At most 4% of instances (about 2,700 at 67,000 cells) are added, resized
   or moved, and no instance moves more than 2 um.
 * The RTL, clock tree, pins, macros and flops are frozen.
 * B0 is proved equivalent to A0, with A0's final netlist as the reference.
-* Hold buffers stay under 8% of cell area, about 560 um2 at 7,000 um2.
+* Hold buffers stay under 8% of cell area, about 690 um2 at 8,600 um2.
 
 A0 is not closed to B0's figures, although its floorplan keeps free sites next
 to hold-critical endpoints. An ``SDFHx1`` at SS gives 110 ps into about 6.7 fF
@@ -514,9 +514,23 @@ hold-buffer area and changed-instance count are recorded in the runs record.
 
 The sizing parameter is ``DESC_DEPTH``, the number of descriptor queue
 entries, accepted from 8 to 24 with 16 planned. It is set once, after the
-first synthesis, to bring the cell count nearest 50,000. A descriptor is 196
-bits, so an entry costs about 600 cells in storage, load enables and read
-selection (estimate), and the range moves the count by about 4,800 cells
-either way. A 64 KB send holds at most two entries at a time, so the
-throughput is the same across the range. The value chosen and the cell count
-of the first synthesis are recorded in the runs record.
+first synthesis, to bring the cell count nearest 50,000. A 64 KB send holds at
+most two entries at a time, so the throughput is the same across the range.
+
+The first synthesis (ORFS at the slow corner, run ``synth-1`` of the runs
+record) measured the counts below. An entry costs about 525 cells, so the
+range moves the count by about 4,200 cells either way.
+
+============ ====== =============
+DESC_DEPTH   Cells  Cell area
+============ ====== =============
+16           70,890 9,210 um2
+8            66,690 8,567 um2
+============ ====== =============
+
+``DESC_DEPTH`` is therefore set to 8, the legal value nearest 50,000. The
+count is still a third above the planned figure, because every 512-bit stage
+of the datapath is a register of scan flops with only an inverted output, and
+inverters and buffers make up about a fifth of the cells. The planned size of
+the block is corrected to about 67,000 cells and 8,600 um2 of standard cells
+before scan, with the function unchanged.

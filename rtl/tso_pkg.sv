@@ -5,14 +5,6 @@
 
 package tso_pkg;
 
-  // Stream geometry
-  localparam int BEAT_BYTES   = 64;
-  localparam int BEAT_BITS    = 512;
-  localparam int HDR_BYTES    = 128;
-  localparam int HDR_SLOTS    = 64;
-  localparam int STAGE_SLOTS  = 4;
-  localparam int STAGE_LINES  = 128;
-
   // Descriptor limits
   localparam int MSS_MIN      = 64;
   localparam int MSS_MAX      = 8192;
