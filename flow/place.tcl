@@ -103,7 +103,11 @@ foreach chain $chains {
   set previous [$block findNet "scan_in\[$index\]"]
   foreach flop $flops {
     [$flop findITerm SI] connect $previous
-    set previous [[$flop findITerm QN] getNet]
+    set output [$flop findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block "scan_[$flop getName]"]
+    }
+    set previous [$output getNet]
   }
 
   # scan_out is tied low in the RTL through an output buffer or straight
@@ -148,7 +152,9 @@ unset_dont_touch [get_nets scan_en]
 buffer_ports
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
-repair_design
+
+# The margin leaves room for legalisation, which lengthens some nets.
+repair_design -slew_margin 10 -cap_margin 10
 global_connect
 detailed_placement
 write_db $build_dir/place.odb
@@ -215,6 +221,10 @@ if {$floating} {
 foreach fault $faults {
   puts "place: FAULT $fault"
 }
+
+# A faulty database is kept under another name, so that make runs the
+# stage again.
 if {[llength $faults]} {
+  file rename -force $build_dir/place.odb $build_dir/place.failed.odb
   error "place: [llength $faults] faults"
 }

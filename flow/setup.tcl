@@ -24,8 +24,8 @@ set slvt_limit         28.0
 
 # Core at the target aspect and utilisation, where utilisation is the cell
 # area after the scan swap plus the ten macros, over the core area.
-set core_width    269.244
-set core_height   207.090
+set core_width    265.734
+set core_height   204.390
 set core_margin   1.08
 set macro_halo    1.5
 set channel_width 18.0

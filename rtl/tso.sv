@@ -73,7 +73,7 @@ module tso #(
   logic                      beat_valid;
   logic                      beat_ready;
   logic            [511:0]   beat_data;
-  logic            [63:0]    beat_keep;
+  logic            [6:0]     beat_count;
   logic                      beat_last;
   logic                      beat_first;
   logic                      beat_ok;
@@ -84,7 +84,7 @@ module tso #(
   logic                      chunk_valid;
   logic                      chunk_ready;
   logic            [511:0]   chunk_data;
-  logic            [63:0]    chunk_keep;
+  logic            [6:0]     chunk_count;
   logic            [5:0]     chunk_start;
   logic            [13:0]    chunk_mss;
   logic                      chunk_send_first;
@@ -211,7 +211,7 @@ module tso #(
     .beat_valid             (beat_valid),
     .beat_ready             (beat_ready),
     .beat_data              (beat_data),
-    .beat_keep              (beat_keep),
+    .beat_count             (beat_count),
     .beat_last              (beat_last),
     .beat_first             (beat_first),
     .beat_ok                (beat_ok),
@@ -230,7 +230,7 @@ module tso #(
     .beat_valid            (beat_valid),
     .beat_ready            (beat_ready),
     .beat_data             (beat_data),
-    .beat_keep             (beat_keep),
+    .beat_count            (beat_count),
     .beat_last             (beat_last),
     .beat_first            (beat_first),
     .beat_ok               (beat_ok),
@@ -241,7 +241,7 @@ module tso #(
     .chunk_valid           (chunk_valid),
     .chunk_ready           (chunk_ready),
     .chunk_data            (chunk_data),
-    .chunk_keep            (chunk_keep),
+    .chunk_count           (chunk_count),
     .chunk_start           (chunk_start),
     .chunk_mss             (chunk_mss),
     .chunk_send_first      (chunk_send_first),
@@ -265,7 +265,7 @@ module tso #(
     .chunk_valid        (chunk_valid),
     .chunk_ready        (chunk_ready),
     .chunk_data         (chunk_data),
-    .chunk_keep         (chunk_keep),
+    .chunk_count        (chunk_count),
     .chunk_start        (chunk_start),
     .chunk_mss          (chunk_mss),
     .chunk_send_first   (chunk_send_first),

@@ -37,7 +37,7 @@ module tso_host_rx #(
   output logic         beat_valid,
   input  logic         beat_ready,
   output logic [511:0] beat_data,
-  output logic [63:0]  beat_keep,
+  output logic [6:0]   beat_count,
   output logic         beat_last,
   output logic         beat_first,
   output logic         beat_ok,
@@ -51,7 +51,7 @@ module tso_host_rx #(
 
   typedef struct packed {
     logic [511:0] data;
-    logic [63:0]  keep;
+    logic [6:0]   count;
     logic         last;
     logic         first;
     logic         ok;
@@ -69,6 +69,7 @@ module tso_host_rx #(
   logic         port_valid;
   logic [511:0] port_data;
   logic [63:0]  port_keep;
+  logic [6:0]   port_count;
   logic         port_last;
   logic [7:0]   port_sa;
   logic [13:0]  port_mss;
@@ -88,6 +89,7 @@ module tso_host_rx #(
   always_ff @(posedge clk) begin
     port_data        <= host_tdata;
     port_keep        <= host_tkeep;
+    port_count       <= keep_count(host_tkeep);
     port_last        <= host_tlast;
     port_sa          <= host_tuser_sa;
     port_mss         <= host_tuser_mss;
@@ -101,12 +103,13 @@ module tso_host_rx #(
 
   // in_send survives a core reset alone, so the rest of a send cut by it is
   // recognised and dropped through its last beat.
-  logic in_send;
-  logic orphan;
-  logic port_first;
-  logic port_forward;
-  logic port_ok;
-  logic expecting_first;
+  logic        in_send;
+  logic        orphan;
+  logic        port_first;
+  logic        port_forward;
+  logic        port_ok;
+  logic [13:0] first_size;
+  logic        expecting_first;
 
   always_ff @(posedge clk) begin
     if (both_rst) begin
@@ -129,15 +132,23 @@ module tso_host_rx #(
   assign expecting_first = port_valid ? port_last : !in_send;
 
   // Descriptor check
-  assign port_ok = (port_mss >= 14'(MSS_MIN)) && (port_mss <= 14'(MSS_MAX))
-                && (port_hdr_len >= 7'(HDR_LEN_MIN)) && (port_hdr_len <= 7'(HDR_LEN_MAX))
-                && (port_hdr_len[1:0] == 2'd2)
-                && (port_payload_len != 17'd0) && (port_payload_len <= 17'(PAYLOAD_MAX))
-                && !port_last;
+  // Checked at the port, so that ingest and the tracker start from flops
+  always_ff @(posedge clk) begin
+    port_ok <= (host_tuser_mss >= 14'(MSS_MIN)) && (host_tuser_mss <= 14'(MSS_MAX))
+            && (host_tuser_hdr_len >= 7'(HDR_LEN_MIN)) && (host_tuser_hdr_len <= 7'(HDR_LEN_MAX))
+            && (host_tuser_hdr_len[1:0] == 2'd2)
+            && (host_tuser_payload_len != 17'd0) && (host_tuser_payload_len <= 17'(PAYLOAD_MAX))
+            && !host_tlast;
+    first_size <= (host_tuser_payload_len <= {3'd0, host_tuser_mss}) ? host_tuser_payload_len[13:0] : host_tuser_mss;
+  end
 
   // --------------------------------------------------------------------------
   // Skid buffer
   // --------------------------------------------------------------------------
+
+  // Every beat from the port register is written into the free entry, and
+  // only the pointer waits for the downstream ready. The entry enables then
+  // do not hang on the long ready path from the staging buffer.
 
   beat_t       port_beat;
   beat_t       out_beat;
@@ -151,7 +162,7 @@ module tso_host_rx #(
   logic        buffered;
 
   assign port_beat.data        = port_data;
-  assign port_beat.keep        = port_keep;
+  assign port_beat.count       = port_count;
   assign port_beat.last        = port_last;
   assign port_beat.first       = port_first;
   assign port_beat.ok          = port_ok;
@@ -184,13 +195,13 @@ module tso_host_rx #(
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (port_forward) begin
       entry[write_pointer] <= port_beat;
     end
   end
 
   assign beat_data        = out_beat.data;
-  assign beat_keep        = out_beat.keep;
+  assign beat_count       = out_beat.count;
   assign beat_last        = out_beat.last;
   assign beat_first       = out_beat.first;
   assign beat_ok          = out_beat.ok;
@@ -222,7 +233,6 @@ module tso_host_rx #(
 
   logic               track_beat;
   logic               load;
-  logic        [6:0]  port_count;
   logic        [63:0] keep_seen;
   logic        [5:0]  distance_low;
   logic               below_64;
@@ -232,7 +242,6 @@ module tso_host_rx #(
   logic               advance;
   logic               step;
   logic        [5:0]  overshoot;
-  logic        [13:0] first_size;
   logic        [13:0] size_following;
   logic        [16:0] rest_following;
   logic        [7:0]  beats_next;
@@ -240,7 +249,6 @@ module tso_host_rx #(
 
   assign track_beat   = port_valid & tracking;
   assign load         = port_first & port_ok;
-  assign port_count   = keep_count(port_keep);
   assign keep_seen    = track_beat ? port_keep : 64'd0;
   assign distance_low = distance[5:0];
   assign below_64     = distance < 20'sd64;
@@ -253,7 +261,6 @@ module tso_host_rx #(
   assign step      = advance | priming;
   assign overshoot = distance_low - port_count[5:0];
 
-  assign first_size     = (port_payload_len <= {3'd0, port_mss}) ? port_payload_len[13:0] : port_mss;
   assign size_following = (rest > {3'd0, send_mss}) ? send_mss : rest[13:0];
   assign rest_following = (rest > {3'd0, send_mss}) ? rest - {3'd0, send_mss} : 17'd0;
   assign beats_next     = beat_total(send_hdr_len, next_size);

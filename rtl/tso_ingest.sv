@@ -13,7 +13,7 @@ module tso_ingest #(
   input  logic            beat_valid,
   output logic            beat_ready,
   input  logic [511:0]    beat_data,
-  input  logic [63:0]     beat_keep,
+  input  logic [6:0]      beat_count,
   input  logic            beat_last,
   input  logic            beat_first,
   input  logic            beat_ok,
@@ -25,7 +25,7 @@ module tso_ingest #(
   output logic            chunk_valid,
   input  logic            chunk_ready,
   output logic [511:0]    chunk_data,
-  output logic [63:0]     chunk_keep,
+  output logic [6:0]      chunk_count,
   output logic [5:0]      chunk_start,
   output logic [13:0]     chunk_mss,
   output logic            chunk_send_first,
@@ -76,11 +76,9 @@ module tso_ingest #(
   logic        capacity_ok;
   logic        first_stall;
   logic        accept;
-  logic [6:0]  beat_count;
   logic [17:0] byte_total;
   logic [16:0] byte_count_next;
 
-  assign beat_count   = keep_count(beat_keep);
   assign first_beat   = beat_valid & beat_first;
   assign open_beat    = beat_valid & !beat_first & active;
   assign template_beat = open_beat & expect_template;
@@ -90,7 +88,7 @@ module tso_ingest #(
 
   // Payload chunk
   assign chunk_data       = beat_data;
-  assign chunk_keep       = beat_keep;
+  assign chunk_count      = beat_count;
   assign chunk_start      = expect_template ? send_hdr_len[5:0] : 6'd0;
   assign chunk_mss        = send_mss;
   assign chunk_send_first = first_chunk_pending;

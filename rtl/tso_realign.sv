@@ -11,7 +11,7 @@ module tso_realign (
   input  logic         chunk_valid,
   output logic         chunk_ready,
   input  logic [511:0] chunk_data,
-  input  logic [63:0]  chunk_keep,
+  input  logic [6:0]   chunk_count,
   input  logic [5:0]   chunk_start,
   input  logic [13:0]  chunk_mss,
   input  logic         chunk_send_first,
@@ -78,7 +78,7 @@ module tso_realign (
   assign new_segment   = !segment_open;
   assign first_of_send = chunk_send_first & !second_pass;
   assign segment_left  = segment_open ? remaining : chunk_mss;
-  assign end_position  = keep_count(chunk_keep);
+  assign end_position  = chunk_count;
   assign left_small    = segment_left < 14'd64;
   assign left_line     = segment_left <= 14'd64;
   assign reach         = {1'b0, start} + segment_left[6:0];
