@@ -34,7 +34,7 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 early: $(TSO_BUILD)/place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(TSO_BUILD)/place.odb --out build/signoff/early

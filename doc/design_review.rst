@@ -8,8 +8,8 @@ sublette-tso design review
 ==========================
 
 Before design work began, the architecture plan of sublette-tso was reviewed
-against the requirements by reviewers who had no part in it and were given
-only the requirements and the plan. Concrete cases were worked through the
+independently against the requirements, with only the requirements and the
+plan as input. Concrete cases were worked through the
 plan step by step and its budgets were recomputed, and a fault was reported
 only where a failing case could be shown. The first reading grouped its
 findings by kind: ordinary operation (O), limits, errors and mode changes (L)
@@ -24,150 +24,217 @@ fixed.
 ===========
 
 Each finding is listed below with its failing case, its severity, the fix and
-the bench run or flow run that covers it. A run marked planned has not been
-made yet.
+the bench runs or flow runs that cover it. A bench run is one test of the
+testbench, selected by its name, and it reports each of its check groups on a
+line of its own. A run marked planned has not been made yet.
 
-+------+----------------------------------------+----------+--------------------------------------+------------------------------+
-| ID   | Failing case                           | Severity | Fix                                  | Covered by                   |
-+======+========================================+==========+======================================+==============================+
-| O1   | A 64 KB send at an MSS of 1,400 with   | high     | The host input holds ``host_tready`` | bench runs ``workload`` and  |
-|      | credits returned at once. The host     |          | low before a segment's last payload  | ``latency``, worst header    |
-|      | gains about two cycles a segment on    |          | beat until the merge is within       | latency over all segments at |
-|      | the cipher port (21.9 beats in, 24     |          | 8 cycles of that segment's header.   | MSS 1,400 and 8,192          |
-|      | out), so from segment 2 on the header  |          | The condition of an idle cipher port |                              |
-|      | leaves 11 to 13 cycles after the last  |          | was removed, and every segment is    |                              |
-|      | payload beat.                          |          | measured.                            |                              |
-+------+----------------------------------------+----------+--------------------------------------+------------------------------+
-| O2   | A one-segment send of 50 payload bytes | medium   | The staging buffer forwards a read   | bench run ``short_sends``,   |
-|      | into an idle port. Staging write,      |          | of a line still in its write         | one-segment sends of 1 to    |
-|      | macro write, read, read register, zone |          | register. The latency table counts   | 64 payload bytes with the    |
-|      | crossing and two shifter stages put    |          | the zone-crossing register and comes | latency checked per segment  |
-|      | the first beat at cycle 9 to 10, with  |          | to 9 of the 10 cycles.               |                              |
-|      | no room left for arbitration.          |          |                                      |                              |
-+------+----------------------------------------+----------+--------------------------------------+------------------------------+
-| O3   | Fakeram signal pins are on M4 at the   | medium   | The floorplan was redrawn (B4). The  | CI floorplan check           |
-|      | west edge, so an unmirrored west macro |          | west macro of each pair is placed MY | (orientation and pin sides), |
-|      | faces away from its channel. M5 and M7 |          | and the east one R0, and the         | and planned: first global    |
-|      | run north to south, so a bus over a    |          | floorplan script and a CI check hold | route                        |
-|      | macro column has only M6.              |          | this.                                |                              |
-+------+----------------------------------------+----------+--------------------------------------+------------------------------+
-| L1   | SA 5 streams at ESN 1,000. The         | high     | The allocator is the only writer of  | bench run ``sa_counter``,    |
-|      | allocator reads 1,000, a counter write |          | the counter table. A counter write   | counter writes during        |
-|      | of 0x1_0000_0000 lands a cycle later   |          | is assembled into one 64-bit command | back-to-back segments of     |
-|      | and the allocator writes 1,001 over    |          | that enters the allocator pipeline   | that SA with each ESN        |
-|      | it. With 32-bit half writes and no     |          | and replaces the forwarding register | checked against the model    |
-|      | write mask, a read-merge-write races   |          | on an SA match. The interface states |                              |
-|      | the allocator and 1,001 goes out       |          | which segment first uses the written |                              |
-|      | twice, a GCM nonce reuse.              |          | value.                               |                              |
-+------+----------------------------------------+----------+--------------------------------------+------------------------------+
-| L2   | A one-cycle read-valid pulse launched  | medium   | Each request and response between    | bench run ``sa_phases``,     |
-|      | on a core edge that coincides with a   |          | the domains is a level or a toggle   | SA-table reads and writes    |
-|      | ``cfg_clk`` edge is not sampled, so    |          | held until acknowledged.             | granted at both phases of    |
-|      | RVALID stays low and about half of the |          |                                      | ``cfg_clk``                  |
-|      | SA-table reads hang. A request held    |          |                                      |                              |
-|      | for one ``cfg_clk`` cycle is granted   |          |                                      |                              |
-|      | twice in the core.                     |          |                                      |                              |
-+------+----------------------------------------+----------+--------------------------------------+------------------------------+
-| L3   | ``core_rst_n`` falls 300 ps after an   | medium   | Each ready output is gated by its    | bench run ``resets``, each   |
-|      | edge at which ``host_tvalid`` and      |          | domain's synchronised reset, which   | reset alone in mid-traffic   |
-|      | ``host_tready`` are high. The          |          | asserts asynchronously. The path is  | with no transfer accepted    |
-|      | synchronously reset ready flop is      |          | bounded by ``set_max_delay``.        | from the reset edge on       |
-|      | still high at the next edge, and the   |          |                                      |                              |
-|      | beat is accepted and lost. The         |          |                                      |                              |
-|      | AXI4-Lite readies fail in the same way |          |                                      |                              |
-|      | in a configuration reset.              |          |                                      |                              |
-+------+----------------------------------------+----------+--------------------------------------+------------------------------+
-| L4   | A core reset of 4 cycles with 20 of 24 | high     | The credit counter and its input     | bench run ``credits_reset``, |
-|      | credits unreturned. Restarting the     |          | flop are cleared only while both     | a core reset in mid-segment  |
-|      | counter from the register gives 44     |          | resets are asserted, and they count  | with credits outstanding,    |
-|      | credits for a 24-beat buffer, and      |          | returns through a core reset. The    | then a full send checked     |
-|      | restarting from 0 deadlocks.           |          | interface states how the segment cut | against the receiver's space |
-|      |                                        |          | by the reset ends.                   |                              |
-+------+----------------------------------------+----------+--------------------------------------+------------------------------+
-| L5   | An ESN read waits for the SA-table     | high     | The configuration slave watches the  | bench run ``sa_reset`` (core |
-|      | port when ``core_rst_n`` falls. The    |          | core's synchronised reset and ends   | reset during a pending       |
-|      | core-side request is cleared and no    |          | an outstanding access with SLVERR.   | SA-table access), and bench  |
-|      | response comes, and a late response    |          | Responses carry the request toggle,  | run ``resets`` (access in    |
-|      | could complete the next access.        |          | so a stale one is discarded.         | the first cycle after each   |
-|      |                                        |          |                                      | reset)                       |
-+------+----------------------------------------+----------+--------------------------------------+------------------------------+
-| B1   | At SS an SDFHx1 reaches 110 ps at      | high     | No bus crosses a macro (B4). In A0 a | planned: routed A0 (slew     |
-|      | about 6.7 fF and 150 ps at 9.6 fF, and |          | long flop-driven net is driven by a  | histogram of nets between    |
-|      | a 40 um net is 7.6 to 8.5 fF. About    |          | strong flop or by a buffer beside    | 110 and 150 ps at SS), and   |
-|      | 2,200 such nets pass A0 but would each |          | it, and the flow repairs slew with a | planned: B0 ECO              |
-|      | need a buffer in B0, about 4% of       |          | margin.                              | (changed-instance count)     |
-|      | instances before any hold fix.         |          |                                      |                              |
-+------+----------------------------------------+----------+--------------------------------------+------------------------------+
-| B2   | Sign-off holds port-path registers     | high     | No register on a port path is        | planned: routed A0 (clocks   |
-|      | within 30 ps of their mean clock       |          | clock-gated. Those registers load    | check of sign-off), and a CI |
-|      | arrival at every corner. An ICGx1 adds |          | through enable multiplexers.         | check that no port-path      |
-|      | 33 to 93 ps at SS and scales           |          |                                      | register is behind a clock   |
-|      | differently at FF, so gated wall       |          |                                      | gate                         |
-|      | registers cannot sit beside the        |          |                                      |                              |
-|      | ungated valid and credit flops.        |          |                                      |                              |
-+------+----------------------------------------+----------+--------------------------------------+------------------------------+
-| B3   | About 2,270 macro inputs need 50 ps of | high     | Each macro is clocked about 50 ps    | planned: routed A0 and       |
-|      | hold. At FF a scan flop gives 38 ps    |          | ahead of its driving registers from  | planned: B0 ECO (hold-buffer |
-|      | from clock to output, so each input    |          | a buffer above the leaves. The write | area and slack at FF)        |
-|      | needs 20 to 35 ps more, 330 to 830 um2 |          | paths keep about 700 ps of setup     |                              |
-|      | of buffers or 5 to 12% of cell area    |          | slack, and the read paths gain       |                              |
-|      | before any other hold fix, against     |          | 50 ps.                               |                              |
-|      | B0's 8%.                               |          |                                      |                              |
-+------+----------------------------------------+----------+--------------------------------------+------------------------------+
-| B4   | In the first floorplan the staging     | medium   | The macros sit along the north and   | planned: first placement     |
-|      | macros formed a column over 168 of the |          | south edges as mirrored pairs, with  | (congestion estimate), and   |
-|      | 194 um height. About 1,130 nets had to |          | channels opening into a west-to-east | planned: first global route  |
-|      | cross it on M6 alone, about 70% of the |          | datapath band, so no bus crosses a   | (overflow)                   |
-|      | tracks left after straps, and each     |          | macro.                               |                              |
-|      | needed a flop at the column edge.      |          |                                      |                              |
-+------+----------------------------------------+----------+--------------------------------------+------------------------------+
-| B5   | Sign-off limits clock-pin slew to      | medium   | The tree is built and repaired to    | planned: routed A0 (clocks   |
-|      | 60 ps at TT, about 1.5 times faster    |          | 90 ps at SS, each macro clock pin    | check of sign-off)           |
-|      | than SS. A 100 ps leaf at SS, legal    |          | has a buffer of its own, and the     |                              |
-|      | under the planned 110 ps, reads about  |          | flow reports clock slew at TT.       |                              |
-|      | 65 ps at TT and fails.                 |          |                                      |                              |
-+------+----------------------------------------+----------+--------------------------------------+------------------------------+
-| R1   | A core reset alone clears the core's   | high     | Both toggles of every request pair   | bench run ``review_cases``,  |
-|      | acknowledge toggle but not the request |          | are cleared by a reset of either     | directed test (case 1)       |
-|      | toggle, so after the reset the core    |          | domain, so no reset creates or       |                              |
-|      | sees a request and executes the last   |          | replays a request.                   |                              |
-|      | SA command again. A replayed counter   |          |                                      |                              |
-|      | write rewinds the ESN, and sequence    |          |                                      |                              |
-|      | numbers are used twice.                |          |                                      |                              |
-+------+----------------------------------------+----------+--------------------------------------+------------------------------+
-| R2   | A core reset alone in mid-send and     | high     | In-send and in-segment flags are     | bench run ``review_cases``,  |
-|      | mid-segment. The rest of the open host |          | kept through a reset of one domain.  | directed test (case 2), and  |
-|      | send is taken as a new send's          |          | The host beats of an open send are   | bench run ``resets``         |
-|      | template, and the open cipher segment  |          | dropped through ``host_tlast``, and  |                              |
-|      | never gets ``cipher_tlast`` and runs   |          | an abort beat closes the open cipher |                              |
-|      | into the next one.                     |          | segment.                             |                              |
-+------+----------------------------------------+----------+--------------------------------------+------------------------------+
-| R3   | The asynchronous assertion of a reset  | high     | The assertion is synchronised too,   | bench run ``review_cases``,  |
-|      | lands anywhere in the cycle and        |          | by two more flops. Every synchronous | directed test (case 3), and  |
-|      | reaches the synchronous resets of      |          | reset, credit update and SRAM enable | planned: routed A0 (reset    |
-|      | different flops on either side of a    |          | comes from that timed signal, and    | paths timed)                 |
-|      | clock edge, so a credit update, an     |          | only the readies use the early one.  |                              |
-|      | SRAM write or a counter is half reset. |          |                                      |                              |
-+------+----------------------------------------+----------+--------------------------------------+------------------------------+
-| R4   | After a configuration reset alone,     | high     | The counter is loaded only by the    | bench run ``review_cases``,  |
-|      | software writes ``CREDIT_LIMIT``       |          | first ``CREDIT_LIMIT`` write after a | directed test (case 4), and  |
-|      | again. Reloading the counter from it   |          | reset of both domains.               | bench run ``credits_reset``  |
-|      | adds credits that the receiver does    |          |                                      |                              |
-|      | not have, and the cipher lanes         |          |                                      |                              |
-|      | overflow.                              |          |                                      |                              |
-+------+----------------------------------------+----------+--------------------------------------+------------------------------+
-| R5   | MSS 100, a 106-byte header and         | medium   | Fixed in the interface. The host     | bench run ``review_cases``,  |
-|      | 130 payload bytes. The last payload    |          | ends such a beat at the segment      | directed test (case 5), and  |
-|      | bytes of both segments fall in host    |          | boundary with a shorter              | bench run ``short_sends``    |
-|      | beat 3, and the realigner can close    |          | ``host_tkeep``, and the realigner    |                              |
-|      | only one segment a cycle.              |          | accepts a shortened beat at any      |                              |
-|      |                                        |          | point of a send.                     |                              |
-+------+----------------------------------------+----------+--------------------------------------+------------------------------+
-| R6   | The input learns where a send ends     | high     | ``host_tuser_payload_len`` is added  | bench run ``review_cases``,  |
-|      | only at ``host_tlast``, so it cannot   |          | to the sideband, so the input knows  | directed test (case 6), and  |
-|      | tell which beat ends the last segment. |          | in advance which beats can end a     | bench run ``workload``       |
-|      | The hold on ``host_tready`` must then  |          | segment. A send whose length         |                              |
-|      | stall before every beat, or the last   |          | disagrees is counted in              |                              |
-|      | segment's header can miss the 10-cycle |          | ``LENGTH_ERROR_COUNT``.              |                              |
-|      | bound.                                 |          |                                      |                              |
-+------+----------------------------------------+----------+--------------------------------------+------------------------------+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - A 64 KB send at an MSS of 1,400 with credits returned at once. The host
+       gains about two cycles a segment on the cipher port (21.9 beats in, 24
+       out), so from segment 2 on the header leaves 11 to 13 cycles after the
+       last payload beat.
+     - high
+     - The host input holds ``host_tready`` low before a segment's last payload
+       beat until the merge is within 8 cycles of that segment's header. The
+       condition of an idle cipher port was removed, and every segment is
+       measured.
+     - bench run ``workload`` (groups ``large_send_mss1400``,
+       ``large_send_mss8192``)
+   * - O2
+     - A one-segment send of 50 payload bytes into an idle port. Staging write,
+       macro write, read, read register, zone crossing and two shifter stages
+       put the first beat at cycle 9 to 10, with no room left for arbitration.
+     - medium
+     - The staging buffer forwards a read of a line still in its write
+       register. The latency table counts the zone-crossing register and comes
+       to 9 of the 10 cycles.
+     - bench run ``short_sends`` (groups ``one_segment_1_to_64_bytes``,
+       ``segment_64_latency``, ``segment_65_latency``)
+   * - O3
+     - Fakeram signal pins are on M4 at the west edge, so an unmirrored west
+       macro faces away from its channel. M5 and M7 run north to south, so a
+       bus over a macro column has only M6.
+     - medium
+     - The floorplan was redrawn (B4). The west macro of each pair is placed MY
+       and the east one R0, and the floorplan script and a CI check hold this.
+     - CI floorplan check (orientation and pin sides), first placement (run
+       place-1) for the macro orientations, and first global route (planned)
+   * - L1
+     - SA 5 streams at ESN 1,000. The allocator reads 1,000, a counter write of
+       0x1_0000_0000 lands a cycle later and the allocator writes 1,001 over
+       it. With 32-bit half writes and no write mask, a read-merge-write races
+       the allocator and 1,001 goes out twice, a GCM nonce reuse.
+     - high
+     - The allocator is the only writer of the counter table. A counter write
+       is assembled into one 64-bit command that enters the allocator pipeline
+       and replaces the forwarding register on an SA match. The interface
+       states which segment first uses the written value.
+     - bench run ``esn_write`` (groups ``counter_write_in_flight``,
+       ``counter_write_two_sas``)
+   * - L2
+     - A one-cycle read-valid pulse launched on a core edge that coincides with
+       a ``cfg_clk`` edge is not sampled, so RVALID stays low and about half of
+       the SA-table reads hang. A request held for one ``cfg_clk`` cycle is
+       granted twice in the core.
+     - medium
+     - Each request and response between the domains is a level or a toggle
+       held until acknowledged.
+     - bench run ``config`` (groups ``sa_table_phase_a``, ``sa_table_phase_b``)
+   * - L3
+     - ``core_rst_n`` falls 300 ps after an edge at which ``host_tvalid`` and
+       ``host_tready`` are high. The synchronously reset ready flop is still
+       high at the next edge, and the beat is accepted and lost. The AXI4-Lite
+       readies fail in the same way in a configuration reset.
+     - medium
+     - Each ready output is gated by its domain's synchronised reset, which
+       asserts asynchronously. The path is bounded by ``set_max_delay``.
+     - bench run ``core_reset`` (groups ``core_reset_mid_send``,
+       ``host_ready_at_core_reset``) and bench run ``cfg_reset`` (group
+       ``cfg_reset_mid_traffic``)
+   * - L4
+     - A core reset of 4 cycles with 20 of 24 credits unreturned. Restarting
+       the counter from the register gives 44 credits for a 24-beat buffer, and
+       restarting from 0 deadlocks.
+     - high
+     - The credit counter and its input flop are cleared only while both resets
+       are asserted, and they count returns through a core reset. The interface
+       states how the segment cut by the reset ends.
+     - bench run ``core_reset`` (groups ``credit_count_across_reset``,
+       ``reset_offset_-400ps``, ``reset_offset_-150ps``,
+       ``reset_offset_-40ps``, ``reset_offset_+40ps``, ``reset_offset_+150ps``,
+       ``reset_offset_+400ps``)
+   * - L5
+     - An ESN read waits for the SA-table port when ``core_rst_n`` falls. The
+       core-side request is cleared and no response comes, and a late response
+       could complete the next access.
+     - high
+     - The configuration slave watches the core's synchronised reset and ends
+       an outstanding access with SLVERR. Responses carry the request toggle,
+       so a stale one is discarded.
+     - bench run ``command_reset`` (groups ``core_reset_pending_command``,
+       ``access_during_core_reset``, ``access_after_core_reset``,
+       ``access_after_both_resets``) and bench run ``cfg_reset`` (group
+       ``access_after_cfg_reset``)
+   * - B1
+     - At SS an SDFHx1 reaches 110 ps at about 6.7 fF and 150 ps at 9.6 fF, and
+       a 40 um net is 7.6 to 8.5 fF. About 2,200 such nets pass A0 but would
+       each need a buffer in B0, about 4% of instances before any hold fix.
+     - high
+     - No bus crosses a macro (B4). In A0 a long flop-driven net is driven by a
+       strong flop or by a buffer beside it, and the flow repairs slew with a
+       margin.
+     - routed A0 (planned) for the slew histogram of nets between 110 and 150
+       ps at SS, and B0 ECO (planned) for the changed-instance count
+   * - B2
+     - Sign-off holds port-path registers within 30 ps of their mean clock
+       arrival at every corner. An ICGx1 adds 33 to 93 ps at SS and scales
+       differently at FF, so gated wall registers cannot sit beside the ungated
+       valid and credit flops.
+     - high
+     - No register on a port path is clock-gated. Those registers load through
+       enable multiplexers.
+     - routed A0 (planned) for the clocks check of sign-off, and the CI
+       floorplan check
+   * - B3
+     - About 2,270 macro inputs need 50 ps of hold. At FF a scan flop gives 38
+       ps from clock to output, so each input needs 20 to 35 ps more, 330 to
+       830 um2 of buffers or 5 to 12% of cell area before any other hold fix,
+       against B0's 8%.
+     - high
+     - Each macro is clocked about 50 ps ahead of its driving registers from a
+       buffer above the leaves. The write paths keep about 700 ps of setup
+       slack, and the read paths gain 50 ps.
+     - routed A0 and B0 ECO (both planned) for the hold-buffer area and the
+       slack at FF
+   * - B4
+     - In the first floorplan the staging macros formed a column over 168 of
+       the 194 um height. About 1,130 nets had to cross it on M6 alone, about
+       70% of the tracks left after straps, and each needed a flop at the
+       column edge.
+     - medium
+     - The macros sit along the north and south edges as mirrored pairs, with
+       channels opening into a west-to-east datapath band, so no bus crosses a
+       macro.
+     - first placement (run place-1) for the congestion estimate, and first
+       global route (planned) for the overflow
+   * - B5
+     - Sign-off limits clock-pin slew to 60 ps at TT, about 1.5 times faster
+       than SS. A 100 ps leaf at SS, legal under the planned 110 ps, reads
+       about 65 ps at TT and fails.
+     - medium
+     - The tree is built and repaired to 90 ps at SS, each macro clock pin has
+       a buffer of its own, and the flow reports clock slew at TT.
+     - routed A0 (planned) for the clocks check of sign-off
+   * - R1
+     - A core reset alone clears the core's acknowledge toggle but not the
+       request toggle, so after the reset the core sees a request and executes
+       the last SA command again. A replayed counter write rewinds the ESN, and
+       sequence numbers are used twice.
+     - high
+     - Both toggles of every request pair are cleared by a reset of either
+       domain, so no reset creates or replays a request.
+     - bench run ``command_reset`` (groups ``core_reset_no_replay_even``,
+       ``core_reset_no_replay_odd``) and bench run ``cfg_reset`` (groups
+       ``cfg_reset_no_false_req_odd``, ``cfg_reset_no_false_req_even``)
+   * - R2
+     - A core reset alone in mid-send and mid-segment. The rest of the open
+       host send is taken as a new send's template, and the open cipher segment
+       never gets ``cipher_tlast`` and runs into the next one.
+     - high
+     - In-send and in-segment flags are kept through a reset of one domain. The
+       host beats of an open send are dropped through ``host_tlast``, and an
+       abort beat closes the open cipher segment.
+     - bench run ``core_reset`` (groups ``core_reset_mid_send``,
+       ``core_reset_after_last_beat``)
+   * - R3
+     - The asynchronous assertion of a reset lands anywhere in the cycle and
+       reaches the synchronous resets of different flops on either side of a
+       clock edge, so a credit update, an SRAM write or a counter is half
+       reset.
+     - high
+     - The assertion is synchronised too, by two more flops. Every synchronous
+       reset, credit update and SRAM enable comes from that timed signal, and
+       only the readies use the early one.
+     - bench run ``core_reset`` (groups ``reset_offset_-400ps``,
+       ``reset_offset_-150ps``, ``reset_offset_-40ps``, ``reset_offset_+40ps``,
+       ``reset_offset_+150ps``, ``reset_offset_+400ps``,
+       ``credit_count_across_reset``), and the crossings check of the full
+       sign-off run (planned)
+   * - R4
+     - After a configuration reset alone, software writes ``CREDIT_LIMIT``
+       again. Reloading the counter from it adds credits that the receiver does
+       not have, and the cipher lanes overflow.
+     - high
+     - The counter is loaded only by the first ``CREDIT_LIMIT`` write after a
+       reset of both domains.
+     - bench run ``cfg_reset`` (group ``credit_limit_rewrite``)
+   * - R5
+     - MSS 100, a 106-byte header and 130 payload bytes. The last payload bytes
+       of both segments fall in host beat 3, and the realigner can close only
+       one segment a cycle.
+     - medium
+     - Fixed in *sublette-tso interface*, sections 3.1 and 3.4. The host ends
+       such a beat at the segment boundary with a shorter ``host_tkeep``. The
+       second beat of a send must hold the rest of the template, and a
+       shortened beat is accepted anywhere after the template.
+     - bench run ``short_sends`` (group ``send_1405_at_mss1400``) and bench run
+       ``sa_mix`` (group ``short_beat_in_header``)
+   * - R6
+     - The input learns where a send ends only at ``host_tlast``, so it cannot
+       tell which beat ends the last segment. The hold on ``host_tready`` must
+       then stall before every beat, or the last segment's header can miss the
+       10-cycle bound.
+     - high
+     - ``host_tuser_payload_len`` is added to the sideband, so the input knows
+       in advance which beats can end a segment. A send whose length disagrees
+       is counted in ``LENGTH_ERROR_COUNT``.
+     - bench run ``workload`` (group ``segment_46_latency``)

@@ -177,6 +177,7 @@ module tso_seq_alloc (
   logic [63:0] forward_esn;
   logic        forward_match;
   logic [63:0] current_esn;
+  logic [63:0] current_next;
   logic        forward_load;
 
   assign counter_read   = issue_segment | (issue_command & command_read_counter);
@@ -199,6 +200,10 @@ module tso_seq_alloc (
   // Forward and increment
   assign forward_match = forward_valid & (forward_sa == stage2_sa);
   assign current_esn   = forward_match ? forward_esn : counter_q;
+
+  // Both sources are incremented before the select, so the SA compare and
+  // the 64-bit carry run side by side in the one-cycle loop.
+  assign current_next  = forward_match ? forward_esn + 64'd1 : counter_q + 64'd1;
   assign forward_load  = stage2_valid & (stage2_segment | stage2_set_counter);
 
   always_ff @(posedge clk) begin
@@ -214,7 +219,7 @@ module tso_seq_alloc (
   always_ff @(posedge clk) begin
     if (forward_load) begin
       forward_sa  <= stage2_sa;
-      forward_esn <= stage2_set_counter ? command_esn : current_esn + 64'd1;
+      forward_esn <= stage2_set_counter ? command_esn : current_next;
     end
   end
 
