@@ -2,14 +2,15 @@
 # congestion.py
 # Probabilistic routing congestion estimate from placement
 # ----------------------------------------------------------------------------
+
+# Usage: openroad -python flow/congestion.py DATABASE [--png MAP.png]
 #
-# Run as: openroad -python flow/congestion.py DATABASE [--png MAP.png]
-#
-# The estimate follows "Probabilistic Congestion Prediction" (Westra,
-# Bartels, Groeneveld), sections 2 and 3. Every net is broken into two-pin
-# connections by a minimum spanning tree, and each connection is spread over
-# its one-bend (L) and two-bend (Z) routes. Capacity is counted from the
-# routing tracks on M2 to M7, less supply wires and macro obstructions.
+# The method is that of the paper "Probabilistic Congestion Prediction",
+# sections 2 and 3. Every net is cut into two-pin connections by a minimum
+# spanning tree, and each connection is spread over its one-bend (L) and
+# two-bend (Z) routes, with L taking the share alpha. Capacity is counted
+# from the routing tracks on M2 to M7, less supply wires and macro
+# obstructions. Blockage usage is not handed to neighbouring buckets.
 
 import argparse
 import os

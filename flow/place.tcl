@@ -156,7 +156,10 @@ set_max_fanout $max_fanout [current_design]
 # The margin leaves room for legalisation, which lengthens some nets.
 repair_design -slew_margin 10 -cap_margin 10
 global_connect
-detailed_placement
+
+# Repair can drop a buffer over a macro, up to 42 um from the nearest row,
+# so the legaliser may move cells up to 200 rows.
+detailed_placement -max_displacement {500 200}
 write_db $build_dir/place.odb
 
 # ----------------------------------------------------------------------------
