@@ -68,7 +68,6 @@ module tso_host_rx #(
   logic         tready_q;
   logic         port_valid;
   logic [511:0] port_data;
-  logic [63:0]  port_keep;
   logic [6:0]   port_count;
   logic         port_last;
   logic [7:0]   port_sa;
@@ -88,7 +87,6 @@ module tso_host_rx #(
 
   always_ff @(posedge clk) begin
     port_data        <= host_tdata;
-    port_keep        <= host_tkeep;
     port_count       <= keep_count(host_tkeep);
     port_last        <= host_tlast;
     port_sa          <= host_tuser_sa;
@@ -108,7 +106,6 @@ module tso_host_rx #(
   logic        port_first;
   logic        port_forward;
   logic        port_ok;
-  logic [13:0] first_size;
   logic        expecting_first;
 
   always_ff @(posedge clk) begin
@@ -139,7 +136,6 @@ module tso_host_rx #(
             && (host_tuser_hdr_len[1:0] == 2'd2)
             && (host_tuser_payload_len != 17'd0) && (host_tuser_payload_len <= 17'(PAYLOAD_MAX))
             && !host_tlast;
-    first_size <= (host_tuser_payload_len <= {3'd0, host_tuser_mss}) ? host_tuser_payload_len[13:0] : host_tuser_mss;
   end
 
   // --------------------------------------------------------------------------
@@ -233,7 +229,10 @@ module tso_host_rx #(
 
   logic               track_beat;
   logic               load;
-  logic        [63:0] keep_seen;
+  logic               keep_at;
+  logic               payload_short;
+  logic        [13:0] first_size;
+  logic        [7:0]  beats_less;
   logic        [5:0]  distance_low;
   logic               below_64;
   logic               below_128;
@@ -249,7 +248,11 @@ module tso_host_rx #(
 
   assign track_beat   = port_valid & tracking;
   assign load         = port_first & port_ok;
-  assign keep_seen    = track_beat ? port_keep : 64'd0;
+  assign payload_short = port_payload_len <= {3'd0, port_mss};
+  assign first_size    = payload_short ? port_payload_len[13:0] : port_mss;
+
+  // tkeep is a run of ones, so a bit of it is a compare with the count
+  assign keep_at      = {1'b0, distance_low} < port_count;
   assign distance_low = distance[5:0];
   assign below_64     = distance < 20'sd64;
   assign below_128    = distance < 20'sd128;
@@ -257,7 +260,7 @@ module tso_host_rx #(
   assign below_256    = distance < 20'sd256;
 
   // Segment end inside the beat in the port register
-  assign advance   = track_beat & (below_64 | (below_128 & port_keep[distance_low]));
+  assign advance   = track_beat & (below_64 | (below_128 & keep_at));
   assign step      = advance | priming;
   assign overshoot = distance_low - port_count[5:0];
 
@@ -295,12 +298,14 @@ module tso_host_rx #(
       send_mss     <= port_mss;
       send_hdr_len <= port_hdr_len;
       next_size    <= first_size;
-      rest         <= port_payload_len - {3'd0, first_size};
+      rest         <= payload_short ? 17'd0 : port_payload_len - {3'd0, port_mss};
       has_next     <= 1'b1;
-      distance     <= 20'(port_hdr_len) + 20'(first_size) - 20'sd1;
+      distance     <= payload_short ? 20'(port_hdr_len) + 20'(port_payload_len) - 20'sd1
+                                    : 20'(port_hdr_len) + 20'(port_mss) - 20'sd1;
     end else begin
       if (step) begin
         beats_current <= beats_next;
+        beats_less    <= beats_next - 8'd1;
         owed_limit    <= 10'(HOLD_THRESHOLD) - 10'(beats_next);
         free_limit    <= 10'(LATENCY_BOUND + 1) - 10'(beats_next);
         start_ok      <= 10'(PIPELINE_LATENCY - 1) + 10'(beats_next) <= 10'(LATENCY_BOUND + 1);
@@ -320,10 +325,8 @@ module tso_host_rx #(
   // Cipher port estimates
   // --------------------------------------------------------------------------
 
-  logic [8:0] owed_added;
   logic [8:0] owed_after;
   logic [8:0] free_started;
-  logic [8:0] free_base;
 
   // A send whose length disagrees with its sideband has segments that were
   // never counted, so the port is then taken as busy for a whole largest
@@ -354,14 +357,29 @@ module tso_host_rx #(
 
   assign mismatch = counting & port_valid & port_last & (send_bytes + 18'(port_count) != send_total);
 
-  assign owed_added = owed + (advance ? {1'b0, beats_current} : 9'd0);
-  assign owed_after = (owed_added != 9'd0) ? owed_added - {8'd0, cipher_beat} : 9'd0;
+  // Both outcomes of a segment end are summed before the select, because
+  // advance settles late. A segment has at least two beats, so a count that
+  // takes one never reaches zero here.
+  logic [8:0] owed_plus;
+  logic [8:0] owed_plus_sent;
+  logic [8:0] owed_sent;
+  logic [8:0] free_advance;
+  logic [8:0] free_down;
+  logic [8:0] free_next;
+
+  assign owed_plus      = owed + {1'b0, beats_current};
+  assign owed_plus_sent = owed + {1'b0, beats_less};
+  assign owed_sent      = (owed != 9'd0) ? owed - {8'd0, cipher_beat} : 9'd0;
+  assign owed_after     = !advance   ? owed_sent
+                        : cipher_beat ? owed_plus_sent : owed_plus;
 
   // A segment's first beat leaves after its pipeline or after the previous
   // segment, whichever is later
   assign free_started = (free_cycles > 9'(PIPELINE_LATENCY - 1)) ? free_cycles : 9'(PIPELINE_LATENCY - 1);
-  assign free_base    = mismatch ? 9'(MISMATCH_CYCLES)
-                      : advance ? free_started + {1'b0, beats_current} : free_cycles;
+  assign free_advance = free_started + {1'b0, beats_less};
+  assign free_down    = (free_cycles != 9'd0) ? free_cycles - 9'd1 : 9'd0;
+  assign free_next    = mismatch ? 9'(MISMATCH_CYCLES - 1)
+                      : advance  ? free_advance : free_down;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -369,7 +387,7 @@ module tso_host_rx #(
       free_cycles <= 9'd0;
     end else begin
       owed        <= owed_after;
-      free_cycles <= (free_base != 9'd0) ? free_base - 9'd1 : 9'd0;
+      free_cycles <= free_next;
     end
   end
 
@@ -388,8 +406,8 @@ module tso_host_rx #(
   logic within_one;
   logic within_two;
 
-  assign within_one = below_128 | (below_192 & keep_seen[distance_low]);
-  assign within_two = below_192 | (below_256 & keep_seen[distance_low]);
+  assign within_one = below_128 | (below_192 & track_beat & keep_at);
+  assign within_two = below_192 | (below_256 & track_beat & keep_at);
 
   always_comb begin
     risky = 1'b0;

@@ -384,12 +384,17 @@ module tso_ingest #(
   end
 
   // Registered head
-  // The head entry is copied into a register as the pointer moves, so the
-  // rebuilder's arithmetic starts from a flop and not from the entry select.
-  assign read_pointer_next = !desc_pop ? read_pointer
-                           : (read_pointer == POINTER_BITS'(DESC_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
-  assign head_next         = (sum_valid && write_pointer == read_pointer_next) ? complete
-                           : queue_entry[read_pointer_next];
+  // The head entry is kept in a register. Its next value is chosen by
+  // desc_pop only at the end, because the pop settles late in the cycle.
+  logic [POINTER_BITS-1:0] read_pointer_plus;
+  desc_t                   head_step;
+
+  assign read_pointer_plus = (read_pointer == POINTER_BITS'(DESC_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+  assign read_pointer_next = desc_pop ? read_pointer_plus : read_pointer;
+  assign head_step         = (sum_valid && write_pointer == read_pointer_plus) ? complete
+                           : queue_entry[read_pointer_plus];
+  assign head_next         = desc_pop ? head_step
+                           : (sum_valid && write_pointer == read_pointer) ? complete : desc;
 
   always_ff @(posedge clk) begin
     desc <= head_next;
