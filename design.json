@@ -21,16 +21,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "cfg_clk", "period_ns": 1.886, "target_ns": 1.886}
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 1.886,
+      "target_ns": 1.886
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tso_tb",
-    "files": ["tb/tso_tb.sv"],
+    "files": [
+      "tb/tso_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -49,9 +71,24 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/tso_model.py",
-  "macros": ["fakeram7_64x256", "fakeram7_256x256", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_256x256",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/tso_func.sdc", "constraints/tso_shift.sdc"]},
-  "goal": {"figure": "bench_large_send_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/tso_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_large_send_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -21,7 +21,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 FLOW_COMMON = $(TSO_ROOT)/flow/setup.tcl
 
-.PHONY: synth floorplan place ci-flow check-floorplan congestion clean-flow
+.PHONY: synth floorplan place ci-flow check-floorplan congestion picture clean-flow
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -77,3 +77,10 @@ ci-flow: check-floorplan
 
 clean-flow:
 	rm -rf $(TSO_BUILD)
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+picture: $(TSO_BUILD)/place.odb
+	cd $(TSO_ROOT) && openroad -python -exit flow/picture.py $< $(TSO_BUILD)/place.png

@@ -158,7 +158,7 @@ repair_design -slew_margin 10 -cap_margin 10
 global_connect
 
 # Repair can drop a buffer over a macro, up to 42 um from the nearest row,
-# so the legaliser may move cells up to 200 rows.
+# so the legaliser's reach (in um) is widened beyond its default of 27 um.
 detailed_placement -max_displacement {500 200}
 write_db $build_dir/place.odb
 
