@@ -142,8 +142,9 @@ line of its own. A run marked planned has not been made yet.
      - high
      - No register on a port path is clock-gated. Those registers load through
        enable multiplexers.
-     - routed A0 (planned) for the clocks check of sign-off, and the CI
-       floorplan check
+     - routed A0 (planned) for the clocks check of sign-off, and a CI check
+       that no port-path register is behind a clock gate (planned, not written
+       yet)
    * - B3
      - About 2,270 macro inputs need 50 ps of hold. At FF a scan flop gives 38
        ps from clock to output, so each input needs 20 to 35 ps more, 330 to

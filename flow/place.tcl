@@ -160,6 +160,11 @@ global_connect
 # Repair can drop a buffer over a macro, up to 42 um from the nearest row,
 # so the legaliser's reach (in um) is widened beyond its default of 27 um.
 detailed_placement -max_displacement {500 200}
+
+# Setup repair by sizing, pin swaps and a few buffers, with a small margin
+# for the tree. Hold waits for the propagated clocks.
+repair_timing -setup -setup_margin 5 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+detailed_placement -max_displacement {500 200}
 write_db $build_dir/place.odb
 
 # ----------------------------------------------------------------------------

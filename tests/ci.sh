@@ -14,7 +14,7 @@ verdict() {
     local line
     line=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$1" | tail -1)
     echo "    $line"
-    [[ "$line" == "SIGNOFF PASS" || "$line" == "SIGNOFF OPEN" || "$line" == "SIGNOFF PARTIAL" ]]
+    [[ "$line" =~ ^SIGNOFF\ (PASS|OPEN|PARTIAL)\  ]]
 }
 
 record() {

@@ -1,0 +1,34 @@
+.. ---------------------------------------------------------------------------
+.. runs.rst
+.. Table of the runs of sublette-tso
+.. ---------------------------------------------------------------------------
+
+=================
+sublette-tso runs
+=================
+
+Every run that decided something is listed below, failed ones too. Slacks are
+at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 28 ps of setup
+uncertainty, with ideal clocks and placement parasitics until the clock tree
+exists. Hold is at the same corner with ideal clocks. Overflow is the global
+router's total, and area is the standard-cell area that OpenROAD reports.
+
+========= ================= ========= ========== ======= ======== ==== ===========
+Run       Stage reached     WNS       TNS        Hold    Overflow DRC  Cell area
+========= ================= ========= ========== ======= ======== ==== ===========
+synth-1   synthesis         none      none       none    none     none 8,567 um2
+place-1   global route      -373 ps   -252.6 ns  +14.9   0        none 12,384 um2
+place-1b  global route      -329 ps   -265.9 ns  +15.1   627      none 12,406 um2
+place-2   placement         -198 ps   -11.8 ns   +15.0   not run  none 11,299 um2
+PLACE3ROW
+========= ================= ========= ========== ======= ======== ==== ===========
+
+Run place-1b is the alternative macro arrangement of record place-1. No run
+has reached the clock tree, routing or DRC yet.
+
+The records are:
+
+* synth-1: first synthesis and the choice of ``DESC_DEPTH`` (synth-1.rst)
+* place-1: first placement and the macro arrangement (place-1.rst)
+* place-2: host input paths shortened (place-2.rst)
+PLACE3LINK
