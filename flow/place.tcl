@@ -161,9 +161,10 @@ global_connect
 # so the legaliser's reach (in um) is widened beyond its default of 27 um.
 detailed_placement -max_displacement {500 200}
 
-# Setup repair by sizing, pin swaps and a few buffers, with a small margin
-# for the tree. Hold waits for the propagated clocks.
-repair_timing -setup -setup_margin 5 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+# Setup repair with a small margin for the tree. Hold waits for the
+# propagated clocks. The new buffers need their supplies joined again.
+repair_timing -setup -setup_margin 10
+global_connect
 detailed_placement -max_displacement {500 200}
 write_db $build_dir/place.odb
 
