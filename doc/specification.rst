@@ -32,7 +32,7 @@ Core clock             ``core_clk``, 943 ps (1.06 GHz)
 Configuration clock    ``cfg_clk``, 1886 ps, divided from ``core_clk``
 Standard cells         about 67,000 (first synthesis, section 12)
 Memories               ten single-port fakeram macros, 18,800.9 um2
-Core outline           about 252 x 194 um at 53% utilisation
+Core outline           265.734 x 204.390 um at 53% utilisation
 ====================== ======================================================
 
 2. Units and pipeline
@@ -377,6 +377,14 @@ cells (estimate) and 18,800.9 um2 of macros give a core area of 25,800 / 0.53
 = 48,700 um2. The height is the square root of 48,700 / 1.3, or 193.5 um, and
 the width 251.6 um, so the core is about 252 x 194 um. The outline is set from
 the first synthesis and frozen at RTL freeze.
+
+The first synthesis gave about 9,985 um2 of cells after the scan swap, so the
+core became (9,985 + 18,800.9) / 0.53 = 54,313 um2, or 265.734 x 204.390 um,
+with a 1.08 um margin to the die on every side. These figures are the
+settings of the flow and are checked in CI within one point of 53%. Four
+header-store macros and their channels need about 169 um, more than half the
+width, so the header store starts at the south-west corner and the SA tables
+sit east of it, around x = 194 to 245 um.
 
 7.2 Placement
 -------------

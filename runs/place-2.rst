@@ -3,9 +3,9 @@
 .. Placement after the host-side timing fixes
 .. ---------------------------------------------------------------------------
 
-======================================
+=======================================
 Run place-2: host input paths shortened
-======================================
+=======================================
 
 With the descriptor queue head registered and ``DESC_DEPTH`` at 8, placement
 still missed by about 300 ps. Grouping every failing endpoint by its start
@@ -26,14 +26,14 @@ moved into the port registers, the count travels with the beat in place of
 tkeep, and every beat is written into the free skid entry whatever the
 downstream ready. The table below compares the runs.
 
-================= ========== ========== ==========
-Figure            place-1    before     place-2
-================= ========== ========== ==========
-WNS at SS         -373 ps    -297 ps    -198 ps
-TNS at SS         -252.6 ns  -350.3 ns  -11.8 ns
-Failing endpoints not kept  2,063      304
-Design area       31,185 um2 30,414 um2 30,100 um2
-================= ========== ========== ==========
+================= =========== =========== ===========
+Figure            place-1     before      place-2
+================= =========== =========== ===========
+WNS at SS         -373 ps     -297 ps     -198 ps
+TNS at SS         -252.6 ns   -350.3 ns   -11.8 ns
+Failing endpoints not kept    2,063       304
+Design area       31,185 um2  30,414 um2  30,100 um2
+================= =========== =========== ===========
 
 The remaining failures are the first segment size computed at the input
 (-198 ps, because the inputs' 425 ps leave too little for a compare), the

@@ -20,7 +20,9 @@ synth-1   synthesis         none      none       none    none     none 8,567 um2
 place-1   global route      -373 ps   -252.6 ns  +14.9   0        none 12,384 um2
 place-1b  global route      -329 ps   -265.9 ns  +15.1   627      none 12,406 um2
 place-2   placement         -198 ps   -11.8 ns   +15.0   not run  none 11,299 um2
-PLACE3ROW
+place-3   placement         -154 ps   -38.7 ns   +14.6   not run  none 11,445 um2
+place-4   placement, failed -50 ps    -0.31 ns   +14.6   not run  none 11,460 um2
+place-5   placement         -35 ps    -0.09 ns   +14.6   not run  none 11,455 um2
 ========= ================= ========= ========== ======= ======== ==== ===========
 
 Run place-1b is the alternative macro arrangement of record place-1. No run
@@ -31,4 +33,6 @@ The records are:
 * synth-1: first synthesis and the choice of ``DESC_DEPTH`` (synth-1.rst)
 * place-1: first placement and the macro arrangement (place-1.rst)
 * place-2: host input paths shortened (place-2.rst)
-PLACE3LINK
+* place-3: RTL paths after run place-2 (place-3.rst)
+* place-4: setup repair, unconnected repair buffers (place-4.rst)
+* place-5: placement within the 5% bound (place-5.rst)

@@ -8,18 +8,21 @@ segments to the AES-GCM cipher lanes on a second 512-bit stream with credits.
 It is one flat block, `tso`, in ASAP7 at 1.06 GHz (943 ps), with ten SRAM
 macros and about 65,000 standard cells.
 
-![Placed A0 database, run place-2](runs/place-2.png)
+![Placed A0 database, run place-5](runs/place-5.png)
 
-The picture shows run place-2: the staging buffer along the north edge, the
+The picture shows run place-5: the staging buffer along the north edge, the
 header store and SA tables along the south edge, host pins on the west edge
-and cipher pins on the east edge.
+and cipher pins on the east edge. Cells are grey by density.
 
 ## Status
 
 The block is not signed off. The RTL, the testbench and the flow through
-placement exist at full size. Routing, the clock tree and a whole sign-off run
-have not been made yet, so every layout and timing target below other than
-placement is open.
+placement exist at full size, and `signoff` passes its lock, design, bench,
+coverage and mutant checks and the early checks of the placed database. The
+clock tree, routing, GDS and a whole sign-off run have not been made yet, so
+every layout and timing target below other than placement is open, and each
+check that a whole run would fail stands in `signoff/pending`. The RTL is not
+frozen yet.
 
 The table below lists the targets against what has been measured. Each figure
 names the run that produced it.
@@ -30,15 +33,23 @@ names the run that produced it.
 | Header latency, every segment | at most 10 cycles | 10 cycles | bench `workload` | met |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `make function` | met |
 | RTL line and branch coverage | 90% | passed | `make function` | met |
-| Placed setup slack at SS | within 5% of 943 ps (-47 ps) | PLACE_WNS | place-2 | open |
-| Outline | width 1.3 x height, 53% utilisation | PLACE_OUTLINE | place-2 | met |
-| SLVT share of cells | at most 28% | PLACE_SLVT | place-2 | met |
-| Scan | 8 chains, 7 core and 1 cfg, balanced within 10% | PLACE_SCAN | place-2 | met |
+| Placed setup slack at SS | within 5% of 943 ps (-47 ps) | -35 ps (TNS -0.09 ns) | place-5 | met |
+| Outline | width 1.3 x height, 53% utilisation | core 265.734 x 204.390 um, 52.8% after the scan swap | place-5 | met |
+| SLVT share of cells | at most 28% | 5.1% of 77,745 cells | place-5 | met |
+| Scan chains | 8 chains, 7 core and 1 cfg, balanced within 10% | 7 chains of 1,956 to 1,957 flops on core_clk, 1 of 243 on cfg_clk | place-5 | met |
+| Standard cells | about 50,000 planned, corrected to 67,000 | 65,374 after synthesis | place-5 | see below |
 | Setup and hold, both modes, SS and FF | no negative slack | not run | none | open |
 | Maximum transition | 150 ps (A0), 110 ps (B0), clocks 110 ps | not run | none | open |
 | Static IR drop per rail | 2% at 3 mW per macro | not run | none | open |
 | Hold buffers at B0 | under 8% of cell area | not run | none | open |
 | DRC and LVS | clean | not run | none | open |
+
+The cell count is a third above the requirements' estimate of 50,000 even at
+the smallest legal `DESC_DEPTH` (8), because every 512-bit stage is a register
+of scan flops with only an inverted output. The planned size was corrected in
+the specification, section 12, and nothing was added or removed to reach a
+size. The locked limits carry a planned size of 100,000 cells, twice the
+requirements' figure, which is listed as pending.
 
 ## Tools
 
