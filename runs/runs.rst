@@ -36,3 +36,14 @@ The records are:
 * place-3: RTL paths after run place-2 (place-3.rst)
 * place-4: setup repair, unconnected repair buffers (place-4.rst)
 * place-5: placement within the 5% bound (place-5.rst)
+
+The project's own checks were each seen to fail once on a bad input:
+
+* The floorplan and scan check (``make check-floorplan``) passed on a DEF of a
+  placed design and failed on the same DEF with ``u_stage.u_bank0_low.u_macro``
+  turned from FN to N (``FAIL orientation 4 of 5 pairs`` and ``FAIL
+  channel_keepouts 4 of 5``).
+* The placement stage's supply check stopped run place-4 on 178 unconnected
+  supply pins.
+* Each bench group added for a mutant survivor failed on the RTL with that
+  mutant applied by hand.

@@ -25,7 +25,8 @@ check that a whole run would fail stands in `signoff/pending`. The RTL is not
 frozen yet.
 
 The table below lists the targets against what has been measured. Each figure
-names the run that produced it.
+names the run that produced it. All of them come from commit 3838f64, whose
+RTL, bench and flow are unchanged at the head of the repository.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
