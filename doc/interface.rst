@@ -390,7 +390,8 @@ out. The configuration registers keep their values and stay accessible.
 
 The AXI4-Lite readies and response valids fall as soon as ``cfg_rst_n``
 falls, the registers return to their reset values and any outstanding
-response is dropped. The core keeps running and traffic continues. An SA command that the core has
+response is dropped. ``axil_bresp`` and ``axil_rresp`` read OKAY from the
+reset until the next response. The core keeps running and traffic continues. An SA command that the core has
 already taken completes in the core without a response. The credit counter
 keeps its value, and the next ``CREDIT_LIMIT`` write does not reload it.
 

@@ -258,7 +258,9 @@ module tso_cfg (
   end
 
   always_ff @(posedge clk) begin
-    if (respond) begin
+    if (!rst_n) begin
+      axil_bresp <= OKAY;
+    end else if (respond) begin
       axil_bresp <= (command_cut | command_refused | (execute & !write_known)) ? SLVERR : OKAY;
     end
   end
@@ -318,6 +320,13 @@ module tso_cfg (
   always_ff @(posedge clk) begin
     if (read_take) begin
       axil_rdata <= read_value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axil_rresp <= OKAY;
+    end else if (read_take) begin
       axil_rresp <= read_known ? OKAY : SLVERR;
     end
   end

@@ -158,16 +158,31 @@ module tso_ingest #(
     length_mismatch <= byte_count_next != expected_length;
   end
 
+  // The send and drop events are registered ahead of the counters, which
+  // take them a cycle later, to keep the accept logic off the carry chains.
+  logic send_event;
+  logic drop_event;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_event <= 1'b0;
+      drop_event <= 1'b0;
+    end else begin
+      send_event <= accept & first_beat & beat_ok;
+      drop_event <= accept & first_beat & !beat_ok;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       send_count         <= 32'd0;
       drop_count         <= 32'd0;
       length_error_count <= 32'd0;
     end else begin
-      if (accept && first_beat && beat_ok) begin
+      if (send_event) begin
         send_count <= send_count + 32'd1;
       end
-      if (accept && first_beat && !beat_ok) begin
+      if (drop_event) begin
         drop_count <= drop_count + 32'd1;
       end
       if (length_check && length_mismatch) begin
@@ -187,8 +202,11 @@ module tso_ingest #(
   logic         capture_low;
   logic         capture_high;
 
-  assign capture_low  = accept & first_beat & beat_ok;
-  assign capture_high = accept & template_beat;
+  // The gates load on every cycle in which their beat is offered, so that
+  // the enables skip the ready and check logic. An offered beat holds its
+  // data until it is taken, and no template is read while a beat is offered.
+  assign capture_low  = first_beat & capacity_ok & !template_write_valid;
+  assign capture_high = template_beat;
 
   tso_clock_gate u_template_low_gate (
     .clk         (clk),
@@ -216,7 +234,7 @@ module tso_ingest #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       template_write_valid <= 1'b0;
-    end else if (capture_high) begin
+    end else if (accept && template_beat) begin
       template_write_valid <= 1'b1;
     end else if (template_write_accept) begin
       template_write_valid <= 1'b0;
@@ -304,7 +322,7 @@ module tso_ingest #(
       build_valid <= 1'b0;
       sum_valid   <= 1'b0;
     end else begin
-      build_valid <= capture_high & !(beat_last & !chunk_valid);
+      build_valid <= accept & template_beat & !(beat_last & !chunk_valid);
       sum_valid   <= build_valid;
     end
   end
