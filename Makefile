@@ -8,8 +8,10 @@ SIGNOFF  ?= signoff
 CONFIG   := signoff/tso.toml
 
 include flow/flow.mk
+include flow/checks/checks.mk
+include tests/gate/gate.mk
 
-.PHONY: all cases check-cases bench function early ci signoff model
+.PHONY: all cases check-cases bench function early ci signoff signoff-record model
 
 all: place
 
@@ -50,5 +52,18 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-signoff: place
-	$(SIGNOFF) run $(CONFIG)
+# The whole block from its sources to GDS, then the command and the
+# project's own checks on the final database. A failing step is reported
+# and the rest still run, so that one pass shows every class of miss.
+FINAL_CHECKS = check-utilisation check-slvt check-clocks check-slew check-hold-area check-port-gates
+
+signoff: layout
+	-$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff.log
+	-$(MAKE) -k $(FINAL_CHECKS) CHECK_DB=$(TSO_BUILD)/final.odb CHECK_PLACE_DB=$(TSO_BUILD)/final.odb 2>&1 | tee build/checks.log
+	-$(MAKE) -k scan-shift four-state GATE_ODB=$(TSO_BUILD)/final.odb 2>&1 | tee build/gate.log
+	@grep -h -E "^SIGNOFF |^[a-z_-]+: (PASS|FAIL)" build/signoff.log build/checks.log build/gate.log
+	@! grep -q -h -E "^SIGNOFF (FAIL|ERROR)|^[a-z_-]+: FAIL" build/signoff.log build/checks.log build/gate.log
+
+# Renews runs/signoff.csv from a whole run
+signoff-record:
+	$(MAKE) signoff SIGNOFF_ARGS=--record

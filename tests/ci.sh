@@ -47,6 +47,22 @@ else
     record "signoff --early on the placed database" 1 build/ci/early.log
 fi
 
+# Project checks on the placed database, side by side
+if [[ -f build/tso/place.odb ]]; then
+    make scan-shift > build/ci/scan_shift.log 2>&1 &
+    scan_job=$!
+    make four-state gate-selftest > build/ci/gate.log 2>&1 &
+    gate_job=$!
+    make check-utilisation check-port-gates check-slvt CHECK_DB=build/tso/place.odb > build/ci/checks.log 2>&1
+    record "utilisation, SLVT share and clock gates on port paths" $? build/ci/checks.log
+    make checks-selftest > build/ci/checks_selftest.log 2>&1
+    record "project checks fail on bad inputs" $? build/ci/checks_selftest.log
+    wait $scan_job
+    record "scan shift through every chain" $? build/ci/scan_shift.log
+    wait $gate_job
+    record "four-state reset simulation and its bad inputs" $? build/ci/gate.log
+fi
+
 wait $function_job
 status=$?
 verdict build/ci/function.log || status=1
