@@ -21,7 +21,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 FLOW_COMMON = $(TSO_ROOT)/flow/setup.tcl
 
-.PHONY: synth floorplan place ci-flow check-floorplan congestion picture clean-flow
+.PHONY: synth floorplan place cts route layout ci-flow check-floorplan congestion picture clean-flow
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -59,6 +59,50 @@ place: $(TSO_BUILD)/place.odb
 
 $(TSO_BUILD)/place.odb: $(TSO_BUILD)/pdn.odb $(TSO_ROOT)/flow/place.tcl $(TSO_ROOT)/constraints/tso_func.sdc
 	$(OPENROAD) -log $(TSO_BUILD)/logs/place.log flow/place.tcl
+
+# ----------------------------------------------------------------------------
+# Clock trees, routing and finishing
+# ----------------------------------------------------------------------------
+
+$(TSO_BUILD)/cts_tree.odb: $(TSO_BUILD)/place.odb $(TSO_ROOT)/flow/cts.tcl
+	$(OPENROAD) -log $(TSO_BUILD)/logs/cts.log flow/cts.tcl
+
+$(TSO_BUILD)/cts.odb: $(TSO_BUILD)/cts_tree.odb $(TSO_ROOT)/flow/clock_fix.tcl $(TSO_ROOT)/flow/clock_utils.tcl
+	$(OPENROAD) -log $(TSO_BUILD)/logs/clock_fix.log flow/clock_fix.tcl
+
+$(TSO_BUILD)/grt.odb: $(TSO_BUILD)/cts.odb $(TSO_ROOT)/flow/grt.tcl
+	$(OPENROAD) -log $(TSO_BUILD)/logs/grt.log flow/grt.tcl
+
+$(TSO_BUILD)/route.odb: $(TSO_BUILD)/grt.odb $(TSO_ROOT)/flow/drt.tcl
+	$(OPENROAD) -log $(TSO_BUILD)/logs/drt.log flow/drt.tcl
+
+$(TSO_BUILD)/final.odb: $(TSO_BUILD)/route.odb $(TSO_ROOT)/flow/finish.tcl
+	$(OPENROAD) -log $(TSO_BUILD)/logs/finish.log flow/finish.tcl
+
+# The fakerams have no layout, so their cells stay empty in the GDS. The
+# technology file's LEF paths count from the DEF's folder.
+PYTHON_EXE   ?= /opt/eda/bin/python
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LAYOUT_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_64x256 fakeram7_256x256 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+LAYOUT_GDS   = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TSO_BUILD)/klayout.lyt: $(TSO_BUILD)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ \
+	  --lef-files $(LAYOUT_LEFS) --reference-dir $(TSO_BUILD)
+
+$(TSO_BUILD)/final.gds: $(TSO_BUILD)/final.odb $(TSO_BUILD)/klayout.lyt
+	cd $(TSO_BUILD) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tso \
+	  -rd in_def=$(TSO_BUILD)/final.def -rd in_files="$(LAYOUT_GDS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TSO_BUILD)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TSO_BUILD)/logs/gds.log
+	grep -q "No orphan cells" $(TSO_BUILD)/logs/gds.log
+
+cts: $(TSO_BUILD)/cts.odb
+route: $(TSO_BUILD)/route.odb
+layout: $(TSO_BUILD)/final.gds
 
 # ----------------------------------------------------------------------------
 # Checks

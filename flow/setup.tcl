@@ -40,6 +40,23 @@ set max_fanout         32
 set route_bottom_layer M2
 set route_top_layer    M7
 set clock_bottom_layer M4
+set route_adjustment   0.25
+set route_end_iteration 64
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set sram_clock_buffer   BUFx4_ASAP7_75t_L
+set sram_lead           50.0
+set sram_own_delay      25.0
+set sram_lead_tolerance 10.0
+set sram_feed_weight    0.1
+set cfg_delay_buffer    BUFx2_ASAP7_75t_L
+set cfg_balance_aim     10.0
+set post_tree_slew_margin 20
+set hold_margin         10
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -58,15 +75,31 @@ set lib_dir      $platform_dir/lib/NLDM
 set sram_masters {fakeram7_64x256 fakeram7_256x256 fakeram_256x64}
 
 # The cell libraries come first: the SDC takes its units (ps, fF) from the
-# first library read, and the fakeram views are in ns and pF.
-foreach vt {LVT RVT SLVT} {
-  foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
-    read_liberty $lib
+# first library read, and the fakeram views are in ns and pF. Stages from
+# the clock tree on set tso_corners before sourcing this file and load the
+# fast corner beside the slow one, so that hold is repaired where it binds.
+# The fakerams have one (typical) view, which serves both corners.
+if {![info exists ::tso_corners]} { set ::tso_corners {} }
+if {[llength $::tso_corners]} {
+  define_corners {*}$::tso_corners
+}
+proc read_corner_libraries {} {
+  global lib_dir sram_masters
+  set corners [expr {[llength $::tso_corners] ? $::tso_corners : {ss}}]
+  foreach corner $corners {
+    set tag [dict get {ss SS ff FF tt TT} $corner]
+    set option [expr {[llength $::tso_corners] ? [list -corner $corner] : {}}]
+    foreach vt {LVT RVT SLVT} {
+      foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${tag}_nldm_2\[12\]*.lib*]] {
+        read_liberty {*}$option $lib
+      }
+    }
+    foreach master $sram_masters {
+      read_liberty {*}$option $lib_dir/$master.lib
+    }
   }
 }
-foreach master $sram_masters {
-  read_liberty $lib_dir/$master.lib
-}
+read_corner_libraries
 
 set_thread_count $threads
 
