@@ -18,13 +18,26 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# The host pins share the middle of the west edge between the macro rows,
+# and with their input and hold buffers they overflow the horizontal layers
+# there. Spreading the pins over M4 and M6 halves that overflow.
+set pin_layers $route_pin_layers
+place_block_pins
+detailed_placement -max_displacement {500 200}
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
+# What overflow is left at the west edge is handed to the detailed router,
+# and the report keeps the congested cells.
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_bottom_layer-$route_top_layer
 set_global_routing_layer_adjustment $route_bottom_layer-$route_top_layer $route_adjustment
-pin_access
-global_route -congestion_iterations 100 -congestion_report_file $build_dir/logs/grt_congestion.rpt -verbose
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+  -congestion_report_file $build_dir/logs/grt_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 puts "Global route, before repair:"
@@ -36,18 +49,23 @@ report_tns -max
 # Incremental repair
 # ----------------------------------------------------------------------------
 
-repair_design -slew_margin $post_tree_slew_margin -cap_margin 10
-global_route -start_incremental
-detailed_placement -max_displacement {500 200}
-global_route -end_incremental -congestion_report_file $build_dir/logs/grt_congestion_design.rpt
+# Each incremental round re-resolves the west edge's overflow, which took
+# over half an hour a round, so the repair can be left to the clock-tree
+# stage (route_repair 0).
+if {$route_repair} {
+  repair_design -slew_margin $post_tree_slew_margin -cap_margin 10
+  global_route -start_incremental
+  detailed_placement -max_displacement {500 200}
+  global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/logs/grt_congestion_design.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-global_route -start_incremental
-detailed_placement -max_displacement {500 200}
-global_route -end_incremental -congestion_report_file $build_dir/logs/grt_congestion_timing.rpt
-global_connect
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 5
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+  global_route -start_incremental
+  detailed_placement -max_displacement {500 200}
+  global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/logs/grt_congestion_timing.rpt
+  global_connect
+}
 
 # ----------------------------------------------------------------------------
 # Antennas

@@ -42,6 +42,9 @@ set route_top_layer    M7
 set clock_bottom_layer M4
 set route_adjustment   0.25
 set route_end_iteration 64
+set route_congestion_iterations 5
+set route_pin_layers    {{M4 M6} M5}
+set route_repair        0
 
 # ----------------------------------------------------------------------------
 # Clock trees

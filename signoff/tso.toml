@@ -59,6 +59,20 @@ modes  = ["func"]
 reason = "asynchronous reset pins, each released through its own two-flop synchroniser"
 
 # ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the block answers OKAY (0) or SLVERR (2) only, so bit 0 of each response code is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]", "axil_awprot", "axil_arprot"]
+reason = "registers are 32-bit words, so the byte offset is ignored, and the block grants every access whatever its protection type"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 
