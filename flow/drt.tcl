@@ -23,8 +23,6 @@ check_placement -verbose
 
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_bottom_layer-$route_top_layer
 set route_options [list \
-  -bottom_routing_layer $route_bottom_layer \
-  -top_routing_layer    $route_top_layer \
   -droute_end_iter      $route_end_iteration \
   -output_drc           $build_dir/logs/drt_drc.rpt \
   -drc_report_iter_step 10 \

@@ -68,16 +68,6 @@ if {$route_repair} {
 }
 
 # ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-
-repair_antennas -iterations 5 -ratio_margin 20
-global_connect
-check_antennas
-
-write_db $build_dir/grt.odb
-
-# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
@@ -91,6 +81,16 @@ report_tns -min
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+repair_antennas -iterations 5 -ratio_margin 20
+global_connect
+check_antennas
+
+write_db $build_dir/grt.odb
 
 if {[catch {check_placement -verbose} message]} {
   file rename -force $build_dir/grt.odb $build_dir/grt.failed.odb
