@@ -67,7 +67,8 @@ line of its own. A run marked planned has not been made yet.
      - The floorplan was redrawn (B4). The west macro of each pair is placed MY
        and the east one R0, and the floorplan script and a CI check hold this.
      - CI floorplan check (orientation and pin sides), first placement (run
-       place-1) for the macro orientations, and first global route (planned)
+       place-1) for the macro orientations, and global and detailed routing of
+       A0 (run route-1)
    * - L1
      - SA 5 streams at ESN 1,000. The allocator reads 1,000, a counter write of
        0x1_0000_0000 lands a cycle later and the allocator writes 1,001 over
@@ -132,8 +133,10 @@ line of its own. A run marked planned has not been made yet.
      - No bus crosses a macro (B4). In A0 a long flop-driven net is driven by a
        strong flop or by a buffer beside it, and the flow repairs slew with a
        margin.
-     - routed A0 (planned) for the slew histogram of nets between 110 and 150
-       ps at SS, and B0 ECO (planned) for the changed-instance count
+     - ``make check-slew``, on the clock-tree database with placement
+       parasitics (run cts-3, 251 nets between 110 and 150 ps at SS), and on
+       the routed A0 with extracted parasitics (planned), and B0 ECO
+       (planned) for the changed-instance count
    * - B2
      - Sign-off holds port-path registers within 30 ps of their mean clock
        arrival at every corner. An ICGx1 adds 33 to 93 ps at SS and scales
@@ -142,9 +145,9 @@ line of its own. A run marked planned has not been made yet.
      - high
      - No register on a port path is clock-gated. Those registers load through
        enable multiplexers.
-     - routed A0 (planned) for the clocks check of sign-off, and a CI check
-       that no port-path register is behind a clock gate (planned, not written
-       yet)
+     - the CI check that no port-path register is behind a clock gate
+       (``make check-port-gates``, 1,448 registers, none gated), and the
+       clocks check of the whole sign-off run on the routed A0 (planned)
    * - B3
      - About 2,270 macro inputs need 50 ps of hold. At FF a scan flop gives 38
        ps from clock to output, so each input needs 20 to 35 ps more, 330 to
@@ -154,8 +157,9 @@ line of its own. A run marked planned has not been made yet.
      - Each macro is clocked about 50 ps ahead of its driving registers from a
        buffer above the leaves. The write paths keep about 700 ps of setup
        slack, and the read paths gain 50 ps.
-     - routed A0 and B0 ECO (both planned) for the hold-buffer area and the
-       slack at FF
+     - ``make check-hold-area`` on the clock-tree database (run cts-3, 3.39%
+       of cell area) and on the routed A0 (planned), the slack check at FF of
+       the whole sign-off run (planned), and B0 ECO (planned)
    * - B4
      - In the first floorplan the staging macros formed a column over 168 of
        the 194 um height. About 1,130 nets had to cross it on M6 alone, about
@@ -165,8 +169,8 @@ line of its own. A run marked planned has not been made yet.
      - The macros sit along the north and south edges as mirrored pairs, with
        channels opening into a west-to-east datapath band, so no bus crosses a
        macro.
-     - first placement (run place-1) for the congestion estimate, and first
-       global route (planned) for the overflow
+     - first placement (run place-1) for the congestion estimate, and global
+       routing of A0 (run route-1) for the overflow
    * - B5
      - Sign-off limits clock-pin slew to 60 ps at TT, about 1.5 times faster
        than SS. A 100 ps leaf at SS, legal under the planned 110 ps, reads
@@ -174,7 +178,9 @@ line of its own. A run marked planned has not been made yet.
      - medium
      - The tree is built and repaired to 90 ps at SS, each macro clock pin has
        a buffer of its own, and the flow reports clock slew at TT.
-     - routed A0 (planned) for the clocks check of sign-off
+     - the clock-tree stage's repair to 90 ps at SS (run cts-3, three clock
+       nets still above it), and the clocks check of the whole sign-off run on
+       the routed A0 (planned)
    * - R1
      - A core reset alone clears the core's acknowledge toggle but not the
        request toggle, so after the reset the core sees a request and executes

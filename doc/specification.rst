@@ -453,6 +453,12 @@ section 6.2. The wide datapath registers (512-bit stages, template and header
 registers) are clock-gated by ``ICGx1_ASAP7_75t_R`` cells with ``scan_en`` on
 their SE pin.
 
+The ``cfg_clk`` tree serves about 250 flops, so its own insertion delay is
+about 170 ps against about 450 ps for ``core_clk`` at SS. A chain of BUFx2
+cells at its root brings the mean arrival of its registers to that of
+``core_clk`` within 30 ps, because the two clocks are synchronous and the
+configuration registers are read by core logic.
+
 The constraints limit clock nets to 110 ps transition at SS. Sign-off limits
 clock pins to 60 ps at TT, which is about 1.5 times faster than SS, so 110 ps
 at SS would read about 73 ps at TT and fail. For this reason the tree is built
@@ -482,9 +488,12 @@ every configuration flop. Reset synchroniser flops and macros stay off the
 chains.
 
 ``scan_replace`` does not work on ASAP7, so an odb script in the flow swaps
-the flops for SDFH cells and links the chains in order of location. SDFH cells
-only have a QN output, so the chains invert, and the scan shift simulation
-expects a value to be inverted once per flop passed.
+the flops for SDFH cells and links the chains in order of location at
+placement. After the clock tree the chains are linked again, leaf clock net
+by leaf clock net, so that most neighbours in a chain share a leaf buffer and
+their shift paths need no hold buffers. SDFH cells only have a QN output, so
+the chains invert, and the scan shift simulation traces each chain's
+polarity from the netlist.
 
 11. Revisions A0 and B0
 =======================

@@ -126,5 +126,7 @@ clean-flow:
 # Pictures
 # ----------------------------------------------------------------------------
 
-picture: $(TSO_BUILD)/place.odb
-	cd $(TSO_ROOT) && openroad -python -exit flow/picture.py $< $(TSO_BUILD)/place.png
+PICTURE_DB ?= $(TSO_BUILD)/place.odb
+
+picture:
+	cd $(TSO_ROOT) && openroad -python -exit flow/picture.py $(PICTURE_DB) $(PICTURE_DB:.odb=.png)

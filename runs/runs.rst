@@ -7,26 +7,38 @@
 sublette-tso runs
 =================
 
-Every run that decided something is listed below, failed ones too. Slacks are
-at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 28 ps of setup
+Every run that decided something is listed below, failed ones too. Slacks
+are at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 28 ps of setup
 uncertainty, with ideal clocks and placement parasitics until the clock tree
-exists. Hold is at the same corner with ideal clocks. Overflow is the global
-router's total, and area is the standard-cell area that OpenROAD reports.
+exists. Hold is at the same corner with ideal clocks up to placement. From the
+clock tree on, clocks are propagated, SS and FF are loaded together, and each
+slack is the worse of the two. Overflow is the global router's total, and
+area is the standard-cell area, which is OpenROAD's design area less the ten
+macros (18,801 um2).
 
-========= ================= ========= ========== ======= ======== ==== ===========
-Run       Stage reached     WNS       TNS        Hold    Overflow DRC  Cell area
-========= ================= ========= ========== ======= ======== ==== ===========
-synth-1   synthesis         none      none       none    none     none 8,567 um2
-place-1   global route      -373 ps   -252.6 ns  +14.9   0        none 12,384 um2
-place-1b  global route      -329 ps   -265.9 ns  +15.1   627      none 12,406 um2
-place-2   placement         -198 ps   -11.8 ns   +15.0   not run  none 11,299 um2
-place-3   placement         -154 ps   -38.7 ns   +14.6   not run  none 11,445 um2
-place-4   placement, failed -50 ps    -0.31 ns   +14.6   not run  none 11,460 um2
-place-5   placement         -35 ps    -0.09 ns   +14.6   not run  none 11,455 um2
-========= ================= ========= ========== ======= ======== ==== ===========
+========= ================= ========= ========== ======== ======== ====== ===========
+Run       Stage reached     WNS       TNS        Hold     Overflow DRC    Cell area
+========= ================= ========= ========== ======== ======== ====== ===========
+synth-1   synthesis         none      none       none     none     none   8,567 um2
+place-1   global route      -373 ps   -252.6 ns  +14.9    0        none   12,384 um2
+place-1b  global route      -329 ps   -265.9 ns  +15.1    627      none   12,406 um2
+place-2   placement         -198 ps   -11.8 ns   +15.0    not run  none   11,299 um2
+place-3   placement         -154 ps   -38.7 ns   +14.6    not run  none   11,445 um2
+place-4   placement, failed -50 ps    -0.31 ns   +14.6    not run  none   11,460 um2
+place-5   placement         -35 ps    -0.09 ns   +14.6    not run  none   11,455 um2
+cts-1     clock tree        not read  not read   not read not run  none   12,866 um2
+cts-2     clock tree        -78 ps    -0.82 ns   +9.9     not run  none   12,308 um2
+place-6   placement         +7 ps     0.00 ns    +14.6    not run  none   11,286 um2
+cts-3     clock tree        -82 ps    -0.12 ns   +6.9     not run  none   12,213 um2
+route-1   detailed, stopped -103 ps   -2.70 ns   -36.9    210      34,762 12,213 um2
+========= ================= ========= ========== ======== ======== ====== ===========
 
-Run place-1b is the alternative macro arrangement of record place-1. No run
-has reached the clock tree, routing or DRC yet.
+Run place-1b is the alternative macro arrangement of record place-1. Runs
+cts-1 and cts-2 start from the database of run place-5 (RTL of commit
+3838f64), runs place-6 onwards from the frozen RTL of commit 3d613ee. Run
+route-1's slacks at global route use the router's parasitics before any
+repair at that stage, and its DRC figure is the detailed router's violation
+count after its first pass, when the run was stopped.
 
 The records are:
 
@@ -36,6 +48,9 @@ The records are:
 * place-3: RTL paths after run place-2 (place-3.rst)
 * place-4: setup repair, unconnected repair buffers (place-4.rst)
 * place-5: placement within the 5% bound (place-5.rst)
+* cts-1, cts-2: first clock trees, scan order and hold buffers (cts-1.rst)
+* place-6, cts-3: frozen RTL through the clock tree (place-6.rst)
+* route-1: routing of A0, stopped in detailed routing (route-1.rst)
 
 The project's own checks were each seen to fail once on a bad input:
 
@@ -47,3 +62,19 @@ The project's own checks were each seen to fail once on a bad input:
   supply pins.
 * Each bench group added for a mutant survivor failed on the RTL with that
   mutant applied by hand.
+* The scan and four-state simulations (``make gate-selftest``) failed on six
+  bad netlists: chain 0 cut to 1,467 flops (unbalanced), ``scan_out[5]``
+  moved onto a synchroniser flop, the middle flop of chain 7 with its scan
+  input tied low (found by the structure check and by simulation, 13 of 33
+  bits wrong), chain 7's polarity flipped (33 of 33 bits wrong), and the
+  clock of the ``cipher_tvalid`` flop tied low (``cipher_tvalid`` unknown
+  after reset). The four-state simulation also failed on the RTL of commit
+  c8e12fb, whose ``axil_bresp`` and ``axil_rresp`` had no reset.
+* The layout and timing checks (``make checks-selftest``) each failed on a bad
+  input: a utilisation target of 60%, every cell swapped to its SLVT twin
+  (35.00%), 10,761 added ``hold`` buffers (10.00%), a clock gate in front of
+  ``u_host_rx.port_data[0]``, 20 buffers after the cfg_clk pin (485.1 ps
+  apart), and a slew limit of 20 ps.
+
+CI runs both self-tests on every landing. A self-test passes only when every
+check fails on its bad input.

@@ -8,25 +8,32 @@ segments to the AES-GCM cipher lanes on a second 512-bit stream with credits.
 It is one flat block, `tso`, in ASAP7 at 1.06 GHz (943 ps), with ten SRAM
 macros and about 65,000 standard cells.
 
-![Placed A0 database, run place-5](runs/place-5.png)
+![A0 after global routing, run route-1](runs/route-1.png)
 
-The picture shows run place-5: the staging buffer along the north edge, the
-header store and SA tables along the south edge, host pins on the west edge
-and cipher pins on the east edge. Cells are grey by density.
+The picture shows run route-1 after global routing: the staging buffer along
+the north edge, the header store and SA tables along the south edge, host
+pins on the west edge and cipher pins on the east edge. Cells are grey by
+density. The dense band at the middle of the west edge is where the host
+pins, their input and hold buffers and the port registers meet, and where
+global routing overflowed.
 
 ## Status
 
-The block is not signed off. The RTL, the testbench and the flow through
-placement exist at full size, and `signoff` passes its lock, design, bench,
-coverage and mutant checks and the early checks of the placed database. The
-clock tree, routing, GDS and a whole sign-off run have not been made yet, so
-every layout and timing target below other than placement is open, and each
-check that a whole run would fail stands in `signoff/pending`. The RTL is not
-frozen yet.
+The block is not signed off, and A0 has no routed database yet. The RTL is
+frozen, and the flow runs at full size from synthesis through the clock
+trees and global routing. `signoff` passes its lock, design, bench, coverage
+and mutant checks and the early checks of the placed database, and gate
+simulation, equivalence, the RTL match, netlist structure and crossings
+passed on the netlist of the clock-tree database. Detailed routing of run
+route-1 was stopped after its first pass with 34,762 violations, which come
+from global-route overflow at the middle of the west edge where the host
+pins and their buffers meet (runs/route-1.rst). So there is no GDS and no
+whole `signoff` run yet, `make signoff` has not been run to its end, and
+every check that needs the final database stands in `signoff/pending`.
 
 The table below lists the targets against what has been measured. Each figure
-names the run that produced it. All of them come from commit 3838f64, whose
-RTL, bench and flow are unchanged at the head of the repository.
+names the run that produced it. Bench figures and runs place-6 onwards come
+from the frozen RTL of commit 3d613ee.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
@@ -34,16 +41,17 @@ RTL, bench and flow are unchanged at the head of the repository.
 | Header latency, every segment | at most 10 cycles | 10 cycles | bench `workload` | met |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `make function` | met |
 | RTL line and branch coverage | 90% | passed | `make function` | met |
-| Placed setup slack at SS | within 5% of 943 ps (-47 ps) | -35 ps (TNS -0.09 ns) | place-5 | met |
-| Outline | width 1.3 x height, 53% utilisation | core 265.734 x 204.390 um, 52.8% after the scan swap | place-5 | met |
-| SLVT share of cells | at most 28% | 5.1% of 77,745 cells | place-5 | met |
-| Scan chains | 8 chains, 7 core and 1 cfg, balanced within 10% | 7 chains of 1,956 to 1,957 flops on core_clk, 1 of 243 on cfg_clk | place-5 | met |
-| Standard cells | about 50,000 planned, corrected to 67,000 | 65,374 after synthesis | place-5 | see below |
-| Setup and hold, both modes, SS and FF | no negative slack | not run | none | open |
-| Maximum transition | 150 ps (A0), 110 ps (B0), clocks 110 ps | not run | none | open |
+| Outline | width 1.3 x height, 53% utilisation | core 265.734 x 204.390 um (aspect 1.300), die 267.894 x 206.550 um, 52.8% after the scan swap | place-6 | met |
+| SLVT share of cells | at most 28% | 6.1% placed, 5.9% of 84,083 cells after the tree | place-6, cts-3 | met so far |
+| Scan chains | 8 chains, 7 core and 1 cfg, balanced within 10% | 7 chains of 1,956 to 1,957 flops on core_clk, 1 of 243 on cfg_clk, shifted clean in simulation | place-6, cts-3 | met |
+| cfg_clk against core_clk | mean arrivals within 30 ps | 17.5 ps at SS (estimate) | cts-3 | met so far |
+| Setup and hold, both modes, SS and FF | no negative slack | setup -103 ps (TNS -2.70 ns), hold -36.9 ps, global-route parasitics | route-1 | open |
+| Maximum transition | 150 ps (A0), 110 ps (B0), clocks 90 ps in the flow | 251 signal nets at 110 to 150 ps, worst 148.4 ps on a clock net (estimate) | cts-3 | open |
+| Hold buffers at B0 | under 8% of cell area | 3.39% in A0 after the tree (5,599 buffers, estimate) | cts-3 | open |
+| Global-route overflow | none | 210 | route-1 | open |
 | Static IR drop per rail | 2% at 3 mW per macro | not run | none | open |
-| Hold buffers at B0 | under 8% of cell area | not run | none | open |
 | DRC and LVS | clean | not run | none | open |
+| Standard cells | about 50,000 planned, corrected to 67,000 | 65,892 after synthesis | place-6 | see below |
 
 The cell count is a third above the requirements' estimate of 50,000 even at
 the smallest legal `DESC_DEPTH` (8), because every 512-bit stage is a register
@@ -51,6 +59,15 @@ of scan flops with only an inverted output. The planned size was corrected in
 the specification, section 12, and nothing was added or removed to reach a
 size. The locked limits carry a planned size of 100,000 cells, twice the
 requirements' figure, which is listed as pending.
+
+## RTL freeze
+
+The RTL is frozen at commit 3d613ee. The first full pass (runs cts-1 to
+cts-3) called for three changes, which that commit holds: the AXI4-Lite
+response codes reset to OKAY, the template clock gates load on every offered
+beat, and the send and drop counters take registered events. A later change
+to `rtl/` needs a reason from a report, a review finding or a failing test,
+named in its commit.
 
 ## Tools
 
@@ -64,9 +81,13 @@ sign-off. The project's own scripts check what `signoff` does not measure.
 
 The test command is `make ci`, which `.ci/run` calls. It checks that the
 committed cases are what the model makes, runs `signoff` on the lock, design,
-bench and mutant checks, takes the flow from synthesis through placement,
-holds the placed design to the floorplan and scan targets, and runs
-`signoff --early` on the placed database.
+bench, coverage and mutant checks, takes the flow from synthesis through
+placement, holds the placed design to the floorplan and scan targets, runs
+`signoff --early` on the placed database, shifts a pattern through every
+scan chain of the placed netlist, runs the four-state reset simulation, the
+utilisation, SLVT and port-gate checks, and each own check on its bad inputs.
+Routing and the whole sign-off run are not part of CI, because they take
+hours. `make signoff` runs them.
 
 | Target | Action |
 |---|---|
@@ -78,7 +99,15 @@ holds the placed design to the floorplan and scan targets, and runs
 | `make place` | placement, scan stitching and repair |
 | `make check-floorplan` | the floorplan and scan check |
 | `make congestion` | probabilistic congestion estimate of the placement |
-| `make signoff` | the whole flow and a full `signoff` run |
+| `make cts` | clock trees, SRAM clock buffers, cfg_clk balance, scan restitch and repair |
+| `make route` | global routing with repair, fill and detailed routing |
+| `make layout` | final database, netlist, DEF and GDS |
+| `make scan-shift` | gate-level shift through every scan chain (`GATE_ODB=` selects the database) |
+| `make four-state` | four-state reset simulation of the gate netlist in Icarus |
+| `make check-utilisation`, `check-slvt`, `check-clocks`, `check-slew`, `check-hold-area`, `check-port-gates` | the project's own layout and timing checks (`CHECK_DB=` selects the database) |
+| `make gate-selftest`, `make checks-selftest` | each own check run on bad inputs, where it must fail |
+| `make signoff` | the whole block from a clean checkout to GDS, a full `signoff` run and the own checks on the final database |
+| `make signoff-record` | the same, renewing `runs/signoff.csv` |
 
 Build results go to `build/`. A full run from a clean checkout rebuilds every
 result from the committed files.
@@ -92,7 +121,9 @@ result from the committed files.
 | `model/` | Python reference model and the case generator |
 | `tests/cases/` | input cases and expected outputs made by the model |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | synthesis settings and the floorplan, power, scan and placement stages |
+| `flow/` | synthesis settings and the floorplan, power, scan, placement, clock-tree, routing and finishing stages |
+| `flow/checks/` | the project's own layout and timing checks |
+| `tests/gate/` | gate-level scan shift and four-state reset simulations |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface and design review |
 | `runs/` | run table, run records and layout pictures |
