@@ -335,7 +335,12 @@ detailed_placement -max_displacement {500 200}
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin 10
+
+# The delay cells give hold repair one cell where it needed up to three
+# buffers on each host input, whose stems crowd the west edge.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 global_connect
 detailed_placement -max_displacement {500 200}
 estimate_parasitics -placement

@@ -18,22 +18,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Pins
-# ----------------------------------------------------------------------------
-
-# The host pins share the middle of the west edge between the macro rows,
-# and with their input and hold buffers they overflow the horizontal layers
-# there. Spreading the pins over M4 and M6 halves that overflow.
-set pin_layers $route_pin_layers
-place_block_pins
-detailed_placement -max_displacement {500 200}
-
-# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
-# What overflow is left at the west edge is handed to the detailed router,
-# and the report keeps the congested cells.
+# Any overflow left is handed to the detailed router, and the report keeps
+# the congested cells.
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_bottom_layer-$route_top_layer
 set_global_routing_layer_adjustment $route_bottom_layer-$route_top_layer $route_adjustment
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion \

@@ -35,6 +35,7 @@ set_dont_touch [get_nets scan_en]
 # follows. The timing-driven pass then places against the final pins.
 global_placement -skip_io -skip_nesterov_place -density $place_density
 place_block_pins
+spread_host_pins
 global_placement -timing_driven -density $place_density
 
 # ----------------------------------------------------------------------------

@@ -29,7 +29,8 @@ set core_height   204.390
 set core_margin   1.08
 set macro_halo    1.5
 set channel_width 18.0
-set pin_layers    {M4 M5}
+set pin_layers    {{M4 M6} M5}
+set host_pin_span_margin 1.0
 
 # ----------------------------------------------------------------------------
 # Placement and routing
@@ -43,7 +44,6 @@ set clock_bottom_layer M4
 set route_adjustment   0.25
 set route_end_iteration 64
 set route_congestion_iterations 5
-set route_pin_layers    {{M4 M6} M5}
 set route_repair        0
 
 # ----------------------------------------------------------------------------
@@ -142,4 +142,67 @@ proc place_block_pins {args} {
 
   place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] \
     -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks {*}$excluded {*}$args
+}
+
+# The host pins, in the order that place_pins gave them, are spread evenly
+# over the west edge above the header store, on M4 and M6 in turn. Packed
+# by place_pins into the middle of the edge, their wires, input buffers,
+# hold buffers and port registers overflowed every horizontal layer there.
+proc spread_host_pins {} {
+  global pin_layers macro_halo host_pin_span_margin
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set dbu   [$tech getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+  set die   [$block getDieArea]
+
+  set bottom [expr {double([$core yMin]) / $dbu}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] > [$core xMin]} continue
+    set bottom [expr {max($bottom, double([$box yMax]) / $dbu + $macro_halo)}]
+  }
+  set bottom [expr {$bottom + $host_pin_span_margin}]
+  set top    [expr {double([$core yMax]) / $dbu - $host_pin_span_margin}]
+
+  # Pin sizes as place_pins drew them, one for each layer
+  set layers [lindex $pin_layers 0]
+  set keyed {}
+  set sizes [dict create]
+  foreach bterm [$block getBTerms] {
+    if {![string match host_* [$bterm getName]]} continue
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set layer [[$box getTechLayer] getName]
+    dict set sizes $layer [list [expr {double([$box getDX]) / $dbu}] [expr {double([$box getDY]) / $dbu}]]
+    lappend keyed [list [expr {([$box yMin] + [$box yMax]) / 2}] [$bterm getName]]
+  }
+  if {![dict size $sizes]} { error "spread_host_pins: no host pins" }
+  lassign [dict get $sizes [lindex [dict keys $sizes] 0]] length
+  foreach layer $layers {
+    if {![dict exists $sizes $layer]} {
+      dict set sizes $layer [list $length [expr {double([[$tech findLayer $layer] getWidth]) / $dbu}]]
+    }
+  }
+
+  set grids [dict create]
+  foreach layer $layers {
+    set tracks [[$block findTrackGrid [$tech findLayer $layer]] getGridY]
+    dict set grids $layer [list [expr {double([lindex $tracks 0]) / $dbu}] \
+      [expr {double([lindex $tracks 1] - [lindex $tracks 0]) / $dbu}]]
+  }
+
+  set names [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+  set count [llength $names]
+  set step  [expr {($top - $bottom) / ($count - 1)}]
+  for {set index 0} {$index < $count} {incr index} {
+    set layer  [lindex $layers [expr {$index % [llength $layers]}]]
+    lassign [dict get $grids $layer] origin pitch
+    set y [expr {$bottom + $index * $step}]
+    set y [expr {$origin + round(($y - $origin) / $pitch) * $pitch}]
+    lassign [dict get $sizes $layer] width height
+    place_pin -pin_name [lindex $names $index] -layer $layer \
+      -location [list [expr {$width / 2}] $y] -pin_size [list $width $height] -force_to_die_boundary
+  }
+  puts [format "host pins: %d spread over %.1f-%.1f um, %.3f um apart" $count $bottom $top $step]
 }
