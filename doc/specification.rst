@@ -434,13 +434,19 @@ pin along the edge.
 ===== ============================================= ===== ====== =============
 Edge  Pins                                          Count Length Pitch
 ===== ============================================= ===== ====== =============
-West  host stream                                   625   194 um 0.31 um
+West  host stream                                   625   154 um 0.25 um
 East  cipher lanes                                  666   194 um 0.29 um
 South AXI4-Lite, clocks, resets, scan               141   252 um 1.79 um
 ===== ============================================= ===== ====== =============
 
-On the west and east edges a pin has about six M4 tracks (48 nm pitch). The
-south pins are placed between and beside the south macros.
+The west edge is free of macros above the header store, from 50.4 um to
+the north corner. The host pins are spread evenly over that length, on M4 and
+M6 in turn, in the order that the pin placer gives them from their cells, so
+that each layer has a pin every 0.49 um. Packed into the middle of the edge,
+they overflowed every horizontal layer there with their wires, input and hold
+buffers (run route-1). The cipher pins on the east edge, on M4 and M6, and
+the south pins, on M5, are left where the pin placer puts them, the south
+ones between and beside the south macros.
 
 8. Clock tree
 =============

@@ -38,9 +38,9 @@ report_tns -max
 # Incremental repair
 # ----------------------------------------------------------------------------
 
-# Each incremental round re-resolves the west edge's overflow, which took
-# over half an hour a round, so the repair can be left to the clock-tree
-# stage (route_repair 0).
+# Each incremental round resolves any overflow again, which took over half
+# an hour a round while the west edge was congested (route_repair 0 then
+# leaves the repair to the clock-tree stage).
 if {$route_repair} {
   repair_design -slew_margin $post_tree_slew_margin -cap_margin 10
   global_route -start_incremental
@@ -49,7 +49,9 @@ if {$route_repair} {
 
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 5
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   global_route -start_incremental
   detailed_placement -max_displacement {500 200}
   global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/logs/grt_congestion_timing.rpt

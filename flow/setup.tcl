@@ -44,7 +44,7 @@ set clock_bottom_layer M4
 set route_adjustment   0.25
 set route_end_iteration 64
 set route_congestion_iterations 5
-set route_repair        0
+set route_repair        1
 
 # ----------------------------------------------------------------------------
 # Clock trees
