@@ -68,7 +68,8 @@ line of its own. A run marked planned has not been made yet.
        and the east one R0, and the floorplan script and a CI check hold this.
      - CI floorplan check (orientation and pin sides), first placement (run
        place-1) for the macro orientations, and global and detailed routing of
-       A0 (run route-1)
+       A0 (run route-2: overflow 29 before repair, no detailed-router
+       violation, routing and DRC checks of the whole sign-off run passed)
    * - L1
      - SA 5 streams at ESN 1,000. The allocator reads 1,000, a counter write of
        0x1_0000_0000 lands a cycle later and the allocator writes 1,001 over
@@ -133,10 +134,9 @@ line of its own. A run marked planned has not been made yet.
      - No bus crosses a macro (B4). In A0 a long flop-driven net is driven by a
        strong flop or by a buffer beside it, and the flow repairs slew with a
        margin.
-     - ``make check-slew``, on the clock-tree database with placement
-       parasitics (run cts-3, 251 nets between 110 and 150 ps at SS), and on
-       the routed A0 with extracted parasitics (planned), and B0 ECO
-       (planned) for the changed-instance count
+     - ``make check-slew`` on the routed A0 with extracted parasitics (run
+       route-2: 689 signal nets between 110 and 150 ps at SS, and 26 over 150
+       ps, which fail), and B0 ECO (planned) for the changed-instance count
    * - B2
      - Sign-off holds port-path registers within 30 ps of their mean clock
        arrival at every corner. An ICGx1 adds 33 to 93 ps at SS and scales
@@ -146,8 +146,9 @@ line of its own. A run marked planned has not been made yet.
      - No register on a port path is clock-gated. Those registers load through
        enable multiplexers.
      - the CI check that no port-path register is behind a clock gate
-       (``make check-port-gates``, 1,448 registers, none gated), and the
-       clocks check of the whole sign-off run on the routed A0 (planned)
+       (``make check-port-gates``, 1,448 registers, none gated, also on the
+       final database of run route-2), and the clocks check of the whole
+       sign-off run on the routed A0 (run route-2, passed)
    * - B3
      - About 2,270 macro inputs need 50 ps of hold. At FF a scan flop gives 38
        ps from clock to output, so each input needs 20 to 35 ps more, 330 to
@@ -157,9 +158,10 @@ line of its own. A run marked planned has not been made yet.
      - Each macro is clocked about 50 ps ahead of its driving registers from a
        buffer above the leaves. The write paths keep about 700 ps of setup
        slack, and the read paths gain 50 ps.
-     - ``make check-hold-area`` on the clock-tree database (run cts-3, 3.39%
-       of cell area) and on the routed A0 (planned), the slack check at FF of
-       the whole sign-off run (planned), and B0 ECO (planned)
+     - ``make check-hold-area`` on the routed A0 (run route-2, 2.25% of cell
+       area, 2,660 buffers), the slack check at FF of the whole sign-off run
+       (run route-2, -1.3 ps on three scan-shift paths, none at a macro
+       input), and B0 ECO (planned)
    * - B4
      - In the first floorplan the staging macros formed a column over 168 of
        the 194 um height. About 1,130 nets had to cross it on M6 alone, about
@@ -170,7 +172,9 @@ line of its own. A run marked planned has not been made yet.
        channels opening into a west-to-east datapath band, so no bus crosses a
        macro.
      - first placement (run place-1) for the congestion estimate, and global
-       routing of A0 (run route-1) for the overflow
+       routing of A0 (run route-2: overflow 29 before repair, most of it on
+       M6 over ``u_hdr_store.u_part3``, where header-store read data crosses
+       that macro, and detailed routing clean)
    * - B5
      - Sign-off limits clock-pin slew to 60 ps at TT, about 1.5 times faster
        than SS. A 100 ps leaf at SS, legal under the planned 110 ps, reads
@@ -178,9 +182,9 @@ line of its own. A run marked planned has not been made yet.
      - medium
      - The tree is built and repaired to 90 ps at SS, each macro clock pin has
        a buffer of its own, and the flow reports clock slew at TT.
-     - the clock-tree stage's repair to 90 ps at SS (run cts-3, three clock
-       nets still above it), and the clocks check of the whole sign-off run on
-       the routed A0 (planned)
+     - the clocks check of the whole sign-off run on the routed A0 (run
+       route-2, passed at TT), and its electrical check, which fails on the
+       leaf buffers behind two clock gates (61 pins over 150 ps at SS)
    * - R1
      - A core reset alone clears the core's acknowledge toggle but not the
        request toggle, so after the reset the core sees a request and executes

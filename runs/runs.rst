@@ -31,6 +31,9 @@ cts-2     clock tree        -78 ps    -0.82 ns   +9.9     not run  none   12,308
 place-6   placement         +7 ps     0.00 ns    +14.6    not run  none   11,286 um2
 cts-3     clock tree        -82 ps    -0.12 ns   +6.9     not run  none   12,213 um2
 route-1   detailed, stopped -103 ps   -2.70 ns   -36.9    210      34,762 12,213 um2
+place-7   placement         +6 ps     0.00 ns    +14.5    25       none   11,270 um2
+cts-4     clock tree        -3 ps     -0.003 ns  -6.5     not run  none   12,034 um2
+route-2   GDS, sign-off     -21 ps    -0.14 ns   -1.3     29       0      11,939 um2
 ========= ================= ========= ========== ======== ======== ====== ===========
 
 Run place-1b is the alternative macro arrangement of record place-1. Runs
@@ -38,7 +41,10 @@ cts-1 and cts-2 start from the database of run place-5 (RTL of commit
 3838f64), runs place-6 onwards from the frozen RTL of commit 3d613ee. Run
 route-1's slacks at global route use the router's parasitics before any
 repair at that stage, and its DRC figure is the detailed router's violation
-count after its first pass, when the run was stopped.
+count after its first pass, when the run was stopped. Run place-7's overflow
+is that of a five-pass global route of the placed database. Run route-2's
+slacks, DRC count and cell area are those of the whole ``signoff`` run on its
+final database, with extracted parasitics, setup at SS and hold at FF.
 
 The records are:
 
@@ -51,6 +57,8 @@ The records are:
 * cts-1, cts-2: first clock trees, scan order and hold buffers (cts-1.rst)
 * place-6, cts-3: frozen RTL through the clock tree (place-6.rst)
 * route-1: routing of A0, stopped in detailed routing (route-1.rst)
+* place-7, cts-4, route-2: host pins spread, A0 routed to GDS and signed off
+  whole (route-2.rst)
 
 The project's own checks were each seen to fail once on a bad input:
 

@@ -8,28 +8,28 @@ segments to the AES-GCM cipher lanes on a second 512-bit stream with credits.
 It is one flat block, `tso`, in ASAP7 at 1.06 GHz (943 ps), with ten SRAM
 macros and about 65,000 standard cells.
 
-![A0 after global routing, run route-1](runs/route-1.png)
+![A0 routed, run route-2](runs/route-2.png)
 
-The picture shows run route-1 after global routing: the staging buffer along
-the north edge, the header store and SA tables along the south edge, host
-pins on the west edge and cipher pins on the east edge. Cells are grey by
-density. The dense band at the middle of the west edge is where the host
-pins, their input and hold buffers and the port registers meet, and where
-global routing overflowed.
+The picture shows the final database of run route-2: the staging buffer
+along the north edge, the header store and SA tables along the south edge,
+host pins spread over the west edge and cipher pins on the east edge. Cells
+are grey by density, and fillers are left out.
 
 ## Status
 
-The block is not signed off, and A0 has no routed database yet. The RTL is
-frozen, and the flow runs at full size from synthesis through the clock
-trees and global routing. `signoff` passes its lock, design, bench, coverage
-and mutant checks and the early checks of the placed database, and gate
-simulation, equivalence, the RTL match, netlist structure and crossings
-passed on the netlist of the clock-tree database. Detailed routing of run
-route-1 was stopped after its first pass with 34,762 violations, which come
-from global-route overflow at the middle of the west edge where the host
-pins and their buffers meet (runs/route-1.rst). So there is no GDS and no
-whole `signoff` run yet, `make signoff` has not been run to its end, and
-every check that needs the final database stands in `signoff/pending`.
+A0 is routed to GDS (run route-2) and is not signed off. The whole `signoff`
+run on it, in `func` and `shift` at every corner, ends SIGNOFF OPEN. Routing,
+DRC, LVS, the grid, IR drop, power, gate simulation, equivalence and
+crossings pass on the final database. What fails stands in `signoff/pending`
+with its figure: setup at SS (-20.7 ps, 27 endpoints), hold at FF (-1.3 ps, 3
+scan-shift endpoints), and transition (92 pins over 150 ps at SS, most of them
+on the clock nets behind two clock gates). The project's own checks add two
+misses: `cfg_clk` arrives 40.7 ps after `core_clk` at SS against 30 ps, and 26
+nets are over 150 ps. The RTL is frozen. `make signoff` rebuilds the block
+from the committed files and runs the command and the project's own checks,
+but it has not yet been run from a clean checkout end to end: run route-2 took
+the stages one at a time in one build folder and ran the sign-off part with
+`make signoff-record` (runs/route-2.rst).
 
 The table below lists the targets against what has been measured. Each figure
 names the run that produced it. Bench figures and runs place-6 onwards come
@@ -41,16 +41,18 @@ from the frozen RTL of commit 3d613ee.
 | Header latency, every segment | at most 10 cycles | 10 cycles | bench `workload` | met |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `make function` | met |
 | RTL line and branch coverage | 90% | passed | `make function` | met |
-| Outline | width 1.3 x height, 53% utilisation | core 265.734 x 204.390 um (aspect 1.300), die 267.894 x 206.550 um, 52.8% after the scan swap | place-6 | met |
-| SLVT share of cells | at most 28% | 6.1% placed, 5.9% of 84,083 cells after the tree | place-6, cts-3 | met so far |
-| Scan chains | 8 chains, 7 core and 1 cfg, balanced within 10% | 7 chains of 1,956 to 1,957 flops on core_clk, 1 of 243 on cfg_clk, shifted clean in simulation | place-6, cts-3 | met |
-| cfg_clk against core_clk | mean arrivals within 30 ps | 17.5 ps at SS (estimate) | cts-3 | met so far |
-| Setup and hold, both modes, SS and FF | no negative slack | setup -103 ps (TNS -2.70 ns), hold -36.9 ps, global-route parasitics | route-1 | open |
-| Maximum transition | 150 ps (A0), 110 ps (B0), clocks 90 ps in the flow | 251 signal nets at 110 to 150 ps, worst 148.4 ps on a clock net (estimate) | cts-3 | open |
-| Hold buffers at B0 | under 8% of cell area | 3.39% in A0 after the tree (5,599 buffers, estimate) | cts-3 | open |
-| Global-route overflow | none | 210 | route-1 | open |
-| Static IR drop per rail | 2% at 3 mW per macro | not run | none | open |
-| DRC and LVS | clean | not run | none | open |
+| Outline | width 1.3 x height, 53% utilisation | core 265.734 x 204.390 um (aspect 1.300), die 267.894 x 206.550 um, 52.8% after the scan swap | place-7 | met |
+| SLVT share of cells | at most 28% | 6.30% of 81,425 cells | route-2 | met |
+| Scan chains | 8 chains, 7 core and 1 cfg, balanced within 10% | 7 chains of 1,956 to 1,957 flops on core_clk, 1 of 243 on cfg_clk, shifted clean in simulation of the final netlist | route-2 | met |
+| cfg_clk against core_clk | mean arrivals within 30 ps | 40.7 ps at SS, extracted | route-2 | open |
+| Setup, both modes, SS | no negative slack | -20.7 ps, 27 endpoints, TNS -0.144 ns | route-2 | open |
+| Hold, both modes, FF | no negative slack | -1.3 ps, 3 endpoints | route-2 | open |
+| Maximum transition | 150 ps (A0), 110 ps (B0), clocks 90 ps in the flow | 92 pins over 150 ps at SS, worst 249.5 ps | route-2 | open |
+| Hold buffers at B0 | under 8% of cell area | 2.25% of cell area (2,660 buffers) in A0 | route-2 | open until B0 |
+| Global-route overflow | none | 29 before repair, detailed routing clean | route-2 | met |
+| Routing and DRC | clean | 0 router violations, no judged DRC marker | route-2 | met |
+| LVS | clean | passed | route-2 | met |
+| Static IR drop per rail | 2% at 3 mW per macro | 1.53% on VDD, 0.77% on VSS, at about 6 mW per macro from its Liberty view | route-2 | met |
 | Standard cells | about 50,000 planned, corrected to 67,000 | 65,892 after synthesis | place-6 | see below |
 
 The cell count is a third above the requirements' estimate of 50,000 even at
