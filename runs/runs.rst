@@ -60,6 +60,10 @@ The records are:
 * place-7, cts-4, route-2: host pins spread, A0 routed to GDS and signed off
   whole (route-2.rst)
 
+The file runs/signoff.csv holds the figures of the last whole ``signoff``
+run, written by ``make signoff-record`` (the command's ``--record``). It now
+comes from run route-2.
+
 The project's own checks were each seen to fail once on a bad input:
 
 * The floorplan and scan check (``make check-floorplan``) passed on a DEF of a
