@@ -88,6 +88,17 @@ fakeram7_256x256 = 3.0
 fakeram_256x64   = 3.0
 
 # ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Die of a core 1.3 times as wide as high at 53% utilisation, within one
+# point of utilisation either way
+[[goal]]
+figure = "die_area_um2"
+min    = 54600
+max    = 55650
+
+# ----------------------------------------------------------------------------
 # Throughput and latency
 # ----------------------------------------------------------------------------
 

@@ -59,8 +59,9 @@ The cell count is a third above the requirements' estimate of 50,000 even at
 the smallest legal `DESC_DEPTH` (8), because every 512-bit stage is a register
 of scan flops with only an inverted output. The planned size was corrected in
 the specification, section 12, and nothing was added or removed to reach a
-size. The locked limits carry a planned size of 100,000 cells, twice the
-requirements' figure, which is listed as pending.
+size. The locked limits' `cells` of 100,000 is not a planned size but a
+ceiling: sign-off fails synthesis above 1.5 times it, so the block's planned
+size of about 67,000 cells stands within it.
 
 ## RTL freeze
 
