@@ -229,8 +229,6 @@ module tso_stage (
   logic         read_pending;
   logic         read_bank;
   logic         forward_pending;
-  logic         select_bank;
-  logic         select_forward;
   logic [511:0] bank0_data;
   logic [511:0] bank1_data;
   logic [511:0] forward_data;
@@ -254,9 +252,19 @@ module tso_stage (
     if (rd_valid) begin
       read_bank <= rd_slot[0];
     end
-    if (read_pending || forward_pending) begin
-      select_bank    <= read_bank;
-      select_forward <= forward_pending;
+  end
+
+  // Select copies, one per group of eight byte lanes. Kept apart so that
+  // each is placed by its own lanes of the 512-bit read mux.
+  (* keep *) logic [7:0] select_bank;
+  (* keep *) logic [7:0] select_forward;
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 8; g++) begin
+      if (read_pending || forward_pending) begin
+        select_bank[g]    <= read_bank;
+        select_forward[g] <= forward_pending;
+      end
     end
   end
 
@@ -294,12 +302,14 @@ module tso_stage (
   end
 
   always_comb begin
-    if (select_forward) begin
-      rd_data = forward_data;
-    end else if (select_bank) begin
-      rd_data = bank1_data;
-    end else begin
-      rd_data = bank0_data;
+    for (int g = 0; g < 8; g++) begin
+      if (select_forward[g]) begin
+        rd_data[64 * g +: 64] = forward_data[64 * g +: 64];
+      end else if (select_bank[g]) begin
+        rd_data[64 * g +: 64] = bank1_data[64 * g +: 64];
+      end else begin
+        rd_data[64 * g +: 64] = bank0_data[64 * g +: 64];
+      end
     end
   end
 
