@@ -218,8 +218,8 @@ line of its own. A run marked planned has not been made yet.
      - bench run ``core_reset`` (groups ``reset_offset_-400ps``,
        ``reset_offset_-150ps``, ``reset_offset_-40ps``, ``reset_offset_+40ps``,
        ``reset_offset_+150ps``, ``reset_offset_+400ps``,
-       ``credit_count_across_reset``), and the crossings check of the full
-       sign-off run (planned)
+       ``credit_count_across_reset``), and the crossings check of the whole
+       sign-off run on the routed A0 (run route-2, passed)
    * - R4
      - After a configuration reset alone, software writes ``CREDIT_LIMIT``
        again. Reloading the counter from it adds credits that the receiver does

@@ -133,12 +133,14 @@ signoff-record`` then ran ``signoff run signoff/tso.toml --record`` whole, in
 database. The first whole run failed only on rows of the pending list under
 which nothing failed any more (the rows had been written before a final
 database existed), on ``slack`` and on ``electrical``. The rows were then cut down to
-what fails, and the run was repeated on the same database. A power and IR
-run of its own with a ``power.macro_mw`` setting of 3 mW per macro, the
-figure that the grid is designed for, gave the same power (102.54 mW) and
-drop (1.53% and 0.77%), because the fakeram views already give each macro
-about 6 mW under the large-send workload. The setting is not kept, so the
-IR drop below counts about twice the planned macro power::
+what fails, and the run was repeated on the same database. Every whole run
+includes the locked ``power.macro_mw`` of 3 mW for each macro. The power
+check's instance table (``power/instances.tsv``) gives each fakeram about
+3.0 mW from its own Liberty view (2.85 mW internal, 0.13 mW leakage and its
+output switching), and the IR check's instance powers (``ir/VDD.tcl``) give
+each 6.0 mW, that figure plus the 3 mW of ``power.macro_mw``. The drop
+below therefore counts 60.4 mW for the ten macros, twice the 30 mW that the
+grid is designed for, and 42.2 mW of standard cells, 102.5 mW in all::
 
    PASS  routing      6 of 6 items passed, 1457 s
    PASS  drc          3 of 3 items passed, 1502 s

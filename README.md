@@ -52,7 +52,7 @@ from the frozen RTL of commit 3d613ee.
 | Global-route overflow | none | 29 before repair, detailed routing clean | route-2 | met |
 | Routing and DRC | clean | 0 router violations, no judged DRC marker | route-2 | met |
 | LVS | clean | passed | route-2 | met |
-| Static IR drop per rail | 2% at 3 mW per macro | 1.53% on VDD, 0.77% on VSS, at about 6 mW per macro from its Liberty view | route-2 | met |
+| Static IR drop per rail | 2% at 3 mW per macro | 1.53% on VDD, 0.77% on VSS, counting 6.0 mW per macro (3.0 mW from its Liberty view plus the 3 mW of `power.macro_mw`) | route-2 | met |
 | Standard cells | about 50,000 planned, corrected to 67,000 | 65,892 after synthesis | place-6 | see below |
 
 The cell count is a third above the requirements' estimate of 50,000 even at
