@@ -70,7 +70,10 @@ cts-3) called for three changes, which that commit holds: the AXI4-Lite
 response codes reset to OKAY, the template clock gates load on every offered
 beat, and the send and drop counters take registered events. A later change
 to `rtl/` needs a reason from a report, a review finding or a failing test,
-named in its commit.
+named in its commit. One such change followed: commit 55e08cd keeps the
+staging read port's select and bank registers as eight copies, one per group
+of eight byte lanes, because every failing setup path of run route-2 started
+at the single `u_stage.select_forward` that steered all 512 bits.
 
 ## Tools
 
