@@ -13,6 +13,12 @@ start_check clocks
 # The specification's bound on cfg_clk mean insertion against core_clk's,
 # in ps at SS
 set balance_limit [setting CLOCK_BALANCE 30.0]
+
+# The early SRAM clock, each macro's lead on the registers that drive its
+# inputs, in ps. It is set to about 50 ps at SS, and shrinks with the tree
+# at FF, where it only has to stay positive.
+set lead_min [dict create ss [setting SRAM_LEAD_MIN_SS 20.0] ff [setting SRAM_LEAD_MIN_FF 0.0]]
+set lead_max [setting SRAM_LEAD_MAX 100.0]
 set tree_fanout   [setting TREE_FANOUT 64]
 set database      [setting DB $tso_root/build/tso/final.odb]
 set corners       {ss ff}
@@ -46,6 +52,7 @@ set macro_masters [macro_masters]
 
 # Rising source edge reaching the pin rising, late arrival, per corner
 set registers {}
+set register_arrival {}
 set macros    {}
 set unclocked {}
 foreach pin [all_registers -clock_pins] {
@@ -76,6 +83,7 @@ foreach pin [all_registers -clock_pins] {
     dict set macros $name [list $clock [get_property [$pin instance] ref_name] [dict get $found $clock]]
   } else {
     dict lappend registers $clock [dict get $found $clock]
+    dict set register_arrival [get_full_name [$pin instance]] [dict get $found $clock]
   }
 }
 
@@ -107,22 +115,51 @@ foreach clock $clocks {
   }
 }
 
+# The lead of a macro is the mean arrival at the registers whose outputs
+# reach its inputs, less the arrival at its own clock pin.
 report ""
-report "Macro clock pins, insertion delay in ps, and offset from their clock's register mean"
-report [format "%-44s %-18s %-9s %8s %8s %8s %8s" pin master clock ss ff "ss off" "ff off"]
+report "Macro clock pins, insertion delay in ps, and lead on their driving registers"
+report [format "%-44s %-18s %-9s %9s %8s %8s %8s %8s" pin master clock registers ss ff "ss lead" "ff lead"]
+set lead_misses {}
 foreach name [lsort [dict keys $macros]] {
   lassign [dict get $macros $name] clock master arrival
-  set ss [dict get $arrival ss]
-  set ff [dict get $arrival ff]
-  report [format "%-44s %-18s %-9s %8.1f %8.1f %8.1f %8.1f" $name $master $clock $ss $ff \
-    [expr {$ss - [dict get $means $clock ss]}] [expr {$ff - [dict get $means $clock ff]}]]
+  set instance [get_cells [file dirname $name]]
+  set inputs [get_pins -of_objects $instance -filter "direction == input"]
+  set inputs [lmap pin $inputs { if {[get_property $pin lib_pin_name] eq "clk"} continue; set pin }]
+  set sums {}
+  foreach corner $corners { dict set sums $corner 0.0 }
+  set count 0
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    set driver [get_full_name [$start instance]]
+    if {![dict exists $register_arrival $driver]} continue
+    incr count
+    foreach corner $corners {
+      dict set sums $corner [expr {[dict get $sums $corner] + [dict get $register_arrival $driver $corner]}]
+    }
+  }
+  if {!$count} {
+    lappend lead_misses "$name has no clocked driving register"
+    continue
+  }
+  set leads {}
+  foreach corner $corners {
+    set lead [expr {[dict get $sums $corner] / $count - [dict get $arrival $corner]}]
+    dict set leads $corner $lead
+    if {$lead < [dict get $lead_min $corner] || $lead > $lead_max} {
+      lappend lead_misses [format "%s leads by %.1f ps at %s" $name $lead $corner]
+    }
+  }
+  report [format "%-44s %-18s %-9s %9d %8.1f %8.1f %8.1f %8.1f" $name $master $clock $count \
+    [dict get $arrival ss] [dict get $arrival ff] [dict get $leads ss] [dict get $leads ff]]
 }
+report [format "Lead bounds: %.0f to %.0f ps at SS, %.0f to %.0f ps at FF" \
+  [dict get $lead_min ss] $lead_max [dict get $lead_min ff] $lead_max]
 
 report ""
 report "Mean of cfg_clk less mean of core_clk, in ps"
 foreach corner $corners {
   set difference($corner) [expr {[dict get $means cfg_clk $corner] - [dict get $means core_clk $corner]}]
-  report [format "%-6s %8.1f%s" $corner $difference($corner) [expr {$corner eq "ss" ? "  (limit $balance_limit)" : ""}]]
+  report [format "%-6s %8.1f  (limit %.1f)" $corner $difference($corner) $balance_limit]
 }
 
 if {[llength $unclocked]} {
@@ -139,8 +176,13 @@ set misses {}
 if {!$tree_built} {
   lappend misses "no clock tree ($widest_net drives $widest_count clock pins, tree leaves stay under $tree_fanout)"
 }
-if {abs($difference(ss)) > $balance_limit} {
-  lappend misses [format "cfg_clk mean is %.1f ps from core_clk mean at ss, limit %.1f" $difference(ss) $balance_limit]
+foreach corner $corners {
+  if {abs($difference($corner)) > $balance_limit} {
+    lappend misses [format "cfg_clk mean is %.1f ps from core_clk mean at %s, limit %.1f" $difference($corner) $corner $balance_limit]
+  }
+}
+if {[llength $lead_misses]} {
+  lappend misses "SRAM lead out of bounds: [join [lrange $lead_misses 0 2] ", "][expr {[llength $lead_misses] > 3 ? " and [expr {[llength $lead_misses] - 3}] more" : ""}]"
 }
 if {[llength $unclocked]} {
   lappend misses "[llength $unclocked] clock pins without one rising clock"
@@ -150,4 +192,5 @@ set summary [format "core_clk %.1f ps, cfg_clk %.1f ps mean at ss, %s" \
 if {[llength $misses]} {
   verdict 0 "[join $misses ", "] ($summary)"
 }
-verdict 1 [format "cfg_clk mean %.1f ps from core_clk at ss (%s)" $difference(ss) $summary]
+verdict 1 [format "cfg_clk mean %.1f ps from core_clk at ss, %.1f ps at ff, SRAM leads within bounds (%s)" \
+  $difference(ss) $difference(ff) $summary]

@@ -45,6 +45,7 @@ expect_fail slvt        "SLVT .* limit"               CHECK_DB="$out/slvt.odb"
 expect_fail hold_area   "hold buffers .* limit"       CHECK_DB="$out/hold.odb"
 expect_fail port_gates  "behind a clock gate"         CHECK_DB="$out/port_gate.odb"
 expect_fail clocks      "cfg_clk mean is .* from core_clk" CHECK_DB="$out/cfg_delay.odb"
+expect_fail clocks      "SRAM lead out of bounds"     CHECK_DB="$tree_db" CHECK_SRAM_LEAD_MIN_SS=1000
 expect_fail slew        "nets above 20"               CHECK_DB="$tree_db" CHECK_SLEW_LIMIT=20
 
 # Verdict
