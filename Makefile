@@ -8,6 +8,7 @@ SIGNOFF  ?= signoff
 CONFIG   := signoff/tso.toml
 
 include flow/flow.mk
+include flow/views.mk
 include flow/checks/checks.mk
 include tests/gate/gate.mk
 
