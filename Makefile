@@ -57,13 +57,15 @@ ci:
 # project's own checks on the final database. A failing step is reported
 # and the rest still run, so that one pass shows every class of miss.
 FINAL_CHECKS = check-utilisation check-slvt check-clocks check-slew check-hold-area check-port-gates
+SIGNOFF_LOGS = build/signoff.log build/checks.log build/gate.log build/views.log
 
 signoff: layout
 	-$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff.log
 	-$(MAKE) -k $(FINAL_CHECKS) CHECK_DB=$(TSO_BUILD)/final.odb CHECK_PLACE_DB=$(TSO_BUILD)/final.odb 2>&1 | tee build/checks.log
 	-$(MAKE) -k scan-shift four-state GATE_ODB=$(TSO_BUILD)/final.odb 2>&1 | tee build/gate.log
-	@grep -h -E "^SIGNOFF |^[a-z_-]+: (PASS|FAIL)" build/signoff.log build/checks.log build/gate.log
-	@! grep -q -h -E "^SIGNOFF (FAIL|ERROR)|^[a-z_-]+: FAIL" build/signoff.log build/checks.log build/gate.log
+	-$(MAKE) -k views-a0 check-views views-selftest VIEWS_REVISIONS=a0 2>&1 | tee build/views.log
+	@grep -h -E "^SIGNOFF |^[a-z_-]+: (PASS|FAIL)" $(SIGNOFF_LOGS)
+	@! grep -q -h -E "^SIGNOFF (FAIL|ERROR)|^[a-z_-]+: FAIL" $(SIGNOFF_LOGS)
 
 # Renews runs/signoff.csv from a whole run
 signoff-record:

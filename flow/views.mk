@@ -54,8 +54,8 @@ views_model = $(call views_session,timing_model_$(1),timing_model,VIEWS_CORNER=$
 # its revision at the first copy or read instead.
 views-a0 views-b0:
 	rm -rf $(OUT)
-	mkdir -p $(OUT)/work
 	test -f $(DB) || { echo "$@: no database at $(DB)"; exit 1; }
+	mkdir -p $(OUT)/work
 
 	cp $(dir $(DB))final.gds $(OUT)/tso.gds
 	cp $(dir $(DB))final.v $(OUT)/tso.v

@@ -30,7 +30,8 @@ CHECK_ENV = CHECK_OUT=$(CHECK_OUT) CHECK_THREADS=$(CHECK_THREADS) \
   CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_SPEF_SS=$(CHECK_SPEF_SS) CHECK_SPEF_FF=$(CHECK_SPEF_FF)
 check_run = cd $(TSO_ROOT) && $(CHECK_ENV) CHECK_DB=$(2) $(CHECKS_DIR)/run.sh $(1) $(CHECKS_DIR)/$(1).tcl
 
-.PHONY: check-utilisation check-slvt check-clocks check-slew check-hold-area check-port-gates checks-selftest
+.PHONY: check-utilisation check-slvt check-clocks check-slew check-hold-area check-port-gates checks-selftest \
+  check-views views-selftest
 
 # ----------------------------------------------------------------------------
 # Floorplan and cells
@@ -57,6 +58,24 @@ check-slew:
 
 check-port-gates:
 	$(call check_run,port_gates,$(CHECK_PLACE_DB))
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS_DIR       ?= $(TSO_ROOT)/build/views
+VIEWS_REVISIONS ?= a0 b0
+
+# Each revision prints its own verdict, and a missing revision fails.
+check-views:
+	@cd $(TSO_ROOT) && status=0; for revision in $(VIEWS_REVISIONS); do \
+	  CHECK_OUT=$(CHECK_OUT) CHECK_THREADS=$(CHECK_THREADS) \
+	    $(CHECKS_DIR)/views.sh $$revision $(VIEWS_DIR)/$$revision || status=1; \
+	done; exit $$status
+
+# Faulty copies of A0's views
+views-selftest:
+	cd $(TSO_ROOT) && CHECK_OUT=$(CHECK_OUT)/selftest $(CHECKS_DIR)/views_selftest.sh $(VIEWS_DIR)/a0
 
 # ----------------------------------------------------------------------------
 # Self-test
