@@ -1,0 +1,388 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst
+.. Integration of the hardened tso block in a top level
+.. ---------------------------------------------------------------------------
+
+==============================
+sublette-tso integration notes
+==============================
+
+1. Block summary
+================
+
+sublette-tso is delivered as the hardened block ``tso``, one instance for
+each port of the DPU. The block is flat, routed on M1 to M7, and has its
+supply pins on M7, so a top level passes over it on M8 and M9 only. The
+host stream enters on the west edge, the cipher lanes leave on the east edge,
+and configuration, clocks, resets and scan are on the south edge. Revision A0
+is routed (run route-2). Revision B0 is a timing ECO on the routed A0
+database with the same outline, pins and clock tree. The main figures of A0
+are listed below, from run route-2.
+
+====================== ======================================================
+Item                   Value
+====================== ======================================================
+Die                    267.894 x 206.550 um, core inset 1.08 um on each side
+Layers used            M1 to M7, nothing above M7
+Signal pins            1,432 (625 west, 666 east, 141 south, none north)
+Supply pins            VDD and VSS, 25 straps each on M7
+Clocks                 ``core_clk`` 943 ps, ``cfg_clk`` 1886 ps, synchronous
+Standard cells         81,425, 11,939 um2
+Memories               ten fakeram macros inside the block
+====================== ======================================================
+
+2. Pins
+=======
+
+2.1 Sides and layers
+--------------------
+
+Every signal pin touches the die edge and was placed in run place-7, after
+which no stage moved it. The pins of each group are listed below as the
+database of run route-2 holds them. Positions are along the edge, measured
+from the south-west corner of the die.
+
+===== ================================ ===== ===== =================== =============
+Edge  Ports                            Layer Count Span (um)           Pin size (um)
+===== ================================ ===== ===== =================== =============
+West  ``host_*``                       M4    313   50.412 to 204.492   0.084 x 0.024
+West  ``host_*``                       M6    312   50.640 to 204.240   0.070 x 0.032
+East  ``cipher_*``                     M4    266   91.692 to 117.132   0.084 x 0.024
+East  ``cipher_*``                     M6    400   78.864 to 129.936   0.069 x 0.032
+South ``axil_*``                       M5    120   2.028 to 136.332    0.024 x 0.084
+South ``scan_*``                       M5    17    2.988 to 125.580    0.024 x 0.084
+South ``core_clk``                     M5    1     40.428              0.024 x 0.084
+South ``cfg_clk``                      M5    1     125.868             0.024 x 0.084
+South ``core_rst_n``, ``cfg_rst_n``    M5    2     125.676, 125.772    0.024 x 0.084
+===== ================================ ===== ===== =================== =============
+
+The host pins are spread evenly over the west edge above the header store,
+alternating between M4 and M6, 0.247 um apart. The cipher pins are left where
+the pin placer put them, so they occupy only 51 um in the middle of the east
+edge, against the 194 um edge length in *sublette-tso specification*, section
+7.3. A top level should bring the cipher lanes to that stretch of the edge on
+M4 and M6. The south pins are on M5 between and beside the south macros, and
+the two clock pins are 85.4 um apart.
+
+3. Clocks
+=========
+
+3.1 Relationship at the boundary
+--------------------------------
+
+Both clocks are defined at their pins with no source latency. ``cfg_clk`` is
+``core_clk`` divided by two outside the block, and its rising edges must
+arrive at the ``cfg_clk`` pin together with every other rising edge of
+``core_clk`` at the ``core_clk`` pin. Paths between the two domains inside the
+block are ordinary single-cycle paths of 943 ps with no synchroniser, timed
+on that alignment. The constraints give the pins no offset, so any offset
+that a top level leaves between them is not covered by the block's sign-off
+and must be timed at the top. The periods in each mode are listed below.
+
+========== ========== ======= ================================================
+Clock      Functional Shift   Drives
+========== ========== ======= ================================================
+core_clk   943 ps     10 ns   every datapath register and all ten macros
+cfg_clk    1886 ps    10 ns   the AXI4-Lite slave and configuration registers
+========== ========== ======= ================================================
+
+3.2 Insertion delay and pin load
+--------------------------------
+
+The insertion delays below are the clock-tree arcs of the Liberty models,
+from the views of the run route-2 database (``make views``). They are the
+earliest and latest rising-edge arrivals at a register or macro clock pin
+with an ideal edge at the block's pin. The earliest ``core_clk`` arrivals
+are the macro clocks, which are about 50 ps early by design.
+
+====== ============ ============ ================ ================
+Corner core_clk min core_clk max cfg_clk min      cfg_clk max
+====== ============ ============ ================ ================
+SS     330.4 ps     497.6 ps     409.5 ps         434.2 ps
+TT     248.2 ps     382.0 ps     304.3 ps         321.8 ps
+FF     202.1 ps     316.9 ps     241.8 ps         254.9 ps
+====== ============ ============ ================ ================
+
+The ``cfg_clk`` pin loads 18.0 fF, because it drives a long net to the delay
+chain at the root of its tree, and the ``core_clk`` pin loads 3.2 fF (both
+at SS, same views). A weak driver on ``cfg_clk`` delays that clock against
+``core_clk``, so the top level should drive it with a strong buffer close to
+the pin. With the sign-off driver (``BUFx2_ASAP7_75t_R``) on both pins, the
+mean register arrivals at SS were 455.0 ps for ``core_clk`` and 495.7 ps for
+``cfg_clk``, 40.7 ps apart against a target of 30 ps (``make check-clocks``,
+run route-2). This miss is open (section 9).
+
+4. Resets
+=========
+
+Each domain has an active-low reset pin, ``core_rst_n`` and ``cfg_rst_n``.
+Assertion is asynchronous, and release is synchronised inside the block by a
+synchroniser of four flops for each domain, so a top level may release either
+pin at any time. The path from each pin to its synchroniser and to the ready
+outputs that it gates is bounded by one period of its clock (943 ps and
+1886 ps) and has no hold check. The behaviour at the ports when one domain is
+reset alone is summarised below, and *sublette-tso interface*, section 6,
+gives it in full.
+
+============================ ============================================== ==========================================
+Ports                        ``core_rst_n`` low alone                       ``cfg_rst_n`` low alone
+============================ ============================================== ==========================================
+``host_tready``              falls at once, without a clock edge, and stays unaffected, traffic continues
+                             low until the release is synchronised
+``host_*`` after release     the rest of an open send is accepted and       unaffected
+                             dropped through ``host_tlast``
+``cipher_*``                 a beat can still leave at each of the first    unaffected, traffic continues
+                             three edges, then an open segment is closed
+                             by one abort beat after release
+Credit counter               keeps counting returns                         keeps its value, and the next
+                                                                            ``CREDIT_LIMIT`` write does not reload it
+AXI4-Lite readies and valids unaffected                                     fall at once, outstanding response dropped
+Configuration registers      keep their values and stay accessible          return to their reset values
+SA commands                  outstanding 4 cycles after the fall, or        one already taken by the core completes
+                             started during reset, end with SLVERR          without a response
+Status counters              cleared                                        unaffected
+============================ ============================================== ==========================================
+
+While both pins are low, every register is cleared, the credit counter
+included, and all readies are low. The SA tables and the staging and header
+memories keep their contents through any reset.
+
+5. Port budgets
+===============
+
+5.1 Functional mode
+-------------------
+
+The functional constraints give each interface the share of the period
+listed below as time outside the block, for inputs before the block and for
+outputs after it. Each budget is counted from the mean clock arrival at the
+block's registers (an SDC reference pin), not from the clock pin. The top
+level's registers that talk to the block must therefore be clocked at that
+mean arrival, which was 455.0 ps for ``core_clk`` at SS in run route-2. The minimum delay outside is 0 ps
+both ways, so inputs must not change before the clock edge and the top's
+registers must meet hold with outputs that change at the edge. The time left
+inside the block is derived in *sublette-tso specification*, section 6.1.
+
+============== ================================ ======== ============== =============== =======
+Interface      Ports                            Clock    Input, outside Output, outside Minimum
+============== ================================ ======== ============== =============== =======
+Host stream    ``host_*``                       core_clk 425 ps         425 ps          0 ps
+Cipher lanes   ``cipher_*``                     core_clk 613 ps         613 ps          0 ps
+AXI4-Lite      ``axil_*``                       cfg_clk  755 ps         755 ps          0 ps
+Scan, core     ``scan_en``, bits 0 to 6         core_clk 377.2 ps (40%) 377.2 ps (40%)  0 ps
+Scan, cfg      ``scan_in[7]``, ``scan_out[7]``  cfg_clk  754.4 ps (40%) 754.4 ps (40%)  0 ps
+============== ================================ ======== ============== =============== =======
+
+Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs drive 3 fF in the
+constraints. A top level whose drivers or loads are heavier must time the
+ports with its own. Clock uncertainty is 28 ps for setup and 5 ps for hold
+in A0 (10 ps for hold in B0).
+
+5.2 Scan shift mode
+-------------------
+
+In shift mode ``scan_en`` is held at 1, both clocks run at 10 ns, and every
+port, scan included, has 40% of the period (4,000 ps) outside the block each
+way, with a minimum of 0 ps. The Liberty models cover the functional mode
+only, so shift timing at the top needs the netlist and SPEF of the block
+(section 7).
+
+6. Supply
+=========
+
+6.1 Pins
+--------
+
+The block's supply pins are the M7 straps of its grid, and nothing is built
+above M7. Their layout is listed below, from the database of run route-2.
+
+====== ===== ====== ========= ======== =========== ====================
+Net    Layer Straps Width     Pitch    First strap Vertical extent
+====== ===== ====== ========= ======== =========== ====================
+VSS    M7    25     0.288 um  10.8 um  x 2.944 um  y 1.071 to 205.479 um
+VDD    M7    25     0.288 um  10.8 um  x 3.328 um  y 1.071 to 205.479 um
+====== ===== ====== ========= ======== =========== ====================
+
+A top level connects to the straps from M8. The kit gives M8 and M9 no
+resistance, so OpenROAD's drop analysis of a top with straps there stops
+(PSM-0021) until ``set_layer_rc`` gives them the extraction rules' values
+(8.4e-3 for M8 and 8.9e-3 for M9).
+
+6.2 IR drop
+-----------
+
+The limit is 2% static drop on each rail (locked limits). The block's own
+drop and its share of that limit are listed below, from the whole sign-off
+run of run route-2.
+
+====== ========= ======== ============== =========================
+Rail   Drop      Limit    Share of limit Left for the top's grid
+====== ========= ======== ============== =========================
+VDD    1.53%     2%       77%            0.47%
+VSS    0.77%     2%       39%            1.23%
+====== ========= ======== ============== =========================
+
+The figure is the static drop from the 25 M7 pin shapes of each rail, taken
+as ideal sources, to the cells. It uses the power of the large-send workload
+at TT (102.54 mW), in which each macro draws about 6 mW from its Liberty view
+rather than the 3 mW planned for the grid, so its macro share is an estimate.
+The drop of the top's grid up to the block's pins is not in the figure and
+adds to it, so it must stay within the remainder on each rail.
+
+7. Views
+========
+
+7.1 Contents
+------------
+
+``make views`` writes the views of A0 into ``build/views/a0/`` and those of
+B0 into ``build/views/b0/``. None of them is committed. The files are listed
+below.
+
+================== ========================================== ============
+File               Contents                                   Checked with
+================== ========================================== ============
+``tso.gds``        layout, top cell ``tso``                   KLayout
+``tso.lef``        abstract with pins, obstructions on M1 to  OpenROAD
+                   M7 over the whole block, VDD and VSS on M7
+``tso_ss.lib``,    timing model of the functional mode, one   OpenSTA
+``tso_tt.lib``,    for each corner
+``tso_ff.lib``
+``tso.v``          final netlist                              OpenSTA
+``tso_ss.spef``,   extracted parasitics of the netlist        OpenSTA
+``tso_tt.spef``,
+``tso_ff.spef``
+``tso_func.sdc``,  constraints of each mode                   OpenSTA
+``tso_shift.sdc``
+================== ========================================== ============
+
+The corners are those of the kit's libraries, as listed below.
+
+====== ======= =========== ==========================
+Corner Supply  Temperature Used for
+====== ======= =========== ==========================
+SS     0.63 V  100 C       setup, hold
+TT     0.70 V  25 C        power, IR drop, clock slew
+FF     0.77 V  0 C         hold
+====== ======= =========== ==========================
+
+7.2 How the models are made
+---------------------------
+
+Each Liberty model is written by ``write_timing_model`` in an OpenROAD
+session that holds its corner alone, with the extracted SPEF of that corner.
+With several corners loaded, every model would get the slow corner's
+clock-to-output, which hides hold misses at the top. The models are written
+from the functional SDC with its ``set_driving_cell`` left out, because
+``write_timing_model`` adds the clock pin's driving cell into every arc and
+the top would then read hold from the block better than flat timing gives
+it. The top's own drivers are timed against the pins' capacitances in the
+models instead.
+
+``write_timing_model`` leaves the SDC's derates out of the models. At SS, on
+the database of run route-2, a model written with and without the
+``set_timing_derate`` lines was the same to the last digit, so the block's 5% for cells and wires (10% on the macros) is not
+in the arcs. A top level must apply its own derate to the ``tso`` cell.
+
+7.3 Read-back check
+-------------------
+
+``make check-views`` reads every view of each revision with the tool that
+will use it and prints ``views: PASS`` or ``views: FAIL`` with the reason for
+each. The LEF must hold the macro ``tso`` with VDD and VSS on M7 alone and
+obstructions on M1 to M7. The GDS must have ``tso`` as its only top cell, not
+empty, with the LEF's outline. Each Liberty model must have exactly the LEF's
+pins and give a path through an instance of it at its corner. The netlist
+must link with each mode's SDC, and every loaded net must be annotated from
+each corner's SPEF. ``make views-selftest`` runs the check on faulty copies
+of A0's views (a missing netlist, a LEF short of one pin, an empty GDS, a
+truncated Liberty model and a truncated SPEF), and it must fail on each.
+``make signoff`` builds A0's views after the sign-off run and runs both.
+
+On the database of run route-2, ``make views`` took 6 min 46 s for A0 and
+``make check-views`` passed A0 in 4 min 32 s, both on 4 threads.
+
+7.4 Notes on the views
+----------------------
+
+The following points are not faults, but a top level must allow for them:
+
+* The three SPEF files are the same extraction. Sign-off extracts once, and
+  the corner applies through the libraries that the netlist is read with.
+* The netlist still holds the fillers, decaps and taps. They have no Liberty,
+  so OpenSTA makes them black boxes (Warning 198).
+* The models list VDD and VSS as plain input pins without timing, beside the
+  1,432 signal pins.
+* The models hold ``scan_en`` at 0, so ``scan_en`` has no arcs in them.
+* The SDCs source ``/opt/signoff/sdc.tcl`` for the mean clock arrival, and
+  they reference it only once ``::clock_tree_built`` is set to 1 before
+  ``read_sdc``.
+* The fakeram macros have no layout in the kit, so their cells are empty in
+  ``tso.gds`` and a top-level GDS merge must allow them empty.
+
+8. Revisions A0 and B0
+======================
+
+B0 is a scripted ECO on the routed A0 database that brings hold and
+transition within tighter targets. The ECO adds buffers and resizes cells
+only, and moves no instance by more than 2 um. The RTL, the clock tree, the
+pins, the macros and the flops are frozen, so B0 has A0's outline, pins and
+supply pins. B0 is proved equivalent to A0, with A0's final netlist as the
+reference. A top level can therefore take B0 in place of A0 with a new GDS,
+netlist, SPEF and Liberty models, and an abstract LEF with the same pins. The
+targets that differ are listed below.
+
+=========================== ====== ======
+Target                      A0     B0
+=========================== ====== ======
+Hold uncertainty            5 ps   10 ps
+Maximum transition          150 ps 110 ps
+Clock net transition        110 ps 110 ps
+=========================== ====== ======
+
+B0's views are made by ``make views`` from ``build/tso_b0/final.odb``, with
+the netlist and GDS beside it, ``constraints/tso_b0_func.sdc`` and
+``constraints/tso_b0_shift.sdc``, and the SPEF of B0's own sign-off run,
+read from ``build/signoff/tso_b0/parasitics/`` (the make variable
+``B0_SPEF_DIR`` if its sign-off run is named otherwise). Until that
+database exists, the B0 part of ``make views`` and of ``make check-views``
+fails. The figures of both revisions are listed below.
+
+============================= ============================ =====================================
+Figure                        A0 (run route-2)             B0
+============================= ============================ =====================================
+Setup slack, SS               -20.7 ps, 27 endpoints       to be recorded by run b0-1
+Hold slack, FF                -1.3 ps, 3 endpoints         to be recorded by run b0-1
+Pins over 150 ps, SS          92, worst 249.5 ps           to be recorded by run b0-1
+Hold buffers, share of area   2.25%                        to be recorded by run b0-1
+Instances added or resized    none, the reference          to be recorded by run b0-1
+IR drop, VDD and VSS          1.53% and 0.77%              to be recorded by run b0-1
+============================= ============================ =====================================
+
+9. Open items
+=============
+
+A0 is not signed off. Its whole sign-off run ends SIGNOFF OPEN, and the items
+below are still open, each with the run that measured it.
+
+========================================= ============================================ =========
+Item                                      Figure                                       Run
+========================================= ============================================ =========
+Setup at SS                               -20.7 ps, 27 endpoints in the merge stage    route-2
+Hold at FF                                -1.3 ps, 3 scan shift endpoints              route-2
+Transition at SS                          92 pins over 150 ps, 61 of them behind two   route-2
+                                          clock gates
+``cfg_clk`` against ``core_clk`` at SS    40.7 ps against 30 ps                        route-2
+Signal nets over 150 ps at SS             26 (``make check-slew``)                     route-2
+========================================= ============================================ =========
+
+The following are not made or not measured yet:
+
+* B0's database and its views do not exist yet.
+* ``make signoff`` has not been run from a clean checkout end to end. Run
+  route-2 took the stages one at a time, and ``make views`` was run on the
+  final database of that run.
+* No Liberty model exists for the shift mode, and none has been compared
+  with flat timing of the netlist and SPEF at the top.
+* B0's SPEF folder is assumed to be ``build/signoff/tso_b0/parasitics/``
+  until B0's sign-off configuration exists.

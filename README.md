@@ -31,6 +31,12 @@ but it has not yet been run from a clean checkout end to end: run route-2 took
 the stages one at a time in one build folder and ran the sign-off part with
 `make signoff-record` (runs/route-2.rst).
 
+The hand-off views of A0 (GDS, abstract LEF, Liberty models at SS, TT and FF,
+netlist, SPEF and SDCs) are written by `make views` from that run's final
+database and read back by `make check-views`, which passes on them. B0's views wait
+for its database. The top level's view of the block is given in
+*sublette-tso integration notes*.
+
 The table below lists the targets against what has been measured. Each figure
 names the run that produced it. Bench figures and runs place-6 onwards come
 from the frozen RTL of commit 3d613ee.
@@ -109,7 +115,9 @@ hours. `make signoff` runs them.
 | `make four-state` | four-state reset simulation of the gate netlist in Icarus |
 | `make check-utilisation`, `check-slvt`, `check-clocks`, `check-slew`, `check-hold-area`, `check-port-gates` | the project's own layout and timing checks (`CHECK_DB=` selects the database) |
 | `make gate-selftest`, `make checks-selftest` | each own check run on bad inputs, where it must fail |
-| `make signoff` | the whole block from a clean checkout to GDS, a full `signoff` run and the own checks on the final database |
+| `make views` | hand-off views of A0 and B0 in `build/views/` (`views-a0`, `views-b0` for one) |
+| `make check-views`, `make views-selftest` | each view read back by the tool that uses it, and the same check on faulty views, where it must fail |
+| `make signoff` | the whole block from a clean checkout to GDS, a full `signoff` run, the own checks on the final database and A0's views |
 | `make signoff-record` | the same, renewing `runs/signoff.csv` |
 
 Build results go to `build/`. A full run from a clean checkout rebuilds every
@@ -124,9 +132,9 @@ result from the committed files.
 | `model/` | Python reference model and the case generator |
 | `tests/cases/` | input cases and expected outputs made by the model |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | synthesis settings and the floorplan, power, scan, placement, clock-tree, routing and finishing stages |
-| `flow/checks/` | the project's own layout and timing checks |
+| `flow/` | synthesis settings, the floorplan, power, scan, placement, clock-tree, routing and finishing stages, and the hand-off views |
+| `flow/checks/` | the project's own layout, timing and view checks |
 | `tests/gate/` | gate-level scan shift and four-state reset simulations |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, design review and integration notes |
 | `runs/` | run table, run records and layout pictures |
