@@ -22,10 +22,10 @@ if {$failed || [regexp -line {^.*(not found|[Ee]rror).*$} $messages line]} {
   error "SPEF $::env(VIEWS_SPEF): [expr {$failed ? $message : $line}]"
 }
 
-# Constraints without the input driver
-# write_timing_model adds the driving cell of the clock port into every arc
-# (about 25 ps), so the model would give the top hold that it does not have.
-# The functional SDC is read with its set_driving_cell lines left out.
+# Constraints without driving cells
+# write_timing_model adds the clock port's driving cell into every arc, which
+# would give the top more hold than flat timing does. The functional SDC is
+# therefore read with its set_driving_cell lines left out.
 set source [open $::env(VIEWS_SDC)]
 set lines [split [read $source] "\n"]
 close $source
