@@ -252,8 +252,8 @@ File               Contents                                   Checked with
 ``tso_ss.spef``,   extracted parasitics of the netlist        OpenSTA
 ``tso_tt.spef``,
 ``tso_ff.spef``
-``tso_func.sdc``,  constraints of each mode                   OpenSTA
-``tso_shift.sdc``
+``tso_func.sdc``,  constraints of each mode, with the project   OpenSTA
+``tso_shift.sdc``  files that they source written inline
 ================== ========================================== ============
 
 The corners are those of the kit's libraries, as listed below.
@@ -293,14 +293,17 @@ each. The LEF must hold the macro ``tso`` with VDD and VSS on M7 alone and
 obstructions on M1 to M7. The GDS must have ``tso`` as its only top cell, not
 empty, with the LEF's outline. Each Liberty model must have exactly the LEF's
 pins and give a path through an instance of it at its corner. The netlist
-must link with each mode's SDC, and every loaded net must be annotated from
-each corner's SPEF. ``make views-selftest`` runs the check on faulty copies
-of A0's views (a missing netlist, a LEF short of one pin, an empty GDS, a
-truncated Liberty model and a truncated SPEF), and it must fail on each.
-``make signoff`` builds A0's views after the sign-off run and runs both.
+must link with each mode's SDC, read away from the project root, and every
+loaded net must be annotated from each corner's SPEF. ``make
+views-selftest`` runs the check on faulty copies of A0's views (a missing
+netlist, a LEF short of one pin, an empty GDS, a truncated Liberty model, an
+SDC that sources a project file and a truncated SPEF), and it must fail on
+each. ``make signoff`` builds A0's views after the sign-off run and runs
+both.
 
-On the database of run route-2, ``make views`` took 6 min 46 s for A0 and
-``make check-views`` passed A0 in 4 min 32 s, both on 4 threads.
+On the database of run route-2, ``make views`` took 6 min 21 s to 6 min 46 s
+for A0 and ``make check-views`` passed A0 in 4 min 7 s to 7 min 49 s, both on
+4 threads, the longer times on a loaded machine.
 
 7.4 Notes on the views
 ----------------------
@@ -314,9 +317,12 @@ The following points are not faults, but a top level must allow for them:
 * The models list VDD and VSS as plain input pins without timing, beside the
   1,432 signal pins.
 * The models hold ``scan_en`` at 0, so ``scan_en`` has no arcs in them.
-* The SDCs source ``/opt/signoff/sdc.tcl`` for the mean clock arrival, and
-  they reference it only once ``::clock_tree_built`` is set to 1 before
-  ``read_sdc``.
+* B0's SDCs source A0's and set B0's targets over them. The views hold
+  each mode's SDC with such files written inline, so that it can be read
+  from any folder.
+* The SDCs still source ``/opt/signoff/sdc.tcl`` for the mean clock
+  arrival, and they reference it only once ``::clock_tree_built`` is set to
+  1 before ``read_sdc``.
 * The fakeram macros have no layout in the kit, so their cells are empty in
   ``tso.gds`` and a top-level GDS merge must allow them empty.
 

@@ -30,7 +30,10 @@ set source [open $::env(VIEWS_SDC)]
 set lines [split [read $source] "\n"]
 close $source
 set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
-puts "timing model: [expr {[llength $lines] - [llength $kept]}] set_driving_cell lines left out of [file tail $::env(VIEWS_SDC)]"
+set dropped [expr {[llength $lines] - [llength $kept]}]
+if {!$dropped} { error "$::env(VIEWS_SDC) has no set_driving_cell line to leave out" }
+if {[lsearch -regexp $kept {^\s*source\s+[^/]}] >= 0} { error "$::env(VIEWS_SDC) still sources a project file" }
+puts "timing model: $dropped set_driving_cell lines left out of [file tail $::env(VIEWS_SDC)]"
 set model_sdc $work_dir/func_model_$corner.sdc
 set sink [open $model_sdc w]
 puts -nonewline $sink [join $kept "\n"]

@@ -47,7 +47,7 @@ views: $(foreach revision,$(VIEWS_REVISIONS),views-$(revision))
 views_session = cd $(TSO_ROOT) && env TSO_THREADS=$(VIEWS_THREADS) VIEWS_DB=$(DB) VIEWS_OUT=$(OUT) $(3) \
   openroad -exit -no_init -threads $(VIEWS_THREADS) -log $(OUT)/work/$(1).log flow/$(2).tcl
 views_model = $(call views_session,timing_model_$(1),timing_model,VIEWS_CORNER=$(1) \
-  VIEWS_SDC=$(FUNC_SDC) VIEWS_SPEF=$(OUT)/tso_$(1).spef)
+  VIEWS_SDC=$(OUT)/tso_func.sdc VIEWS_SPEF=$(OUT)/tso_$(1).spef)
 
 # The inputs are not prerequisites, because A0's have rules in the flow and
 # a missing one would start the flow from synthesis. A missing input stops
@@ -59,8 +59,8 @@ views-a0 views-b0:
 
 	cp $(dir $(DB))final.gds $(OUT)/tso.gds
 	cp $(dir $(DB))final.v $(OUT)/tso.v
-	cp $(FUNC_SDC) $(OUT)/tso_func.sdc
-	cp $(SHIFT_SDC) $(OUT)/tso_shift.sdc
+	cd $(TSO_ROOT) && tclsh flow/flatten_sdc.tcl $(FUNC_SDC) $(OUT)/tso_func.sdc
+	cd $(TSO_ROOT) && tclsh flow/flatten_sdc.tcl $(SHIFT_SDC) $(OUT)/tso_shift.sdc
 	cp $(SPEF_DIR)/SS.spef $(OUT)/tso_ss.spef
 	cp $(SPEF_DIR)/TT.spef $(OUT)/tso_tt.spef
 	cp $(SPEF_DIR)/FF.spef $(OUT)/tso_ff.spef

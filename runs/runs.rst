@@ -87,11 +87,12 @@ The project's own checks were each seen to fail once on a bad input:
   (35.00%), 10,761 added ``hold`` buffers (10.00%), a clock gate in front of
   ``u_host_rx.port_data[0]``, 20 buffers after the cfg_clk pin (485.1 ps
   apart), and a slew limit of 20 ps.
-* The views check (``make views-selftest``) failed on five faulty copies of
+* The views check (``make views-selftest``) failed on six faulty copies of
   the views of run route-2's database: no netlist, a LEF without the pin
   ``host_tdata[0]``, a GDS whose cell ``tso`` is empty, the TT Liberty model
-  cut in half (a syntax error at line 14,144) and the SS SPEF cut in half (a
-  syntax error at line 2,906,113).
+  cut in half (a syntax error at line 14,144), a functional SDC that sources
+  ``constraints/tso_func.sdc`` by a relative path, and the SS SPEF cut in
+  half (a syntax error at line 2,906,113).
 
 CI runs ``make gate-selftest`` and ``make checks-selftest`` on every landing.
 The views self-test needs a routed database, so ``make signoff`` runs it. A

@@ -3,8 +3,8 @@
 # Reads the netlist with its SPEF or a mode's SDC back into OpenSTA
 # ----------------------------------------------------------------------------
 
-set views   $::env(VIEWS)
-set out_dir $::env(CHECK_OUT)
+set views   [file normalize $::env(VIEWS)]
+set out_dir [file normalize $::env(CHECK_OUT)]
 set corner  $::env(VIEWS_CORNER)
 set mode    [expr {[info exists ::env(VIEWS_MODE)] ? $::env(VIEWS_MODE) : ""}]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -43,7 +43,10 @@ if {$ports ne $lef_pins} {
 }
 
 # Constraints of one mode
+# Read away from the project root, so that a file that the SDC sources by a
+# relative path is not found there.
 if {$mode ne ""} {
+  cd $out_dir
   set ::clock_tree_built 1
   sta::redirect_string_begin
   set failed [catch {read_sdc $views/tso_$mode.sdc} message]

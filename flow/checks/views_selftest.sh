@@ -37,6 +37,10 @@ copy_of spef_cut
 rm "$out/spef_cut/tso_ss.spef"
 head -c $(( $(stat -c %s "$good/tso_ss.spef") / 2 )) "$good/tso_ss.spef" > "$out/spef_cut/tso_ss.spef"
 
+copy_of sdc_source
+rm "$out/sdc_source/tso_func.sdc"
+echo "source constraints/tso_func.sdc" > "$out/sdc_source/tso_func.sdc"
+
 copy_of netlist_missing
 rm "$out/netlist_missing/tso.v"
 
@@ -62,6 +66,7 @@ expect_fail netlist_missing "tso.v is missing"
 expect_fail lef_pin         "liberty: .*differ: 1 pins only in the Liberty"
 expect_fail gds_empty       "gds: .*tso is empty"
 expect_fail liberty_cut     "liberty: exit 1, .*tso_tt.lib"
+expect_fail sdc_source      "sdc_func: exit 1, .*tso_func.sdc"
 expect_fail spef_cut        "spef_ss: exit 1, .*tso_ss.spef"
 
 # Verdict
