@@ -92,8 +92,8 @@ cfg_clk    1886 ps    10 ns   the AXI4-Lite slave and configuration registers
 The insertion delays below are the clock-tree arcs of the Liberty models,
 from the views of the run route-2 database (``make views``). They are the
 earliest and latest rising-edge arrivals at a register or macro clock pin
-with an ideal edge at the block's pin. The earliest ``core_clk`` arrivals
-are the macro clocks, which are about 50 ps early by design.
+with an ideal edge at the block's pin. The ``core_clk`` spread includes the
+macro clocks, which arrive about 50 ps early by design.
 
 ====== ============ ============ ================ ================
 Corner core_clk min core_clk max cfg_clk min      cfg_clk max
@@ -103,14 +103,16 @@ TT     248.2 ps     382.0 ps     304.3 ps         321.8 ps
 FF     202.1 ps     316.9 ps     241.8 ps         254.9 ps
 ====== ============ ============ ================ ================
 
-The ``cfg_clk`` pin loads 18.0 fF, because it drives a long net to the delay
-chain at the root of its tree, and the ``core_clk`` pin loads 3.2 fF (both
-at SS, same views). A weak driver on ``cfg_clk`` delays that clock against
-``core_clk``, so the top level should drive it with a strong buffer close to
-the pin. With the sign-off driver (``BUFx2_ASAP7_75t_R``) on both pins, the
-mean register arrivals at SS were 455.0 ps for ``core_clk`` and 495.7 ps for
-``cfg_clk``, 40.7 ps apart against a target of 30 ps (``make check-clocks``,
-run route-2). This miss is open (section 9).
+The ``cfg_clk`` pin loads 18.0 fF and the ``core_clk`` pin 3.2 fF (at SS, same
+views). The ``cfg_clk`` pin drives a single net to the first buffer of the
+delay chain at the root of its tree, which is placed at (184.6, 25.7) um,
+about 84 um from the pin (database of run route-2). A weak driver on
+``cfg_clk`` delays that clock against ``core_clk``, so the top level should
+drive it with a strong buffer close to the pin. With the sign-off driver
+(``BUFx2_ASAP7_75t_R``) on both pins, the mean register arrivals at SS were
+455.0 ps for ``core_clk`` and 495.7 ps for ``cfg_clk``, 40.7 ps apart against
+a target of 30 ps (``make check-clocks``, run route-2). This miss is open
+(section 9).
 
 4. Resets
 =========
@@ -158,10 +160,11 @@ listed below as time outside the block, for inputs before the block and for
 outputs after it. Each budget is counted from the mean clock arrival at the
 block's registers (an SDC reference pin), not from the clock pin. The top
 level's registers that talk to the block must therefore be clocked at that
-mean arrival, which was 455.0 ps for ``core_clk`` at SS in run route-2. The minimum delay outside is 0 ps
-both ways, so inputs must not change before the clock edge and the top's
-registers must meet hold with outputs that change at the edge. The time left
-inside the block is derived in *sublette-tso specification*, section 6.1.
+mean arrival, which was 455.0 ps for ``core_clk`` at SS in run route-2. The
+minimum delay outside is 0 ps both ways, so inputs must not change before
+the clock edge and the top's registers must meet hold with outputs that
+change at the edge. The time left inside the block is derived in
+*sublette-tso specification*, section 6.1.
 
 ============== ================================ ======== ============== =============== =======
 Interface      Ports                            Clock    Input, outside Output, outside Minimum
@@ -281,8 +284,9 @@ models instead.
 
 ``write_timing_model`` leaves the SDC's derates out of the models. At SS, on
 the database of run route-2, a model written with and without the
-``set_timing_derate`` lines was the same to the last digit, so the block's 5% for cells and wires (10% on the macros) is not
-in the arcs. A top level must apply its own derate to the ``tso`` cell.
+``set_timing_derate`` lines was the same to the last digit, so the block's
+5% for cells and wires (10% on the macros) is not in the arcs. A top level
+must apply its own derate to the ``tso`` cell.
 
 7.3 Read-back check
 -------------------
@@ -321,8 +325,9 @@ The following points are not faults, but a top level must allow for them:
   each mode's SDC with such files written inline, so that it can be read
   from any folder.
 * The SDCs still source ``/opt/signoff/sdc.tcl`` for the mean clock
-  arrival, and they reference it only once ``::clock_tree_built`` is set to
-  1 before ``read_sdc``.
+  arrival. Their port delays are counted from it only when
+  ``::clock_tree_built`` is set to 1 before ``read_sdc``, and from the clock
+  pins otherwise.
 * The fakeram macros have no layout in the kit, so their cells are empty in
   ``tso.gds`` and a top-level GDS merge must allow them empty.
 
@@ -390,5 +395,6 @@ The following are not made or not measured yet:
   final database of that run.
 * No Liberty model exists for the shift mode, and none has been compared
   with flat timing of the netlist and SPEF at the top.
-* B0's SPEF folder is assumed to be ``build/signoff/tso_b0/parasitics/``
-  until B0's sign-off configuration exists.
+* B0's SPEF folder is taken to be ``build/signoff/tso_b0/parasitics/``, the
+  folder that a sign-off configuration named ``tso_b0`` writes. It has not
+  been read yet.
