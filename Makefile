@@ -38,8 +38,8 @@ bench:
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-early: $(TSO_BUILD)/place.odb
-	$(SIGNOFF) run $(CONFIG) --early $(TSO_BUILD)/place.odb --out build/signoff/early
+early: $(PLACED_DB)
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DB) --out build/signoff/early
 
 # ----------------------------------------------------------------------------
 # Continuous integration

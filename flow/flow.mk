@@ -21,7 +21,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 FLOW_COMMON = $(TSO_ROOT)/flow/setup.tcl
 
-.PHONY: synth floorplan place cts route layout ci-flow check-floorplan congestion picture clean-flow
+.PHONY: synth floorplan place place-global place-faults cts route layout check-floorplan congestion picture clean-flow
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -55,10 +55,28 @@ $(TSO_BUILD)/pdn.odb: $(TSO_BUILD)/scan.odb $(TSO_ROOT)/flow/pdn.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
-place: $(TSO_BUILD)/place.odb
+PLACE_SCRIPTS = $(TSO_ROOT)/flow/place.tcl $(TSO_ROOT)/flow/place_faults.tcl $(TSO_ROOT)/constraints/tso_func.sdc
 
-$(TSO_BUILD)/place.odb: $(TSO_BUILD)/pdn.odb $(TSO_ROOT)/flow/place.tcl $(TSO_ROOT)/constraints/tso_func.sdc
+# The placed database that check-floorplan, place-faults and early judge
+PLACED_DB ?= $(TSO_BUILD)/place.odb
+
+place: $(TSO_BUILD)/place.odb
+place-global: $(TSO_BUILD)/global.odb
+
+$(TSO_BUILD)/place.odb: $(TSO_BUILD)/pdn.odb $(PLACE_SCRIPTS)
 	$(OPENROAD) -log $(TSO_BUILD)/logs/place.log flow/place.tcl
+
+# CI's placement, the same stage stopped after the global placement is
+# stitched and legalised. Its faults are judged by place-faults.
+$(TSO_BUILD)/global.odb: export TSO_PLACE_STOP = global
+$(TSO_BUILD)/global.odb: $(TSO_BUILD)/pdn.odb $(PLACE_SCRIPTS)
+	$(OPENROAD) -log $(TSO_BUILD)/logs/place_global.log flow/place.tcl
+
+# An unconstrained endpoint, an SDC name that matches nothing, an illegal
+# placement or an unconnected supply stops place.tcl, and fails place-faults.
+place-faults: export TSO_FAULTS_DB = $(PLACED_DB)
+place-faults: $(PLACED_DB)
+	$(OPENROAD) -log $(TSO_BUILD)/logs/place_faults.log flow/place_faults.tcl
 
 # ----------------------------------------------------------------------------
 # Clock trees, routing and finishing
@@ -108,16 +126,13 @@ layout: $(TSO_BUILD)/final.gds
 # Checks
 # ----------------------------------------------------------------------------
 
-check-floorplan: $(TSO_BUILD)/place.odb
+check-floorplan: export TSO_CHECK_DESIGN = $(PLACED_DB)
+check-floorplan: $(PLACED_DB)
 	$(OPENROAD) -log $(TSO_BUILD)/logs/check_floorplan.log flow/check_floorplan.tcl
 
 congestion: $(TSO_BUILD)/place.odb
 	cd $(TSO_ROOT) && openroad -python -exit -log $(TSO_BUILD)/logs/congestion.log \
 	  flow/congestion.py $< --png $(TSO_BUILD)/congestion.png
-
-# place.tcl stops on an unconstrained endpoint, an SDC name that matches
-# nothing, an illegal placement or an unconnected supply.
-ci-flow: check-floorplan
 
 clean-flow:
 	rm -rf $(TSO_BUILD)

@@ -6,18 +6,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build_dir/pdn.odb
-
-# Names in the SDC that match nothing are faults, so its messages are kept.
-sta::redirect_string_begin
-read_sdc $sdc_func
-set sdc_messages [sta::redirect_string_end]
-puts -nonewline $sdc_messages
-
-# scan_en is left free in the flow, so that its fanout is buffered and the
-# shift paths get hold repair. Its setup is a shift-mode matter (10 ns) and
-# is cut here only, because the functional mode holds it at 0.
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
+set sdc_messages [read_place_constraints]
 
 source $platform_dir/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -141,6 +130,24 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Legalisation without repair
+# ----------------------------------------------------------------------------
+
+# With TSO_PLACE_STOP=global the stage ends here, as CI runs it, because
+# repair takes longer than the rest of CI together. The stitched netlist
+# gets its port buffers, so that the gate netlist has no assign statements,
+# and is legalised as placed. CI runs place_faults.tcl on it beside its
+# other checks.
+if {[info exists ::env(TSO_PLACE_STOP)] && $::env(TSO_PLACE_STOP) eq "global"} {
+  unset_dont_touch [get_nets scan_en]
+  buffer_ports
+  global_connect
+  detailed_placement -max_displacement {500 200}
+  write_db $build_dir/global.odb
+  exit
+}
+
+# ----------------------------------------------------------------------------
 # Repair and legalisation
 # ----------------------------------------------------------------------------
 
@@ -188,53 +195,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Faults that stop the flow
 # ----------------------------------------------------------------------------
 
-set faults {}
-
-if {[regexp -line {^.*not found.*$} $sdc_messages line]} {
-  lappend faults "SDC: $line"
-}
-
-# Only the two reset ports may go without an input delay: they are
-# asynchronous and bounded by set_max_delay.
-sta::redirect_string_begin
-check_setup -verbose
-set setup_messages [sta::redirect_string_end]
-puts -nonewline $setup_messages
-set heading ""
-foreach line [split $setup_messages "\n"] {
-  if {[regexp {^Warning: (.*)$} $line -> heading]} {
-    if {![string match "*missing set_input_delay*" $heading]} { lappend faults "check_setup: $heading" }
-  } elseif {[string match "*missing set_input_delay*" $heading] && [string trim $line] ni {"" core_rst_n cfg_rst_n}} {
-    lappend faults "check_setup: [string trim $line] has no input delay"
-  }
-}
-
-if {[catch {check_placement -verbose} message]} {
-  lappend faults "check_placement: $message"
-}
-
-foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message] || !$message} {
-    lappend faults "check_power_grid $net: $message"
-  }
-}
-set floating 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr floating }
-  }
-}
-if {$floating} {
-  lappend faults "$floating supply pins of instances are not connected"
-}
-
-foreach fault $faults {
-  puts "place: FAULT $fault"
-}
-
-# A faulty database is kept under another name, so that make runs the
-# stage again.
-if {[llength $faults]} {
-  file rename -force $build_dir/place.odb $build_dir/place.failed.odb
-  error "place: [llength $faults] faults"
-}
+set placed_db $build_dir/place.odb
+source $flow_dir/place_faults.tcl

@@ -107,6 +107,27 @@ read_corner_libraries
 set_thread_count $threads
 
 # ----------------------------------------------------------------------------
+# Placement constraints
+# ----------------------------------------------------------------------------
+
+# The functional SDC as the placement stage reads it. Its messages are
+# printed and returned, because names in it that match nothing are faults.
+proc read_place_constraints {} {
+  global sdc_func
+  sta::redirect_string_begin
+  read_sdc $sdc_func
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+
+  # scan_en is left free in the flow, so that its fanout is buffered and the
+  # shift paths get hold repair. Its setup is a shift-mode matter (10 ns) and
+  # is cut here only, because the functional mode holds it at 0.
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  return $messages
+}
+
+# ----------------------------------------------------------------------------
 # Pin placement
 # ----------------------------------------------------------------------------
 
