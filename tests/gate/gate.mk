@@ -7,6 +7,7 @@ GATE_ODB   ?= $(TSO_ROOT)/build/tso/place.odb
 GATE_BUILD ?= $(TSO_ROOT)/build/gate/$(basename $(notdir $(GATE_ODB)))
 GATE_DIR    = $(TSO_ROOT)/tests/gate
 GATE_CHECK  = gate
+GATE_JOBS  ?= 4
 
 .PHONY: gate-netlist scan-shift four-state gate-selftest
 
@@ -35,8 +36,8 @@ scan-shift: gate-netlist
 	  --report $(GATE_BUILD)/scan_chains.rpt > $(GATE_BUILD)/scan_chains.log 2>&1 \
 	  || { grep "^scan-shift: FAIL" $(GATE_BUILD)/scan_chains.log \
 	       || echo "scan-shift: FAIL structure check stopped, see $(GATE_BUILD)/scan_chains.log"; exit 1; }
-	@$(GATE_DIR)/simulate.sh scan-shift scan_shift_tb $(GATE_BUILD)/tso_sim.v \
-	  $(GATE_BUILD)/scan_shift +chains=$(GATE_BUILD)/chains.txt
+	@GATE_JOBS=$(GATE_JOBS) $(GATE_DIR)/scan_shift.sh $(GATE_BUILD)/tso_sim.v \
+	  $(GATE_BUILD)/chains.txt $(GATE_BUILD)/scan_shift
 
 four-state: GATE_CHECK = four-state
 four-state: gate-netlist
@@ -44,4 +45,4 @@ four-state: gate-netlist
 
 gate-selftest: GATE_CHECK = gate-selftest
 gate-selftest: gate-netlist
-	@$(GATE_DIR)/selftest.sh $(GATE_BUILD)
+	@GATE_JOBS=$(GATE_JOBS) $(GATE_DIR)/selftest.sh $(GATE_BUILD)

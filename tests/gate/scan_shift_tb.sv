@@ -97,16 +97,26 @@ module scan_shift_tb;
     int    chain_length;
     int    chain_invert;
     int    count;
-    int    only;
+    string only;
 
     for (int i = 0; i < CHAINS; i++) begin
       length[i]   = 0;
       selected[i] = 1'b1;
     end
     void'($value$plusargs("margin=%d", margin));
-    if ($value$plusargs("only=%d", only)) begin
+    // +only takes a list of one-digit chain indices, such as 0,4
+    if ($value$plusargs("only=%s", only)) begin
       for (int i = 0; i < CHAINS; i++)
-        selected[i] = (i == only);
+        selected[i] = 1'b0;
+      for (int k = 0; k < only.len(); k++) begin
+        if (only[k] >= "0" && only[k] < "0" + CHAINS)
+          selected[only[k] - "0"] = 1'b1;
+        else if (only[k] != ",") begin
+          $display("ERROR +only=%0s is not a list of chain indices", only);
+          table_errors++;
+          return;
+        end
+      end
     end
 
     if (!$value$plusargs("chains=%s", path)) begin
@@ -183,9 +193,10 @@ module scan_shift_tb;
 
     // scan_en is high from time 0, so every clock gate is open by the first edge
     for (int edge_count = 1; edge_count <= cycles; edge_count++) begin
+      // Chains left out by +only shift in 0, which keeps the data path quiet
       @(negedge core_clk);
       for (int i = 0; i < CHAINS; i++)
-        scan_in[i] = pattern[i][edge_count - 1];
+        scan_in[i] = selected[i] && pattern[i][edge_count - 1];
       @(posedge core_clk);
       #(PERIOD / 4);
 

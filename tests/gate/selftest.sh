@@ -79,16 +79,15 @@ fi
 # Shift simulation, chain 7 only, on a short margin
 # ----------------------------------------------------------------------------
 
+awk '$1 == 7' "$work/chains.txt" > "$work/chain7.txt"
 if [[ -f $work/tied_sim.v ]]; then
   expect_fail shift-tied-si "scan-shift: FAIL mismatches on chain 7" \
-    "$source_dir/simulate.sh" scan-shift scan_shift_tb "$work/tied_sim.v" "$work/shift_tied" \
-    +chains="$work/chains.txt" +only=7 +margin=32
+    "$source_dir/scan_shift.sh" "$work/tied_sim.v" "$work/chain7.txt" "$work/shift_tied" +margin=32
 fi
 
-awk '$1 == 7 { $3 = 1 - $3 } { print }' "$work/chains.txt" > "$work/chains_flipped.txt"
+awk '$1 == 7 { $3 = 1 - $3; print }' "$work/chains.txt" > "$work/chain7_flipped.txt"
 expect_fail shift-polarity "scan-shift: FAIL mismatches on chain 7" \
-  "$source_dir/simulate.sh" scan-shift scan_shift_tb "$build/tso_sim.v" "$work/shift_polarity" \
-  +chains="$work/chains_flipped.txt" +only=7 +margin=32
+  "$source_dir/scan_shift.sh" "$build/tso_sim.v" "$work/chain7_flipped.txt" "$work/shift_polarity" +margin=32
 
 # ----------------------------------------------------------------------------
 # Four-state simulation
