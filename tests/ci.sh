@@ -8,6 +8,17 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 passed=0
 failed=0
+declare -A pids
+
+# Synthesis and floorplan are single-threaded, so the function checks (about
+# five cores) run beside them and are done before placement takes every
+# core. After placement the early run takes about three cores and four other
+# checks one each, and the scan shift gets the rest.
+threads=${FLOW_THREADS:-8}
+gate_jobs=$(( threads - 6 < 1 ? 1 : threads - 6 > 8 ? 8 : threads - 6 ))
+export FLOW_THREADS=$threads
+placed=$(pwd -P)/build/tso/global.odb
+begin=$(date +%s)
 
 # verdict LOG: a signoff run passes here only with its own verdict line
 verdict() {
@@ -18,55 +29,85 @@ verdict() {
 }
 
 record() {
+    local timing="$4 s, done at $SECONDS s"
     if [[ $2 -eq 0 ]]; then
-        echo "PASS $1"
+        echo "PASS $1 ($timing)"
         passed=$((passed + 1))
     else
-        echo "FAIL $1 (log: $3)"
+        echo "FAIL $1 ($timing, log: $3)"
         tail -20 "$3"
         failed=$((failed + 1))
     fi
 }
 
-# Function and flow side by side
-make function > build/ci/function.log 2>&1 &
-function_job=$!
-make check-cases > build/ci/cases.log 2>&1
-record "model cases up to date" $? build/ci/cases.log
-make ci-flow > build/ci/flow.log 2>&1
-record "flow through placement and floorplan check" $? build/ci/flow.log
+# start NAME COMMAND...: runs in the background, logged and timed under build/ci
+start() {
+    local name=$1
+    shift
+    (
+        started=$SECONDS
+        "$@" > "build/ci/$name.log" 2>&1
+        status=$?
+        echo $((SECONDS - started)) > "build/ci/$name.time"
+        exit $status
+    ) &
+    pids[$name]=$!
+}
 
-# Early sign-off on the placed database
-if [[ -f build/tso/place.odb ]]; then
-    make early > build/ci/early.log 2>&1
-    status=$?
-    verdict build/ci/early.log || status=1
-    record "signoff --early on the placed database" $status build/ci/early.log
+# finish NAME TITLE [signoff]: waits for it and records its result
+finish() {
+    wait "${pids[$1]}"
+    local status=$?
+    if [[ ${3:-} == signoff ]]; then
+        verdict "build/ci/$1.log" || status=1
+    fi
+    record "$2" $status "build/ci/$1.log" "$(cat "build/ci/$1.time" 2> /dev/null || echo "?")"
+}
+
+# ----------------------------------------------------------------------------
+# Function, cases and the flow through global placement
+# ----------------------------------------------------------------------------
+
+start function make function
+start cases make check-cases
+start flow make place-global
+finish cases "model cases up to date"
+finish flow "flow through global placement, stitching and legalisation"
+
+# Stage times, from the results' own timestamps
+previous=$begin
+for result in synth.v floorplan.odb scan.odb pdn.odb global.odb; do
+    [[ -f build/tso/$result ]] || break
+    written=$(stat -c %Y "build/tso/$result")
+    printf '    %-14s %5d s\n' "$result" $((written - previous))
+    previous=$written
+done
+
+# ----------------------------------------------------------------------------
+# Checks of the placed database, side by side
+# ----------------------------------------------------------------------------
+
+if [[ -f $placed ]]; then
+    start faults make place-faults PLACED_DB=$placed FLOW_THREADS=1
+    start early make early PLACED_DB=$placed
+    start shift make scan-shift GATE_ODB=$placed GATE_BUILD=build/gate/global_shift GATE_JOBS=$gate_jobs
+    start gate make four-state gate-selftest GATE_ODB=$placed
+    start checks_selftest make checks-selftest CHECK_PLACE_DB=$placed CHECK_TREE_DB=$placed CHECK_THREADS=1
+    start floorplan make check-floorplan PLACED_DB=$placed FLOW_THREADS=1
+    finish floorplan "placed design against the floorplan and scan targets"
+    start checks make check-utilisation check-port-gates check-slvt CHECK_DB=$placed CHECK_PLACE_DB=$placed CHECK_THREADS=1
+    finish checks "utilisation, SLVT share and clock gates on port paths"
+    finish checks_selftest "project checks fail on bad inputs"
+    finish gate "four-state reset simulation and its bad inputs"
+    finish faults "placement faults: constraints, legality and supplies"
+    finish early "signoff --early on the placed database" signoff
+    finish shift "scan shift through every chain"
 else
-    echo "missing build/tso/place.odb" > build/ci/early.log
-    record "signoff --early on the placed database" 1 build/ci/early.log
+    echo "missing $placed" > build/ci/placed.log
+    record "placed database for the checks" 1 build/ci/placed.log 0
 fi
 
-# Project checks on the placed database, side by side
-if [[ -f build/tso/place.odb ]]; then
-    make scan-shift > build/ci/scan_shift.log 2>&1 &
-    scan_job=$!
-    make four-state gate-selftest > build/ci/gate.log 2>&1 &
-    gate_job=$!
-    make check-utilisation check-port-gates check-slvt CHECK_DB=build/tso/place.odb > build/ci/checks.log 2>&1
-    record "utilisation, SLVT share and clock gates on port paths" $? build/ci/checks.log
-    make checks-selftest > build/ci/checks_selftest.log 2>&1
-    record "project checks fail on bad inputs" $? build/ci/checks_selftest.log
-    wait $scan_job
-    record "scan shift through every chain" $? build/ci/scan_shift.log
-    wait $gate_job
-    record "four-state reset simulation and its bad inputs" $? build/ci/gate.log
-fi
+finish function "signoff lock, design, bench, coverage and mutants" signoff
 
-wait $function_job
-status=$?
-verdict build/ci/function.log || status=1
-record "signoff lock, design, bench and mutants" $status build/ci/function.log
-
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $SECONDS s"
 [[ $failed -eq 0 ]]
