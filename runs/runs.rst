@@ -59,6 +59,7 @@ The records are:
 * route-1: routing of A0, stopped in detailed routing (route-1.rst)
 * place-7, cts-4, route-2: host pins spread, A0 routed to GDS and signed off
   whole (route-2.rst)
+* ci-1: CI's time, in parts and whole (ci-1.rst)
 
 The file runs/signoff.csv holds the figures of the last whole ``signoff``
 run, written by ``make signoff-record`` (the command's ``--record``). It now
@@ -71,7 +72,9 @@ The project's own checks were each seen to fail once on a bad input:
   turned from FN to N (``FAIL orientation 4 of 5 pairs`` and ``FAIL
   channel_keepouts 4 of 5``).
 * The placement stage's supply check stopped run place-4 on 178 unconnected
-  supply pins.
+  supply pins. Run on its own (``make place-faults``), the stage's fault
+  check failed on a copy of CI's placed database with one cell's VDD pin cut
+  and another moved off its site.
 * Each bench group added for a mutant survivor failed on the RTL with that
   mutant applied by hand.
 * The scan and four-state simulations (``make gate-selftest``) failed on six

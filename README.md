@@ -87,28 +87,39 @@ sign-off. The project's own scripts check what `signoff` does not measure.
 
 The test command is `make ci`, which `.ci/run` calls. It checks that the
 committed cases are what the model makes, runs `signoff` on the lock, design,
-bench, coverage and mutant checks, takes the flow from synthesis through
-placement, holds the placed design to the floorplan and scan targets, runs
-`signoff --early` on the placed database, shifts a pattern through every
-scan chain of the placed netlist, runs the four-state reset simulation, the
-utilisation, SLVT and port-gate checks, and each own check on its bad inputs.
-Routing and the whole sign-off run are not part of CI, because they take
-hours. `make signoff` runs them.
+bench, coverage and mutant checks, and takes the flow from synthesis through
+global placement, scan stitching and legalisation (`make place-global`),
+which stops before repair. On that database it judges the placement stage's
+faults, holds the design to the floorplan and scan targets, runs `signoff
+--early`, shifts a pattern through every scan chain, and runs the four-state
+reset simulation, the utilisation, SLVT and port-gate checks, and each own
+check on its bad inputs. Repair is left to `make place`, and the clock trees,
+routing and the whole sign-off run, which take hours, to `make signoff`.
+
+CI aims at 20 minutes. It takes `FLOW_THREADS` as its share of the machine
+and runs its checks side by side wherever one does not need another's result.
+Run ci-1 took 29 minutes at `FLOW_THREADS=8` on a shared machine, against 47
+before. Synthesis and the timing-driven global placement take 20 of them,
+mostly on one core, before any check of the placed design can start, so the
+aim is not met yet.
 
 | Target | Action |
 |---|---|
 | `make cases` | regenerate `tests/cases` from the reference model |
 | `make bench` | `signoff` lock, design and bench checks |
 | `make function` | the same with coverage and mutants |
+| `make early` | `signoff --early` on a placed database (`PLACED_DB=` selects it) |
 | `make synth` | ORFS synthesis at the slow corner |
 | `make floorplan` | floorplan, scan swap and power grid |
 | `make place` | placement, scan stitching and repair |
-| `make check-floorplan` | the floorplan and scan check |
+| `make place-global` | the same stopped before repair, as CI runs it (`build/tso/global.odb`) |
+| `make place-faults` | the placement stage's faults on a placed database (`PLACED_DB=` selects it) |
+| `make check-floorplan` | the floorplan and scan check (`PLACED_DB=` selects the database) |
 | `make congestion` | probabilistic congestion estimate of the placement |
 | `make cts` | clock trees, SRAM clock buffers, cfg_clk balance, scan restitch and repair |
 | `make route` | global routing with repair, fill and detailed routing |
 | `make layout` | final database, netlist, DEF and GDS |
-| `make scan-shift` | gate-level shift through every scan chain (`GATE_ODB=` selects the database) |
+| `make scan-shift` | gate-level shift through every scan chain (`GATE_ODB=` selects the database, `GATE_JOBS=` the simulations side by side) |
 | `make four-state` | four-state reset simulation of the gate netlist in Icarus |
 | `make check-utilisation`, `check-slvt`, `check-clocks`, `check-slew`, `check-hold-area`, `check-port-gates` | the project's own layout and timing checks (`CHECK_DB=` selects the database) |
 | `make gate-selftest`, `make checks-selftest` | each own check run on bad inputs, where it must fail |
