@@ -1,0 +1,21 @@
+# ----------------------------------------------------------------------------
+# tso_b0_func.sdc
+# Functional mode constraints of revision B0
+# ----------------------------------------------------------------------------
+
+# Revision A0's functional constraints, with the hold uncertainty and the
+# net transition limit of B0 set over them. Read from the project's root.
+source constraints/tso_func.sdc
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Electrical limits
+# ----------------------------------------------------------------------------
+
+# Clock paths keep A0's 90 ps.
+set_max_transition 110 [current_design]
