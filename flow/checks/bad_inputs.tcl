@@ -164,3 +164,34 @@ foreach iterm $loads {
   $iterm connect $net
 }
 save $db cfg_delay
+
+# ----------------------------------------------------------------------------
+# ECO over its change and move limits
+# ----------------------------------------------------------------------------
+
+# One logic cell in 15 swaps to its flavour twin, over 6% of the cells resized
+lassign [copy_of $place_database] db block
+set index 0
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![is_standard_cell [$inst getMaster]]} continue
+  if {[incr index] % 15} continue
+  if {![regexp {^(.*)_(L|R|SL)$} [[$inst getMaster] getName] -> stem flavour]} continue
+  set twin [$db findMaster ${stem}_[expr {$flavour eq "R" ? "L" : "R"}]]
+  if {$twin eq "NULL"} continue
+  $inst swapMaster $twin
+  incr swapped
+}
+puts "eco: $swapped cells resized"
+save $db eco_resized
+
+# One logic cell moved 3 um east
+lassign [copy_of $place_database] db block
+foreach inst [$block getInsts] {
+  if {![is_standard_cell [$inst getMaster]]} continue
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + 3 * [$block getDbUnitsPerMicron]}] $y
+  puts "eco: [$inst getName] moved 3 um"
+  break
+}
+save $db eco_moved

@@ -16,6 +16,7 @@ CHECK_SCAN_DB  ?= $(TSO_BUILD)/scan.odb
 CHECK_PLACE_DB ?= $(TSO_BUILD)/place.odb
 CHECK_DB       ?= $(TSO_BUILD)/final.odb
 CHECK_TREE_DB  ?= $(firstword $(wildcard $(TSO_BUILD)/cts.odb) $(TSO_BUILD)/place.odb)
+CHECK_START_DB ?= $(TSO_BUILD)/final.odb
 CHECK_THREADS  ?= 4
 
 # Sign-off extracts one SPEF per corner into its own folder. With
@@ -24,13 +25,20 @@ CHECK_PARASITICS ?= spef
 CHECK_SPEF_SS    ?= $(TSO_ROOT)/build/signoff/tso/parasitics/SS.spef
 CHECK_SPEF_FF    ?= $(TSO_ROOT)/build/signoff/tso/parasitics/FF.spef
 
+# Constraints and limits of the revision under check
+CHECK_SDC             ?= $(TSO_ROOT)/constraints/tso_func.sdc
+CHECK_SLEW_LIMIT      ?= 150.0
+CHECK_SLEW_NEXT_LIMIT ?= 110.0
+
 # The checks read what is there and never start the flow, so a missing
 # database is a failure and not a build.
 CHECK_ENV = CHECK_OUT=$(CHECK_OUT) CHECK_THREADS=$(CHECK_THREADS) \
-  CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_SPEF_SS=$(CHECK_SPEF_SS) CHECK_SPEF_FF=$(CHECK_SPEF_FF)
+  CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_SPEF_SS=$(CHECK_SPEF_SS) CHECK_SPEF_FF=$(CHECK_SPEF_FF) \
+  CHECK_SDC=$(CHECK_SDC) CHECK_SLEW_LIMIT=$(CHECK_SLEW_LIMIT) CHECK_SLEW_NEXT_LIMIT=$(CHECK_SLEW_NEXT_LIMIT) \
+  CHECK_START_DB=$(CHECK_START_DB)
 check_run = cd $(TSO_ROOT) && $(CHECK_ENV) CHECK_DB=$(2) $(CHECKS_DIR)/run.sh $(1) $(CHECKS_DIR)/$(1).tcl
 
-.PHONY: check-utilisation check-slvt check-clocks check-slew check-hold-area check-port-gates checks-selftest
+.PHONY: check-utilisation check-slvt check-clocks check-slew check-hold-area check-port-gates check-eco checks-selftest
 
 # ----------------------------------------------------------------------------
 # Floorplan and cells
@@ -44,6 +52,10 @@ check-slvt:
 
 check-hold-area:
 	$(call check_run,hold_area,$(CHECK_DB))
+
+# Against the database that the ECO started from
+check-eco:
+	$(call check_run,eco,$(CHECK_DB))
 
 # ----------------------------------------------------------------------------
 # Timing

@@ -125,10 +125,11 @@ proc widest_clock_net {} {
   return $widest
 }
 
-# The functional SDC, after the tree as the flow reads it there
+# The functional SDC of the revision (CHECK_SDC), after the tree as the
+# flow reads it there
 proc read_constraints {tree_built} {
   set ::clock_tree_built $tree_built
-  read_sdc $::tso_root/constraints/tso_func.sdc
+  read_sdc [setting SDC $::tso_root/constraints/tso_func.sdc]
   if {$tree_built} { set_propagated_clock [all_clocks] }
 }
 

@@ -9,6 +9,7 @@ checks=$(cd "$(dirname "$0")" && pwd)
 out=${CHECK_OUT:-build/checks/selftest}
 threads=${CHECK_THREADS:-4}
 scan_db=${CHECK_SCAN_DB:-build/tso/scan.odb}
+place_db=${CHECK_PLACE_DB:-build/tso/place.odb}
 tree_db=${CHECK_TREE_DB:-build/tso/place.odb}
 mkdir -p "$out"
 
@@ -18,7 +19,7 @@ if ! CHECK_OUT=$out timeout 600 openroad -exit -no_init -threads "$threads" \
     echo "checks-selftest: FAIL the bad inputs were not written (log $out/bad_inputs.log)"
     exit 1
 fi
-grep '^bad input:\|added\|clock gate in front' "$out/bad_inputs.log"
+grep '^bad input:\|added\|clock gate in front\|^eco:' "$out/bad_inputs.log"
 
 # expect_fail NAME REASON [VARIABLE=VALUE ...]
 passed=0
@@ -46,6 +47,8 @@ expect_fail hold_area   "hold buffers .* limit"       CHECK_DB="$out/hold.odb"
 expect_fail port_gates  "behind a clock gate"         CHECK_DB="$out/port_gate.odb"
 expect_fail clocks      "cfg_clk mean is .* from core_clk" CHECK_DB="$out/cfg_delay.odb"
 expect_fail slew        "nets above 20"               CHECK_DB="$tree_db" CHECK_SLEW_LIMIT=20
+expect_fail eco         "cells changed, .* over the limit" CHECK_DB="$out/eco_resized.odb" CHECK_START_DB="$place_db"
+expect_fail eco         "moved 3.000 um, over the limit"   CHECK_DB="$out/eco_moved.odb" CHECK_START_DB="$place_db"
 
 # Verdict
 if [[ $failed -eq 0 ]]; then
