@@ -518,8 +518,8 @@ Clock net transition        110 ps 110 ps
 
 The ECO must keep to the following rules:
 
-* At most 4% of instances (about 2,700 at 67,000 cells) are added, resized
-  or moved, and no instance moves more than 2 um.
+* At most 4% of instances are added, resized or moved (section 11.1), and
+  no instance moves more than 2 um.
 * The RTL, clock tree, pins, macros and flops are frozen.
 * B0 is proved equivalent to A0, with A0's final netlist as the reference.
 * Hold buffers stay under 8% of cell area, about 690 um2 at 8,600 um2.
@@ -531,6 +531,30 @@ and 150 ps into about 9.6 fF, while a 40 um net loads 7.6 to 8.5 fF. Some
 flop-driven net is driven by a strong flop or by a buffer beside it. B0 is
 signed off with the same limits plus its targets and a frozen table, and its
 hold-buffer area and changed-instance count are recorded in the runs record.
+
+11.1 Changed instances
+----------------------
+
+The 4% is counted against the logic instances of A0's final database.
+Fillers, decaps and taps are left out, because the ECO removes and places
+them again around every change and they carry no logic. Macros are left out
+too. A0's final database of run route-2 holds 81,425 logic instances, so B0
+may add, resize or move at most 3,257. An instance that is both resized and
+moved counts once. The move of an instance is the sum of its x and y shifts
+between the two databases, and a new instance has no move.
+
+The table below gives the figures that each part of the count is taken
+from.
+
+==================== ==================================================
+Figure               Source
+==================== ==================================================
+A0 logic instances   A0's final database, run route-2
+Added                in B0 only, matched by instance name
+Resized              in both, with another master in B0
+Moved                in both, with another place or orientation in B0
+Removed              none may be, since the ECO only adds and resizes
+==================== ==================================================
 
 12. Sizing
 ==========
