@@ -10,6 +10,7 @@ CONFIG   := signoff/tso.toml
 include flow/flow.mk
 include flow/checks/checks.mk
 include tests/gate/gate.mk
+include eco/b0.mk
 
 .PHONY: all cases check-cases bench function early ci signoff signoff-record model
 
@@ -53,16 +54,24 @@ ci:
 # ----------------------------------------------------------------------------
 
 # The whole block from its sources to GDS, then the command and the
-# project's own checks on the final database. A failing step is reported
-# and the rest still run, so that one pass shows every class of miss.
+# project's own checks on the final database, and the same for B0, which
+# is built from A0's final database. A failing step is reported and the
+# rest still run, so that one pass shows every class of miss.
 FINAL_CHECKS = check-utilisation check-slvt check-clocks check-slew check-hold-area check-port-gates
+
+SIGNOFF_LOGS = build/signoff.log build/checks.log build/gate.log \
+  build/b0.log build/signoff_b0.log build/checks_b0.log build/gate_b0.log
 
 signoff: layout
 	-$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff.log
 	-$(MAKE) -k $(FINAL_CHECKS) CHECK_DB=$(TSO_BUILD)/final.odb CHECK_PLACE_DB=$(TSO_BUILD)/final.odb 2>&1 | tee build/checks.log
 	-$(MAKE) -k scan-shift four-state GATE_ODB=$(TSO_BUILD)/final.odb 2>&1 | tee build/gate.log
-	@grep -h -E "^SIGNOFF |^[a-z_-]+: (PASS|FAIL)" build/signoff.log build/checks.log build/gate.log
-	@! grep -q -h -E "^SIGNOFF (FAIL|ERROR)|^[a-z_-]+: FAIL" build/signoff.log build/checks.log build/gate.log
+	-{ $(MAKE) b0 || echo "b0: FAIL the ECO stopped, see build/b0.log"; } 2>&1 | tee build/b0.log
+	-$(SIGNOFF) run $(B0_CONFIG) --out $(B0_SIGNOFF) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff_b0.log
+	-$(MAKE) -k b0-checks 2>&1 | tee build/checks_b0.log
+	-$(MAKE) -k b0-gate 2>&1 | tee build/gate_b0.log
+	@grep -h -E "^SIGNOFF |^[a-z0-9_-]+: (PASS|FAIL)" $(SIGNOFF_LOGS)
+	@! grep -q -h -E "^SIGNOFF (FAIL|ERROR)|^[a-z0-9_-]+: FAIL" $(SIGNOFF_LOGS)
 
 # Renews runs/signoff.csv from a whole run
 signoff-record:

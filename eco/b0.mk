@@ -1,0 +1,67 @@
+# ----------------------------------------------------------------------------
+# b0.mk
+# Revision B0 from A0's routed database
+# ----------------------------------------------------------------------------
+
+B0_BUILD    ?= $(TSO_ROOT)/build/tso_b0
+B0_CONFIG   := signoff/tso_b0.toml
+B0_SIGNOFF  ?= $(TSO_ROOT)/build/signoff/tso_b0
+B0_THREADS  ?= 4
+A0_SPEF_DIR ?= $(TSO_ROOT)/build/signoff/tso/parasitics
+
+.PHONY: b0 b0-checks b0-gate
+
+b0: $(B0_BUILD)/final.gds
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# A0's database is not a prerequisite, so that B0 never starts A0's flow.
+# The SPEF stands in for it: A0's own sign-off run extracts it from the
+# final database, and the repair times with it.
+B0_OPENROAD = cd $(TSO_ROOT) && TSO_BUILD=$(TSO_BUILD) TSO_B0_BUILD=$(B0_BUILD) TSO_A0_SPEF=$(A0_SPEF_DIR) \
+  TSO_THREADS=$(B0_THREADS) openroad -exit -no_init -threads $(B0_THREADS)
+
+$(B0_BUILD)/placed.odb: $(A0_SPEF_DIR)/SS.spef $(A0_SPEF_DIR)/FF.spef $(TSO_ROOT)/eco/b0.tcl \
+    $(TSO_ROOT)/constraints/tso_b0_func.sdc $(TSO_ROOT)/constraints/tso_func.sdc
+	@test -f $(TSO_BUILD)/final.odb || { echo "b0: no A0 database at $(TSO_BUILD)/final.odb"; exit 1; }
+	mkdir -p $(B0_BUILD)/logs
+	$(B0_OPENROAD) -log $(B0_BUILD)/logs/eco.log eco/b0.tcl
+
+$(B0_BUILD)/final.odb: $(B0_BUILD)/placed.odb $(TSO_ROOT)/eco/b0_route.tcl
+	$(B0_OPENROAD) -log $(B0_BUILD)/logs/route.log eco/b0_route.tcl
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+$(B0_BUILD)/klayout.lyt: $(B0_BUILD)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ \
+	  --lef-files $(LAYOUT_LEFS) --reference-dir $(B0_BUILD)
+
+$(B0_BUILD)/final.gds: $(B0_BUILD)/final.odb $(B0_BUILD)/klayout.lyt
+	cd $(B0_BUILD) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tso \
+	  -rd in_def=$(B0_BUILD)/final.def -rd in_files="$(LAYOUT_GDS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(B0_BUILD)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(B0_BUILD)/logs/gds.log
+	grep -q "No orphan cells" $(B0_BUILD)/logs/gds.log
+
+# ----------------------------------------------------------------------------
+# Own checks on B0
+# ----------------------------------------------------------------------------
+
+# The same scripts as A0's, with B0's constraints, limits and parasitics.
+# The ECO is measured against A0's final database.
+B0_CHECKS = check-slew check-hold-area check-slvt check-eco
+B0_CHECK_ARGS = CHECK_DB=$(B0_BUILD)/final.odb CHECK_START_DB=$(TSO_BUILD)/final.odb \
+  CHECK_SDC=$(TSO_ROOT)/constraints/tso_b0_func.sdc CHECK_SLEW_LIMIT=110.0 CHECK_SLEW_NEXT_LIMIT=110.0 \
+  CHECK_SPEF_SS=$(B0_SIGNOFF)/parasitics/SS.spef CHECK_SPEF_FF=$(B0_SIGNOFF)/parasitics/FF.spef \
+  CHECK_OUT=$(TSO_ROOT)/build/checks_b0
+
+b0-checks:
+	$(MAKE) -k $(B0_CHECKS) $(B0_CHECK_ARGS)
+
+b0-gate:
+	$(MAKE) -k scan-shift four-state GATE_ODB=$(B0_BUILD)/final.odb GATE_BUILD=$(TSO_ROOT)/build/gate/b0

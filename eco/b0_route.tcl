@@ -1,0 +1,49 @@
+# ----------------------------------------------------------------------------
+# b0_route.tcl
+# Detailed routing and final views of B0
+# ----------------------------------------------------------------------------
+
+set ::tso_corners {ss ff}
+source [file join [file dirname [info script]] .. flow setup.tcl]
+
+set b0_dir [expr {[info exists ::env(TSO_B0_BUILD)] ? $::env(TSO_B0_BUILD) : "$tso_root/build/tso_b0"}]
+set route_memory_gb [expr {[info exists ::env(TSO_ROUTE_MEMORY_GB)] ? $::env(TSO_ROUTE_MEMORY_GB) : 38}]
+
+read_db $b0_dir/placed.odb
+if {![grt::have_routes]} { error "b0_route: placed.odb holds no global routes" }
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+# The router keeps A0's wires, but it holds the whole block in memory: it
+# peaked over 37 GB on 4 threads and was stopped by the kernel with 20 GB
+# free at its start. It therefore waits for its own peak to be free.
+proc available_gb {} {
+  set line [lindex [split [exec free -g] "\n"] 1]
+  return [lindex $line 6]
+}
+while {[set free [available_gb]] < $route_memory_gb} {
+  puts "detailed route: $free GB available, waiting for $route_memory_gb"
+  after 60000
+}
+
+set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_bottom_layer-$route_top_layer
+detailed_route -droute_end_iter $route_end_iteration -output_drc $b0_dir/logs/drt_drc.rpt \
+  -drc_report_iter_step 10 -verbose 1
+check_antennas
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+
+check_placement -verbose
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message] || !$message} {
+    error "b0_route: supply $net is not connected: $message"
+  }
+}
+
+write_db $b0_dir/final.odb
+write_def $b0_dir/final.def
+write_verilog -remove_cells [get_lib_cells {*/FILLER* */DECAP* */TAPCELL*}] $b0_dir/final.v
