@@ -29,8 +29,8 @@ $(B0_BUILD)/placed.odb: $(A0_SPEF_DIR)/SS.spef $(A0_SPEF_DIR)/FF.spef $(TSO_ROOT
 	mkdir -p $(B0_BUILD)/logs
 	$(B0_OPENROAD) -log $(B0_BUILD)/logs/eco.log eco/b0.tcl
 
-$(B0_BUILD)/final.odb: $(B0_BUILD)/placed.odb $(TSO_ROOT)/eco/b0_route.tcl
-	$(B0_OPENROAD) -log $(B0_BUILD)/logs/route.log eco/b0_route.tcl
+$(B0_BUILD)/final.odb: $(B0_BUILD)/placed.odb $(TSO_ROOT)/eco/b0_wires.tcl
+	$(B0_OPENROAD) -log $(B0_BUILD)/logs/wires.log eco/b0_wires.tcl
 
 # ----------------------------------------------------------------------------
 # GDS

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# b0_route.tcl
+# b0_wires.tcl
 # Detailed routing and final views of B0
 # ----------------------------------------------------------------------------
 
@@ -10,7 +10,7 @@ set b0_dir [expr {[info exists ::env(TSO_B0_BUILD)] ? $::env(TSO_B0_BUILD) : "$t
 set route_memory_gb [expr {[info exists ::env(TSO_ROUTE_MEMORY_GB)] ? $::env(TSO_ROUTE_MEMORY_GB) : 38}]
 
 read_db $b0_dir/placed.odb
-if {![grt::have_routes]} { error "b0_route: placed.odb holds no global routes" }
+if {![grt::have_routes]} { error "b0_wires: placed.odb holds no global routes" }
 
 # ----------------------------------------------------------------------------
 # Detailed routing
@@ -40,7 +40,7 @@ check_antennas
 check_placement -verbose
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net} message] || !$message} {
-    error "b0_route: supply $net is not connected: $message"
+    error "b0_wires: supply $net is not connected: $message"
   }
 }
 
