@@ -18,10 +18,12 @@ if {![grt::have_routes]} { error "b0_wires: placed.odb holds no global routes" }
 
 # The router keeps A0's wires, but it holds the whole block in memory: it
 # peaked over 37 GB on 4 threads and was stopped by the kernel with 20 GB
-# free at its start. It therefore waits for its own peak to be free.
+# free at its start. It therefore waits until its own peak, less what the
+# session already holds, is free.
 proc available_gb {} {
   set line [lindex [split [exec free -g] "\n"] 1]
-  return [lindex $line 6]
+  regexp {VmRSS:\s+(\d+)} [exec cat /proc/[pid]/status] -> resident_kb
+  return [expr {[lindex $line 6] + $resident_kb / 1048576}]
 }
 while {[set free [available_gb]] < $route_memory_gb} {
   puts "detailed route: $free GB available, waiting for $route_memory_gb"

@@ -34,6 +34,7 @@ route-1   detailed, stopped -103 ps   -2.70 ns   -36.9    210      34,762 12,213
 place-7   placement         +6 ps     0.00 ns    +14.5    25       none   11,270 um2
 cts-4     clock tree        -3 ps     -0.003 ns  -6.5     not run  none   12,034 um2
 route-2   GDS, sign-off     -21 ps    -0.14 ns   -1.3     29       0      11,939 um2
+b0-1      ECO, not routed   +0.1 ps   0.00 ns    +2.1     not read none   12,066 um2
 ========= ================= ========= ========== ======== ======== ====== ===========
 
 Run place-1b is the alternative macro arrangement of record place-1. Runs
@@ -45,6 +46,11 @@ count after its first pass, when the run was stopped. Run place-7's overflow
 is that of a five-pass global route of the placed database. Run route-2's
 slacks, DRC count and cell area are those of the whole ``signoff`` run on its
 final database, with extracted parasitics, setup at SS and hold at FF.
+Run b0-1 is the B0 ECO on the final database of run route-2, with B0's
+10 ps of hold uncertainty. Its slacks are the repair session's estimate
+before detailed routing, with A0's extracted parasitics on the nets that
+the ECO left alone and SS and FF loaded, and its cell area is that of the
+database before routing.
 
 The records are:
 
@@ -59,6 +65,8 @@ The records are:
 * route-1: routing of A0, stopped in detailed routing (route-1.rst)
 * place-7, cts-4, route-2: host pins spread, A0 routed to GDS and signed off
   whole (route-2.rst)
+* b0-1: B0 repaired on the database of run route-2, detailed routing
+  stopped (b0-1.rst)
 
 The file runs/signoff.csv holds the figures of the last whole ``signoff``
 run, written by ``make signoff-record`` (the command's ``--record``). It now
@@ -86,7 +94,9 @@ The project's own checks were each seen to fail once on a bad input:
   input: a utilisation target of 60%, every cell swapped to its SLVT twin
   (35.00%), 10,761 added ``hold`` buffers (10.00%), a clock gate in front of
   ``u_host_rx.port_data[0]``, 20 buffers after the cfg_clk pin (485.1 ps
-  apart), and a slew limit of 20 ps.
+  apart), a slew limit of 20 ps, one cell in 15 swapped to its flavour
+  twin (5,030 resized, 6.67%) and one cell moved 3 um against the ECO
+  change check.
 
 CI runs both self-tests on every landing. A self-test passes only when every
 check fails on its bad input.

@@ -31,6 +31,16 @@ but it has not yet been run from a clean checkout end to end: run route-2 took
 the stages one at a time in one build folder and ran the sign-off part with
 `make signoff-record` (runs/route-2.rst).
 
+B0 is a scripted ECO on A0's routed database (`make b0`), with 10 ps of
+hold uncertainty and 110 ps of transition on every net. Run b0-1 repaired
+it with 1,524 added buffers and 230 resized cells (2.15% of A0's 81,425
+logic cells against 4%, largest move 1.458 um). Before detailed routing,
+B0 is proved equivalent to A0's final netlist and passes scan shift, the
+four-state simulation and the hold-buffer share. Its detailed routing has
+not finished, because the router needs about 37 GB, and B0 has no final
+database or sign-off run yet (runs/b0-1.rst). The seven clock nets over
+110 ps stay as they are, since B0 freezes the clock tree.
+
 The table below lists the targets against what has been measured. Each figure
 names the run that produced it. Bench figures and runs place-6 onwards come
 from the frozen RTL of commit 3d613ee.
@@ -48,7 +58,8 @@ from the frozen RTL of commit 3d613ee.
 | Setup, both modes, SS | no negative slack | -20.7 ps, 27 endpoints, TNS -0.144 ns | route-2 | open |
 | Hold, both modes, FF | no negative slack | -1.3 ps, 3 endpoints | route-2 | open |
 | Maximum transition | 150 ps (A0), 110 ps (B0), clocks 90 ps in the flow | 92 pins over 150 ps at SS, worst 249.5 ps | route-2 | open |
-| Hold buffers at B0 | under 8% of cell area | 2.25% of cell area (2,660 buffers) in A0 | route-2 | open until B0 |
+| Hold buffers at B0 | under 8% of cell area | 2.27% of cell area (2,714 buffers), before routing | b0-1 | open until B0 is routed |
+| Cells changed by B0 | at most 4% of A0's logic cells, moves up to 2 um | 1,754 (2.15%), largest move 1.458 um, before routing | b0-1 | open until B0 is routed |
 | Global-route overflow | none | 29 before repair, detailed routing clean | route-2 | met |
 | Routing and DRC | clean | 0 router violations, no judged DRC marker | route-2 | met |
 | LVS | clean | passed | route-2 | met |
@@ -109,7 +120,10 @@ hours. `make signoff` runs them.
 | `make four-state` | four-state reset simulation of the gate netlist in Icarus |
 | `make check-utilisation`, `check-slvt`, `check-clocks`, `check-slew`, `check-hold-area`, `check-port-gates` | the project's own layout and timing checks (`CHECK_DB=` selects the database) |
 | `make gate-selftest`, `make checks-selftest` | each own check run on bad inputs, where it must fail |
-| `make signoff` | the whole block from a clean checkout to GDS, a full `signoff` run and the own checks on the final database |
+| `make b0` | B0 from A0's final database and its extracted parasitics, to GDS |
+| `make check-eco` | cells added, resized and moved against a start database (`CHECK_START_DB=`) |
+| `make b0-checks`, `make b0-gate` | the own checks and the gate simulations on B0's final database |
+| `make signoff` | the whole block from a clean checkout to GDS, a full `signoff` run and the own checks on the final database, then the same for B0 |
 | `make signoff-record` | the same, renewing `runs/signoff.csv` |
 
 Build results go to `build/`. A full run from a clean checkout rebuilds every
@@ -123,9 +137,10 @@ result from the committed files.
 | `tb/` | self-checking top-level testbench and the macro models |
 | `model/` | Python reference model and the case generator |
 | `tests/cases/` | input cases and expected outputs made by the model |
-| `constraints/` | SDC for the `func` and `shift` modes |
+| `constraints/` | SDC for the `func` and `shift` modes of A0 and B0 |
 | `flow/` | synthesis settings and the floorplan, power, scan, placement, clock-tree, routing and finishing stages |
 | `flow/checks/` | the project's own layout and timing checks |
+| `eco/` | the B0 ECO on A0's routed database |
 | `tests/gate/` | gate-level scan shift and four-state reset simulations |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface and design review |
