@@ -100,8 +100,9 @@ session ended, while another block's detailed routing held 37 GB.
 
 Left unchecked by this run: routing and DRC of B0, its GDS and LVS, setup,
 hold and transition with B0's own extracted parasitics, power and IR drop,
-the frozen check (stopped twice, like the router, with no verdict), and
-``make check-slew`` at 110 ps. The clock-net misses remain in any case, as
+the frozen check, and ``make check-slew`` at 110 ps. The frozen check
+was run three times on the database before routing, and each run was
+stopped from outside (exit 143) before its verdict. The clock-net misses remain in any case, as
 listed under ``tso_b0:electrical`` in signoff/pending. Mending them needs a
 buffer level under the two clock gates, which B0's frozen clock tree does
 not allow.
