@@ -113,8 +113,9 @@ set for this run.
 Left unchecked by this run: routing and DRC of B0, its GDS and LVS, setup,
 hold and transition with B0's own extracted parasitics, power and IR drop,
 the frozen check, and ``make check-slew`` at 110 ps on B0. The frozen
-check was run three times on the database before routing, and each run was
-stopped from outside (exit 143) before its verdict. The clock-net misses
+check was run four times on the database before routing, and each run
+ended with exit 143 and no verdict, the last with 37 GB free. The cause was
+not found. The clock-net misses
 remain in any case, as listed under ``tso_b0:electrical`` in
 signoff/pending. Mending them needs a buffer level under the two clock
 gates, which B0's frozen clock tree does not allow.
