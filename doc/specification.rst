@@ -363,6 +363,12 @@ registers driving it, through a dedicated buffer above the leaf level. Write
 paths still have about 700 ps of setup slack, and read paths gain the 50 ps
 (estimates, typical-only view).
 
+The lead is measured on the final database with extracted parasitics, as the
+mean clock arrival of the registers whose outputs reach the macro's inputs
+less the arrival at its clock pin. It must lie between 20 and 100 ps at SS.
+The tree and the lead shrink together towards FF, where the lead must stay
+positive.
+
 7. Floorplan
 ============
 
@@ -462,13 +468,28 @@ their SE pin.
 The ``cfg_clk`` tree serves about 250 flops, so its own insertion delay is
 about 170 ps against about 450 ps for ``core_clk`` at SS. A chain of BUFx2
 cells at its root brings the mean arrival of its registers to that of
-``core_clk`` within 30 ps, because the two clocks are synchronous and the
-configuration registers are read by core logic.
+``core_clk`` within 30 ps at SS and at FF, because the two clocks are
+synchronous and the configuration registers are read by core logic. The
+chain's buffers and the core tree do not scale alike between the corners, so
+the chain is balanced on the mean of the two gaps after the tree, measured
+again at global routing, and trimmed with the extracted wires of the routed
+database in the timing ECO.
 
 The constraints limit clock nets to 110 ps transition at SS. Sign-off limits
 clock pins to 60 ps at TT, which is about 1.5 times faster than SS, so 110 ps
 at SS would read about 73 ps at TT and fail. For this reason the tree is built
 and repaired to a 90 ps target at SS, and the flow reports clock slew at TT.
+
+The tree builder joins up to fifteen leaf buffers with one wire at its last
+level. Behind the wide clock gates of the header store and the rebuild unit
+such a wire spanned up to 142 um, and its leaf-buffer inputs reached 205 ps at
+SS once extracted (run route-2), because the flow's slew repair leaves clock
+nets alone. The flow therefore splits every clock net whose worst load is over
+75 ps in the session's estimate into runs of loads at most 30 um long, each
+away from the driver fed by a buffer of the driver's type. This runs after the
+tree and again in the timing ECO with the extracted wires. The ``cfg_clk`` pin gets a
+``BUFx12f`` beside it, ahead of the delay chain, because the port's driving
+cell cannot drive the wire to the tree's root within the limit.
 
 9. Power grid
 =============

@@ -176,25 +176,11 @@ dict for {name row} $rows {
 # ----------------------------------------------------------------------------
 
 # The configuration tree is small and so early. Buffers at its root bring
-# its mean register arrival to that of core_clk at SS, within the balance
-# bound; each is measured as it goes in.
-set cfg_port_net [[$block findBTerm cfg_clk] getNet]
-set root_driver [lindex [lmap iterm [$cfg_port_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0]
-lassign [iterm_centre $root_driver] rx ry
-for {set step 0} {$step < 40} {incr step} {
-  set core [dict get [tso_mean_latency core_clk] ss]
-  set cfg  [dict get [tso_mean_latency cfg_clk] ss]
-  set gap  [expr {$core - $cfg}]
-  puts [format "cfg_clk balance: core %6.1f ps, cfg %6.1f ps, gap %6.1f ps" $core $cfg $gap]
-  if {$gap <= $cfg_balance_aim} break
-  insert_buffer -buffer_cell $cfg_delay_buffer -net [get_nets [$cfg_port_net getName]] \
-    -location [list [expr {double($rx) / $dbu}] [expr {double($ry) / $dbu}]] \
-    -buffer_name cfg_clk_delay_$step -net_name cfg_clk_delay_net_$step
-  foreach iterm [$cfg_port_net getITerms] {
-    if {[$iterm isInputSignal]} { [[[$iterm getInst] findITerm Y] getNet] setSigType CLOCK }
-  }
-  estimate_parasitics -placement
-}
+# its mean register arrival to that of core_clk, averaged over SS and FF,
+# within the balance aim; each is measured as it goes in.
+tso_buffer_cfg_port $cfg_port_buffer
+estimate_parasitics -placement
+tso_balance_cfg_clk $cfg_balance_aim $cfg_delay_buffer
 global_connect
 detailed_placement -max_displacement {500 200}
 
@@ -317,10 +303,7 @@ puts "scan restitch: $removed idle buffers removed"
 # Port budgets after the tree, repair
 # ----------------------------------------------------------------------------
 
-set ::clock_tree_built 1
-read_sdc $sdc_func
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
+read_mode $sdc_func
 estimate_parasitics -placement
 puts "After the SRAM buffers and the cfg_clk balance:"
 tso_report_clock_latency
@@ -329,6 +312,8 @@ report_worst_slack -min
 
 # Slew is repaired below the limit, so that fewer long nets fall between
 # the B0 limit and A0's.
+tso_repair_clock_slew $clock_slew_limit $clock_slew_span
+estimate_parasitics -placement
 repair_design -slew_margin $post_tree_slew_margin -cap_margin 10
 global_connect
 detailed_placement -max_displacement {500 200}
@@ -340,6 +325,7 @@ repair_timing -setup -setup_margin 10
 # buffers on each host input, whose stems crowd the west edge.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+tso_repair_shift_hold $hold_margin $shift_hold_cell
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 global_connect
 detailed_placement -max_displacement {500 200}

@@ -43,8 +43,14 @@ clock_tree_synthesis \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
   -repair_clock_nets
-write_db $build_dir/cts_tree.odb
 estimate_parasitics -placement
 puts "After the tree builder:"
+tso_report_clock_latency
+
+tso_replace_port_repeaters core_clk $clock_port_buffer
+detailed_placement -max_displacement {500 200}
+write_db $build_dir/cts_tree.odb
+estimate_parasitics -placement
+puts "After the port buffer:"
 tso_report_clock_latency
 

@@ -8,10 +8,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/clock_utils.tcl
 
 read_db $build_dir/cts.odb
-set ::clock_tree_built 1
-read_sdc $sdc_func
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
+read_mode $sdc_func
 
 source $platform_dir/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -37,6 +34,15 @@ report_tns -max
 # ----------------------------------------------------------------------------
 # Incremental repair
 # ----------------------------------------------------------------------------
+
+# Clock edits made on the database here, routed incrementally, left the
+# resizer without parasitics for the new nets (EST-0104). The cfg_clk
+# balance and the clock nets are therefore only measured here and mended
+# with the extracted wires in the ECO, as is shift-mode hold on the scan
+# inputs.
+puts "Clock arrivals with the global routes:"
+tso_cfg_gap
+tso_report_clock_latency
 
 # Each incremental round resolves any overflow again, which took over half
 # an hour a round while the west edge was congested (route_repair 0 then

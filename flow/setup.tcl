@@ -8,6 +8,7 @@ set tso_root  [file dirname $flow_dir]
 set build_dir [expr {[info exists ::env(TSO_BUILD)] ? $::env(TSO_BUILD) : "$tso_root/build/tso"}]
 set netlist   $build_dir/synth.v
 set sdc_func  $tso_root/constraints/tso_func.sdc
+set sdc_shift $tso_root/constraints/tso_shift.sdc
 set threads   [expr {[info exists ::env(TSO_THREADS)] ? $::env(TSO_THREADS) : 8}]
 
 # ----------------------------------------------------------------------------
@@ -50,16 +51,21 @@ set route_repair        1
 # Clock trees
 # ----------------------------------------------------------------------------
 
-set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set sram_clock_buffer   BUFx4_ASAP7_75t_L
-set sram_lead           50.0
-set sram_own_delay      25.0
-set sram_lead_tolerance 10.0
-set sram_feed_weight    0.1
-set cfg_delay_buffer    BUFx2_ASAP7_75t_L
-set cfg_balance_aim     10.0
-set post_tree_slew_margin 20
-set hold_margin         10
+set clock_buffers           {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_port_buffer       BUFx16f_ASAP7_75t_L
+set sram_clock_buffer       BUFx4_ASAP7_75t_L
+set sram_lead               50.0
+set sram_own_delay          25.0
+set sram_lead_tolerance     10.0
+set sram_feed_weight        0.1
+set cfg_delay_buffer        BUFx2_ASAP7_75t_L
+set cfg_port_buffer         BUFx12f_ASAP7_75t_L
+set clock_slew_limit        75
+set clock_slew_span         30.0
+set cfg_balance_aim         10.0
+set post_tree_slew_margin   20
+set hold_margin             10
+set shift_hold_cell         HB1xp67_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -226,4 +232,18 @@ proc spread_host_pins {} {
       -location [list [expr {$width / 2}] $y] -pin_size [list $width $height] -force_to_die_boundary
   }
   puts [format "host pins: %d spread over %.1f-%.1f um, %.3f um apart" $count $bottom $top $step]
+}
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+# From the tree on, a mode's constraints are read with scan_en left free, so
+# that shift paths are timed in either mode. Its setup is a shift-mode
+# matter (10 ns), cut here only.
+proc read_mode {sdc} {
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 }
