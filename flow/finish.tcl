@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set block [ord::get_db_block]
 
 check_placement -verbose
@@ -18,4 +18,11 @@ foreach net {VDD VSS} {
 
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
-write_verilog -remove_cells [get_lib_cells {*/FILLER* */DECAP* */TAPCELL*}] $build_dir/final.v
+# Fillers, decaps and taps have no Liberty view, so they are named by master.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} { lappend physical [$master getName] }
+  }
+}
+write_verilog -remove_cells $physical $build_dir/final.v

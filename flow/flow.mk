@@ -21,7 +21,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 FLOW_COMMON = $(TSO_ROOT)/flow/setup.tcl
 
-.PHONY: synth floorplan place place-global place-faults cts route layout check-floorplan congestion picture clean-flow
+.PHONY: synth floorplan place place-global place-faults cts route eco layout check-floorplan congestion picture clean-flow
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -88,13 +88,17 @@ $(TSO_BUILD)/cts_tree.odb: $(TSO_BUILD)/place.odb $(TSO_ROOT)/flow/cts.tcl
 $(TSO_BUILD)/cts.odb: $(TSO_BUILD)/cts_tree.odb $(TSO_ROOT)/flow/clock_fix.tcl $(TSO_ROOT)/flow/clock_utils.tcl
 	$(OPENROAD) -log $(TSO_BUILD)/logs/clock_fix.log flow/clock_fix.tcl
 
-$(TSO_BUILD)/grt.odb: $(TSO_BUILD)/cts.odb $(TSO_ROOT)/flow/grt.tcl
+$(TSO_BUILD)/grt.odb: $(TSO_BUILD)/cts.odb $(TSO_ROOT)/flow/grt.tcl $(TSO_ROOT)/flow/clock_utils.tcl
 	$(OPENROAD) -log $(TSO_BUILD)/logs/grt.log flow/grt.tcl
 
 $(TSO_BUILD)/route.odb: $(TSO_BUILD)/grt.odb $(TSO_ROOT)/flow/drt.tcl
 	$(OPENROAD) -log $(TSO_BUILD)/logs/drt.log flow/drt.tcl
 
-$(TSO_BUILD)/final.odb: $(TSO_BUILD)/route.odb $(TSO_ROOT)/flow/finish.tcl
+# Timing ECO with the extracted wires of the routed database
+$(TSO_BUILD)/eco.odb: $(TSO_BUILD)/route.odb $(TSO_ROOT)/flow/eco.tcl $(TSO_ROOT)/flow/clock_utils.tcl
+	$(OPENROAD) -log $(TSO_BUILD)/logs/eco.log flow/eco.tcl
+
+$(TSO_BUILD)/final.odb: $(TSO_BUILD)/eco.odb $(TSO_ROOT)/flow/finish.tcl
 	$(OPENROAD) -log $(TSO_BUILD)/logs/finish.log flow/finish.tcl
 
 # The fakerams have no layout, so their cells stay empty in the GDS. The
@@ -120,6 +124,7 @@ $(TSO_BUILD)/final.gds: $(TSO_BUILD)/final.odb $(TSO_BUILD)/klayout.lyt
 
 cts: $(TSO_BUILD)/cts.odb
 route: $(TSO_BUILD)/route.odb
+eco: $(TSO_BUILD)/eco.odb
 layout: $(TSO_BUILD)/final.gds
 
 # ----------------------------------------------------------------------------
