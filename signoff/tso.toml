@@ -9,10 +9,15 @@ patience = 4
 
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# The build folder under build/, so that a trial database can be judged
+# with -D build=NAME
+[vars]
+build = "tso"
+
 [files]
-synth = "build/tso/synth.v"
-odb   = "build/tso/final.odb"
-gds   = "build/tso/final.gds"
+synth = "build/$build/synth.v"
+odb   = "build/$build/final.odb"
+gds   = "build/$build/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
