@@ -6,7 +6,7 @@
 B0_BUILD    ?= $(TSO_ROOT)/build/tso_b0
 B0_CONFIG   := signoff/tso_b0.toml
 B0_SIGNOFF  ?= $(TSO_ROOT)/build/signoff/tso_b0
-B0_THREADS  ?= 4
+B0_THREADS  ?= $(FLOW_THREADS)
 A0_SPEF_DIR ?= $(TSO_ROOT)/build/signoff/tso/parasitics
 
 .PHONY: b0 b0-checks b0-gate

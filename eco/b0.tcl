@@ -216,15 +216,9 @@ puts "ECO nets rerouted: [dict size $touched]"
 global_route -end_incremental -allow_congestion -congestion_report_file $b0_dir/logs/grt_congestion.rpt
 global_connect
 
-# Decaps first, so that the widest gaps get them, as in the flow
-set fillers {}
-foreach vt {L R SL} {
-  foreach cell {DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-global_connect
+# Fillers and decaps go in after detailed routing (b0_wires.tcl), as in
+# A0's ECO: with them, the router's session on the routed block outgrew the
+# machine's memory.
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

@@ -16,9 +16,9 @@ if {![grt::have_routes]} { error "b0_wires: placed.odb holds no global routes" }
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-# The router keeps A0's wires, but it holds the whole block in memory: it
-# peaked over 37 GB on 4 threads and was stopped by the kernel with 20 GB
-# free at its start. It therefore waits until its own peak, less what the
+# The router keeps A0's wires, but it holds the whole block in memory: with
+# the fillers placed it peaked over 37 GB on 4 threads and was stopped by
+# the kernel with 20 GB free at its start. It therefore waits until its own peak, less what the
 # session already holds, is free.
 proc available_gb {} {
   set line [lindex [split [exec free -g] "\n"] 1]
@@ -35,6 +35,16 @@ detailed_route -droute_end_iter $route_end_iteration -output_drc $b0_dir/logs/dr
   -drc_report_iter_step 10 -verbose 1
 check_antennas
 
+# Decaps first, so that the widest gaps get them, as in the flow
+set fillers {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+
 # ----------------------------------------------------------------------------
 # Final views
 # ----------------------------------------------------------------------------
@@ -48,4 +58,11 @@ foreach net {VDD VSS} {
 
 write_db $b0_dir/final.odb
 write_def $b0_dir/final.def
-write_verilog -remove_cells [get_lib_cells {*/FILLER* */DECAP* */TAPCELL*}] $b0_dir/final.v
+# Fillers, decaps and taps have no Liberty view, so they are named by master.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} { lappend physical [$master getName] }
+  }
+}
+write_verilog -remove_cells $physical $b0_dir/final.v
