@@ -35,6 +35,9 @@ place-7   placement         +6 ps     0.00 ns    +14.5    25       none   11,270
 cts-4     clock tree        -3 ps     -0.003 ns  -6.5     not run  none   12,034 um2
 route-2   GDS, sign-off     -21 ps    -0.14 ns   -1.3     29       0      11,939 um2
 b0-1      ECO, not routed   +0.1 ps   0.00 ns    +2.1     not read none   12,066 um2
+synth-2   placement         +10 ps    0.00 ns    not kept not run  none   not kept
+cts-5     clock-fix trials  -8.7 ps   not kept   -26.4    not run  none   not kept
+eco-1     ECO, not routed   -20.7 ps  -0.14 ns   -1.3     not read none   not kept
 ========= ================= ========= ========== ======== ======== ====== ===========
 
 Run place-1b is the alternative macro arrangement of record place-1. Runs
@@ -51,6 +54,11 @@ Run b0-1 is the B0 ECO on the final database of run route-2, with B0's
 before detailed routing, with A0's extracted parasitics on the nets that
 the ECO left alone and SS and FF loaded, and its cell area is that of the
 database before routing.
+Run synth-2 is the RTL of commit 55e08cd placed; its slack is that of the
+placement stage. Run cts-5's slacks are those of its best clock-fix trial
+(sink clusters of 30 and 80 um). Run eco-1's slacks are its extraction of
+route-2's routed database before the ECO's edits; its routing never ended.
+The figures marked not kept were in logs that were lost with the machine.
 
 The records are:
 
@@ -68,6 +76,8 @@ The records are:
 * ci-1: CI's time, in parts and whole (ci-1.rst)
 * b0-1: B0 repaired on the database of run route-2, detailed routing
   stopped (b0-1.rst)
+* synth-2, cts-5, eco-1: select replicas kept through synthesis, clock-tree
+  trials and the first timing-ECO trials on route-2's databases (cts-5.rst)
 
 The file runs/signoff.csv holds the figures of the last whole ``signoff``
 run, written by ``make signoff-record`` (the command's ``--record``). It now
