@@ -134,12 +134,29 @@ global_route -end_incremental -allow_congestion
 # the routed block outgrew the machine's 47 GB; signal routing starts on M2,
 # so their M1 shapes meet no new wire.
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_bottom_layer-$route_top_layer
-detailed_route -droute_end_iter $route_end_iteration -output_drc $build_dir/logs/eco_drc.rpt -verbose 1
+
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the ECO left alone. That net loses its wires too, and routing starts
+# again.
+proc route_eco {} {
+  global block build_dir route_end_iteration
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    if {![catch {detailed_route -droute_end_iter $route_end_iteration -output_drc $build_dir/logs/eco_drc.rpt -verbose 1} message]} return
+    if {![regexp {No access point for (\S+)/([^/\s]+) \(} $message -> inst_name term_name]} { error $message }
+    set iterm [[$block findInst $inst_name] findITerm $term_name]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} { error $message }
+    puts "ECO: [$net getName] loses its wires after DRT-1231 at $inst_name/$term_name"
+    odb::dbWire_destroy [$net getWire]
+  }
+  error "ECO: detailed routing stopped on pin access four times"
+}
+route_eco
 for {set round 0} {$round < 3} {incr round} {
   if {![check_antennas]} break
   repair_antennas
   global_connect
-  detailed_route -droute_end_iter $route_end_iteration -output_drc $build_dir/logs/eco_drc.rpt -verbose 1
+  route_eco
 }
 check_antennas
 
