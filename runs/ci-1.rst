@@ -105,3 +105,20 @@ Left unchecked or open:
 * The self-test's ``clocks`` case runs on a database without clock trees,
   where the check fails for the missing tree and the cfg_clk balance as well
   as for the SRAM lead that the case sets out to break.
+
+Run ci-2
+========
+
+CI passed whole again from a fresh clone of commit b0ac9f5, at
+``FLOW_THREADS=3``, while run signoff-1 took the clock-tree and
+global-route stages on 12 threads beside it::
+
+   PASS flow through global placement, stitching and legalisation (1089 s, done at 1089 s)
+       synth.v          280 s
+       global.odb       751 s
+   PASS scan shift through every chain (519 s, done at 1608 s)
+   PASS signoff lock, design, bench, coverage and mutants (156 s, done at 1608 s)
+   10 passed, 0 failed in 1608 s
+
+Its 26 min 48 s is the figure that stands. The 20-minute aim is still not
+met, for the reasons above.
