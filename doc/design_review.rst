@@ -136,7 +136,8 @@ line of its own. A run marked planned has not been made yet.
        margin.
      - ``make check-slew`` on the routed A0 with extracted parasitics (run
        route-2: 689 signal nets between 110 and 150 ps at SS, and 26 over 150
-       ps, which fail), and B0 ECO (planned) for the changed-instance count
+       ps, which fail), and the B0 ECO for the changed-instance count (run
+       b0-1, before routing: 1,754 cells changed, 2.15% of A0's logic cells)
    * - B2
      - Sign-off holds port-path registers within 30 ps of their mean clock
        arrival at every corner. An ICGx1 adds 33 to 93 ps at SS and scales
@@ -161,7 +162,8 @@ line of its own. A run marked planned has not been made yet.
      - ``make check-hold-area`` on the routed A0 (run route-2, 2.25% of cell
        area, 2,660 buffers), the slack check at FF of the whole sign-off run
        (run route-2, -1.3 ps on three scan-shift paths, none at a macro
-       input), and B0 ECO (planned)
+       input), and the B0 ECO (run b0-1, before routing: hold buffers 2.27%
+       of cell area with 10 ps of hold uncertainty)
    * - B4
      - In the first floorplan the staging macros formed a column over 168 of
        the 194 um height. About 1,130 nets had to cross it on M6 alone, about
