@@ -28,9 +28,11 @@ $(B0_BUILD)/placed.odb: $(A0_SPEF_DIR)/SS.spef $(A0_SPEF_DIR)/FF.spef $(TSO_ROOT
 	@test -f $(TSO_BUILD)/final.odb || { echo "b0: no A0 database at $(TSO_BUILD)/final.odb"; exit 1; }
 	mkdir -p $(B0_BUILD)/logs
 	$(B0_OPENROAD) -log $(B0_BUILD)/logs/eco.log eco/b0.tcl
+	$(record_stamp)
 
 $(B0_BUILD)/final.odb: $(B0_BUILD)/placed.odb $(TSO_ROOT)/eco/b0_wires.tcl
 	$(B0_OPENROAD) -log $(B0_BUILD)/logs/wires.log eco/b0_wires.tcl
+	$(record_stamp)
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -40,6 +42,7 @@ $(B0_BUILD)/klayout.lyt: $(B0_BUILD)/final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ \
 	  --lef-files $(LAYOUT_LEFS) --reference-dir $(B0_BUILD)
+	$(record_stamp)
 
 $(B0_BUILD)/final.gds: $(B0_BUILD)/final.odb $(B0_BUILD)/klayout.lyt
 	cd $(B0_BUILD) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tso \
@@ -47,6 +50,7 @@ $(B0_BUILD)/final.gds: $(B0_BUILD)/final.odb $(B0_BUILD)/klayout.lyt
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(B0_BUILD)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(B0_BUILD)/logs/gds.log
 	grep -q "No orphan cells" $(B0_BUILD)/logs/gds.log
+	$(record_stamp)
 
 # ----------------------------------------------------------------------------
 # Own checks on B0

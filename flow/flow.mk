@@ -21,6 +21,9 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 FLOW_COMMON = $(TSO_ROOT)/flow/setup.tcl
 
+# Each stage records its inputs' checksums beside its result (flow/stamp.sh)
+record_stamp = $(TSO_ROOT)/flow/stamp.sh record $(TSO_ROOT) $@ $^
+
 .PHONY: synth floorplan place place-global place-faults cts route eco layout check-floorplan congestion picture clean-flow
 
 # ----------------------------------------------------------------------------
@@ -34,6 +37,7 @@ $(TSO_BUILD)/synth.v: $(wildcard $(TSO_ROOT)/rtl/*.sv) $(TSO_ROOT)/flow/config.m
 	TMPDIR=/tmp $(ORFS) synth
 	cp $(ORFS_NETLIST) $@
 	cp $(ORFS_WORK)/reports/asap7/tso/base/synth_stat.txt $(TSO_BUILD)/logs/synth_stat.txt
+	$(record_stamp)
 
 # ----------------------------------------------------------------------------
 # Floorplan, scan swap and power grid
@@ -44,12 +48,15 @@ floorplan: $(TSO_BUILD)/pdn.odb
 $(TSO_BUILD)/floorplan.odb: $(TSO_BUILD)/synth.v $(TSO_ROOT)/flow/floorplan.tcl $(FLOW_COMMON)
 	mkdir -p $(TSO_BUILD)/logs
 	$(OPENROAD) -log $(TSO_BUILD)/logs/floorplan.log flow/floorplan.tcl
+	$(record_stamp)
 
 $(TSO_BUILD)/scan.odb: $(TSO_BUILD)/floorplan.odb $(TSO_ROOT)/flow/scan_swap.tcl
 	$(OPENROAD) -log $(TSO_BUILD)/logs/scan_swap.log flow/scan_swap.tcl
+	$(record_stamp)
 
 $(TSO_BUILD)/pdn.odb: $(TSO_BUILD)/scan.odb $(TSO_ROOT)/flow/pdn.tcl
 	$(OPENROAD) -log $(TSO_BUILD)/logs/pdn.log flow/pdn.tcl
+	$(record_stamp)
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -65,6 +72,7 @@ place-global: $(TSO_BUILD)/global.odb
 
 $(TSO_BUILD)/place.odb: $(TSO_BUILD)/pdn.odb $(PLACE_SCRIPTS)
 	$(OPENROAD) -log $(TSO_BUILD)/logs/place.log flow/place.tcl
+	$(record_stamp)
 
 # CI's placement, the same stage stopped after the global placement is
 # stitched and legalised. Its faults are judged by place-faults.
@@ -84,22 +92,28 @@ place-faults: $(PLACED_DB)
 
 $(TSO_BUILD)/cts_tree.odb: $(TSO_BUILD)/place.odb $(TSO_ROOT)/flow/cts.tcl
 	$(OPENROAD) -log $(TSO_BUILD)/logs/cts.log flow/cts.tcl
+	$(record_stamp)
 
 $(TSO_BUILD)/cts.odb: $(TSO_BUILD)/cts_tree.odb $(TSO_ROOT)/flow/clock_fix.tcl $(TSO_ROOT)/flow/clock_utils.tcl
 	$(OPENROAD) -log $(TSO_BUILD)/logs/clock_fix.log flow/clock_fix.tcl
+	$(record_stamp)
 
 $(TSO_BUILD)/grt.odb: $(TSO_BUILD)/cts.odb $(TSO_ROOT)/flow/grt.tcl $(TSO_ROOT)/flow/clock_utils.tcl
 	$(OPENROAD) -log $(TSO_BUILD)/logs/grt.log flow/grt.tcl
+	$(record_stamp)
 
 $(TSO_BUILD)/route.odb: $(TSO_BUILD)/grt.odb $(TSO_ROOT)/flow/drt.tcl
 	$(OPENROAD) -log $(TSO_BUILD)/logs/drt.log flow/drt.tcl
+	$(record_stamp)
 
 # Timing ECO with the extracted wires of the routed database
 $(TSO_BUILD)/eco.odb: $(TSO_BUILD)/route.odb $(TSO_ROOT)/flow/eco.tcl $(TSO_ROOT)/flow/clock_utils.tcl
 	$(OPENROAD) -log $(TSO_BUILD)/logs/eco.log flow/eco.tcl
+	$(record_stamp)
 
 $(TSO_BUILD)/final.odb: $(TSO_BUILD)/eco.odb $(TSO_ROOT)/flow/finish.tcl
 	$(OPENROAD) -log $(TSO_BUILD)/logs/finish.log flow/finish.tcl
+	$(record_stamp)
 
 # The fakerams have no layout, so their cells stay empty in the GDS. The
 # technology file's LEF paths count from the DEF's folder.
@@ -114,6 +128,7 @@ $(TSO_BUILD)/klayout.lyt: $(TSO_BUILD)/final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ \
 	  --lef-files $(LAYOUT_LEFS) --reference-dir $(TSO_BUILD)
+	$(record_stamp)
 
 $(TSO_BUILD)/final.gds: $(TSO_BUILD)/final.odb $(TSO_BUILD)/klayout.lyt
 	cd $(TSO_BUILD) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tso \
@@ -121,6 +136,7 @@ $(TSO_BUILD)/final.gds: $(TSO_BUILD)/final.odb $(TSO_BUILD)/klayout.lyt
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TSO_BUILD)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TSO_BUILD)/logs/gds.log
 	grep -q "No orphan cells" $(TSO_BUILD)/logs/gds.log
+	$(record_stamp)
 
 cts: $(TSO_BUILD)/cts.odb
 route: $(TSO_BUILD)/route.odb
