@@ -6,6 +6,7 @@
 set ::tso_corners {ss ff}
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/clock_utils.tcl
+source $flow_dir/eco_utils.tcl
 
 read_db $build_dir/route.odb
 set block [ord::get_db_block]
@@ -17,32 +18,6 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
-
-# The same rules as sign-off's extraction, whose SPEF is one file for every
-# corner. The technology LEF has no cut resistance, so the platform's
-# figures from its RC settings (ohm per cut) are set on the layers first.
-set eco_cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
-
-proc extract_routed {spef} {
-  global platform_dir eco_cut_resistance
-  dict for {layer ohms} $eco_cut_resistance {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
-  foreach corner $::tso_corners { read_spef -corner $corner $spef }
-}
-
-proc report_eco {title} {
-  puts "ECO $title:"
-  tso_report_clock_latency
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns -max
-  report_tns -min
-  report_check_types -max_slew -max_capacitance -violators
-}
 
 read_mode $sdc_func
 extract_routed $build_dir/eco_before.spef
@@ -130,56 +105,7 @@ foreach net [$block getNets] {
 puts "ECO: $rerouted routed nets changed"
 global_route -end_incremental -allow_congestion
 
-# The fillers go back in after routing. With them, the router's session on
-# the routed block outgrew the machine's 47 GB; signal routing starts on M2,
-# so their M1 shapes meet no new wire.
-set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_bottom_layer-$route_top_layer
-
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that the ECO left alone. That net loses its wires too, and routing starts
-# again.
-proc route_eco {} {
-  global block build_dir route_end_iteration
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
-    if {![catch {detailed_route -droute_end_iter $route_end_iteration -output_drc $build_dir/logs/eco_drc.rpt -verbose 1} message]} return
-    if {![regexp {No access point for (\S+)/([^/\s]+) \(} $message -> inst_name term_name]} { error $message }
-    set iterm [[$block findInst $inst_name] findITerm $term_name]
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} { error $message }
-    puts "ECO: [$net getName] loses its wires after DRT-1231 at $inst_name/$term_name"
-    odb::dbWire_destroy [$net getWire]
-  }
-  error "ECO: detailed routing stopped on pin access four times"
-}
-route_eco
-for {set round 0} {$round < 3} {incr round} {
-  if {![check_antennas]} break
-  repair_antennas
-  global_connect
-  route_eco
-}
-check_antennas
-
-set fillers {}
-foreach vt {L R SL} {
-  foreach cell {DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-write_db $build_dir/eco.odb
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-
-read_mode $sdc_func
-extract_routed $build_dir/eco_after.spef
-report_eco "after, func"
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -group_path_count 3 -digits 1
-read_mode $sdc_shift
-report_eco "after, shift"
+# The router runs in a session of its own (eco_route.tcl). Beside the
+# extraction, both corners' parasitics and the incremental global route,
+# its session outgrew the machine's 47 GB.
+write_db $build_dir/eco_placed.odb

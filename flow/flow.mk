@@ -106,9 +106,15 @@ $(TSO_BUILD)/route.odb: $(TSO_BUILD)/grt.odb $(TSO_ROOT)/flow/drt.tcl
 	$(OPENROAD) -log $(TSO_BUILD)/logs/drt.log flow/drt.tcl
 	$(record_stamp)
 
-# Timing ECO with the extracted wires of the routed database
-$(TSO_BUILD)/eco.odb: $(TSO_BUILD)/route.odb $(TSO_ROOT)/flow/eco.tcl $(TSO_ROOT)/flow/clock_utils.tcl
+# Timing ECO with the extracted wires of the routed database, then its
+# routing and a timing report, each in a session of its own
+$(TSO_BUILD)/eco_placed.odb: $(TSO_BUILD)/route.odb $(TSO_ROOT)/flow/eco.tcl $(TSO_ROOT)/flow/eco_utils.tcl $(TSO_ROOT)/flow/clock_utils.tcl
 	$(OPENROAD) -log $(TSO_BUILD)/logs/eco.log flow/eco.tcl
+	$(record_stamp)
+
+$(TSO_BUILD)/eco.odb: $(TSO_BUILD)/eco_placed.odb $(TSO_ROOT)/flow/eco_route.tcl $(TSO_ROOT)/flow/eco_report.tcl $(TSO_ROOT)/flow/eco_utils.tcl
+	$(OPENROAD) -log $(TSO_BUILD)/logs/eco_route.log flow/eco_route.tcl
+	$(OPENROAD) -log $(TSO_BUILD)/logs/eco_report.log flow/eco_report.tcl
 	$(record_stamp)
 
 $(TSO_BUILD)/final.odb: $(TSO_BUILD)/eco.odb $(TSO_ROOT)/flow/finish.tcl
