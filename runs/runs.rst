@@ -38,6 +38,7 @@ b0-1      ECO, not routed   +0.1 ps   0.00 ns    +2.1     not read none   12,066
 synth-2   placement         +10 ps    0.00 ns    not kept not run  none   not kept
 cts-5     clock-fix trials  -8.7 ps   not kept   -26.4    not run  none   not kept
 eco-1     ECO, not routed   -20.7 ps  -0.14 ns   -1.3     not read none   not kept
+signoff-1 ECO, in progress  -12.8 ps  -0.13 ns   +2.6     24       0      12,134 um2
 ========= ================= ========= ========== ======== ======== ====== ===========
 
 Run place-1b is the alternative macro arrangement of record place-1. Runs
@@ -59,6 +60,10 @@ placement stage. Run cts-5's slacks are those of its best clock-fix trial
 (sink clusters of 30 and 80 um). Run eco-1's slacks are its extraction of
 route-2's routed database before the ECO's edits; its routing never ended.
 The figures marked not kept were in logs that were lost with the machine.
+Run signoff-1's slacks are the ECO stage's extraction of its routed
+database before any edit, with sign-off's rules and SS and FF loaded; its
+DRC figure is the detailed router's final count, and its cell area that of
+the global-route stage.
 
 The records are:
 
@@ -78,6 +83,8 @@ The records are:
   stopped (b0-1.rst)
 * synth-2, cts-5, eco-1: select replicas kept through synthesis, clock-tree
   trials and the first timing-ECO trials on route-2's databases (cts-5.rst)
+* signoff-1: the first ``make signoff`` from a clean checkout, routed clean
+  and continued through the timing ECO (signoff-1.rst)
 
 The file runs/signoff.csv holds the figures of the last whole ``signoff``
 run, written by ``make signoff-record`` (the command's ``--record``). It now

@@ -17,19 +17,26 @@ are grey by density, and fillers are left out.
 
 ## Status
 
-A0 is routed to GDS (run route-2) and is not signed off. The whole `signoff`
-run on it, in `func` and `shift` at every corner, ends SIGNOFF OPEN. Routing,
-DRC, LVS, the grid, IR drop, power, gate simulation, equivalence and
-crossings pass on the final database. What fails stands in `signoff/pending`
-with its figure: setup at SS (-20.7 ps, 27 endpoints), hold at FF (-1.3 ps, 3
-scan-shift endpoints), and transition (92 pins over 150 ps at SS, most of them
-on the clock nets behind two clock gates). The project's own checks add two
-misses: `cfg_clk` arrives 40.7 ps after `core_clk` at SS against 30 ps, and 26
-nets are over 150 ps. The RTL is frozen. `make signoff` rebuilds the block
-from the committed files and runs the command and the project's own checks,
-but it has not yet been run from a clean checkout end to end: run route-2 took
-the stages one at a time in one build folder and ran the sign-off part with
-`make signoff-record` (runs/route-2.rst).
+A0 is not signed off. Its only whole `signoff` run is still that of run
+route-2, which ends SIGNOFF OPEN: routing, DRC, LVS, the grid, IR drop,
+power, gate simulation, equivalence and crossings pass on its final
+database, and what fails stands in `signoff/pending` with its figure: setup
+at SS (-20.7 ps, 27 endpoints), hold at FF (-1.3 ps, 3 scan-shift
+endpoints), and transition (92 pins over 150 ps at SS, most of them on the
+clock nets behind two clock gates). The project's own checks add two
+misses there: `cfg_clk` arrives 40.7 ps after `core_clk` at SS against 30
+ps, and 26 nets are over 150 ps.
+
+The flow now answers each of those classes at its cause: one select
+register per group of byte lanes (commit 55e08cd), clock nets split into
+short runs after the tree, the `cfg_clk` chain balanced on both corners,
+a shift-mode hold pass on the scan inputs, and a timing ECO stage on the
+routed database (`make eco`) with sign-off's extraction. Run signoff-1 is
+the first `make signoff` from a clean checkout with all of them. It routed
+A0 clean and reached the ECO, whose session came within 2 GB of the
+machine's memory once the router started in it. It was stopped there and
+continued after the stage was split in three. Its ECO was still routing when this status was written, so no
+sign-off figure of it stands yet (runs/signoff-1.rst).
 
 The hand-off views of A0 (GDS, abstract LEF, Liberty models at SS, TT and FF,
 netlist, SPEF and SDCs) are written by `make views` from that run's final
@@ -48,8 +55,10 @@ database or sign-off run yet (runs/b0-1.rst). The seven clock nets over
 110 ps stay as they are, since B0 freezes the clock tree.
 
 The table below lists the targets against what has been measured. Each figure
-names the run that produced it. Bench figures and runs place-6 onwards come
-from the frozen RTL of commit 3d613ee.
+names the run that produced it. Runs place-6 to route-2 come from the frozen
+RTL of commit 3d613ee. The bench, coverage and mutant figures were taken
+again on the RTL of commit 55e08cd (`make function` and CI run ci-2), with
+the same results.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
@@ -135,6 +144,7 @@ aim is not met yet.
 | `make congestion` | probabilistic congestion estimate of the placement |
 | `make cts` | clock trees, SRAM clock buffers, cfg_clk balance, scan restitch and repair |
 | `make route` | global routing with repair, fill and detailed routing |
+| `make eco` | the timing ECO on the routed database: extraction with sign-off's rules, clock-net, slew, setup and hold repair in both modes, incremental routing and fill |
 | `make layout` | final database, netlist, DEF and GDS |
 | `make scan-shift` | gate-level shift through every scan chain (`GATE_ODB=` selects the database, `GATE_JOBS=` the simulations side by side) |
 | `make four-state` | four-state reset simulation of the gate netlist in Icarus |
@@ -149,7 +159,10 @@ aim is not met yet.
 | `make signoff-record` | the same, renewing `runs/signoff.csv` |
 
 Build results go to `build/`. A full run from a clean checkout rebuilds every
-result from the committed files.
+result from the committed files. Each stage of the flow records its inputs'
+checksums beside its result (`flow/stamp.sh`), so a build folder that
+outlives its checkout is taken up at the first stage whose inputs changed,
+whatever the files' dates.
 
 ## Contents
 
