@@ -9,6 +9,19 @@ read_db $build_dir/eco_placed.odb
 set block [ord::get_db_block]
 if {![grt::have_routes]} { error "eco_route: eco_placed.odb holds no global routes" }
 
+# The router holds the whole block, over 40 GB, so it waits until that
+# much is free, less what this session already holds.
+set route_memory_gb [expr {[info exists ::env(TSO_ROUTE_MEMORY_GB)] ? $::env(TSO_ROUTE_MEMORY_GB) : 42}]
+proc available_gb {} {
+  set line [lindex [split [exec free -g] "\n"] 1]
+  regexp {VmRSS:\s+(\d+)} [exec cat /proc/[pid]/status] -> resident_kb
+  return [expr {[lindex $line 6] + $resident_kb / 1048576}]
+}
+while {[set free [available_gb]] < $route_memory_gb} {
+  puts "eco_route: $free GB available, waiting for $route_memory_gb"
+  after 60000
+}
+
 # The fillers go back in after routing. With them, the router's session on
 # the routed block outgrew the machine's 47 GB. Signal routing starts on
 # M2, so their M1 shapes meet no new wire.

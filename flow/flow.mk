@@ -107,13 +107,18 @@ $(TSO_BUILD)/route.odb: $(TSO_BUILD)/grt.odb $(TSO_ROOT)/flow/drt.tcl
 	$(record_stamp)
 
 # Timing ECO with the extracted wires of the routed database, then its
-# routing and a timing report, each in a session of its own
+# routing and a timing report, each in a session of its own. The router's
+# session on 12 threads was stopped by the kernel at about 44 GB, with a
+# small job beside it, so it runs on fewer.
+ECO_ROUTE_THREADS ?= 8
+
 $(TSO_BUILD)/eco_placed.odb: $(TSO_BUILD)/route.odb $(TSO_ROOT)/flow/eco.tcl $(TSO_ROOT)/flow/eco_utils.tcl $(TSO_ROOT)/flow/clock_utils.tcl
 	$(OPENROAD) -log $(TSO_BUILD)/logs/eco.log flow/eco.tcl
 	$(record_stamp)
 
 $(TSO_BUILD)/eco.odb: $(TSO_BUILD)/eco_placed.odb $(TSO_ROOT)/flow/eco_route.tcl $(TSO_ROOT)/flow/eco_report.tcl $(TSO_ROOT)/flow/eco_utils.tcl
-	$(OPENROAD) -log $(TSO_BUILD)/logs/eco_route.log flow/eco_route.tcl
+	cd $(TSO_ROOT) && TSO_BUILD=$(TSO_BUILD) TSO_THREADS=$(ECO_ROUTE_THREADS) openroad -exit -no_init \
+	  -log $(TSO_BUILD)/logs/eco_route.log flow/eco_route.tcl
 	$(OPENROAD) -log $(TSO_BUILD)/logs/eco_report.log flow/eco_report.tcl
 	$(record_stamp)
 
