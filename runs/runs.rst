@@ -38,7 +38,7 @@ b0-1      ECO, not routed   +0.1 ps   0.00 ns    +2.1     not read none   12,066
 synth-2   placement         +10 ps    0.00 ns    not kept not run  none   not kept
 cts-5     clock-fix trials  -8.7 ps   not kept   -26.4    not run  none   not kept
 eco-1     ECO, not routed   -20.7 ps  -0.14 ns   -1.3     not read none   not kept
-signoff-1 ECO, in progress  -12.8 ps  -0.13 ns   +2.6     24       0      12,134 um2
+signoff-1 ECO, stopped      -12.8 ps  -0.13 ns   +2.6     24       0      12,134 um2
 ========= ================= ========= ========== ======== ======== ====== ===========
 
 Run place-1b is the alternative macro arrangement of record place-1. Runs
@@ -84,7 +84,7 @@ The records are:
 * synth-2, cts-5, eco-1: select replicas kept through synthesis, clock-tree
   trials and the first timing-ECO trials on route-2's databases (cts-5.rst)
 * signoff-1: the first ``make signoff`` from a clean checkout, routed clean
-  and continued through the timing ECO (signoff-1.rst)
+  and stopped in the timing ECO's routing (signoff-1.rst)
 
 The file runs/signoff.csv holds the figures of the last whole ``signoff``
 run, written by ``make signoff-record`` (the command's ``--record``). It now

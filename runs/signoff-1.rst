@@ -133,3 +133,36 @@ clock gate ``u_rebuild.header_clk``, and the net into its clock-slew buffer
 reads 143 ps at FF and 154.7 ps at SS, over the limit. The ECO's clock-slew
 buffers mend that net, and in doing so move the reference of every port
 budget. How much of the -5.0 ps remains once routed was not read.
+
+The router's own session then read ``eco_placed.odb`` on 12 threads. It grew
+to about 44 GB within ten minutes, while a CI run from another clone
+placed its database beside it (about 3 GB), and the kernel stopped it
+(make's error 137), which ended the second ``make signoff``. The
+incremental router holds the whole block, as the full one does (39.7 GB at
+its peak above), so it cannot share the machine. Commit a7f1277 routes the
+ECO on 8 threads and makes its session wait until 42 GB are free. That was
+not run before this record was written.
+
+Where the run stands
+====================
+
+Run signoff-1 ended at the ECO's routing. Its build folder holds the
+routed A0 (``route.odb``, clean) and the ECO's repaired, unrouted database
+(``eco_placed.odb``), each with the checksums of its inputs, so that a
+later ``make signoff`` in a checkout whose ``build/`` links to that folder
+starts at the ECO's routing. No final database, GDS, sign-off run,
+``runs/signoff.csv`` renewal, own check on a final database or B0 came from
+it. The figures of run route-2 stand for sign-off.
+
+Left unchecked or open:
+
+* The ECO's routed timing, and so how close the ECO's slack comes to the
+  command's, was never read.
+* The hold miss at ``u_host_rx.port_count[3]`` (-5.0 ps in the ECO's
+  repair) and the way the ECO's clock-slew buffers move the port budgets'
+  reference register were not mended.
+* ``core_clk``'s spread with extracted parasitics is 191.3 ps at SS, more
+  than run cts-4's 124.0 ps with placement estimates. Its cause was not
+  read beyond the count of early and late registers above.
+* The stage times above are from one run on a machine that also ran CI
+  twice (runs ci-2 and ci-3) and a tree trial.

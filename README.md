@@ -35,11 +35,12 @@ routed database (`make eco`) with sign-off's extraction. Run signoff-1 is
 the first `make signoff` from a clean checkout with all of them. It routed
 A0 clean and reached the ECO, whose session came within 2 GB of the
 machine's memory once the router started in it. It was stopped there and
-continued after the stage was split in three. Its ECO was still routing when this status was written, so no
-sign-off figure of it stands yet (runs/signoff-1.rst).
+continued after the stage was split in three, and the router's own session
+was then stopped by the kernel at about 44 GB. The run ended there, with no
+final database, so no sign-off figure of it stands (runs/signoff-1.rst).
 
 The hand-off views of A0 (GDS, abstract LEF, Liberty models at SS, TT and FF,
-netlist, SPEF and SDCs) are written by `make views` from that run's final
+netlist, SPEF and SDCs) are written by `make views` from run route-2's final
 database and read back by `make check-views`, which passes on them. B0's views wait
 for its database. The top level's view of the block is given in
 *sublette-tso integration notes*.
