@@ -122,3 +122,20 @@ global-route stages on 12 threads beside it::
 
 Its 26 min 48 s is the figure that stands. The 20-minute aim is still not
 met, for the reasons above.
+
+Run ci-3
+========
+
+CI passed whole from a fresh clone of commit cfddd4e (the first with the
+flow's content stamps in the Makefile) at ``FLOW_THREADS=8``, in 2,130 s.
+The ECO's router of run signoff-1 filled the machine's memory beside it
+until the kernel stopped the router, and the checks that ran then were
+slowed many times over (the floorplan and scan check took 809 s, against
+27 s in run ci-2)::
+
+   PASS flow through global placement, stitching and legalisation (1191 s, done at 1191 s)
+   PASS placed design against the floorplan and scan targets (809 s, done at 2000 s)
+   PASS signoff --early on the placed database (902 s, done at 2130 s)
+   10 passed, 0 failed in 2130 s
+
+Its time is no measure of CI's own. Run ci-2's 1,608 s stands.
