@@ -10,16 +10,36 @@ set b0_dir [expr {[info exists ::env(TSO_B0_BUILD)] ? $::env(TSO_B0_BUILD) : "$t
 set route_memory_gb [expr {[info exists ::env(TSO_ROUTE_MEMORY_GB)] ? $::env(TSO_ROUTE_MEMORY_GB) : 38}]
 
 read_db $b0_dir/placed.odb
-if {![grt::have_routes]} { error "b0_wires: placed.odb holds no global routes" }
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# The router does not take up a routed block: started on A0's wires in A0's
+# timing ECO (run signoff-1), its first pass read 2,977 unchanged nets as
+# broken, found 17,082 pins outside the carried guides, and stopped with a
+# segmentation fault. Every net is therefore routed again from a new global
+# route; B0's placement, which the ECO fixed, stays as it is.
+set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_bottom_layer-$route_top_layer
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
+}
+puts "b0_wires: wires of $destroyed nets removed"
+set_global_routing_layer_adjustment $route_bottom_layer-$route_top_layer $route_adjustment
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+  -congestion_report_file $b0_dir/logs/grt_congestion_full.rpt -verbose
 
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-# The router keeps A0's wires, but it holds the whole block in memory: with
-# the fillers placed it peaked over 37 GB on 4 threads and was stopped by
-# the kernel with 20 GB free at its start. It therefore waits until its own peak, less what the
-# session already holds, is free.
+# The router holds the whole block in memory, about 40 GB on 12 threads in
+# the flow's routing stage. It therefore waits until its own peak, less what
+# the session already holds, is free.
 proc available_gb {} {
   set line [lindex [split [exec free -g] "\n"] 1]
   regexp {VmRSS:\s+(\d+)} [exec cat /proc/[pid]/status] -> resident_kb
@@ -30,7 +50,6 @@ while {[set free [available_gb]] < $route_memory_gb} {
   after 60000
 }
 
-set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_bottom_layer-$route_top_layer
 detailed_route -droute_end_iter $route_end_iteration -output_drc $b0_dir/logs/drt_drc.rpt \
   -drc_report_iter_step 10 -verbose 1
 check_antennas

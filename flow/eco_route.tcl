@@ -1,13 +1,31 @@
 # ----------------------------------------------------------------------------
 # eco_route.tcl
-# Incremental detailed routing and fill of the timing ECO
+# Routing and fill of the timing ECO
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build_dir/eco_placed.odb
 set block [ord::get_db_block]
-if {![grt::have_routes]} { error "eco_route: eco_placed.odb holds no global routes" }
+
+# The router does not take up the routed block: started on the wires of
+# the unchanged nets (run signoff-1), its first pass read 2,977 of them as
+# broken (checkConnectivity), found 17,082 pins outside the guides that the
+# routed database carries, and stopped with a segmentation fault; in the
+# repair's own session it counted 3.3 million violations at 80% of that
+# pass. Every net is therefore routed again from a new global route, as in
+# the flow's own routing stage, and the placement of the ECO stays as it is.
+set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_bottom_layer-$route_top_layer
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
+}
+puts "eco_route: wires of $destroyed nets removed"
+set_global_routing_layer_adjustment $route_bottom_layer-$route_top_layer $route_adjustment
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+  -congestion_report_file $build_dir/logs/eco_congestion.rpt -verbose
 
 # The router holds the whole block, over 40 GB, so it waits until that
 # much is free, less what this session already holds.
@@ -22,10 +40,8 @@ while {[set free [available_gb]] < $route_memory_gb} {
   after 60000
 }
 
-# The fillers go back in after routing. With them, the router's session on
-# the routed block outgrew the machine's 47 GB. Signal routing starts on
-# M2, so their M1 shapes meet no new wire.
-set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_bottom_layer-$route_top_layer
+# The fillers go back in after routing, which keeps the router's session
+# smaller. Signal routing starts on M2, so their M1 shapes meet no new wire.
 
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that the ECO left alone. That net loses its wires too, and routing starts

@@ -107,10 +107,9 @@ $(TSO_BUILD)/route.odb: $(TSO_BUILD)/grt.odb $(TSO_ROOT)/flow/drt.tcl
 	$(record_stamp)
 
 # Timing ECO with the extracted wires of the routed database, then its
-# routing and a timing report, each in a session of its own. The router's
-# session on 12 threads was stopped by the kernel at about 44 GB, with a
-# small job beside it, so it runs on fewer.
-ECO_ROUTE_THREADS ?= 8
+# routing and a timing report, each in a session of its own. The router
+# needs about 40 GB on 12 threads (flow/eco_route.tcl waits for it).
+ECO_ROUTE_THREADS ?= $(FLOW_THREADS)
 
 $(TSO_BUILD)/eco_placed.odb: $(TSO_BUILD)/route.odb $(TSO_ROOT)/flow/eco.tcl $(TSO_ROOT)/flow/eco_utils.tcl $(TSO_ROOT)/flow/clock_utils.tcl
 	$(OPENROAD) -log $(TSO_BUILD)/logs/eco.log flow/eco.tcl
