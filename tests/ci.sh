@@ -12,10 +12,13 @@ declare -A pids
 
 # Synthesis and floorplan are single-threaded, so the function checks (about
 # five cores) run beside them and are done before placement takes every
-# core. After placement the early run takes about three cores and four other
-# checks one each, and the scan shift gets the rest.
+# core. After placement the early run takes about three cores, the check
+# self-test three cases side by side, the gate self-test two simulations,
+# and three other checks one core each; the scan shift gets the rest of the
+# machine's cores, one chain group each.
 threads=${FLOW_THREADS:-8}
-gate_jobs=$(( threads - 6 < 1 ? 1 : threads - 6 > 8 ? 8 : threads - 6 ))
+cores=$(nproc)
+gate_jobs=$(( cores - 10 < 1 ? 1 : cores - 10 > 8 ? 8 : cores - 10 ))
 export FLOW_THREADS=$threads
 placed=$(pwd -P)/build/tso/global.odb
 begin=$(date +%s)
@@ -91,8 +94,9 @@ if [[ -f $placed ]]; then
     start faults make place-faults PLACED_DB=$placed FLOW_THREADS=1
     start early make early PLACED_DB=$placed
     start shift make scan-shift GATE_ODB=$placed GATE_BUILD=build/gate/global_shift GATE_JOBS=$gate_jobs
-    start gate make four-state gate-selftest GATE_ODB=$placed
-    start checks_selftest make checks-selftest CHECK_PLACE_DB=$placed CHECK_TREE_DB=$placed CHECK_THREADS=1
+    start gate make four-state gate-selftest GATE_ODB=$placed GATE_JOBS=2
+    start checks_selftest make checks-selftest CHECK_PLACE_DB=$placed CHECK_TREE_DB=$placed CHECK_THREADS=1 \
+        CHECK_SELFTEST_JOBS=3
     start floorplan make check-floorplan PLACED_DB=$placed FLOW_THREADS=1
     finish floorplan "placed design against the floorplan and scan targets"
     start checks make check-utilisation check-port-gates check-slvt CHECK_DB=$placed CHECK_PLACE_DB=$placed CHECK_THREADS=1

@@ -21,24 +21,28 @@ if ! CHECK_OUT=$out timeout 600 openroad -exit -no_init -threads "$threads" \
 fi
 grep '^bad input:\|added\|clock gate in front\|^eco:' "$out/bad_inputs.log"
 
-# expect_fail NAME REASON [VARIABLE=VALUE ...]
-passed=0
-failed=0
+# expect_fail NAME REASON [VARIABLE=VALUE ...]: one case, run in the
+# background with at most $jobs side by side, each in a folder of its own
+jobs=${CHECK_SELFTEST_JOBS:-3}
+if ! [[ $jobs =~ ^[1-9][0-9]*$ ]]; then
+    echo "checks-selftest: FAIL CHECK_SELFTEST_JOBS is '$jobs', not a count"
+    exit 1
+fi
+cases=0
 expect_fail() {
-    local name=$1 reason=$2
+    local name=$1 reason=$2 case_dir="$out/case_$cases"
     shift 2
-    local output status verdict
-    output=$(env CHECK_OUT="$out/results" CHECK_THREADS="$threads" CHECK_PARASITICS=estimate "$@" \
-        "$checks/run.sh" "$name" "$checks/$name.tcl")
-    status=$?
-    verdict=$(tail -1 <<< "$output")
-    if [[ $status -eq 1 && $verdict =~ ^$name:\ FAIL\ .*$reason ]]; then
-        echo "failed as it must: $verdict"
-        passed=$((passed + 1))
-    else
-        echo "did not fail on its bad input (exit $status): $verdict"
-        failed=$((failed + 1))
-    fi
+    while [[ $(jobs -rp | wc -l) -ge $jobs ]]; do wait -n; done
+    rm -rf "$case_dir"
+    mkdir -p "$case_dir"
+    (
+        output=$(env CHECK_OUT="$case_dir" CHECK_THREADS="$threads" CHECK_PARASITICS=estimate "$@" \
+            "$checks/run.sh" "$name" "$checks/$name.tcl")
+        status=$?
+        printf '%s\n' "$name" "$reason" "$(tail -1 <<< "$output")" > "$case_dir/verdict"
+        echo "$status" > "$case_dir/status"
+    ) &
+    cases=$((cases + 1))
 }
 
 expect_fail utilisation "utilisation .* is outside"   CHECK_DB="$scan_db" CHECK_UTILISATION_TARGET=60
@@ -50,6 +54,28 @@ expect_fail clocks      "SRAM lead out of bounds"     CHECK_DB="$tree_db" CHECK_
 expect_fail slew        "nets above 20"               CHECK_DB="$tree_db" CHECK_SLEW_LIMIT=20
 expect_fail eco         "cells changed, .* over the limit" CHECK_DB="$out/eco_resized.odb" CHECK_START_DB="$place_db"
 expect_fail eco         "moved 3.000 um, over the limit"   CHECK_DB="$out/eco_moved.odb" CHECK_START_DB="$place_db"
+
+wait
+
+# Each case counts only with a status and a verdict of its own
+passed=0
+failed=0
+for ((index = 0; index < cases; index++)); do
+    case_dir="$out/case_$index"
+    status=$(cat "$case_dir/status" 2> /dev/null || echo "missing")
+    if ! { read -r name && read -r reason && read -r verdict; } < "$case_dir/verdict" 2> /dev/null; then
+        name="case $index"
+        reason="no verdict"
+        verdict="no verdict written in $case_dir"
+    fi
+    if [[ $status == 1 && $verdict =~ ^$name:\ FAIL\ .*$reason ]]; then
+        echo "failed as it must: $verdict"
+        passed=$((passed + 1))
+    else
+        echo "did not fail on its bad input (exit $status): $verdict"
+        failed=$((failed + 1))
+    fi
+done
 
 # Verdict
 if [[ $failed -eq 0 ]]; then
