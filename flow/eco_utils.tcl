@@ -29,9 +29,10 @@ proc report_eco {title} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
-# Hold and setup slack (ps) at a data pin with one delay cell of MASTER in
-# front of it; the cell is taken out again before returning.
-proc tso_hold_trial {iterm name master} {
+# Hold slack (ps) at the endpoint END and setup slack at the pin SITE, with
+# one delay cell of MASTER in front of SITE (its database pin ITERM); the
+# cell is taken out again before returning.
+proc tso_hold_trial {iterm end site master} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   lassign [$iterm getAvgXY] ok x y
   set ::tso_hold_trial_xy [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
@@ -39,8 +40,7 @@ proc tso_hold_trial {iterm name master} {
   set buffer [tso_insert_buffer $master [list $iterm] {*}$::tso_hold_trial_xy hold_trial]
   global_connect
   tso_estimate_changed
-  set pin [get_pins $name]
-  set result [list [get_property $pin slack_min] [get_property $pin slack_max]]
+  set result [list [get_property [get_pins $end] slack_min] [get_property [get_pins $site] slack_max]]
   set net [$iterm getNet]
   $iterm disconnect
   $iterm connect $source
@@ -50,47 +50,67 @@ proc tso_hold_trial {iterm name master} {
   return $result
 }
 
-# repair_timing -hold can stop with endpoints left (RSZ-0064), for example
-# where one buffer on the path would cost more setup than the path has. Each
-# data pin left under the margin in the mode loaded gets one delay cell of
-# the list (shortest first) in front of it, next to the pin, tried one at a
-# time. Scan inputs are the shift pass's. Returns the number of cells
-# placed.
+# repair_timing -hold can stop with endpoints left (RSZ-0064), where a
+# buffer at the endpoint would cost more setup than its longest path has,
+# as on the host_tkeep inputs into u_host_rx.port_count. For each endpoint
+# left under the margin in the mode loaded, the input pin on its worst hold
+# path with the most setup slack through it is found, and a delay cell of
+# the list (shortest first) goes in front of that pin, so that only the
+# paths through it are slowed. The first cell that lifts the endpoint's hold
+# to the margin with the pin's setup above its own margin stays; failing
+# that, the one that lifts hold most. Scan inputs are the shift pass's, and
+# output ports are left and counted. Returns the number of cells placed.
 proc tso_repair_hold_leftovers {margin setup_margin delay_cells} {
-  set block [ord::get_db_block]
-  set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
   set kept 0
   set left 0
-  # The endpoints are listed first: a slack query after an edit renews the
-  # search and leaves the paths found before it invalid.
-  set names {}
+  # Endpoints and their paths' input pins are listed first: a slack query
+  # after an edit renews the search and leaves the paths found before it
+  # invalid.
+  set cases {}
   foreach path [find_timing_paths -path_delay min -group_path_count 1000 \
                   -endpoint_path_count 1 -slack_max $margin] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin is_port]} { incr left; continue }
-    if {[get_property $pin lib_pin_name] eq "SI"} continue
-    lappend names [get_full_name $pin]
+    set end [get_property $path endpoint]
+    if {[get_property $end is_port]} {
+      puts [format "hold left: output %s unmended, hold %.1f ps" [get_full_name $end] [get_property $path slack]]
+      incr left
+      continue
+    }
+    if {[get_property $end lib_pin_name] eq "SI"} continue
+    set sites {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} continue
+      lappend sites [get_full_name $pin]
+    }
+    lappend cases [list [get_full_name $end] $sites]
   }
-  foreach name $names {
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL"} { incr left; continue }
-    set pin   [get_pins $name]
-    set hold  [get_property $pin slack_min]
-    set setup [get_property $pin slack_max]
-    # The first cell that lifts hold to the margin with setup above its
-    # own margin stays; failing that, the one that lifts hold most.
+  foreach case $cases {
+    lassign $case end sites
+    set hold [get_property [get_pins $end] slack_min]
+    if {$hold >= $margin} continue
+    set site ""
+    set site_setup -1e30
+    foreach name [lreverse $sites] {
+      set setup [get_property [get_pins $name] slack_max]
+      if {$setup > $site_setup} {
+        set site $name
+        set site_setup $setup
+      }
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $site]]
     set best ""
     set best_hold $hold
     set chosen ""
     foreach cell $delay_cells {
-      lassign [tso_hold_trial $iterm $name $cell] trial_hold trial_setup
+      lassign [tso_hold_trial $iterm $end $site $cell] trial_hold trial_setup
       if {$trial_setup < $setup_margin} continue
       if {$trial_hold >= $margin} { set chosen $cell; break }
       if {$trial_hold > $best_hold} { set best $cell; set best_hold $trial_hold }
     }
     if {$chosen eq "" && $best ne ""} { set chosen $best }
     if {$chosen eq ""} {
-      puts [format "hold left: %s unmended, hold %.1f ps, setup %.1f ps" $name $hold $setup]
+      puts [format "hold left: %s unmended, hold %.1f ps, at most %.1f ps of setup on its path (%s)" \
+              $end $hold $site_setup $site]
       incr left
       continue
     }
@@ -98,14 +118,13 @@ proc tso_repair_hold_leftovers {margin setup_margin delay_cells} {
     tso_insert_buffer $chosen [list $iterm] $x $y hold_left
     global_connect
     tso_estimate_changed
-    set pin [get_pins $name]
-    set new_hold  [get_property $pin slack_min]
-    set new_setup [get_property $pin slack_max]
-    puts [format "hold left: %s %s, hold %.1f -> %.1f ps, setup %.1f -> %.1f ps" \
-            $name $chosen $hold $new_hold $setup $new_setup]
+    set new_hold  [get_property [get_pins $end] slack_min]
+    set new_setup [get_property [get_pins $site] slack_max]
+    puts [format "hold left: %s %s before %s, hold %.1f -> %.1f ps, setup there %.1f -> %.1f ps" \
+            $end $chosen $site $hold $new_hold $site_setup $new_setup]
     incr kept
     if {$new_hold < $margin} { incr left }
   }
-  puts "hold left: $kept delay cells kept, $left endpoints still within $margin ps"
+  puts "hold left: $kept delay cells placed, $left endpoints still within $margin ps"
   return $kept
 }
