@@ -24,18 +24,26 @@ read_db $a0_database
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# The layer RC serves only the resizer's own buffering estimates. Timing
+# of every net that the ECO does not touch comes from the SPEF that the
+# sign-off command extracted from A0.
+source $platform_dir/setRC.tcl
+foreach corner {ss ff} {
+  read_spef -corner $corner $spef_dir/[string toupper $corner].spef
+}
+
 # Shift paths are repaired in the same pass as functional ones, as in the
-# flow: scan_en is left free and only its setup is cut.
+# flow: scan_en is left free and only its setup is cut. The port budgets
+# count from the register at the mean clock arrival, which the constraints
+# pick when they are read, so they are read once the wires are (read before
+# them in A0's ECO, they put the worst hold at FF 13.7 ps above sign-off's),
+# and the parasitics once more, since a load set after the SPEF is timed
+# wrongly until it is read again.
 set ::clock_tree_built 1
 read_sdc $tso_root/constraints/tso_b0_func.sdc
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
-
-# The layer RC serves only the resizer's own buffering estimates. Timing
-# of every net that the ECO does not touch comes from the SPEF that the
-# sign-off command extracted from A0.
-source $platform_dir/setRC.tcl
 foreach corner {ss ff} {
   read_spef -corner $corner $spef_dir/[string toupper $corner].spef
 }
