@@ -20,6 +20,10 @@ A0_STAGES = $(addprefix $(TSO_BUILD)/,synth.v floorplan.odb scan.odb pdn.odb pla
 B0_STAGES = $(addprefix $(B0_BUILD)/,placed.odb final.odb klayout.lyt final.gds)
 $(shell $(TSO_ROOT)/flow/stamp.sh refresh $(TSO_ROOT) $(A0_STAGES) >&2)
 $(shell $(TSO_ROOT)/flow/stamp.sh refresh $(TSO_ROOT) $(B0_STAGES) >&2)
+# CI's placement stops after global placement. Without its own stamp, every
+# make that CI's checks start found it older than the refreshed grid and
+# placed the block again on one thread (run ci-4).
+$(shell $(TSO_ROOT)/flow/stamp.sh refresh $(TSO_ROOT) $(TSO_BUILD)/global.odb >&2)
 
 .PHONY: all cases check-cases bench function early ci signoff signoff-record model
 

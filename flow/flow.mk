@@ -79,6 +79,7 @@ $(TSO_BUILD)/place.odb: $(TSO_BUILD)/pdn.odb $(PLACE_SCRIPTS)
 $(TSO_BUILD)/global.odb: export TSO_PLACE_STOP = global
 $(TSO_BUILD)/global.odb: $(TSO_BUILD)/pdn.odb $(PLACE_SCRIPTS)
 	$(OPENROAD) -log $(TSO_BUILD)/logs/place_global.log flow/place.tcl
+	$(record_stamp)
 
 # An unconstrained endpoint, an SDC name that matches nothing, an illegal
 # placement or an unconnected supply stops place.tcl, and fails place-faults.
