@@ -15,9 +15,10 @@ each port of the DPU. The block is flat, routed on M1 to M7, and has its
 supply pins on M7, so a top level passes over it on M8 and M9 only. The
 host stream enters on the west edge, the cipher lanes leave on the east edge,
 and configuration, clocks, resets and scan are on the south edge. Revision A0
-is routed (run route-2). Revision B0 is a timing ECO on the routed A0
-database with the same outline, pins and clock tree. The main figures of A0
-are listed below, from run route-2.
+is routed, and its views are built from the routed database of run
+signoff-2a, the best at hand; it is not signed off (section 9). Revision B0
+is a timing ECO on the routed A0 database with the same outline, pins and
+clock tree. The main figures of A0 are listed below, from run signoff-2a.
 
 ====================== ======================================================
 Item                   Value
@@ -27,7 +28,7 @@ Layers used            M1 to M7, nothing above M7
 Signal pins            1,432 (625 west, 666 east, 141 south, none north)
 Supply pins            VDD and VSS, 25 straps each on M7
 Clocks                 ``core_clk`` 943 ps, ``cfg_clk`` 1886 ps, synchronous
-Standard cells         81,425, 11,939 um2
+Standard cells         81,464, 11,946 um2
 Memories               ten fakeram macros inside the block
 ====================== ======================================================
 
@@ -37,10 +38,11 @@ Memories               ten fakeram macros inside the block
 2.1 Sides and layers
 --------------------
 
-Every signal pin touches the die edge and was placed in run place-7, after
-which no stage moved it. The pins of each group are listed below as the
-database of run route-2 holds them. Positions are along the edge, measured
-from the south-west corner of the die.
+Every signal pin touches the die edge. The floorplan scripts place the pins
+(first in run place-7), and no later stage moves them. The pins of each
+group are listed below as the databases of runs route-2 and signoff-2a both
+hold them. Positions are along the edge, measured from the south-west
+corner of the die.
 
 ===== ================================ ===== ===== =================== =============
 Edge  Ports                            Layer Count Span (um)           Pin size (um)
@@ -90,7 +92,7 @@ cfg_clk    1886 ps    10 ns   the AXI4-Lite slave and configuration registers
 --------------------------------
 
 The insertion delays below are the clock-tree arcs of the Liberty models,
-from the views of the run route-2 database (``make views``). They are the
+from the views of the run signoff-2a database (``make views``). They are the
 earliest and latest rising-edge arrivals at a register or macro clock pin
 with an ideal edge at the block's pin. The ``core_clk`` spread includes the
 macro clocks, which arrive about 50 ps early by design.
@@ -98,21 +100,21 @@ macro clocks, which arrive about 50 ps early by design.
 ====== ============ ============ ================ ================
 Corner core_clk min core_clk max cfg_clk min      cfg_clk max
 ====== ============ ============ ================ ================
-SS     330.4 ps     497.6 ps     409.5 ps         434.2 ps
-TT     248.2 ps     382.0 ps     304.3 ps         321.8 ps
-FF     202.1 ps     316.9 ps     241.8 ps         254.9 ps
+SS     296.7 ps     507.3 ps     430.9 ps         454.9 ps
+TT     236.5 ps     408.8 ps     319.4 ps         336.2 ps
+FF     201.5 ps     353.2 ps     253.6 ps         266.3 ps
 ====== ============ ============ ================ ================
 
-The ``cfg_clk`` pin loads 18.0 fF and the ``core_clk`` pin 3.2 fF (at SS, same
-views). The ``cfg_clk`` pin drives a single net to the first buffer of the
-delay chain at the root of its tree, which is placed at (184.6, 25.7) um,
-about 84 um from the pin (database of run route-2). A weak driver on
-``cfg_clk`` delays that clock against ``core_clk``, so the top level should
-drive it with a strong buffer close to the pin. With the sign-off driver
-(``BUFx2_ASAP7_75t_R``) on both pins, the mean register arrivals at SS were
-455.0 ps for ``core_clk`` and 495.7 ps for ``cfg_clk``, 40.7 ps apart against
-a target of 30 ps (``make check-clocks``, run route-2). This miss is open
-(section 9).
+The ``cfg_clk`` pin loads 2.56 fF and the ``core_clk`` pin 2.51 fF (at SS,
+same views): each pin drives one strong buffer beside it (BUFx12f for
+``cfg_clk``, BUFx16f for ``core_clk``), which drives the wire to its tree.
+With the sign-off driver (``BUFx2_ASAP7_75t_R``) on both pins, the mean
+register arrivals at SS are 419.5 ps for ``core_clk`` and 467.6 ps for
+``cfg_clk``, 48.1 ps apart against a target of 30 ps, and 0.8 ps apart at FF
+(``make check-clocks``, run signoff-2a). The ECO's trim of the ``cfg_clk``
+delay chain brings them to 25.5 ps at SS and -13.1 ps at FF on its own
+database (run signoff-2), which is not the one the views come from. This
+item is open (section 9).
 
 4. Resets
 =========
@@ -160,7 +162,7 @@ listed below as time outside the block, for inputs before the block and for
 outputs after it. Each budget is counted from the mean clock arrival at the
 block's registers (an SDC reference pin), not from the clock pin. The top
 level's registers that talk to the block must therefore be clocked at that
-mean arrival, which was 455.0 ps for ``core_clk`` at SS in run route-2. The
+mean arrival, which is 419.5 ps for ``core_clk`` at SS in run signoff-2a. The
 minimum delay outside is 0 ps both ways, so inputs must not change before
 the clock edge and the top's registers must meet hold with outputs that
 change at the edge. The time left inside the block is derived in
@@ -197,7 +199,8 @@ only, so shift timing at the top needs the netlist and SPEF of the block
 --------
 
 The block's supply pins are the M7 straps of its grid, and nothing is built
-above M7. Their layout is listed below, from the database of run route-2.
+above M7. Their layout is listed below, from the database of run signoff-2a
+(the same as run route-2's).
 
 ====== ===== ====== ========= ======== =========== ====================
 Net    Layer Straps Width     Pitch    First strap Vertical extent
@@ -216,18 +219,18 @@ resistance, so OpenROAD's drop analysis of a top with straps there stops
 
 The limit is 2% static drop on each rail (locked limits). The block's own
 drop and its share of that limit are listed below, from the whole sign-off
-run of run route-2.
+run of run signoff-2a.
 
 ====== ========= ======== ============== =========================
 Rail   Drop      Limit    Share of limit Left for the top's grid
 ====== ========= ======== ============== =========================
-VDD    1.53%     2%       77%            0.47%
-VSS    0.77%     2%       39%            1.23%
+VDD    1.48%     2%       74%            0.52%
+VSS    0.73%     2%       37%            1.27%
 ====== ========= ======== ============== =========================
 
 The figure is the static drop from the 25 M7 pin shapes of each rail, taken
 as ideal sources, to the cells. It uses the power of the large-send workload
-at TT (102.54 mW), in which each macro draws about 6 mW from its Liberty view
+at TT (102.65 mW), in which each macro draws about 6 mW from its Liberty view
 rather than the 3 mW planned for the grid, so its macro share is an estimate.
 The drop of the top's grid up to the block's pins is not in the figure and
 adds to it, so it must stay within the remainder on each rail.
@@ -305,9 +308,10 @@ SDC that sources a project file and a truncated SPEF), and it must fail on
 each. ``make signoff`` builds A0's views after the sign-off run and runs
 both.
 
-On the database of run route-2, ``make views`` took 6 min 21 s to 6 min 46 s
-for A0 and ``make check-views`` passed A0 in 4 min 7 s to 7 min 49 s, both on
-4 threads, the longer times on a loaded machine.
+On the database of run signoff-2a, ``make views-a0`` took 7 min on 2
+threads and ``make check-views`` passed A0's 11 views in 3 min 34 s, beside
+B0's repair and a CI run (on run route-2's database: 6 min 21 s to 6 min 46
+s and 4 min 7 s to 7 min 49 s on 4 threads).
 
 7.4 Notes on the views
 ----------------------
@@ -360,39 +364,54 @@ database exists, the B0 part of ``make views`` and of ``make check-views``
 fails. The figures of both revisions are listed below.
 
 ============================= ============================ =====================================
-Figure                        A0 (run route-2)             B0
+Figure                        A0 (run signoff-2a)          B0 (run b0-2, before routing)
 ============================= ============================ =====================================
-Setup slack, SS               -20.7 ps, 27 endpoints       to be recorded by run b0-1
-Hold slack, FF                -1.3 ps, 3 endpoints         to be recorded by run b0-1
-Pins over 150 ps, SS          92, worst 249.5 ps           to be recorded by run b0-1
-Hold buffers, share of area   2.25%                        to be recorded by run b0-1
-Instances added or resized    none, the reference          to be recorded by run b0-1
-IR drop, VDD and VSS          1.53% and 0.77%              to be recorded by run b0-1
+Setup slack, SS               -12.8 ps, 20 endpoints       +0.2 ps, repair estimate
+Hold slack, FF                -11.1 ps, 12 endpoints       -7.5 ps at 10 ps, repair estimate
+Pins over 150 ps, SS          39, worst 187.9 ps           not measured
+Hold buffers, share of area   2.35%                        2.38%
+Instances added or resized    none, the reference          1,590 added, 235 resized, 82 moved
+                                                           (2.24% of 81,464), largest 1.620 um
+IR drop, VDD and VSS          1.48% and 0.73%              not measured
 ============================= ============================ =====================================
+
+B0 has not been routed, so its figures are the repair session's estimate on
+its placement, with A0's extracted parasitics on the nets that it left
+alone, and B0 has no views yet.
 
 9. Open items
 =============
 
-A0 is not signed off. Its whole sign-off run ends SIGNOFF OPEN, and the items
-below are still open, each with the run that measured it.
+Neither revision is signed off. The views of A0 come from the database of run
+signoff-2a, whose whole sign-off run ends SIGNOFF OPEN, and the items below
+are open on it, each with the run that measured it. Run signoff-2 is the
+same database through the timing ECO and routed again; it is listed where it
+differs.
 
-========================================= ============================================ =========
+========================================= ============================================ ==========
 Item                                      Figure                                       Run
-========================================= ============================================ =========
-Setup at SS                               -20.7 ps, 27 endpoints in the merge stage    route-2
-Hold at FF                                -1.3 ps, 3 scan shift endpoints              route-2
-Transition at SS                          92 pins over 150 ps, 61 of them behind two   route-2
-                                          clock gates
-``cfg_clk`` against ``core_clk`` at SS    40.7 ps against 30 ps                        route-2
-Signal nets over 150 ps at SS             26 (``make check-slew``)                     route-2
-========================================= ============================================ =========
+========================================= ============================================ ==========
+Setup at SS                               -12.8 ps, 20 endpoints, from                 signoff-2a
+                                          ``u_stage.select_forward`` into the merge
+                                          stage; -15.4 ps after the ECO                signoff-2
+Hold at FF, both modes                    -11.1 ps, 12 endpoints, host inputs into     signoff-2a
+                                          ``u_host_rx``; -7.9 ps after the ECO         signoff-2
+Transition at SS                          39 pins over 150 ps, worst 187.9 ps;         signoff-2a
+                                          59 after the ECO                             signoff-2
+``cfg_clk`` against ``core_clk`` at SS    48.1 ps against 30 ps; 25.5 ps after the     signoff-2a
+                                          ECO's trim                                   signoff-2
+Nets over 150 ps at SS                    22 (``make check-slew``); 34 after the ECO   signoff-2a
+Clock pin transition at TT                met; one pin at 72.7 ps against 60 ps after  signoff-2
+                                          the ECO
+========================================= ============================================ ==========
 
 The following are not made or not measured yet:
 
-* B0's database and its views do not exist yet.
-* ``make signoff`` has not been run from a clean checkout end to end. Run
-  route-2 took the stages one at a time, and ``make views`` was run on the
-  final database of that run.
+* B0 is not routed, so its database, GDS, sign-off run and views do not
+  exist, and the B0 part of ``make views`` and ``make check-views`` fails.
+* The timing ECO does not converge: the detailed router does not take up
+  the routed block, so the ECO routes every net again, and its repairs are
+  then signed on a new routing.
 * No Liberty model exists for the shift mode, and none has been compared
   with flat timing of the netlist and SPEF at the top.
 * B0's SPEF folder is taken to be ``build/signoff/tso_b0/parasitics/``, the

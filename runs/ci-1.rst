@@ -139,3 +139,51 @@ slowed many times over (the floorplan and scan check took 809 s, against
    10 passed, 0 failed in 2130 s
 
 Its time is no measure of CI's own. Run ci-2's 1,608 s stands.
+
+Run ci-4
+========
+
+CI passed whole from a fresh clone of commit 2dfc392, the first with the
+check self-test's cases side by side (three at a time) and the scan shift on
+the cores that the other checks leave, at ``FLOW_THREADS=8``, in 1,938 s,
+beside run signoff-2's sign-off run on 12 threads::
+
+   PASS flow through global placement, stitching and legalisation (1010 s, done at 1010 s)
+   PASS placed design against the floorplan and scan targets (797 s, done at 1807 s)
+   PASS project checks fail on bad inputs (195 s, done at 1860 s)
+   PASS placement faults: constraints, legality and supplies (928 s, done at 1938 s)
+   PASS signoff --early on the placed database (911 s, done at 1938 s)
+   PASS scan shift through every chain (306 s, done at 1938 s)
+   10 passed, 0 failed in 1938 s
+
+The floorplan, fault and early checks took 797 to 928 s against 27 to 197 s
+in run ci-2. Their logs show why: each make that they started placed the
+block again on one thread, side by side on the same file, because CI's
+placed database had no content stamp and was older than the grid that every
+make refreshes. Run ci-3's slow checks had the same cause, not only the
+memory pressure that its record names.
+
+Run ci-5
+========
+
+Commit dd9d0b0 gives CI's placement its stamp. CI then passed whole from a
+fresh clone of that commit at ``FLOW_THREADS=8`` in 1,228 s (20 min 28 s),
+beside B0's repair and the views of run signoff-2a on 8 threads in all::
+
+   PASS flow through global placement, stitching and legalisation (984 s, done at 984 s)
+       synth.v          246 s
+       global.odb       683 s
+   PASS placed design against the floorplan and scan targets (27 s, done at 1011 s)
+   PASS utilisation, SLVT share and clock gates on port paths (52 s, done at 1063 s)
+   PASS project checks fail on bad inputs (126 s, done at 1110 s)
+   PASS four-state reset simulation and its bad inputs (212 s, done at 1196 s)
+   PASS placement faults: constraints, legality and supplies (178 s, done at 1196 s)
+   PASS signoff --early on the placed database (161 s, done at 1196 s)
+   PASS scan shift through every chain (244 s, done at 1228 s)
+   PASS signoff lock, design, bench, coverage and mutants (147 s, done at 1228 s)
+   10 passed, 0 failed in 1228 s
+
+The checks of the placed database now take 244 s after placement, against
+519 s in run ci-2. Synthesis and the timing-driven global placement take 16
+of the 20 minutes, mostly on one core, so the 20-minute aim is missed by
+28 s in this run, on a machine shared with other work.

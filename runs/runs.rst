@@ -16,30 +16,33 @@ slack is the worse of the two. Overflow is the global router's total, and
 area is the standard-cell area, which is OpenROAD's design area less the ten
 macros (18,801 um2).
 
-========= ================= ========= ========== ======== ======== ====== ===========
-Run       Stage reached     WNS       TNS        Hold     Overflow DRC    Cell area
-========= ================= ========= ========== ======== ======== ====== ===========
-synth-1   synthesis         none      none       none     none     none   8,567 um2
-place-1   global route      -373 ps   -252.6 ns  +14.9    0        none   12,384 um2
-place-1b  global route      -329 ps   -265.9 ns  +15.1    627      none   12,406 um2
-place-2   placement         -198 ps   -11.8 ns   +15.0    not run  none   11,299 um2
-place-3   placement         -154 ps   -38.7 ns   +14.6    not run  none   11,445 um2
-place-4   placement, failed -50 ps    -0.31 ns   +14.6    not run  none   11,460 um2
-place-5   placement         -35 ps    -0.09 ns   +14.6    not run  none   11,455 um2
-cts-1     clock tree        not read  not read   not read not run  none   12,866 um2
-cts-2     clock tree        -78 ps    -0.82 ns   +9.9     not run  none   12,308 um2
-place-6   placement         +7 ps     0.00 ns    +14.6    not run  none   11,286 um2
-cts-3     clock tree        -82 ps    -0.12 ns   +6.9     not run  none   12,213 um2
-route-1   detailed, stopped -103 ps   -2.70 ns   -36.9    210      34,762 12,213 um2
-place-7   placement         +6 ps     0.00 ns    +14.5    25       none   11,270 um2
-cts-4     clock tree        -3 ps     -0.003 ns  -6.5     not run  none   12,034 um2
-route-2   GDS, sign-off     -21 ps    -0.14 ns   -1.3     29       0      11,939 um2
-b0-1      ECO, not routed   +0.1 ps   0.00 ns    +2.1     not read none   12,066 um2
-synth-2   placement         +10 ps    0.00 ns    not kept not run  none   not kept
-cts-5     clock-fix trials  -8.7 ps   not kept   -26.4    not run  none   not kept
-eco-1     ECO, not routed   -20.7 ps  -0.14 ns   -1.3     not read none   not kept
-signoff-1 ECO, stopped      -12.8 ps  -0.13 ns   +2.6     24       0      12,134 um2
-========= ================= ========= ========== ======== ======== ====== ===========
+========== ================= ========= ========== ======== ======== ====== ===========
+Run        Stage reached     WNS       TNS        Hold     Overflow DRC    Cell area
+========== ================= ========= ========== ======== ======== ====== ===========
+synth-1    synthesis         none      none       none     none     none   8,567 um2
+place-1    global route      -373 ps   -252.6 ns  +14.9    0        none   12,384 um2
+place-1b   global route      -329 ps   -265.9 ns  +15.1    627      none   12,406 um2
+place-2    placement         -198 ps   -11.8 ns   +15.0    not run  none   11,299 um2
+place-3    placement         -154 ps   -38.7 ns   +14.6    not run  none   11,445 um2
+place-4    placement, failed -50 ps    -0.31 ns   +14.6    not run  none   11,460 um2
+place-5    placement         -35 ps    -0.09 ns   +14.6    not run  none   11,455 um2
+cts-1      clock tree        not read  not read   not read not run  none   12,866 um2
+cts-2      clock tree        -78 ps    -0.82 ns   +9.9     not run  none   12,308 um2
+place-6    placement         +7 ps     0.00 ns    +14.6    not run  none   11,286 um2
+cts-3      clock tree        -82 ps    -0.12 ns   +6.9     not run  none   12,213 um2
+route-1    detailed, stopped -103 ps   -2.70 ns   -36.9    210      34,762 12,213 um2
+place-7    placement         +6 ps     0.00 ns    +14.5    25       none   11,270 um2
+cts-4      clock tree        -3 ps     -0.003 ns  -6.5     not run  none   12,034 um2
+route-2    GDS, sign-off     -21 ps    -0.14 ns   -1.3     29       0      11,939 um2
+b0-1       ECO, not routed   +0.1 ps   0.00 ns    +2.1     not read none   12,066 um2
+synth-2    placement         +10 ps    0.00 ns    not kept not run  none   not kept
+cts-5      clock-fix trials  -8.7 ps   not kept   -26.4    not run  none   not kept
+eco-1      ECO, not routed   -20.7 ps  -0.14 ns   -1.3     not read none   not kept
+signoff-1  ECO, stopped      -12.8 ps  -0.13 ns   +2.6     24       0      12,134 um2
+signoff-2a GDS, sign-off     -12.8 ps  -0.103 ns  -11.1    24       0      11,946 um2
+signoff-2  GDS, sign-off     -15.4 ps  -0.105 ns  -7.9     7        0      11,982 um2
+b0-2       ECO, not routed   +0.2 ps   0.00 ns    -7.5     not read none   12,078 um2
+========== ================= ========= ========== ======== ======== ====== ===========
 
 Run place-1b is the alternative macro arrangement of record place-1. Runs
 cts-1 and cts-2 start from the database of run place-5 (RTL of commit
@@ -63,7 +66,15 @@ The figures marked not kept were in logs that were lost with the machine.
 Run signoff-1's slacks are the ECO stage's extraction of its routed
 database before any edit, with sign-off's rules and SS and FF loaded; its
 DRC figure is the detailed router's final count, and its cell area that of
-the global-route stage.
+the global-route stage. Run signoff-2a is the
+whole ``signoff`` run on run signoff-1's routed database before the ECO,
+and run signoff-2 the whole run on the same database through the ECO and
+routed again; their slacks, DRC counts and cell areas are the sign-off
+runs', setup at SS and hold at FF, and their overflow that of the global
+route under each (the flow's stage for signoff-2a, the ECO's for
+signoff-2). Run b0-2 is B0's repair on run signoff-2a's database, with the
+repair session's estimate as for run b0-1, and its cell area is that of the
+hold-area check (taps, fillers and decaps left out).
 
 The records are:
 
@@ -85,10 +96,15 @@ The records are:
   trials and the first timing-ECO trials on route-2's databases (cts-5.rst)
 * signoff-1: the first ``make signoff`` from a clean checkout, routed clean
   and stopped in the timing ECO's routing (signoff-1.rst)
+* signoff-2, signoff-2a, b0-2: the ECO's router on the routed block, the
+  sign-off runs before and after the ECO, and B0's repair on the better
+  database (signoff-2.rst)
+* ci-4, ci-5: CI with the check self-test side by side, before and after
+  CI's placement got its stamp (ci-1.rst)
 
 The file runs/signoff.csv holds the figures of the last whole ``signoff``
-run, written by ``make signoff-record`` (the command's ``--record``). It now
-comes from run route-2.
+run, written by the command's ``--record`` in ``make signoff``. It now
+comes from run signoff-2.
 
 The project's own checks were each seen to fail once on a bad input:
 

@@ -8,79 +8,82 @@ segments to the AES-GCM cipher lanes on a second 512-bit stream with credits.
 It is one flat block, `tso`, in ASAP7 at 1.06 GHz (943 ps), with ten SRAM
 macros and about 65,000 standard cells.
 
-![A0 routed, run route-2](runs/route-2.png)
+![A0 routed and through the timing ECO, run signoff-2](runs/signoff-2.png)
 
-The picture shows the final database of run route-2: the staging buffer
+The picture shows the final database of run signoff-2: the staging buffer
 along the north edge, the header store and SA tables along the south edge,
 host pins spread over the west edge and cipher pins on the east edge. Cells
 are grey by density, and fillers are left out.
 
 ## Status
 
-A0 is not signed off. Its only whole `signoff` run is still that of run
-route-2, which ends SIGNOFF OPEN: routing, DRC, LVS, the grid, IR drop,
-power, gate simulation, equivalence and crossings pass on its final
-database, and what fails stands in `signoff/pending` with its figure: setup
-at SS (-20.7 ps, 27 endpoints), hold at FF (-1.3 ps, 3 scan-shift
-endpoints), and transition (92 pins over 150 ps at SS, most of them on the
-clock nets behind two clock gates). The project's own checks add two
-misses there: `cfg_clk` arrives 40.7 ps after `core_clk` at SS against 30
-ps, and 26 nets are over 150 ps.
+Neither revision is signed off, and release 1.0 is not made.
 
-The flow now answers each of those classes at its cause: one select
-register per group of byte lanes (commit 55e08cd), clock nets split into
-short runs after the tree, the `cfg_clk` chain balanced on both corners,
-a shift-mode hold pass on the scan inputs, and a timing ECO stage on the
-routed database (`make eco`) with sign-off's extraction. Run signoff-1 is
-the first `make signoff` from a clean checkout with all of them. It routed
-A0 clean and reached the ECO, whose session came within 2 GB of the
-machine's memory once the router started in it. It was stopped there and
-continued after the stage was split in three, and the router's own session
-was then stopped by the kernel at about 44 GB. The run ended there, with no
-final database, so no sign-off figure of it stands (runs/signoff-1.rst).
+A0 has two whole `signoff` runs on databases of the current flow, both
+from the build of run signoff-1 (commit d74ec17 up to detailed routing, RTL
+of commit 55e08cd):
 
-The hand-off views of A0 (GDS, abstract LEF, Liberty models at SS, TT and FF,
-netlist, SPEF and SDCs) are written by `make views` from run route-2's final
-database and read back by `make check-views`, which passes on them. B0's views wait
-for its database. The top level's view of the block is given in
-*sublette-tso integration notes*.
+* run signoff-2a, the routed database before the timing ECO: SIGNOFF OPEN,
+  27 classes pass (routing, DRC, LVS, grid, IR drop, power, clocks, gate
+  simulation, equivalence and crossings among them), open are slack (setup
+  -12.8 ps at SS, hold -11.1 ps at FF on host inputs) and electrical (39
+  pins over 150 ps at SS);
+* run signoff-2, the same database through the ECO stage of commit 51b56c5
+  and routed again (`make signoff`): SIGNOFF FAIL, 25 classes pass, clocks
+  fail (one register clock pin at 72.7 ps against 60 ps at TT), and slack
+  (setup -15.4 ps, hold -7.9 ps) and electrical (59 pins) are open.
+
+The ECO's repair met setup (+5.5 ps) in its own session, but the detailed
+router does not take up the routed block (it stopped with a segmentation
+fault after reading 2,977 unchanged nets as broken), so the ECO now routes
+every net again, and its edits are then signed on a routing that they were
+not made for (runs/signoff-2.rst). Setup has now missed in three different
+attempts (runs route-2, signoff-2a and signoff-2) and stays in
+`signoff/pending` with its best figure, -12.8 ps from run signoff-2a. The
+hand-off views of A0 are built from that run's database, the best at hand
+(`make views-a0 A0_DB=build/tso_route/final.odb
+A0_SPEF_DIR=build/signoff/tso_route/parasitics`), and `make check-views`
+passes all 11 of them; `make views` alone builds them from the ECO's
+database. The top level's view of the block is given in *sublette-tso
+integration notes*.
 
 B0 is a scripted ECO on A0's routed database (`make b0`), with 10 ps of
-hold uncertainty and 110 ps of transition on every net. Run b0-1 repaired
-it with 1,524 added buffers and 230 resized cells (2.15% of A0's 81,425
-logic cells against 4%, largest move 1.458 um). Before detailed routing,
-B0 is proved equivalent to A0's final netlist and passes scan shift, the
-four-state simulation and the hold-buffer share. Its detailed routing has
-not finished, because the router needs about 37 GB, and B0 has no final
-database or sign-off run yet (runs/b0-1.rst). The seven clock nets over
-110 ps stay as they are, since B0 freezes the clock tree.
+hold uncertainty and 110 ps of transition on every net. Its repair ran on
+run signoff-2a's database in run b0-2: 1,590 cells added, 235 resized and 82
+moved, 2.24% of A0's 81,464 logic cells against 4%, largest move 1.620 um,
+hold buffers 2.38% of cell area, setup +0.2 ps in the repair's estimate, and
+hold -7.5 ps, short of its target at the same `u_host_rx.port_count` input
+that stops A0's repair. B0 has not been routed: its router now routes every
+net afresh, as A0's ECO does, and that has not been run for B0, so B0 has
+no final database, sign-off run or views.
 
-The table below lists the targets against what has been measured. Each figure
-names the run that produced it. Runs place-6 to route-2 come from the frozen
-RTL of commit 3d613ee. The bench, coverage and mutant figures were taken
-again on the RTL of commit 55e08cd (`make function` and CI run ci-2), with
-the same results.
+The table lists the targets against what has been measured, each figure
+with its run. Runs signoff-2a and signoff-2 ran at commits d74ec17 (to
+detailed routing) and 51b56c5 (the ECO and sign-off). The bench, coverage
+and mutant figures are those of both sign-off runs, on the RTL of commit
+55e08cd.
 
-| Target | Specification | Measured | Run | Status |
-|---|---|---|---|---|
-| 64 KB send at MSS 1,400 | at most 1,200 cycles | 1,163 cycles | bench `workload` | met |
-| Header latency, every segment | at most 10 cycles | 10 cycles | bench `workload` | met |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `make function` | met |
-| RTL line and branch coverage | 90% | passed | `make function` | met |
-| Outline | width 1.3 x height, 53% utilisation | core 265.734 x 204.390 um (aspect 1.300), die 267.894 x 206.550 um, 52.8% after the scan swap | place-7 | met |
-| SLVT share of cells | at most 28% | 6.30% of 81,425 cells | route-2 | met |
-| Scan chains | 8 chains, 7 core and 1 cfg, balanced within 10% | 7 chains of 1,956 to 1,957 flops on core_clk, 1 of 243 on cfg_clk, shifted clean in simulation of the final netlist | route-2 | met |
-| cfg_clk against core_clk | mean arrivals within 30 ps | 40.7 ps at SS, extracted | route-2 | open |
-| Setup, both modes, SS | no negative slack | -20.7 ps, 27 endpoints, TNS -0.144 ns | route-2 | open |
-| Hold, both modes, FF | no negative slack | -1.3 ps, 3 endpoints | route-2 | open |
-| Maximum transition | 150 ps (A0), 110 ps (B0), clocks 90 ps in the flow | 92 pins over 150 ps at SS, worst 249.5 ps | route-2 | open |
-| Hold buffers at B0 | under 8% of cell area | 2.27% of cell area (2,714 buffers), before routing | b0-1 | open until B0 is routed |
-| Cells changed by B0 | at most 4% of A0's logic cells, moves up to 2 um | 1,754 (2.15%), largest move 1.458 um, before routing | b0-1 | open until B0 is routed |
-| Global-route overflow | none | 29 before repair, detailed routing clean | route-2 | met |
-| Routing and DRC | clean | 0 router violations, no judged DRC marker | route-2 | met |
-| LVS | clean | passed | route-2 | met |
-| Static IR drop per rail | 2% at 3 mW per macro | 1.53% on VDD, 0.77% on VSS, counting 6.0 mW per macro (3.0 mW from its Liberty view plus the 3 mW of `power.macro_mw`) | route-2 | met |
-| Standard cells | about 50,000 planned, corrected to 67,000 | 65,892 after synthesis | place-6 | see below |
+| Target | Specification | A0 measured | Run | A0 status | B0 |
+|---|---|---|---|---|---|
+| 64 KB send at MSS 1,400 | at most 1,200 cycles | 1,163 cycles | signoff-2 | met | same RTL |
+| Header latency, every segment | at most 10 cycles | 10 cycles | signoff-2 | met | same RTL |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff-2 | met | same RTL |
+| RTL line and branch coverage | 90% | passed | signoff-2 | met | same RTL |
+| Outline | die 54,600 to 55,650 um2, aspect 1.3, 53% utilisation | die 55,334 um2, aspect 1.3001, 52.69% | signoff-2 | met | frozen |
+| SLVT share of cells | at most 28% | 5.77% of 81,464 cells (signoff-2a), 5.97% of 81,874 (signoff-2) | signoff-2a, signoff-2 | met | 6.20% of 83,054 before routing (b0-2) |
+| Scan chains | 8 chains, balanced within 10% | 7 of 1,956 to 1,957 flops on core_clk, 1 of 243 on cfg_clk; 2,236 bits shifted clean through all eight on the final netlist | signoff-2a | met | not run on b0-2 |
+| cfg_clk against core_clk | mean arrivals within 30 ps | 25.5 ps at SS, -13.1 ps at FF, extracted, after the ECO trimmed the delay chain (signoff-2); 48.1 ps at SS before it (signoff-2a) | signoff-2, signoff-2a | met on signoff-2 | not run |
+| Setup, both modes, SS | no negative slack | -12.8 ps, 20 endpoints, TNS -0.103 ns (signoff-2a); -15.4 ps, 18 endpoints (signoff-2) | signoff-2a, signoff-2 | open, three attempts | +0.2 ps, repair estimate before routing (b0-2) |
+| Hold, both modes, FF | no negative slack | -11.1 ps, 12 endpoints (signoff-2a); -7.9 ps, 7 endpoints (signoff-2) | signoff-2a, signoff-2 | open | -7.5 ps at 10 ps uncertainty, repair estimate before routing (b0-2) |
+| Maximum transition | 150 ps (A0), 110 ps (B0) | 39 pins over 150 ps at SS, worst 187.9 ps (signoff-2a); 59, worst 192.3 ps (signoff-2) | signoff-2a, signoff-2 | open | not run |
+| Clock transition at sign-off | the command's clock limits | passed (signoff-2a); 72.7 ps against 60 ps at TT on one pin (signoff-2) | signoff-2a, signoff-2 | met on signoff-2a | not run |
+| Hold buffers at B0 | under 8% of cell area | A0 2.35% (signoff-2a) | signoff-2a | A0 figure | 2.38% before routing (b0-2) |
+| Cells changed by B0 | at most 4% of A0's logic cells, moves up to 2 um | | | | 1,590 added, 235 resized, 82 moved: 2.24% of 81,464, largest move 1.620 um, before routing (b0-2) |
+| Global-route overflow | none | 24 at the global-route stage (signoff-1), 7 in the ECO's new global route (signoff-2); detailed routing clean in both | signoff-1, signoff-2 | met | not run |
+| Routing and DRC | clean | 0 router violations, no judged DRC marker | signoff-2a, signoff-2 | met | not run |
+| LVS | clean | passed | signoff-2a, signoff-2 | met | not run |
+| Static IR drop per rail | 2% at 3 mW per macro | 1.48% on VDD, 0.73% on VSS | signoff-2a | met | not run |
+| Standard cells | about 50,000 planned, corrected to 67,000 | 65,383 after synthesis | signoff-2 | see below | |
 
 The cell count is a third above the requirements' estimate of 50,000 even at
 the smallest legal `DESC_DEPTH` (8), because every 512-bit stage is a register
@@ -124,11 +127,12 @@ check on its bad inputs. Repair is left to `make place`, and the clock trees,
 routing and the whole sign-off run, which take hours, to `make signoff`.
 
 CI aims at 20 minutes. It takes `FLOW_THREADS` as its share of the machine
-and runs its checks side by side wherever one does not need another's result.
-Run ci-1 took 29 minutes at `FLOW_THREADS=8` on a shared machine, against 47
-before. Synthesis and the timing-driven global placement take 20 of them,
-mostly on one core, before any check of the placed design can start, so the
-aim is not met yet.
+and runs its checks side by side wherever one does not need another's result,
+the scan shift on the cores that the other checks leave. Run ci-5 took 20
+minutes 28 seconds at `FLOW_THREADS=8` on a shared machine (runs/ci-1.rst),
+against 47 minutes at first. Synthesis and the timing-driven global
+placement take 16 of them, mostly on one core, before any check of the
+placed design can start, so the aim is missed by that run's 28 seconds.
 
 | Target | Action |
 |---|---|
@@ -145,7 +149,7 @@ aim is not met yet.
 | `make congestion` | probabilistic congestion estimate of the placement |
 | `make cts` | clock trees, SRAM clock buffers, cfg_clk balance, scan restitch and repair |
 | `make route` | global routing with repair, fill and detailed routing |
-| `make eco` | the timing ECO on the routed database: extraction with sign-off's rules, clock-net, slew, setup and hold repair in both modes, incremental routing and fill |
+| `make eco` | the timing ECO on the routed database: extraction with sign-off's rules, clock-net, slew, setup and hold repair in both modes, then every net routed again on the repaired placement, and fill |
 | `make layout` | final database, netlist, DEF and GDS |
 | `make scan-shift` | gate-level shift through every scan chain (`GATE_ODB=` selects the database, `GATE_JOBS=` the simulations side by side) |
 | `make four-state` | four-state reset simulation of the gate netlist in Icarus |
