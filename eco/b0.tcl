@@ -115,6 +115,16 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_eco_margin -max_buffer_percent 5
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
+# Repair leaves endpoints whose own setup has no room for a buffer
+# (RSZ-0064, u_host_rx.port_count[4] at -7.5 ps in run b0-2). Each gets a
+# delay cell before the pin on its path with the most setup slack, as in
+# A0's ECO (flow/eco_utils.tcl). The session keeps A0's SPEF, so the
+# edits are timed without new estimates.
+source $flow_dir/clock_utils.tcl
+source $flow_dir/eco_utils.tcl
+set ::tso_parasitics extracted
+tso_repair_hold_leftovers $hold_eco_margin 0 {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+
 puts "After repair, before legalisation:"
 report_worst_slack -max
 report_worst_slack -min

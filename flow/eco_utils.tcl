@@ -53,14 +53,28 @@ proc tso_hold_trial {iterm end site master} {
 # repair_timing -hold can stop with endpoints left (RSZ-0064), where a
 # buffer at the endpoint would cost more setup than its longest path has,
 # as on the host_tkeep inputs into u_host_rx.port_count. For each endpoint
-# left under the margin in the mode loaded, the input pin on its worst hold
-# path with the most setup slack through it is found, and a delay cell of
-# the list (shortest first) goes in front of that pin, so that only the
-# paths through it are slowed. The first cell that lifts the endpoint's hold
-# to the margin with the pin's setup above its own margin stays; failing
-# that, the one that lifts hold most. Scan inputs are the shift pass's, and
-# output ports are left and counted. Returns the number of cells placed.
-proc tso_repair_hold_leftovers {margin setup_margin delay_cells} {
+# left under the margin in the mode loaded, a delay cell of the list
+# (shortest first) goes in front of one input pin on its worst hold path:
+# the pin nearest the endpoint with ROOM ps of setup beyond the setup
+# margin, since the short paths of a wide cone meet there, or failing that
+# the pin with the most setup. The first cell that lifts the endpoint's hold
+# to the margin with the pin's setup above the setup margin stays; failing
+# that, the one that lifts hold most. A cell on one branch can leave the
+# next branch the worst, so the pass runs again while it places cells, four
+# rounds at most. Scan inputs are the shift pass's, and output ports are left
+# and counted. Returns the number of cells placed.
+proc tso_repair_hold_leftovers {margin setup_margin delay_cells {room 30.0}} {
+  set placed 0
+  for {set round 0} {$round < 4} {incr round} {
+    lassign [tso_hold_leftover_round $margin $setup_margin $delay_cells $room] kept left
+    incr placed $kept
+    puts "hold left: round $round, $kept delay cells placed, $left endpoints still within $margin ps"
+    if {!$kept || !$left} break
+  }
+  return $placed
+}
+
+proc tso_hold_leftover_round {margin setup_margin delay_cells room} {
   set kept 0
   set left 0
   # Endpoints and their paths' input pins are listed first: a slack query
@@ -90,12 +104,23 @@ proc tso_repair_hold_leftovers {margin setup_margin delay_cells} {
     if {$hold >= $margin} continue
     set site ""
     set site_setup -1e30
+    set most ""
+    set most_setup -1e30
     foreach name [lreverse $sites] {
       set setup [get_property [get_pins $name] slack_max]
-      if {$setup > $site_setup} {
+      if {$setup >= $setup_margin + $room} {
         set site $name
         set site_setup $setup
+        break
       }
+      if {$setup > $most_setup} {
+        set most $name
+        set most_setup $setup
+      }
+    }
+    if {$site eq ""} {
+      set site $most
+      set site_setup $most_setup
     }
     set iterm [sta::sta_to_db_pin [get_pins $site]]
     set best ""
@@ -125,6 +150,5 @@ proc tso_repair_hold_leftovers {margin setup_margin delay_cells} {
     incr kept
     if {$new_hold < $margin} { incr left }
   }
-  puts "hold left: $kept delay cells placed, $left endpoints still within $margin ps"
-  return $kept
+  return [list $kept $left]
 }
