@@ -364,14 +364,14 @@ database exists, the B0 part of ``make views`` and of ``make check-views``
 fails. The figures of both revisions are listed below.
 
 ============================= ============================ =====================================
-Figure                        A0 (run signoff-2a)          B0 (run b0-2, before routing)
+Figure                        A0 (run signoff-2a)          B0 (run b0-4, before routing)
 ============================= ============================ =====================================
 Setup slack, SS               -12.8 ps, 20 endpoints       +0.2 ps, repair estimate
-Hold slack, FF                -11.1 ps, 12 endpoints       -7.5 ps at 10 ps, repair estimate
+Hold slack, FF                -11.1 ps, 12 endpoints       +2.0 ps at 10 ps, repair estimate
 Pins over 150 ps, SS          39, worst 187.9 ps           not measured
-Hold buffers, share of area   2.35%                        2.38%
-Instances added or resized    none, the reference          1,590 added, 235 resized, 82 moved
-                                                           (2.24% of 81,464), largest 1.620 um
+Hold buffers, share of area   2.35%                        2.39%
+Instances added or resized    none, the reference          1,595 added, 235 resized, 82 moved
+                                                           (2.25% of 81,464), largest 1.620 um
 IR drop, VDD and VSS          1.48% and 0.73%              not measured
 ============================= ============================ =====================================
 

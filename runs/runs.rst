@@ -42,6 +42,8 @@ signoff-1  ECO, stopped      -12.8 ps  -0.13 ns   +2.6     24       0      12,13
 signoff-2a GDS, sign-off     -12.8 ps  -0.103 ns  -11.1    24       0      11,946 um2
 signoff-2  GDS, sign-off     -15.4 ps  -0.105 ns  -7.9     7        0      11,982 um2
 b0-2       ECO, not routed   +0.2 ps   0.00 ns    -7.5     not read none   12,078 um2
+b0-3       ECO, not routed   +0.2 ps   0.00 ns    -6.3     not read none   not read
+b0-4       ECO, not routed   +0.2 ps   0.00 ns    +2.0     not read none   12,078 um2
 ========== ================= ========= ========== ======== ======== ====== ===========
 
 Run place-1b is the alternative macro arrangement of record place-1. Runs
@@ -72,9 +74,9 @@ and run signoff-2 the whole run on the same database through the ECO and
 routed again; their slacks, DRC counts and cell areas are the sign-off
 runs', setup at SS and hold at FF, and their overflow that of the global
 route under each (the flow's stage for signoff-2a, the ECO's for
-signoff-2). Run b0-2 is B0's repair on run signoff-2a's database, with the
-repair session's estimate as for run b0-1, and its cell area is that of the
-hold-area check (taps, fillers and decaps left out).
+signoff-2). Runs b0-2 to b0-4 are B0's repair on run signoff-2a's database, with the
+repair session's estimate as for run b0-1, and their cell area is that of
+the hold-area check (taps, fillers and decaps left out).
 
 The records are:
 
@@ -96,9 +98,9 @@ The records are:
   trials and the first timing-ECO trials on route-2's databases (cts-5.rst)
 * signoff-1: the first ``make signoff`` from a clean checkout, routed clean
   and stopped in the timing ECO's routing (signoff-1.rst)
-* signoff-2, signoff-2a, b0-2: the ECO's router on the routed block, the
-  sign-off runs before and after the ECO, and B0's repair on the better
-  database (signoff-2.rst)
+* signoff-2, signoff-2a, b0-2 to b0-4: the ECO's router on the routed
+  block, the sign-off runs before and after the ECO, and B0's repair on the
+  better database (signoff-2.rst)
 * ci-4, ci-5: CI with the check self-test side by side, before and after
   CI's placement got its stamp (ci-1.rst)
 

@@ -256,5 +256,43 @@ SPEF, and read back::
    make check-views VIEWS_REVISIONS=a0
    views: PASS a0, 11 views read back (214 s)
 
-The views took 7 minutes on 2 threads. ``make views-selftest`` was not run
-on them.
+The views took 7 minutes on 2 threads. ``make views-selftest`` on them
+failed, as it must, on each of its six faulty copies (``views-selftest: PASS
+6 of 6 bad views failed``).
+
+Runs b0-3 and b0-4: B0's leftover hold pass
+===========================================
+
+B0's repair stops at the same endpoint as A0's ECO. Both runs repeat run
+b0-2 on the same database with the ECO's pass for what repair leaves added
+to ``eco/b0.tcl`` (setup margin 0, B0's 2 ps hold margin, BUFx2, HB1xp67 and
+HB2xp67 to choose from).
+
+In run b0-3 the pass put each cell before the input pin with the most setup
+slack on the endpoint's worst hold path, and lifted hold by about 1 ps
+each: the count's short paths from 64 ``host_tkeep`` inputs meet only near
+the register, so a cell on one branch leaves the next branch the worst::
+
+   hold left: u_host_rx.port_count[4]$_SDFF_PP1_/D HB1xp67_ASAP7_75t_R before _106108_/B, hold -7.5 -> -6.3 ps, setup there 222.9 -> 193.7 ps
+   hold left: 5 delay cells placed, 4 endpoints still within 2 ps
+   worst slack min -6.26
+
+In run b0-4 (the pass of commit b74918a) it takes the pin nearest the
+endpoint with 30 ps of setup beyond the margin, and found it at the D pins
+themselves, whose setup had 43 to 81 ps to spare::
+
+   hold left: u_host_rx.port_count[4]$_SDFF_PP1_/D BUFx2_ASAP7_75t_R before u_host_rx.port_count[4]$_SDFF_PP1_/D, hold -7.5 -> 2.9 ps, setup there 43.2 -> 14.5 ps
+   hold left: round 0, 5 delay cells placed, 0 endpoints still within 2 ps
+   worst slack max 0.20
+   worst slack min 2.00
+   ECO cells: 1595 added, 235 resized, 0 resizes given up
+   ECO moves: 82 cells, largest 1.620 um
+
+   eco: PASS 1595 added, 235 resized, 82 moved, 2.25% of 81464, largest move 1.620 um (11 s)
+   hold_area: PASS hold buffers 2.39% of cell area (2857, 288.2 um2), limit 8.0% (2 s)
+   slvt: PASS SLVT 6.20% of 83059 cells, limit 28.0% (2 s)
+
+Why ``repair_timing -hold`` left these pins, where one BUFx2 fits, was not
+found. Run b0-4 meets B0's hold, setup and transition targets in the
+repair's estimate before routing; B0 is still not routed, so none of it is
+signed.

@@ -37,7 +37,11 @@ The ECO's repair met setup (+5.5 ps) in its own session, but the detailed
 router does not take up the routed block (it stopped with a segmentation
 fault after reading 2,977 unchanged nets as broken), so the ECO now routes
 every net again, and its edits are then signed on a routing that they were
-not made for (runs/signoff-2.rst). Setup has now missed in three different
+not made for (runs/signoff-2.rst). The ECO's scripts changed after that run
+(its report's order of reading, and the pass for the hold endpoints that
+repair leaves, which met B0's hold in run b0-4), so a `make signoff` at the
+present commit redoes the ECO, and that has not been run. Setup has now
+missed in three different
 attempts (runs route-2, signoff-2a and signoff-2) and stays in
 `signoff/pending` with its best figure, -12.8 ps from run signoff-2a. The
 hand-off views of A0 are built from that run's database, the best at hand
@@ -49,11 +53,13 @@ integration notes*.
 
 B0 is a scripted ECO on A0's routed database (`make b0`), with 10 ps of
 hold uncertainty and 110 ps of transition on every net. Its repair ran on
-run signoff-2a's database in run b0-2: 1,590 cells added, 235 resized and 82
-moved, 2.24% of A0's 81,464 logic cells against 4%, largest move 1.620 um,
-hold buffers 2.38% of cell area, setup +0.2 ps in the repair's estimate, and
-hold -7.5 ps, short of its target at the same `u_host_rx.port_count` input
-that stops A0's repair. B0 has not been routed: its router now routes every
+run signoff-2a's database in runs b0-2 to b0-4. In run b0-4 (commit
+b74918a) it added 1,595 cells, resized 235 and moved 82, 2.25% of A0's 81,464
+logic cells against 4%, largest move 1.620 um, with hold buffers at 2.39%
+of cell area, and met setup (+0.2 ps) and hold (+2.0 ps at 10 ps of
+uncertainty) in the repair's own estimate, once a delay cell went in front
+of the five `u_host_rx.port_count` pins that repair left. B0 has not been
+routed: its router now routes every
 net afresh, as A0's ECO does, and that has not been run for B0, so B0 has
 no final database, sign-off run or views.
 
@@ -70,15 +76,15 @@ and mutant figures are those of both sign-off runs, on the RTL of commit
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff-2 | met | same RTL |
 | RTL line and branch coverage | 90% | passed | signoff-2 | met | same RTL |
 | Outline | die 54,600 to 55,650 um2, aspect 1.3, 53% utilisation | die 55,334 um2, aspect 1.3001, 52.69% | signoff-2 | met | frozen |
-| SLVT share of cells | at most 28% | 5.77% of 81,464 cells (signoff-2a), 5.97% of 81,874 (signoff-2) | signoff-2a, signoff-2 | met | 6.20% of 83,054 before routing (b0-2) |
-| Scan chains | 8 chains, balanced within 10% | 7 of 1,956 to 1,957 flops on core_clk, 1 of 243 on cfg_clk; 2,236 bits shifted clean through all eight on the final netlist | signoff-2a | met | not run on b0-2 |
+| SLVT share of cells | at most 28% | 5.77% of 81,464 cells (signoff-2a), 5.97% of 81,874 (signoff-2) | signoff-2a, signoff-2 | met | 6.20% of 83,059 before routing (b0-4) |
+| Scan chains | 8 chains, balanced within 10% | 7 of 1,956 to 1,957 flops on core_clk, 1 of 243 on cfg_clk; 2,236 bits shifted clean through all eight on the final netlist | signoff-2a | met | not run on b0-4 |
 | cfg_clk against core_clk | mean arrivals within 30 ps | 25.5 ps at SS, -13.1 ps at FF, extracted, after the ECO trimmed the delay chain (signoff-2); 48.1 ps at SS before it (signoff-2a) | signoff-2, signoff-2a | met on signoff-2 | not run |
-| Setup, both modes, SS | no negative slack | -12.8 ps, 20 endpoints, TNS -0.103 ns (signoff-2a); -15.4 ps, 18 endpoints (signoff-2) | signoff-2a, signoff-2 | open, three attempts | +0.2 ps, repair estimate before routing (b0-2) |
-| Hold, both modes, FF | no negative slack | -11.1 ps, 12 endpoints (signoff-2a); -7.9 ps, 7 endpoints (signoff-2) | signoff-2a, signoff-2 | open | -7.5 ps at 10 ps uncertainty, repair estimate before routing (b0-2) |
+| Setup, both modes, SS | no negative slack | -12.8 ps, 20 endpoints, TNS -0.103 ns (signoff-2a); -15.4 ps, 18 endpoints (signoff-2) | signoff-2a, signoff-2 | open, three attempts | +0.2 ps, repair estimate before routing (b0-4) |
+| Hold, both modes, FF | no negative slack | -11.1 ps, 12 endpoints (signoff-2a); -7.9 ps, 7 endpoints (signoff-2) | signoff-2a, signoff-2 | open | +2.0 ps at 10 ps uncertainty, repair estimate before routing (b0-4) |
 | Maximum transition | 150 ps (A0), 110 ps (B0) | 39 pins over 150 ps at SS, worst 187.9 ps (signoff-2a); 59, worst 192.3 ps (signoff-2) | signoff-2a, signoff-2 | open | not run |
 | Clock transition at sign-off | the command's clock limits | passed (signoff-2a); 72.7 ps against 60 ps at TT on one pin (signoff-2) | signoff-2a, signoff-2 | met on signoff-2a | not run |
-| Hold buffers at B0 | under 8% of cell area | A0 2.35% (signoff-2a) | signoff-2a | A0 figure | 2.38% before routing (b0-2) |
-| Cells changed by B0 | at most 4% of A0's logic cells, moves up to 2 um | | | | 1,590 added, 235 resized, 82 moved: 2.24% of 81,464, largest move 1.620 um, before routing (b0-2) |
+| Hold buffers at B0 | under 8% of cell area | A0 2.35% (signoff-2a) | signoff-2a | A0 figure | 2.39% before routing (b0-4) |
+| Cells changed by B0 | at most 4% of A0's logic cells, moves up to 2 um | | | | 1,595 added, 235 resized, 82 moved: 2.25% of 81,464, largest move 1.620 um, before routing (b0-4) |
 | Global-route overflow | none | 24 at the global-route stage (signoff-1), 7 in the ECO's new global route (signoff-2); detailed routing clean in both | signoff-1, signoff-2 | met | not run |
 | Routing and DRC | clean | 0 router violations, no judged DRC marker | signoff-2a, signoff-2 | met | not run |
 | LVS | clean | passed | signoff-2a, signoff-2 | met | not run |
