@@ -44,7 +44,8 @@ Run signoff-2a: sign-off of the routed database
 
 The routed database of run signoff-1 (``route.odb``, before the ECO) was
 copied to ``build/tso_route``, finished to a final database and GDS with the
-flow's ``finish.tcl`` and KLayout commands by hand, and judged whole::
+flow's ``finish.tcl`` and KLayout commands by hand, and judged whole, with
+the checkout at commit 7039ee0::
 
    signoff run signoff/tso.toml -D build=tso_route --out build/signoff/tso_route -j 12
 

@@ -41,8 +41,8 @@ not made for (runs/signoff-2.rst). The ECO's scripts changed after that run
 (its report's order of reading, and the pass for the hold endpoints that
 repair leaves, which met B0's hold in run b0-4), so a `make signoff` at the
 present commit redoes the ECO, and that has not been run. Setup has now
-missed in three different
-attempts (runs route-2, signoff-2a and signoff-2) and stays in
+missed in three different attempts (runs route-2, signoff-2a and
+signoff-2) and stays in
 `signoff/pending` with its best figure, -12.8 ps from run signoff-2a. The
 hand-off views of A0 are built from that run's database, the best at hand
 (`make views-a0 A0_DB=build/tso_route/final.odb
@@ -59,13 +59,13 @@ logic cells against 4%, largest move 1.620 um, with hold buffers at 2.39%
 of cell area, and met setup (+0.2 ps) and hold (+2.0 ps at 10 ps of
 uncertainty) in the repair's own estimate, once a delay cell went in front
 of the five `u_host_rx.port_count` pins that repair left. B0 has not been
-routed: its router now routes every
-net afresh, as A0's ECO does, and that has not been run for B0, so B0 has
+routed: its router now routes every net afresh, as A0's ECO does, and that has not been run for B0, so B0 has
 no final database, sign-off run or views.
 
 The table lists the targets against what has been measured, each figure
-with its run. Runs signoff-2a and signoff-2 ran at commits d74ec17 (to
-detailed routing) and 51b56c5 (the ECO and sign-off). The bench, coverage
+with its run. Both runs share the stages up to detailed routing, at commit
+d74ec17; run signoff-2a's sign-off ran at commit 7039ee0, and run
+signoff-2's ECO and sign-off at commit 51b56c5. The bench, coverage
 and mutant figures are those of both sign-off runs, on the RTL of commit
 55e08cd.
 
