@@ -187,3 +187,23 @@ The checks of the placed database now take 244 s after placement, against
 519 s in run ci-2. Synthesis and the timing-driven global placement take 16
 of the 20 minutes, mostly on one core, so the 20-minute aim is missed by
 28 s in this run, on a machine shared with other work.
+
+Run ci-6
+========
+
+CI passed whole from a fresh clone of commit d58b070 at ``FLOW_THREADS=8``,
+alone on the machine, in 1,043 s (17 min 23 s), within the 20-minute aim::
+
+   PASS flow through global placement, stitching and legalisation (846 s, done at 846 s)
+       global.odb       579 s
+   PASS placed design against the floorplan and scan targets (28 s, done at 874 s)
+   PASS project checks fail on bad inputs (116 s, done at 962 s)
+   PASS four-state reset simulation and its bad inputs (174 s, done at 1020 s)
+   PASS placement faults: constraints, legality and supplies (150 s, done at 1020 s)
+   PASS signoff --early on the placed database (143 s, done at 1020 s)
+   PASS scan shift through every chain (197 s, done at 1043 s)
+   PASS signoff lock, design, bench, coverage and mutants (130 s, done at 1043 s)
+   10 passed, 0 failed in 1043 s
+
+Its time is the figure that stands for CI on a quiet machine; run ci-5's
+1,228 s is the figure beside other work.

@@ -101,7 +101,7 @@ The records are:
 * signoff-2, signoff-2a, b0-2 to b0-4: the ECO's router on the routed
   block, the sign-off runs before and after the ECO, and B0's repair on the
   better database (signoff-2.rst)
-* ci-4, ci-5: CI with the check self-test side by side, before and after
+* ci-4 to ci-6: CI with the check self-test side by side, before and after
   CI's placement got its stamp (ci-1.rst)
 
 The file runs/signoff.csv holds the figures of the last whole ``signoff``

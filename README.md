@@ -134,11 +134,12 @@ routing and the whole sign-off run, which take hours, to `make signoff`.
 
 CI aims at 20 minutes. It takes `FLOW_THREADS` as its share of the machine
 and runs its checks side by side wherever one does not need another's result,
-the scan shift on the cores that the other checks leave. Run ci-5 took 20
-minutes 28 seconds at `FLOW_THREADS=8` on a shared machine (runs/ci-1.rst),
-against 47 minutes at first. Synthesis and the timing-driven global
-placement take 16 of them, mostly on one core, before any check of the
-placed design can start, so the aim is missed by that run's 28 seconds.
+the scan shift on the cores that the other checks leave. Run ci-6 took 17
+minutes 23 seconds at `FLOW_THREADS=8` alone on the machine, and run ci-5 20
+minutes 28 seconds beside other work (runs/ci-1.rst), against 47 minutes at
+first. Synthesis and the timing-driven global placement take 14 of the 17
+minutes, mostly on one core, before any check of the placed design can
+start.
 
 | Target | Action |
 |---|---|
