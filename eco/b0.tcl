@@ -24,13 +24,26 @@ read_db $a0_database
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# The layer RC serves only the resizer's own buffering estimates. Timing
-# of every net that the ECO does not touch comes from the SPEF that the
-# sign-off command extracted from A0.
+source $flow_dir/clock_utils.tcl
+source $flow_dir/eco_utils.tcl
+
+# Timing of every net that the ECO does not touch comes from the SPEF that
+# the sign-off command extracted from A0. Placement estimates go in first,
+# with the layer RC, so that the resizer estimates the nets that it changes;
+# without them it timed its new nets with no wire at all (EST-0027, runs
+# b0-2 to b0-4).
+# The fillers go first: taken out after the estimates, with an incremental
+# global route open under the repair, they stopped it (EST-0104, run b0-5's
+# first try).
 source $platform_dir/setRC.tcl
+remove_fillers
+set ::clock_tree_built 1
+read_sdc $tso_root/constraints/tso_b0_func.sdc
+estimate_parasitics -placement
 foreach corner {ss ff} {
   read_spef -corner $corner $spef_dir/[string toupper $corner].spef
 }
+set ::eco_estimating 1
 
 # Shift paths are repaired in the same pass as functional ones, as in the
 # flow: scan_en is left free and only its setup is cut. The port budgets
@@ -100,11 +113,9 @@ puts "dont_touch: [llength $frozen_insts] cells, [llength $clock_nets] clock net
 # Repair
 # ----------------------------------------------------------------------------
 
-remove_fillers
-
-set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_bottom_layer-$route_top_layer
-set_global_routing_layer_adjustment $route_bottom_layer-$route_top_layer $route_adjustment
-global_route -start_incremental
+# Edits made on the database (the pass below for leftover hold endpoints)
+# get estimates on their own nets only (tso_estimate_changed).
+eco_snapshot
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 repair_design -slew_margin $slew_margin -cap_margin 10
@@ -118,11 +129,16 @@ set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # Repair leaves endpoints whose own setup has no room for a buffer
 # (RSZ-0064, u_host_rx.port_count[4] at -7.5 ps in run b0-2). Each gets a
 # delay cell before the pin on its path with the most setup slack, as in
-# A0's ECO (flow/eco_utils.tcl). The session keeps A0's SPEF, so the
-# edits are timed without new estimates.
-source $flow_dir/clock_utils.tcl
-source $flow_dir/eco_utils.tcl
+# A0's ECO (flow/eco_utils.tcl).
 set ::tso_parasitics extracted
+tso_repair_hold_leftovers $hold_eco_margin 0 {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+
+# The delay cells can drive long wires over the limit, so transition is
+# repaired once more after them, and hold again after that.
+repair_design -slew_margin $slew_margin -cap_margin 10
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $hold_eco_margin -max_buffer_percent 5
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 tso_repair_hold_leftovers $hold_eco_margin 0 {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 
 puts "After repair, before legalisation:"
@@ -207,17 +223,19 @@ if {$largest > $max_move} {
     [lrange [lsort -real -decreasing -index 1 $moved] 0 4]]
 }
 
-puts "After legalisation:"
+tso_estimate_changed
+puts "After legalisation, changed nets estimated at their places:"
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 
 # ----------------------------------------------------------------------------
-# Incremental routing
+# Changed nets
 # ----------------------------------------------------------------------------
 
-# Every net on a new, resized or moved cell loses its wires and is routed
-# again. Its pins have new places or shapes.
+# Every net on a new, resized or moved cell loses its wires here; its pins
+# have new places or shapes. The routing session (b0_wires.tcl) then routes
+# every net afresh.
 set touched [dict create]
 foreach inst [concat $added $resized [lmap item $moved { $block findInst [lindex $item 0] }]] {
   foreach iterm [$inst getITerms] {
@@ -231,12 +249,10 @@ dict for {name net} $touched {
 }
 puts "ECO nets rerouted: [dict size $touched]"
 
-global_route -end_incremental -allow_congestion -congestion_report_file $b0_dir/logs/grt_congestion.rpt
 global_connect
 
 # Fillers and decaps go in after detailed routing (b0_wires.tcl), as in
-# A0's ECO: with them, the router's session on the routed block outgrew the
-# machine's memory.
+# A0's ECO.
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

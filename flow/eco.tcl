@@ -16,7 +16,7 @@ source $platform_dir/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # ----------------------------------------------------------------------------
-# Extraction
+# Parasitics
 # ----------------------------------------------------------------------------
 
 # The port budgets count from the register at the mean clock arrival, which
@@ -24,9 +24,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # signoff-1), they picked it with unloaded clock wires, and the session
 # then read the worst hold at FF as +2.65 ps where sign-off, one corner at a
 # time, read -11.1 ps on the input host_tuser_payload_len[15]. They are read
-# after the extraction here, and the parasitics once more after them, since
-# a load set after the SPEF is timed wrongly until it is read again.
-extract_routed $build_dir/eco_before.spef
+# after the parasitics here, and the parasitics once more after them, since
+# a load set after the SPEF is timed wrongly until it is read again. The
+# SPEF comes from the extraction's own session (eco_extract.tcl).
+remove_fillers
+read_mode $sdc_func
+foreach corner $::tso_corners { read_spef -corner $corner $build_dir/eco_before.spef }
 read_mode $sdc_func
 foreach corner $::tso_corners { read_spef -corner $corner $build_dir/eco_before.spef }
 report_eco "before, func"
@@ -36,22 +39,42 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 # Nets before the edits
 # ----------------------------------------------------------------------------
 
-# A net is rerouted when an instance on it is new, moved or resized, or its
-# pins changed.
+# A net is rerouted when an instance on it is new, moved or given another
+# footprint, or its pins changed. The threshold-voltage flavours of a cell
+# (_L, _R, _SL) share one layout: a swap among them keeps the wires.
+proc footprint {master} {
+  global footprints
+  set name [$master getName]
+  if {[info exists footprints($name)]} { return $footprints($name) }
+  set key $name
+  if {[regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $name -> base]} {
+    set shape [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend shape [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    if {![info exists footprints(shape:$base)]} { set footprints(shape:$base) $shape }
+    if {$footprints(shape:$base) eq $shape} { set key $base }
+  }
+  set footprints($name) $key
+  return $key
+}
+
 proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [footprint [$inst getMaster]] {*}[$inst getLocation] [$inst getOrient]]
   }
   foreach bterm [$net getBTerms] { lappend pins [list [$bterm getName]] }
   return [lsort $pins]
 }
 
-set original [dict create]
-foreach inst [$block getInsts] {
-  dict set original [$inst getName] [[$inst getMaster] getName]
-}
+eco_snapshot
+set original $::eco_original
 set signatures [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -62,9 +85,6 @@ foreach net [$block getNets] {
 # Repair
 # ----------------------------------------------------------------------------
 
-remove_fillers
-global_route -start_incremental
-
 # cfg_clk's delay chain, balanced at global routing, is trimmed once more
 # with the extracted wires.
 set ::tso_parasitics extracted
@@ -72,54 +92,83 @@ tso_buffer_cfg_port $cfg_port_buffer
 tso_balance_cfg_clk $cfg_balance_aim $cfg_delay_buffer 0
 tso_repair_clock_slew $clock_slew_limit $clock_slew_span
 
-# The clock edits above move arrivals, and with them the register that the
-# port budgets count from, so the constraints are read again.
-read_mode $sdc_func
+# The resizer's placement estimates go in only now (eco_read_parasitics):
+# made before the clock edits above, which take a buffer out of cfg_clk's
+# chain, they left the estimator inconsistent, and repair stopped
+# (EST-0104). The clock edits also move arrivals, and with them the
+# register that the port budgets count from, so the constraints are read
+# again.
+eco_read_parasitics $build_dir/eco_before.spef
+eco_read_mode $sdc_func
 
 # Slew first, then setup, then hold in each mode. The margins cover the
-# estimates of the new wires.
-set eco_setup_margin 5
-set eco_hold_margin  3
+# placement estimates of the changed nets. The hold cells can drive long
+# wires (hold33662, an HB4xp67, 192 ps at SS in run signoff-2), so slew,
+# setup and hold are repaired once more after them.
+set eco_setup_margin 8
+set eco_hold_margin  4
 set hold_leftover_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
-repair_design -slew_margin $post_tree_slew_margin -cap_margin 10
-repair_timing -setup -setup_margin $eco_setup_margin
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
-tso_repair_shift_hold $eco_hold_margin $shift_hold_cell
-tso_repair_hold_leftovers $eco_hold_margin $eco_setup_margin $hold_leftover_cells
-set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+proc eco_repair {shift} {
+  global post_tree_slew_margin eco_setup_margin eco_hold_margin shift_hold_cell hold_leftover_cells
+  repair_design -slew_margin $post_tree_slew_margin -cap_margin 10
+  repair_timing -setup -setup_margin $eco_setup_margin
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
+  if {$shift} { tso_repair_shift_hold $eco_hold_margin $shift_hold_cell }
+  tso_repair_hold_leftovers $eco_hold_margin $eco_setup_margin $hold_leftover_cells
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+}
+
+# Cells that the repair left alone, or swapped to another threshold
+# voltage only, keep their places and their wires; the new and resized ones
+# are legalised among them, and their nets estimated at their new places.
+proc eco_legalise {title} {
+  global block original
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $original [$inst getName]]} {
+      if {[footprint [[ord::get_db] findMaster [dict get $original [$inst getName]]]] eq [footprint [$inst getMaster]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  tso_estimate_changed
+  report_eco $title
+}
+
+eco_repair 1
+eco_repair 0
+report_eco "after repair, func, changed nets estimated"
+report_checks -path_delay max -group_path_count 5 -digits 1 -format end
 
 # ----------------------------------------------------------------------------
 # Legalisation and incremental routing
 # ----------------------------------------------------------------------------
 
-# Cells that the repair left alone keep their places and their wires.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $original [$inst getName]]} {
-    if {[dict get $original [$inst getName]] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+# Legalisation moves the new cells off the pins where repair put them, so
+# repair runs once more on the legal places.
+eco_legalise "after legalisation, func"
+eco_repair 0
+eco_legalise "after the second legalisation, func"
+report_checks -path_delay max -group_path_count 5 -digits 1 -format end
+eco_read_mode $sdc_shift
+report_eco "after legalisation, shift"
+eco_read_mode $sdc_func
 
-set rerouted 0
+set rerouted {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  lappend rerouted $net
 }
-puts "ECO: $rerouted routed nets changed"
-global_route -end_incremental -allow_congestion
+puts "ECO: [llength $rerouted] nets changed"
 
-# The router runs in a session of its own (eco_route.tcl). Beside the
-# extraction, both corners' parasitics and the incremental global route,
-# its session outgrew the machine's 47 GB.
+# The router runs in a session of its own (eco_route.tcl), which routes
+# every net again (the count above is the ECO's own change).
 write_db $build_dir/eco_placed.odb

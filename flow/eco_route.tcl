@@ -13,8 +13,14 @@ set block [ord::get_db_block]
 # broken (checkConnectivity), found 17,082 pins outside the guides that the
 # routed database carries, and stopped with a segmentation fault; in the
 # repair's own session it counted 3.3 million violations at 80% of that
-# pass. Every net is therefore routed again from a new global route, as in
-# the flow's own routing stage, and the placement of the ECO stays as it is.
+# pass. Those wires had been reordered in place by the extraction in the
+# same session (junctions and pin references), which now runs in a session
+# of its own (eco_extract.tcl); on unordered wires the router read no net as
+# broken, but met 12,725 violations in its first pass over the 938 changed
+# nets (run eco-3), and routing only the changed nets among fixed copies of
+# the others (flow/eco_route_held.py) has not converged either. Every net
+# is therefore routed again from a new global route, as in the flow's own
+# routing stage, and the placement of the ECO stays as it is.
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_bottom_layer-$route_top_layer
 set destroyed 0
 foreach net [$block getNets] {

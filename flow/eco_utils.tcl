@@ -19,6 +19,110 @@ proc extract_routed {spef} {
   foreach corner $::tso_corners { read_spef -corner $corner $spef }
 }
 
+# ----------------------------------------------------------------------------
+# Parasitics of an ECO session
+# ----------------------------------------------------------------------------
+
+# The extraction orders the wires of the database in place (junctions and
+# pin references), and the detailed router does not take such wires up: it
+# runs in a session of its own (eco_extract.tcl), and the ECO reads its SPEF.
+# Placement estimates are made first, so that the resizer estimates the
+# nets that it changes; the SPEF then stands for every other net. Without
+# them (run signoff-2) the resizer timed its new nets by wire load models,
+# with no wire at all (EST-0027), and its slack did not survive routing.
+proc eco_read_parasitics {spef} {
+  set ::eco_spef $spef
+  estimate_parasitics -placement
+  foreach corner $::tso_corners { read_spef -corner $corner $spef }
+  set ::eco_estimating 1
+}
+
+# The constraints are read again after clock edits (read_mode), and a load
+# that they set after the SPEF is timed wrongly until it is read again; the
+# nets changed since the ECO began then get their estimates back.
+proc eco_read_mode {sdc} {
+  read_mode $sdc
+  foreach corner $::tso_corners { read_spef -corner $corner $::eco_spef }
+  tso_estimate_changed
+}
+
+# Instances as the ECO found them: name to master
+proc eco_snapshot {} {
+  set ::eco_original [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::eco_original [$inst getName] [[$inst getMaster] getName]
+  }
+}
+
+# Nets on instances that are new or have another master since eco_snapshot
+proc eco_changed_nets {} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::eco_original $name] && [dict get $::eco_original $name] eq [[$inst getMaster] getName]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set nets [$net getName] 1
+    }
+  }
+  return [dict keys $nets]
+}
+
+# The flow's version (clock_utils.tcl) estimates every net again from
+# placement. In an ECO session only the changed nets are estimated, so
+# that the rest keep their extracted wires.
+proc tso_estimate_changed {} {
+  if {![info exists ::eco_original]} {
+    estimate_parasitics -placement
+    return 1
+  }
+  # Before the estimates are made, edits are timed without wires, as
+  # the session's extraction cannot follow them.
+  if {![info exists ::eco_estimating]} { return 0 }
+  foreach name [eco_changed_nets] {
+    set net [get_nets -quiet $name]
+    if {$net ne ""} { est::estimate_parasitic_net $net }
+  }
+  return 1
+}
+
+# The flow's version (clock_utils.tcl) looks the scan input up in the
+# database by its timing name, whose brackets are escaped there and not in
+# the database; here the timer's pin gives the database pin.
+proc tso_repair_shift_hold {margin delay_cell} {
+  global sdc_shift sdc_func
+  eco_read_mode $sdc_shift
+  set inserted 0
+  set others 0
+  for {set round 0} {$round < 4} {incr round} {
+    set pins {}
+    set others 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max $margin] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin lib_pin_name] eq "SI"} {
+        lappend pins [get_full_name $pin]
+      } else {
+        incr others
+      }
+    }
+    if {![llength $pins]} break
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach name $pins {
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      lassign [$iterm getAvgXY] ok x y
+      tso_insert_buffer $delay_cell [list $iterm] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] shift_hold
+      incr inserted
+    }
+    global_connect
+    tso_estimate_changed
+  }
+  puts "shift hold: $inserted delay cells on scan inputs, $others other endpoints within $margin ps left to the functional repair"
+  eco_read_mode $sdc_func
+  return $inserted
+}
+
 proc report_eco {title} {
   puts "ECO $title:"
   tso_report_clock_latency

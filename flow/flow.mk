@@ -107,12 +107,17 @@ $(TSO_BUILD)/route.odb: $(TSO_BUILD)/grt.odb $(TSO_ROOT)/flow/drt.tcl
 	$(OPENROAD) -log $(TSO_BUILD)/logs/drt.log flow/drt.tcl
 	$(record_stamp)
 
-# Timing ECO with the extracted wires of the routed database, then its
-# routing and a timing report, each in a session of its own. The router
-# needs about 40 GB on 12 threads (flow/eco_route.tcl waits for it).
+# Timing ECO with the extracted wires of the routed database: extraction,
+# repair, routing and a timing report, each in a session of its own (the
+# extraction reorders the database's wires). The router needs about 40 GB
+# on 12 threads (flow/eco_route.tcl waits for it).
 ECO_ROUTE_THREADS ?= $(FLOW_THREADS)
 
-$(TSO_BUILD)/eco_placed.odb: $(TSO_BUILD)/route.odb $(TSO_ROOT)/flow/eco.tcl $(TSO_ROOT)/flow/eco_utils.tcl $(TSO_ROOT)/flow/clock_utils.tcl
+$(TSO_BUILD)/eco_before.spef: $(TSO_BUILD)/route.odb $(TSO_ROOT)/flow/eco_extract.tcl $(TSO_ROOT)/flow/eco_utils.tcl
+	export ECO_INPUT=route.odb ECO_SPEF=eco_before.spef; $(OPENROAD) -log $(TSO_BUILD)/logs/eco_extract.log flow/eco_extract.tcl
+	$(record_stamp)
+
+$(TSO_BUILD)/eco_placed.odb: $(TSO_BUILD)/route.odb $(TSO_BUILD)/eco_before.spef $(TSO_ROOT)/flow/eco.tcl $(TSO_ROOT)/flow/eco_utils.tcl $(TSO_ROOT)/flow/clock_utils.tcl
 	$(OPENROAD) -log $(TSO_BUILD)/logs/eco.log flow/eco.tcl
 	$(record_stamp)
 
