@@ -90,7 +90,13 @@ foreach net [$block getNets] {
 set ::tso_parasitics extracted
 tso_buffer_cfg_port $cfg_port_buffer
 tso_balance_cfg_clk $cfg_balance_aim $cfg_delay_buffer 0
-tso_repair_clock_slew $clock_slew_limit $clock_slew_span
+
+# The clock-slew split of the tree stage (tso_repair_clock_slew) is not
+# run again here. Run on the extracted wires at its 75 ps aim, it split
+# eight leaf nets behind u_hdr_store.read_clk and left their new buffers'
+# inputs over 150 ps (clkslew_buf_19/A at 157.7 ps at FF in run signoff-2,
+# 192.3 ps at SS in run eco-3's estimate), where the unsplit nets had met
+# the limit.
 
 # The resizer's placement estimates go in only now (eco_read_parasitics):
 # made before the clock edits above, which take a buffer out of cfg_clk's

@@ -44,6 +44,11 @@ signoff-2  GDS, sign-off     -15.4 ps  -0.105 ns  -7.9     7        0      11,98
 b0-2       ECO, not routed   +0.2 ps   0.00 ns    -7.5     not read none   12,078 um2
 b0-3       ECO, not routed   +0.2 ps   0.00 ns    -6.3     not read none   not read
 b0-4       ECO, not routed   +0.2 ps   0.00 ns    +2.0     not read none   12,078 um2
+eco-3      ECO, routing      +8.1 ps   0.00 ns    +4.0     not read 83     not read
+           stopped
+eco-4      ECO, not routed   ECO4_SETUP 0.00 ns   ECO4_HOLD not read none   not read
+b0-5       ECO, routing      +0.35 ps  0.00 ns    +2.0     not read 7,175  not read
+           stopped
 ========== ================= ========= ========== ======== ======== ====== ===========
 
 Run place-1b is the alternative macro arrangement of record place-1. Runs
@@ -76,7 +81,12 @@ runs', setup at SS and hold at FF, and their overflow that of the global
 route under each (the flow's stage for signoff-2a, the ECO's for
 signoff-2). Runs b0-2 to b0-4 are B0's repair on run signoff-2a's database, with the
 repair session's estimate as for run b0-1, and their cell area is that of
-the hold-area check (taps, fillers and decaps left out).
+the hold-area check (taps, fillers and decaps left out). Runs eco-3, eco-4
+and b0-5 are the ECO's and B0's repair with placement estimates on the nets
+that they change and the extraction on the rest; their slacks are the
+repair sessions' estimates, both modes, and their DRC figures the
+detailed router's count when it was stopped (run eco-3's in its best
+routing try, a; run b0-5's after its first pass).
 
 The records are:
 
@@ -103,6 +113,8 @@ The records are:
   better database (signoff-2.rst)
 * ci-4 to ci-6: CI with the check self-test side by side, before and after
   CI's placement got its stamp (ci-1.rst)
+* eco-3, eco-4, b0-5: the ECO's and B0's repair with estimates on their
+  changed nets, and five tries at routing the changed nets alone (eco-3.rst)
 
 The file runs/signoff.csv holds the figures of the last whole ``signoff``
 run, written by the command's ``--record`` in ``make signoff``. It now

@@ -33,19 +33,24 @@ of commit 55e08cd):
   fail (one register clock pin at 72.7 ps against 60 ps at TT), and slack
   (setup -15.4 ps, hold -7.9 ps) and electrical (59 pins) are open.
 
-The ECO's repair met setup (+5.5 ps) in its own session, but the detailed
-router does not take up the routed block (it stopped with a segmentation
-fault after reading 2,977 unchanged nets as broken), so the ECO now routes
-every net again, and its edits are then signed on a routing that they were
-not made for (runs/signoff-2.rst). The ECO's scripts changed after that run
-(its report's order of reading, and the pass for the hold endpoints that
-repair leaves, which met B0's hold in run b0-4), so a `make signoff` at the
-present commit redoes the ECO, and that has not been run. Setup has now
-missed in three different attempts (runs route-2, signoff-2a and
-signoff-2) and stays in
-`signoff/pending` with its best figure, -12.8 ps from run signoff-2a. The
-hand-off views of A0 are built from that run's database, the best at hand
-(`make views-a0 A0_DB=build/tso_route/final.odb
+The ECO's repair met setup (+5.5 ps) in its own session and missed it at
+sign-off, for two causes found since (runs/eco-3.rst): its session timed
+the nets that repair made with no wire at all (no estimate had been made
+under the SPEF), and its extraction reordered the database's wires in place,
+which the detailed router then read as 2,977 broken nets. At the present
+commit the ECO extracts in a session of its own, estimates the nets that it
+changes from placement while the SPEF stands for the rest (which reads the
+routed database exactly as sign-off does), repairs once more after
+legalisation, and still routes every net afresh. On run signoff-1's routed
+database its repair reached setup +8.1 ps and hold +4.0 ps in both modes in
+its own estimate (run eco-3), but five tries at routing only the 938
+changed nets among the unchanged wires did not converge (best: 83
+violations left, try a), so a `make signoff` at the present commit would
+again sign the repair on a new routing, and it has not been run. Setup has
+missed in three different attempts (runs route-2, signoff-2a and signoff-2)
+and stays in `signoff/pending` with its best figure, -12.8 ps from run
+signoff-2a. The hand-off views of A0 are built from that run's database,
+the best at hand (`make views-a0 A0_DB=build/tso_route/final.odb
 A0_SPEF_DIR=build/signoff/tso_route/parasitics`), and `make check-views`
 passes all 11 of them; `make views` alone builds them from the ECO's
 database. The top level's view of the block is given in *sublette-tso
@@ -53,14 +58,14 @@ integration notes*.
 
 B0 is a scripted ECO on A0's routed database (`make b0`), with 10 ps of
 hold uncertainty and 110 ps of transition on every net. Its repair ran on
-run signoff-2a's database in runs b0-2 to b0-4. In run b0-4 (commit
-b74918a) it added 1,595 cells, resized 235 and moved 82, 2.25% of A0's 81,464
-logic cells against 4%, largest move 1.620 um, with hold buffers at 2.39%
-of cell area, and met setup (+0.2 ps) and hold (+2.0 ps at 10 ps of
-uncertainty) in the repair's own estimate, once a delay cell went in front
-of the five `u_host_rx.port_count` pins that repair left. B0 has not been
-routed: its router now routes every net afresh, as A0's ECO does, and that has not been run for B0, so B0 has
-no final database, sign-off run or views.
+run signoff-2a's database in runs b0-2 to b0-5. In run b0-5, the first with
+estimates on the nets that it changes, it added 1,636 cells, resized 223
+and moved 84, 2.39% of A0's 81,464 logic cells against 4%, largest move
+1.728 um, and met setup (+0.35 ps) and hold (+2.0 ps at 10 ps of
+uncertainty) in the repair's own estimate. B0 has not been routed (its
+router routes every net afresh, as A0's ECO does, and that has not been run
+for B0; routing only its 3,133 changed nets was tried and stopped), so B0
+has no final database, sign-off run or views.
 
 The table lists the targets against what has been measured, each figure
 with its run. Both runs share the stages up to detailed routing, at commit
@@ -79,12 +84,12 @@ and mutant figures are those of both sign-off runs, on the RTL of commit
 | SLVT share of cells | at most 28% | 5.77% of 81,464 cells (signoff-2a), 5.97% of 81,874 (signoff-2) | signoff-2a, signoff-2 | met | 6.20% of 83,059 before routing (b0-4) |
 | Scan chains | 8 chains, balanced within 10% | 7 of 1,956 to 1,957 flops on core_clk, 1 of 243 on cfg_clk; 2,236 bits shifted clean through all eight on the final netlist | signoff-2a | met | not run on b0-4 |
 | cfg_clk against core_clk | mean arrivals within 30 ps | 25.5 ps at SS, -13.1 ps at FF, extracted, after the ECO trimmed the delay chain (signoff-2); 48.1 ps at SS before it (signoff-2a) | signoff-2, signoff-2a | met on signoff-2 | not run |
-| Setup, both modes, SS | no negative slack | -12.8 ps, 20 endpoints, TNS -0.103 ns (signoff-2a); -15.4 ps, 18 endpoints (signoff-2) | signoff-2a, signoff-2 | open, three attempts | +0.2 ps, repair estimate before routing (b0-4) |
-| Hold, both modes, FF | no negative slack | -11.1 ps, 12 endpoints (signoff-2a); -7.9 ps, 7 endpoints (signoff-2) | signoff-2a, signoff-2 | open | +2.0 ps at 10 ps uncertainty, repair estimate before routing (b0-4) |
+| Setup, both modes, SS | no negative slack | -12.8 ps, 20 endpoints, TNS -0.103 ns (signoff-2a); -15.4 ps, 18 endpoints (signoff-2) | signoff-2a, signoff-2 | open, three attempts | +0.35 ps, repair estimate before routing (b0-5) |
+| Hold, both modes, FF | no negative slack | -11.1 ps, 12 endpoints (signoff-2a); -7.9 ps, 7 endpoints (signoff-2) | signoff-2a, signoff-2 | open | +2.0 ps at 10 ps uncertainty, repair estimate before routing (b0-5) |
 | Maximum transition | 150 ps (A0), 110 ps (B0) | 39 pins over 150 ps at SS, worst 187.9 ps (signoff-2a); 59, worst 192.3 ps (signoff-2) | signoff-2a, signoff-2 | open | not run |
 | Clock transition at sign-off | the command's clock limits | passed (signoff-2a); 72.7 ps against 60 ps at TT on one pin (signoff-2) | signoff-2a, signoff-2 | met on signoff-2a | not run |
 | Hold buffers at B0 | under 8% of cell area | A0 2.35% (signoff-2a) | signoff-2a | A0 figure | 2.39% before routing (b0-4) |
-| Cells changed by B0 | at most 4% of A0's logic cells, moves up to 2 um | | | | 1,595 added, 235 resized, 82 moved: 2.25% of 81,464, largest move 1.620 um, before routing (b0-4) |
+| Cells changed by B0 | at most 4% of A0's logic cells, moves up to 2 um | | | | 1,636 added, 223 resized, 84 moved: 2.39% of 81,464, largest move 1.728 um, before routing (b0-5) |
 | Global-route overflow | none | 24 at the global-route stage (signoff-1), 7 in the ECO's new global route (signoff-2); detailed routing clean in both | signoff-1, signoff-2 | met | not run |
 | Routing and DRC | clean | 0 router violations, no judged DRC marker | signoff-2a, signoff-2 | met | not run |
 | LVS | clean | passed | signoff-2a, signoff-2 | met | not run |
