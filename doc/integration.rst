@@ -364,20 +364,21 @@ database exists, the B0 part of ``make views`` and of ``make check-views``
 fails. The figures of both revisions are listed below.
 
 ============================= ============================ =====================================
-Figure                        A0 (run signoff-2a)          B0 (run b0-4, before routing)
+Figure                        A0 (run signoff-2a)          B0 (run b0-5, before routing)
 ============================= ============================ =====================================
-Setup slack, SS               -12.8 ps, 20 endpoints       +0.2 ps, repair estimate
+Setup slack, SS               -12.8 ps, 20 endpoints       +0.35 ps, repair estimate
 Hold slack, FF                -11.1 ps, 12 endpoints       +2.0 ps at 10 ps, repair estimate
 Pins over 150 ps, SS          39, worst 187.9 ps           not measured
-Hold buffers, share of area   2.35%                        2.39%
-Instances added or resized    none, the reference          1,595 added, 235 resized, 82 moved
-                                                           (2.25% of 81,464), largest 1.620 um
+Hold buffers, share of area   2.35%                        not measured (2.39% in run b0-4)
+Instances added or resized    none, the reference          1,636 added, 223 resized, 84 moved
+                                                           (2.39% of 81,464), largest 1.728 um
 IR drop, VDD and VSS          1.48% and 0.73%              not measured
 ============================= ============================ =====================================
 
 B0 has not been routed, so its figures are the repair session's estimate on
 its placement, with A0's extracted parasitics on the nets that it left
-alone, and B0 has no views yet.
+alone and placement estimates on the nets that it changed, and B0 has no
+views yet.
 
 9. Open items
 =============
@@ -409,9 +410,9 @@ The following are not made or not measured yet:
 
 * B0 is not routed, so its database, GDS, sign-off run and views do not
   exist, and the B0 part of ``make views`` and ``make check-views`` fails.
-* The timing ECO does not converge: the detailed router does not take up
-  the routed block, so the ECO routes every net again, and its repairs are
-  then signed on a new routing.
+* The timing ECO does not converge: routing only the nets that it changes
+  among the others' wires did not converge (run eco-3), so the ECO routes
+  every net again, and its repairs are then signed on a new routing.
 * No Liberty model exists for the shift mode, and none has been compared
   with flat timing of the netlist and SPEF at the top.
 * B0's SPEF folder is taken to be ``build/signoff/tso_b0/parasitics/``, the

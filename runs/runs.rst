@@ -46,7 +46,7 @@ b0-3       ECO, not routed   +0.2 ps   0.00 ns    -6.3     not read none   not r
 b0-4       ECO, not routed   +0.2 ps   0.00 ns    +2.0     not read none   12,078 um2
 eco-3      ECO, routing      +8.1 ps   0.00 ns    +4.0     not read 83     not read
            stopped
-eco-4      ECO, not routed   ECO4_SETUP 0.00 ns   ECO4_HOLD not read none   not read
+eco-4      ECO, not routed   +8.1 ps   0.00 ns    +4.0     not read none   not read
 b0-5       ECO, routing      +0.35 ps  0.00 ns    +2.0     not read 7,175  not read
            stopped
 ========== ================= ========= ========== ======== ======== ====== ===========
