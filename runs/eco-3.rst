@@ -30,7 +30,8 @@ afresh); its repair is the same.
 Run signoff-3, ``make signoff`` at commit d0d8170 in run signoff-1's build
 folder (the ECO with its full new routing, then the whole sign-off), was
 started after these runs and was still in the ECO's routing when this
-record was written; none of its figures is given here.
+record was written. Only its repair session had ended; its figures are at
+the end of this record, and none of its routing or sign-off.
 
 Why the ECO did not converge
 ============================
@@ -176,3 +177,26 @@ signoff-2a's final database and its sign-off SPEF, at 6 threads::
 Its routing (try a above, on 6 threads beside run eco-3's) met 7,175
 violations in its first pass and was stopped when the two routers filled
 the machine. B0's hold-buffer share was not measured in this run.
+
+Run signoff-3's repair
+======================
+
+The ECO of commit d0d8170, without the clock-slew split, on the same
+routed database at 10 threads (``build/tso/logs/eco.log`` of run
+signoff-3)::
+
+   before:                setup -12.81 ps, hold -10.02 ps
+   cfg_clk:               one delay buffer out, as in run eco-3
+   repair_design:         332 slew misses, 368 buffers, 35 resized
+   repair_timing -setup:  40 endpoints, 15 buffers, 17 resized (16 swaps)
+   repair_timing -hold:   27 endpoints, 9 buffers, RSZ-0064
+   hold leftovers:        a BUFx2 before u_host_rx.port_count[3], [4] and [5]
+   second round:          6 slew misses, no setup or hold miss
+   after both legalisations: setup +8.06 ps, hold +4.02 ps in both modes;
+                          max displacement 34.5 um, then none
+   changed nets:          859
+   pins over 150 ps:      4, all on nets that repair does not touch: the
+                          clock pins clkslew_buf_1/A (180.3 ps), _3/A and
+                          _4/A, and wire33047/A (157.7 ps), whose net comes
+                          49 um from the BUFx4f repeater wire33048
+
