@@ -153,7 +153,12 @@ a conflict between a held wire and the pins of a new cell is one between
 two fixed shapes, which the router neither reports nor mends: the nets that
 run over new cells would have to be released as well. None of the tries
 converged, and the ECO's routing stage still routes every net afresh
-(``flow/eco_route.tcl``). The script of tries c and d stays in
+(``flow/eco_route.tcl``). The script's own checks were seen to stop it on
+bad inputs in these tries: 1,636 nets to route without guides (B0's
+database before the script made any), and 3,133 nets left without a wire
+when the router had stopped on the stale guides of the held nets
+(DRT-0218, since cleared for held nets); a Tcl error inside the router's
+call did not stop the first version, which now checks every call's status. The script of tries c and d stays in
 ``flow/eco_route_held.py``, outside make's path.
 
 Run b0-5: B0's repair with estimates
