@@ -411,7 +411,8 @@ The following are not made or not measured yet:
 * B0 is not routed, so its database, GDS, sign-off run and views do not
   exist, and the B0 part of ``make views`` and ``make check-views`` fails.
 * The timing ECO does not converge: routing only the nets that it changes
-  among the others' wires did not converge (run eco-3), so the ECO routes
+  among the others' wires did not converge (run eco-3, 32 violations left
+  at best), so the ECO routes
   every net again, and its repairs are then signed on a new routing.
 * No Liberty model exists for the shift mode, and none has been compared
   with flat timing of the netlist and SPEF at the top.

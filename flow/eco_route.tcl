@@ -18,7 +18,8 @@ set block [ord::get_db_block]
 # of its own (eco_extract.tcl); on unordered wires the router read no net as
 # broken, but met 12,725 violations in its first pass over the 938 changed
 # nets (run eco-3), and routing only the changed nets among fixed copies of
-# the others (flow/eco_route_held.py) has not converged either. Every net
+# the others (flow/eco_route_held.py) has not converged either (32
+# violations left at best). Every net
 # is therefore routed again from a new global route, as in the flow's own
 # routing stage, and the placement of the ECO stays as it is.
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_bottom_layer-$route_top_layer

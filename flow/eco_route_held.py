@@ -3,7 +3,7 @@
 # Routing of only the nets that an ECO changed, on the routed block: an
 # experiment, not in make's path
 #
-#   openroad -python -exit flow/eco_route_held.py IN.odb OUT.odb
+#   openroad -python -exit flow/eco_route_held.py IN.odb OUT.odb BEFORE.odb
 #
 # TSO_BUILD and TSO_THREADS as for every stage (flow/setup.tcl).
 # ----------------------------------------------------------------------------
@@ -19,13 +19,13 @@
 # is compared with its copy from before: a kept wire that changed stops the
 # stage.
 #
-# It has not converged (run eco-3, runs/eco-3.rst): guided by the global
-# router, which does not count the held wires, the detailed router stalled
-# at 83 violations and then outgrew the machine; guided by the box of each
-# net's pins, as below, it met about 10,000 violations in its first pass.
-# A conflict between a held wire and a new cell's pins is between two fixed
-# shapes, which the router neither reports nor mends: the nets over new
-# cells would have to be released as well. It stays here for that next try.
+# It has not converged (run eco-3, runs/eco-3.rst). Its last form, below,
+# releases the held nets that run over new, moved or resized cells (a held
+# wire over such a cell's pins is a conflict between two fixed shapes, which
+# the router neither reports nor mends) and takes its guides from the global
+# router; it left 32 violations after eleven passes (try f), where guides
+# from each net's pin box had left about 10,000 after the first. It stays
+# here, outside make's path, for the next try.
 
 import hashlib
 import os
@@ -36,9 +36,9 @@ import odb
 from openroad import Design, Tech
 
 flow_dir = os.path.dirname(os.path.abspath(__file__))
-if len(sys.argv) < 3:
-    sys.exit("usage: eco_route_held.py IN.odb OUT.odb")
-in_db, out_db = sys.argv[1], sys.argv[2]
+if len(sys.argv) < 4:
+    sys.exit("usage: eco_route_held.py IN.odb OUT.odb BEFORE.odb")
+in_db, out_db, before_db = sys.argv[1], sys.argv[2], sys.argv[3]
 
 tech = Tech()
 design = Design(tech)
@@ -132,56 +132,67 @@ def hold_as_special(net):
     return shapes
 
 
-# The guides of a changed net are the box of its pins, widened by two
-# global-routing cells, on every routing layer up to the top one. The
-# global router does not serve here: it skips special nets, and the wires of
-# the held nets, set as obstructions, took 1.5% of its capacity where they
-# fill about half of the tracks; guided by it, the detailed router met 2,578
-# violations in its first pass, stuck at 83 in its guide-bound passes, and
-# outgrew the machine in its first pass beyond them.
-grid = block.getGCellGrid()
-grid_x, grid_y = grid.getGridX(), grid.getGridY()
-die = block.getDieArea()
-top_layer = tcl("set route_top_layer")
-routing_layers = []
-for layer in block.getDb().getTech().getLayers():
-    if layer.getType() == "ROUTING":
-        routing_layers.append(layer)
-        if layer.getName() == top_layer:
-            break
+# A held wire over a new or changed cell meets that cell's pins as one
+# fixed shape against another, which the router neither reports nor mends.
+# Every net with a wire shape on the lowest two layers or the via between
+# them over such a cell (widened by BUCKET_MARGIN) is released and routed
+# again with the changed nets.
+BUCKET = 5000
+BUCKET_MARGIN = 200
+LOW_LAYERS = ("M1", "V1", "M2")
 
 
-def snap(values, low, high, margin):
-    """Grid lines around [low, high], MARGIN cells further out on each side."""
-    below = [v for v in values if v <= low]
-    above = [v for v in values if v >= high]
-    start = values.index(below[-1]) if below else 0
-    end = values.index(above[0]) if above else len(values) - 1
-    return values[max(0, start - margin)], values[min(len(values) - 1, end + margin)]
+def changed_cells():
+    """Cells that are new, moved or of another master than in BEFORE.odb."""
+    before = odb.dbDatabase.create()
+    odb.read_db(before, before_db)
+    places = {inst.getName(): (inst.getMaster().getName(), inst.getLocation())
+              for inst in before.getChip().getBlock().getInsts()}
+    cells = set()
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getType() != "CORE" and not master.getType().startswith("CORE"):
+            continue
+        old = places.get(inst.getName())
+        if old is None or old[0] != master.getName() or list(old[1]) != list(inst.getLocation()):
+            cells.add(inst.getName())
+    before.destroy(before)
+    return cells
 
 
-def grid_box(box, margin):
-    x1, x2 = snap(grid_x, box[0], box[2], margin)
-    y1, y2 = snap(grid_y, box[1], box[3], margin)
-    x2 = min(x2 if x2 > x1 else x1 + grid_x[1], die.xMax())
-    y2 = min(y2 if y2 > y1 else y1 + grid_y[1], die.yMax())
-    return odb.Rect(x1, y1, x2, y2)
+def changed_cell_boxes(cells):
+    buckets = {}
+    for name in cells:
+        box = block.findInst(name).getBBox()
+        x1, y1 = box.xMin() - BUCKET_MARGIN, box.yMin() - BUCKET_MARGIN
+        x2, y2 = box.xMax() + BUCKET_MARGIN, box.yMax() + BUCKET_MARGIN
+        for bx in range(x1 // BUCKET, x2 // BUCKET + 1):
+            for by in range(y1 // BUCKET, y2 // BUCKET + 1):
+                buckets.setdefault((bx, by), []).append((x1, y1, x2, y2))
+    return buckets
 
 
-def make_guides(net):
-    pins = [term.getBBox() for term in list(net.getITerms()) + list(net.getBTerms())]
-    pins = [(b.xMin(), b.yMin(), b.xMax(), b.yMax()) for b in pins]
-    span = (min(p[0] for p in pins), min(p[1] for p in pins), max(p[2] for p in pins), max(p[3] for p in pins))
-    net.clearGuides()
-    # The lowest layer carries the cells' pins and no signal wires: it is
-    # guided only in the cells around each pin, so that the router reaches
-    # the pins from above.
-    for pin in pins:
-        odb.dbGuide.create(net, routing_layers[0], routing_layers[1], grid_box(pin, 0), False)
-    box = grid_box(span, 2)
-    for index, layer in enumerate(routing_layers[1:], start=1):
-        upper = routing_layers[min(index + 1, len(routing_layers) - 1)]
-        odb.dbGuide.create(net, layer, upper, box, False)
+def over_changed_cell(net, buckets):
+    itr = odb.dbWirePathItr()
+    itr.begin(net.getWire())
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while itr.getNextPath(path):
+        while itr.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                via = shape.getTechVia()
+                if via is None or via.getBottomLayer().getName() not in ("M1",):
+                    continue
+            elif path_shape.layer.getName() not in LOW_LAYERS:
+                continue
+            box = shape.getBox()
+            for bx in range(box.xMin() // BUCKET, box.xMax() // BUCKET + 1):
+                for by in range(box.yMin() // BUCKET, box.yMax() // BUCKET + 1):
+                    for x1, y1, x2, y2 in buckets.get((bx, by), ()):
+                        if box.xMin() < x2 and box.xMax() > x1 and box.yMin() < y2 and box.yMax() > y1:
+                            return True
+    return False
 
 
 def route_changed(label):
@@ -199,12 +210,23 @@ def route_changed(label):
                 open_nets.append(net)
             continue
         held[net.getName()] = (net, wire_digest(wire))
+    cells = changed_cells()
+    buckets = changed_cell_boxes(cells)
+    cells = len(cells)
+    released = [name for name, (net, _) in held.items() if over_changed_cell(net, buckets)]
+    for name in released:
+        net, _ = held.pop(name)
+        odb.dbWire_destroy(net.getWire())
+        open_nets.append(net)
+    log(f"{label}: {len(released)} nets over the {cells} changed cells released")
     for net, _ in held.values():
         shapes += hold_as_special(net)
     log(f"{label}: {len(held)} nets held with {shapes} shapes, "
         f"{len(open_nets)} nets to route ({time.time() - start:.0f} s)")
-    for net in open_nets:
-        make_guides(net)
+    # Guides from the global router, which routes the open nets only.
+    tcl("set_global_routing_layer_adjustment $route_bottom_layer-$route_top_layer $route_adjustment")
+    tcl(f"global_route -congestion_iterations $route_congestion_iterations -allow_congestion "
+        f"-congestion_report_file {build_dir}/logs/eco_grt_{label}.rpt")
     unguided = [net.getName() for net in open_nets if len(net.getGuides()) == 0]
     if unguided:
         raise RuntimeError(f"{len(unguided)} nets to route have no guides, first {unguided[:5]}")

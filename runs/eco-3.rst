@@ -29,9 +29,10 @@ afresh); its repair is the same.
 
 Run signoff-3, ``make signoff`` at commit d0d8170 in run signoff-1's build
 folder (the ECO with its full new routing, then the whole sign-off), was
-started after these runs and was still in the ECO's routing when this
-record was written. Only its repair session had ended; its figures are at
-the end of this record, and none of its routing or sign-off.
+started after these runs and stopped in the ECO's full routing, to give the
+machine to routing try f; its repair stage and stamp stay in the build
+folder. Its repair figures are at the end of this record; it has no
+routing or sign-off figures.
 
 Why the ECO did not converge
 ============================
@@ -123,8 +124,9 @@ are those printed before.
 Run eco-3: routing the changed nets alone
 =========================================
 
-Five ways of routing only the 938 changed nets among the unchanged wires
-were tried on run eco-3's database (``flow/eco_route_held.py`` and copies of
+Six ways of routing only the changed nets among the unchanged wires were
+tried, a to e on run eco-3's database (938 changed nets) and f on run
+signoff-3's (``flow/eco_route_held.py`` and copies of
 it in a scratch folder). Pin access took 7 to 8 minutes, and the router's
 first pass 15 to 20 minutes over the whole block however few nets it had.
 
@@ -141,7 +143,19 @@ c   special, each net's pin box on every    9,681         about 2,900 at 80% of 
 d   special, pin box on M2 to M7, M1 at     10,062        stopped
     the pins only
 e   regular (the router's own), pin box     12,725        stopped
+f   special, but the 4,122 nets with a      9,842         1,752, 1,232, 118, 45, 40, 40, then
+    shape on M1, V1 or M2 within 0.2 um of                32 through passes 7 to 11; stopped
+    the 476 new, moved or resized cells                   there, at 30 GB
+    released and routed again; global
+    router's guides
 === ====================================== ============= =====================================
+
+Try f ran on run signoff-3's repaired database (859 changed nets, 4,981
+nets routed in all) on 14 threads, alone on the machine; its first pass
+took about 15 minutes and each later pass 1 to 8. It is the script at the
+present commit (``flow/eco_route_held.py IN OUT BEFORE``, where BEFORE is
+the database before the ECO). The 32 violations that stayed were not read:
+the router writes its report when it ends.
 
 In try e, on wires that the extraction had not reordered, the router read
 no net as broken and found no pin outside its guides, unlike the router in
@@ -152,14 +166,15 @@ guides run through tracks that the held wires fill. With held wires fixed,
 a conflict between a held wire and the pins of a new cell is one between
 two fixed shapes, which the router neither reports nor mends: the nets that
 run over new cells would have to be released as well. None of the tries
-converged, and the ECO's routing stage still routes every net afresh
+converged (try f came closest), and the ECO's routing stage still routes
+every net afresh
 (``flow/eco_route.tcl``). The script's own checks were seen to stop it on
 bad inputs in these tries: 1,636 nets to route without guides (B0's
 database before the script made any), and 3,133 nets left without a wire
 when the router had stopped on the stale guides of the held nets
 (DRT-0218, since cleared for held nets); a Tcl error inside the router's
-call did not stop the first version, which now checks every call's status. The script of tries c and d stays in
-``flow/eco_route_held.py``, outside make's path.
+call did not stop the first version, which now checks every call's status. The script stays in ``flow/eco_route_held.py``, as try f
+ran it, outside make's path.
 
 Run b0-5: B0's repair with estimates
 ====================================

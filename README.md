@@ -43,9 +43,9 @@ changes from placement while the SPEF stands for the rest (which reads the
 routed database exactly as sign-off does), repairs once more after
 legalisation, and still routes every net afresh. On run signoff-1's routed
 database its repair reached setup +8.1 ps and hold +4.0 ps in both modes in
-its own estimate (run eco-3), but five tries at routing only the 938
-changed nets among the unchanged wires did not converge (best: 83
-violations left, try a), so a `make signoff` at the present commit would
+its own estimate (run eco-3), but six tries at routing only the changed
+nets among the unchanged wires did not converge (best: 32 violations left
+after eleven passes, try f), so a `make signoff` at the present commit would
 again sign the repair on a new routing, and it has not been run. Setup has
 missed in three different attempts (runs route-2, signoff-2a and signoff-2)
 and stays in `signoff/pending` with its best figure, -12.8 ps from run
