@@ -141,6 +141,20 @@ repair_timing -hold -hold_margin $hold_eco_margin -max_buffer_percent 5
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 tso_repair_hold_leftovers $hold_eco_margin 0 {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 
+# Data pins over the aim that repair_design leaves on their extracted
+# wires, which it judges by its own shorter estimate (A0's ECO, run
+# signoff-3), get a repeater or a stronger driver (eco_repair_slew_left),
+# and the repair runs once more on them. Clock nets stay as A0 left them.
+set slew_aim [expr {110 - $slew_margin}]
+set slew_left [eco_repair_slew_left [eco_slew_violators $slew_aim 1e9] 25.0 BUFx4f_ASAP7_75t_R]
+puts "B0: $slew_left data nets given a repeater or a stronger driver"
+set_max_transition 110 [current_design]
+tso_estimate_changed
+repair_design -slew_margin $slew_margin -cap_margin 10
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $hold_eco_margin -max_buffer_percent 5
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
 puts "After repair, before legalisation:"
 report_worst_slack -max
 report_worst_slack -min

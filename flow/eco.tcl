@@ -98,6 +98,26 @@ tso_balance_cfg_clk $cfg_balance_aim $cfg_delay_buffer 0
 # 192.3 ps at SS in run eco-3's estimate), where the unsplit nets had met
 # the limit.
 
+# Clock pins over the aim on the extracted wires get a repeater on their
+# branch (eco_repair_slew_left): the tree stage's split put its buffers at
+# the far loads' centre and left their inputs at the end of long branches
+# (clkslew_buf_1/A, 180.3 ps at SS, 100 um from clkbuf_6_30__f_core_clk_regs;
+# clkslew_buf_3/A and _4/A behind clkbuf_3_2_0_u_rebuild.header_clk, run
+# signoff-3), which the repair does not touch, being clock nets. The aim
+# is A0's limit. At 100 ps, under B0's 110, it also took the root nets
+# core_clk_regs and net28951 (148.7 and 146.3 ps at SS, 166 and 168 um
+# long), and their repeaters put 44.8 ps on core_clk's mean arrival in the
+# estimate (probe on run signoff-3's repair), which the balance of cfg_clk,
+# made before the estimates, would not see; clock pins between 110 and
+# 150 ps are left to the tree stage. The repeaters' nets are timed without
+# wires until the estimates below.
+set eco_clock_slew_aim 150
+set eco_slew_aim       140
+set eco_repeater_span  25.0
+set eco_slew_buffer    BUFx4f_ASAP7_75t_R
+set clock_repeaters [eco_repair_slew_left [eco_slew_violators 1e9 $eco_clock_slew_aim] $eco_repeater_span $eco_slew_buffer]
+puts "ECO: $clock_repeaters clock nets given a repeater or a stronger driver"
+
 # The resizer's placement estimates go in only now (eco_read_parasitics):
 # made before the clock edits above, which take a buffer out of cfg_clk's
 # chain, they left the estimator inconsistent, and repair stopped
@@ -158,6 +178,14 @@ report_checks -path_delay max -group_path_count 5 -digits 1 -format end
 # Legalisation moves the new cells off the pins where repair put them, so
 # repair runs once more on the legal places.
 eco_legalise "after legalisation, func"
+# Data pins over the aim that the repair left (wire33047/A, 157.7 ps at SS
+# in run signoff-3), timed on their extracted wires where repair_design
+# judges its own estimate of them, get a repeater or a stronger driver;
+# the constraints' limits come back with the mode, and the repair then
+# sizes the new cells.
+set data_repeaters [eco_repair_slew_left [eco_slew_violators $eco_slew_aim 1e9] $eco_repeater_span $eco_slew_buffer]
+puts "ECO: $data_repeaters data nets given a repeater or a stronger driver"
+eco_read_mode $sdc_func
 eco_repair 0
 eco_legalise "after the second legalisation, func"
 report_checks -path_delay max -group_path_count 5 -digits 1 -format end

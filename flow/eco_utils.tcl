@@ -256,3 +256,155 @@ proc tso_hold_leftover_round {margin setup_margin delay_cells room} {
   }
   return [list $kept $left]
 }
+
+# ----------------------------------------------------------------------------
+# Slew that the extracted wires show and the repair leaves
+# ----------------------------------------------------------------------------
+
+# Pins over AIM ps (pins of clock nets over CLOCK_AIM), as the timer
+# reports them in the mode loaded, as a dict from net name to the input
+# pins (database iterms) over the aim on it; a driver pin over the aim
+# counts every input pin of its net. The timer applies no -clock_path limit
+# to the tree's buffers, so the lower aim is set on the design and the
+# pins are sorted by their net's type. The aim is set in the session only:
+# read_mode puts the constraints' limits back.
+proc eco_slew_violators {aim clock_aim} {
+  set_max_transition [expr {min($aim, $clock_aim)}] [current_design]
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set nets [dict create]
+  set count 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> name limit slew slack]} continue
+    incr count
+    # An instance's name holds brackets that the timer's patterns read as
+    # a wildcard, and a macro's pin name a bus index, which stays as it is.
+    if {![regexp {^(.*)/([^/]+)$} $name -> inst_name term_name]} {
+      puts "slew left: $name ($slew ps) is a port, not mended here"
+      continue
+    }
+    set cell [get_cells -quiet [string map {[ \\[ ] \\]} $inst_name]]
+    if {[llength $cell] != 1} { error "eco_slew_violators: instance $inst_name of the report not found" }
+    set iterm [[sta::sta_to_db_inst $cell] findITerm $term_name]
+    if {$iterm eq "NULL"} { error "eco_slew_violators: pin $name of the report not found" }
+    set net [$iterm getNet]
+    if {$slew <= ([$net getSigType] eq "CLOCK" ? $clock_aim : $aim)} continue
+    if {[$iterm isOutputSignal]} {
+      set loads [tso_net_loads $net]
+    } else {
+      set loads [list $iterm]
+    }
+    foreach load $loads { dict lappend nets [$net getName] $load }
+    puts [format "slew over the aim: %s %.1f ps (limit %.0f)" $name $slew $limit]
+  }
+  if {[regexp -all {VIOLATED} $text] != $count} {
+    error "eco_slew_violators: [regexp -all {VIOLATED} $text] pins in the slew report, $count read"
+  }
+  return $nets
+}
+
+# Whether the point (x, y), in database units, lies on a macro or its halo
+proc eco_on_macro {x y halo} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] - $halo && $x <= [$box xMax] + $halo &&
+        $y >= [$box yMin] - $halo && $y <= [$box yMax] + $halo} { return 1 }
+  }
+  return 0
+}
+
+# A long wire that the router laid longer or higher than repair_design's
+# estimate of it (wire33047/A, 157.7 ps at SS behind a BUFx4f 49 um away, in
+# run signoff-3's repair; clkslew_buf_1/A, 180.3 ps at the far end of a
+# 100 um branch from clkbuf_6_30__f_core_clk_regs): a repeater goes in on
+# the way from the driver to the far pins listed, at the first point off
+# the macros from half way, and drives those pins. The repeater of a clock
+# net is a copy of its driver (a clock buffer); on a data net it is
+# DATA_BUFFER, and repair_design sizes it afterwards. A net whose far pins
+# lie within SPAN um of the driver gets a stronger driver of the same
+# function instead, if the ladder has one, as does a net whose way to its
+# far pins lies over macros. Returns the number of cells
+# placed or resized.
+set eco_buffer_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+
+proc eco_repair_slew_left {nets span data_buffer} {
+  global eco_buffer_ladder
+  set block [ord::get_db_block]
+  set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+  set mended 0
+  dict for {name loads} $nets {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      puts "slew left: net $name has no driving cell (a port drives it), not mended"
+      continue
+    }
+    set loads [lsort -unique $loads]
+    lassign [$driver getAvgXY] ok dx dy
+    set cx 0.0
+    set cy 0.0
+    foreach load $loads {
+      lassign [$load getAvgXY] ok x y
+      set cx [expr {$cx + $x}]
+      set cy [expr {$cy + $y}]
+    }
+    set cx [expr {$cx / [llength $loads]}]
+    set cy [expr {$cy / [llength $loads]}]
+    set distance [expr {(abs($cx - $dx) + abs($cy - $dy)) / double($dbu)}]
+    set driver_inst [$driver getInst]
+    set driver_master [[$driver_inst getMaster] getName]
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
+    if {[$net isDoNotTouch] || [$driver_inst isDoNotTouch]} {
+      puts "slew left: net $name or its driver [$driver_inst getName] is dont_touch, not mended"
+      continue
+    }
+    set site ""
+    if {$distance > $span} {
+      foreach f {0.5 0.4 0.6 0.3 0.7 0.2 0.8} {
+        set x [expr {$dx + $f * ($cx - $dx)}]
+        set y [expr {$dy + $f * ($cy - $dy)}]
+        if {![eco_on_macro $x $y [expr {2 * $dbu}]]} { set site [list $x $y]; break }
+      }
+      if {$site eq ""} {
+        puts [format "slew left: net %s, %.1f um to its far pins, the way over macros: a stronger driver instead" $name $distance]
+      }
+    }
+    if {$site ne ""} {
+      set master [expr {$clock ? $driver_master : $data_buffer}]
+      if {$clock && ![string match BUF* $master]} { set master BUFx12f_ASAP7_75t_L }
+      lassign $site x y
+      set prefix [expr {$clock ? "clkrep" : "slewrep"}]
+      set buffer [tso_insert_buffer $master $loads [expr {$x / $dbu}] [expr {$y / $dbu}] $prefix]
+      puts [format "slew left: net %s, %s %s at (%.1f, %.1f) before %d pins %.1f um from %s (%s)" \
+              $name $master [$buffer getName] [expr {$x / $dbu}] [expr {$y / $dbu}] [llength $loads] \
+              $distance [$driver_inst getName] $driver_master]
+      incr mended
+      continue
+    }
+    if {![regexp {^(BUF[^_]+)_(ASAP7_75t_.*)$} $driver_master -> size suffix]} {
+      puts [format "slew left: net %s, far pins %.1f um from %s (%s), no stronger cell on the ladder, not mended" \
+              $name $distance [$driver_inst getName] $driver_master]
+      continue
+    }
+    set index [lsearch -exact $eco_buffer_ladder $size]
+    # Two steps up the ladder: the net keeps its wire, and its estimate,
+    # which the session times it by from now on, is the shorter one.
+    set stronger ""
+    set steps 0
+    foreach candidate [lrange $eco_buffer_ladder [expr {$index + 1}] end] {
+      if {[[ord::get_db] findMaster ${candidate}_$suffix] eq "NULL"} continue
+      set stronger ${candidate}_$suffix
+      if {[incr steps] == 2} break
+    }
+    if {$index < 0 || $stronger eq ""} {
+      puts "slew left: net $name, driver [$driver_inst getName] ($driver_master) is the strongest, not mended"
+      continue
+    }
+    if {![$driver_inst swapMaster [[ord::get_db] findMaster $stronger]]} {
+      error "eco_repair_slew_left: [$driver_inst getName] could not take $stronger"
+    }
+    puts [format "slew left: net %s, %s from %s to %s (far pins %.1f um)" $name [$driver_inst getName] $driver_master $stronger $distance]
+    incr mended
+  }
+  return $mended
+}
