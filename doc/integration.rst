@@ -383,7 +383,29 @@ views yet.
 9. Open items
 =============
 
-Neither revision is signed off. The views of A0 come from the database of run
+Neither revision is signed off. Run signoff-4, one ``make signoff`` from a
+clean checkout at commit 0b3ebf5, built A0 and B0 (run b0-6) to GDS, signed
+both whole and built the views of both. Its figures are these; sections 1
+to 8 and the table after this one still give run signoff-2a's.
+
+========================================= ============================================ ==========
+Item                                      Figure                                       Run
+========================================= ============================================ ==========
+A0 setup at SS                            -7.6 ps, 6 endpoints, TNS -0.024 ns          signoff-4
+A0 hold at FF, both modes                 -6.2 ps, 6 scan-input endpoints              signoff-4
+A0 transition at SS                       35 pins over 150 ps, worst 212.5 ps          signoff-4
+A0 clock pin transition at TT             one pin at 70.5 ps against 60 ps             signoff-4
+A0 ``cfg_clk`` against ``core_clk``       26.8 ps at SS, -11.7 ps at FF: met           signoff-4
+A0 static IR drop                         1.51% on VDD, 0.75% on VSS: met              signoff-4
+B0 setup at SS                            -28.1 ps, 59 endpoints, TNS -0.559 ns        b0-6
+B0 hold at FF, 10 ps uncertainty          -3.1 ps, 10 endpoints                        b0-6
+B0 transition at SS                       447 pins over 110 ps, worst 216.4 ps         b0-6
+B0 changed instances                      1,489 of 81,896 (1.73%), largest move        b0-6
+                                          1.674 um: met
+B0 hold buffers                           2.41% of cell area: met                      b0-6
+========================================= ============================================ ==========
+
+The views of A0 in sections 1 to 8 come from the database of run
 signoff-2a, whose whole sign-off run ends SIGNOFF OPEN, and the items below
 are open on it, each with the run that measured it. Run signoff-2 is the
 same database through the timing ECO and routed again; it is listed where it
@@ -408,8 +430,8 @@ Clock pin transition at TT                met; one pin at 72.7 ps against 60 ps 
 
 The following are not made or not measured yet:
 
-* B0 is not routed, so its database, GDS, sign-off run and views do not
-  exist, and the B0 part of ``make views`` and ``make check-views`` fails.
+* B0 was routed, signed and given views in run signoff-4 (run b0-6); the
+  views check of that run is in its build folder only, not recorded here.
 * The timing ECO does not converge: routing only the nets that it changes
   among the others' wires did not converge (run eco-3, 32 violations left
   at best), so the ECO routes

@@ -49,6 +49,11 @@ eco-3      ECO, routing      +8.1 ps   0.00 ns    +4.0     not read 83     not r
 eco-4      ECO, not routed   +8.1 ps   0.00 ns    +4.0     not read none   not read
 b0-5       ECO, routing      +0.35 ps  0.00 ns    +2.0     not read 7,175  not read
            stopped
+signoff-3  GDS, sign-off     -22.1 ps  -0.035 ns  -4.97    not read 0      not read
+           machine lost
+eco-5      ECO, not routed   +8.06 ps  0.00 ns    +4.02    not read none   not read
+signoff-4  GDS, sign-off     -7.6 ps   -0.024 ns  -6.2     not read 0      12,000 um2
+b0-6       GDS, sign-off     -28.1 ps  -0.559 ns  -3.1     not read 0      12,136 um2
 ========== ================= ========= ========== ======== ======== ====== ===========
 
 Run place-1b is the alternative macro arrangement of record place-1. Runs
@@ -86,7 +91,12 @@ and b0-5 are the ECO's and B0's repair with placement estimates on the nets
 that they change and the extraction on the rest; their slacks are the
 repair sessions' estimates, both modes, and their DRC figures the
 detailed router's count when it was stopped (run eco-3's in its best
-routing try, a; run b0-5's after its first pass).
+routing try, a; run b0-5's after its first pass). Runs signoff-4 (A0) and
+b0-6 (B0, the same ``make signoff``) give the whole ``signoff`` runs'
+slacks, TNS at SS and the detailed router's final count; their overflow was
+not read and their cell area is the command's. Run signoff-3's figures were
+read from its log while it ran, since its machine and build folder were
+lost (signoff-4.rst); run eco-5's are its repair session's estimate.
 
 The records are:
 
@@ -115,10 +125,14 @@ The records are:
   CI's placement got its stamp (ci-1.rst)
 * eco-3, eco-4, b0-5: the ECO's and B0's repair with estimates on their
   changed nets, and five tries at routing the changed nets alone (eco-3.rst)
+* signoff-3, eco-5, signoff-4, b0-6: a whole ``make signoff`` lost with its
+  machine during sign-off, the ECO's repeater pass tried on its database,
+  and the first whole ``make signoff`` from a clean checkout through A0 and
+  B0 in one session (signoff-4.rst)
 
 The file runs/signoff.csv holds the figures of the last whole ``signoff``
 run, written by the command's ``--record`` in ``make signoff``. It now
-comes from run signoff-2.
+comes from run signoff-4 (A0 as ``tso``, B0 as ``tso_b0``).
 
 The project's own checks were each seen to fail once on a bad input:
 

@@ -8,9 +8,9 @@ segments to the AES-GCM cipher lanes on a second 512-bit stream with credits.
 It is one flat block, `tso`, in ASAP7 at 1.06 GHz (943 ps), with ten SRAM
 macros and about 65,000 standard cells.
 
-![A0 routed and through the timing ECO, run signoff-2](runs/signoff-2.png)
+![A0 routed and through the timing ECO, run signoff-4](runs/signoff-4.png)
 
-The picture shows the final database of run signoff-2: the staging buffer
+The picture shows A0's final database of run signoff-4: the staging buffer
 along the north edge, the header store and SA tables along the south edge,
 host pins spread over the west edge and cipher pins on the east edge. Cells
 are grey by density, and fillers are left out.
@@ -19,82 +19,69 @@ are grey by density, and fillers are left out.
 
 Neither revision is signed off, and release 1.0 is not made.
 
-A0 has two whole `signoff` runs on databases of the current flow, both
-from the build of run signoff-1 (commit d74ec17 up to detailed routing, RTL
-of commit 55e08cd):
+Run signoff-4 is one `make signoff FLOW_THREADS=12 SIGNOFF_ARGS="--record
+-j 12"` from a clean checkout at commit 0b3ebf5, with nothing done by hand:
+synthesis to A0's GDS, the timing ECO, the whole `signoff` run and the own
+checks on A0, then B0's ECO from A0's final database (run b0-6), the whole
+`signoff` run and the own checks on B0, and the views, in about four hours
+(runs/signoff-4.rst).
 
-* run signoff-2a, the routed database before the timing ECO: SIGNOFF OPEN,
-  27 classes pass (routing, DRC, LVS, grid, IR drop, power, clocks, gate
-  simulation, equivalence and crossings among them), open are slack (setup
-  -12.8 ps at SS, hold -11.1 ps at FF on host inputs) and electrical (39
-  pins over 150 ps at SS);
-* run signoff-2, the same database through the ECO stage of commit 51b56c5
-  and routed again (`make signoff`): SIGNOFF FAIL, 25 classes pass, clocks
-  fail (one register clock pin at 72.7 ps against 60 ps at TT), and slack
-  (setup -15.4 ps, hold -7.9 ps) and electrical (59 pins) are open.
+* A0 (`signoff/tso.toml`): SIGNOFF FAIL. 25 classes pass (routing, DRC,
+  LVS, grid, IR drop, power, gate simulation, equivalence, crossings and
+  goals among them). Open are slack (setup -7.6 ps at SS on 6 endpoints,
+  hold -6.2 ps at FF on 6 scan-input endpoints) and electrical (35 pins
+  over 150 ps at SS); clocks fail on one register clock pin at 70.5 ps
+  against 60 ps at TT. Every own check passes but the slew histogram (25
+  nets over 150 ps).
+* B0 (`signoff/tso_b0.toml`): SIGNOFF FAIL. Slack fails (setup -28.1 ps on
+  59 endpoints, hold -3.1 ps at FF at 10 ps of uncertainty), clocks fail on
+  A0's frozen clock pin, and electrical is open (447 pins over 110 ps at
+  SS). B0 changed 1,489 of A0's 81,896 logic instances (1.73% against 4%),
+  largest move 1.674 um, hold buffers 2.41% of cell area; `frozen` and
+  `equiv` pass.
 
-The ECO's repair met setup (+5.5 ps) in its own session and missed it at
-sign-off, for two causes found since (runs/eco-3.rst): its session timed
-the nets that repair made with no wire at all (no estimate had been made
-under the SPEF), and its extraction reordered the database's wires in place,
-which the detailed router then read as 2,977 broken nets. At the present
-commit the ECO extracts in a session of its own, estimates the nets that it
-changes from placement while the SPEF stands for the rest (which reads the
-routed database exactly as sign-off does), repairs once more after
-legalisation, and still routes every net afresh. On run signoff-1's routed
-database its repair reached setup +8.1 ps and hold +4.0 ps in both modes in
-its own estimate (run eco-3), but six tries at routing only the changed
-nets among the unchanged wires did not converge (best: 32 violations left
-after eleven passes, try f), so a `make signoff` at the present commit would
-again sign the repair on a new routing, and it has not been run. Setup has
-missed in three different attempts (runs route-2, signoff-2a and signoff-2)
-and stays in `signoff/pending` with its best figure, -12.8 ps from run
-signoff-2a. The hand-off views of A0 are built from that run's database,
-the best at hand (`make views-a0 A0_DB=build/tso_route/final.odb
-A0_SPEF_DIR=build/signoff/tso_route/parasitics`), and `make check-views`
-passes all 11 of them; `make views` alone builds them from the ECO's
-database. The top level's view of the block is given in *sublette-tso
-integration notes*.
+Both revisions miss for one cause. The ECO's repair is timed with the
+extracted wires of the nets that it leaves and placement estimates of the
+nets that it changes, and met setup and hold there (A0: +8.1 ps and
++4.0 ps; B0: +0.57 ps and +2.10 ps); then every net is routed again,
+because routing only the changed nets among the unchanged wires did not
+converge (runs/eco-3.rst), and the new routing takes 15.6 ps of setup and
+10.2 ps of hold from A0 and lays some nets out longer than before. Setup
+has missed in four attempts (runs route-2, signoff-2a, signoff-2 and
+signoff-4) and stays in `signoff/pending` with its best figure, run
+signoff-4's. A last stage that swaps only threshold-voltage flavours, whose
+layouts share pins and outline so that every wire stays, has not been
+tried. The top level's view of the block is given in *sublette-tso
+integration notes*, whose figures are those of run signoff-2a and are not
+yet brought up to run signoff-4.
 
-B0 is a scripted ECO on A0's routed database (`make b0`), with 10 ps of
-hold uncertainty and 110 ps of transition on every net. Its repair ran on
-run signoff-2a's database in runs b0-2 to b0-5. In run b0-5, the first with
-estimates on the nets that it changes, it added 1,636 cells, resized 223
-and moved 84, 2.39% of A0's 81,464 logic cells against 4%, largest move
-1.728 um, and met setup (+0.35 ps) and hold (+2.0 ps at 10 ps of
-uncertainty) in the repair's own estimate. B0 has not been routed (its
-router routes every net afresh, as A0's ECO does, and that has not been run
-for B0; routing only its 3,133 changed nets was tried and stopped), so B0
-has no final database, sign-off run or views.
+The table lists the targets against what run signoff-4 measured (B0 as run
+b0-6 of the same `make signoff`), on the RTL of commit 55e08cd, the flow of
+commit 0b3ebf5.
 
-The table lists the targets against what has been measured, each figure
-with its run. Both runs share the stages up to detailed routing, at commit
-d74ec17; run signoff-2a's sign-off ran at commit 7039ee0, and run
-signoff-2's ECO and sign-off at commit 51b56c5. The bench, coverage
-and mutant figures are those of both sign-off runs, on the RTL of commit
-55e08cd.
-
-| Target | Specification | A0 measured | Run | A0 status | B0 |
+| Target | Specification | A0 measured | Run | A0 status | B0 (run b0-6) |
 |---|---|---|---|---|---|
-| 64 KB send at MSS 1,400 | at most 1,200 cycles | 1,163 cycles | signoff-2 | met | same RTL |
-| Header latency, every segment | at most 10 cycles | 10 cycles | signoff-2 | met | same RTL |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff-2 | met | same RTL |
-| RTL line and branch coverage | 90% | passed | signoff-2 | met | same RTL |
-| Outline | die 54,600 to 55,650 um2, aspect 1.3, 53% utilisation | die 55,334 um2, aspect 1.3001, 52.69% | signoff-2 | met | frozen |
-| SLVT share of cells | at most 28% | 5.77% of 81,464 cells (signoff-2a), 5.97% of 81,874 (signoff-2) | signoff-2a, signoff-2 | met | 6.20% of 83,059 before routing (b0-4) |
-| Scan chains | 8 chains, balanced within 10% | 7 of 1,956 to 1,957 flops on core_clk, 1 of 243 on cfg_clk; 2,236 bits shifted clean through all eight on the final netlist | signoff-2a | met | not run on b0-4 |
-| cfg_clk against core_clk | mean arrivals within 30 ps | 25.5 ps at SS, -13.1 ps at FF, extracted, after the ECO trimmed the delay chain (signoff-2); 48.1 ps at SS before it (signoff-2a) | signoff-2, signoff-2a | met on signoff-2 | not run |
-| Setup, both modes, SS | no negative slack | -12.8 ps, 20 endpoints, TNS -0.103 ns (signoff-2a); -15.4 ps, 18 endpoints (signoff-2) | signoff-2a, signoff-2 | open, three attempts | +0.35 ps, repair estimate before routing (b0-5) |
-| Hold, both modes, FF | no negative slack | -11.1 ps, 12 endpoints (signoff-2a); -7.9 ps, 7 endpoints (signoff-2) | signoff-2a, signoff-2 | open | +2.0 ps at 10 ps uncertainty, repair estimate before routing (b0-5) |
-| Maximum transition | 150 ps (A0), 110 ps (B0) | 39 pins over 150 ps at SS, worst 187.9 ps (signoff-2a); 59, worst 192.3 ps (signoff-2) | signoff-2a, signoff-2 | open | not run |
-| Clock transition at sign-off | the command's clock limits | passed (signoff-2a); 72.7 ps against 60 ps at TT on one pin (signoff-2) | signoff-2a, signoff-2 | met on signoff-2a | not run |
-| Hold buffers at B0 | under 8% of cell area | A0 2.35% (signoff-2a) | signoff-2a | A0 figure | 2.39% before routing (b0-4) |
-| Cells changed by B0 | at most 4% of A0's logic cells, moves up to 2 um | | | | 1,636 added, 223 resized, 84 moved: 2.39% of 81,464, largest move 1.728 um, before routing (b0-5) |
-| Global-route overflow | none | 24 at the global-route stage (signoff-1), 7 in the ECO's new global route (signoff-2); detailed routing clean in both | signoff-1, signoff-2 | met | not run |
-| Routing and DRC | clean | 0 router violations, no judged DRC marker | signoff-2a, signoff-2 | met | not run |
-| LVS | clean | passed | signoff-2a, signoff-2 | met | not run |
-| Static IR drop per rail | 2% at 3 mW per macro | 1.48% on VDD, 0.73% on VSS | signoff-2a | met | not run |
-| Standard cells | about 50,000 planned, corrected to 67,000 | 65,383 after synthesis | signoff-2 | see below | |
+| 64 KB send at MSS 1,400 | at most 1,200 cycles | 1,163 cycles | signoff-4 | met | same RTL, 1,163 |
+| Header latency, every segment | at most 10 cycles | 10 cycles | signoff-4 | met | same RTL, 10 |
+| Mutants caught | 26 of 30, 14 of 20 | mutants class passed | signoff-4 | met | same RTL |
+| RTL line and branch coverage | 90% | coverage class passed | signoff-4 | met | same RTL |
+| Outline | die 54,600 to 55,650 um2, aspect 1.3, 53% utilisation | die 55,334 um2, aspect 1.3001, 52.69% | signoff-4 | met | frozen, 55,334 um2 |
+| SLVT share of cells | at most 28% | 5.82% of 81,896 cells | signoff-4 | met | 5.88% of 83,157 |
+| Scan chains | 8 chains, balanced within 10% | 2,234 bits shifted clean through all eight on the final netlist | signoff-4 | met | see runs/signoff-4.rst |
+| Four-state reset simulation | every control output known | 12 outputs known from 4 cfg_clk cycles into reset | signoff-4 | met | see runs/signoff-4.rst |
+| cfg_clk against core_clk | mean arrivals within 30 ps | 26.8 ps at SS, -11.7 ps at FF, extracted | signoff-4 | met | frozen |
+| Setup, both modes, SS | no negative slack | -7.6 ps, 6 endpoints, TNS -0.024 ns | signoff-4 | open, four attempts | -28.1 ps, 59 endpoints, TNS -0.559 ns |
+| Hold, both modes, FF | no negative slack (B0 at 10 ps uncertainty) | -6.2 ps, 6 endpoints | signoff-4 | open | -3.1 ps, 10 endpoints |
+| Maximum transition | 150 ps (A0), 110 ps (B0) | 35 pins over 150 ps at SS, worst 212.5 ps | signoff-4 | open | 447 pins over 110 ps at SS, worst 216.4 ps |
+| Clock transition at sign-off | the command's clock limits | one register clock pin at 70.5 ps against 60 ps at TT | signoff-4 | fails | the same pin, 75.9 ps |
+| Hold buffers at B0 | under 8% of cell area | A0 2.38% | signoff-4 | A0 figure | 2.41% |
+| Cells changed by B0 | at most 4% of A0's logic cells, moves up to 2 um | | | | 1,261 added, 157 resized, 71 moved: 1.73% of 81,896, largest move 1.674 um |
+| Routing and DRC | clean | 0 router violations, no judged DRC marker | signoff-4 | met | met |
+| LVS | clean | passed | signoff-4 | met | passed |
+| Static IR drop per rail | 2% at 3 mW per macro | 1.51% on VDD, 0.75% on VSS | signoff-4 | met | 1.54% on VDD, 0.75% on VSS |
+| Clock insertion and skew (the command's) | | core_clk mean 419.0 ps at SS (own check); skew 186.2 ps | signoff-4 | | skew 188.5 ps |
+| Power | | 102.81 mW | signoff-4 | | 103.17 mW |
+| Standard cells | about 50,000 planned, corrected to 67,000 | 65,383 after synthesis | signoff-4 | see below | same netlist |
 
 The cell count is a third above the requirements' estimate of 50,000 even at
 the smallest legal `DESC_DEPTH` (8), because every 512-bit stage is a register
