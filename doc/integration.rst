@@ -431,7 +431,7 @@ Clock pin transition at TT                met; one pin at 72.7 ps against 60 ps 
 The following are not made or not measured yet:
 
 * B0 was routed, signed and given views in run signoff-4 (run b0-6); the
-  views check of that run is in its build folder only, not recorded here.
+  views check read back all 11 views of each revision there.
 * The timing ECO does not converge: routing only the nets that it changes
   among the others' wires did not converge (run eco-3, 32 violations left
   at best), so the ECO routes

@@ -224,5 +224,12 @@ Left open or unchecked
   whose layout stays (threshold-voltage flavours of one cell share their
   pins and outline, so their wires stay), which could take the last
   picoseconds of setup and hold without routing again.
-* The views and their check ran after this record was written; their
-  result is in ``build/views.log`` of the run only.
+
+B0's gate simulations and the views ended after the excerpts above
+(``build/gate_b0.log``, ``build/views.log``)::
+
+   scan-shift: PASS 8 chains in 4 runs, 2234 bits checked, 0 mismatches
+   four-state: PASS 12 control outputs known in 73 samples from 4 cfg_clk cycles into reset
+   views: PASS a0, 11 views read back (93 s)
+   views: PASS b0, 11 views read back (100 s)
+   views-selftest: PASS 6 of 6 bad views failed

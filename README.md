@@ -67,8 +67,8 @@ commit 0b3ebf5.
 | RTL line and branch coverage | 90% | coverage class passed | signoff-4 | met | same RTL |
 | Outline | die 54,600 to 55,650 um2, aspect 1.3, 53% utilisation | die 55,334 um2, aspect 1.3001, 52.69% | signoff-4 | met | frozen, 55,334 um2 |
 | SLVT share of cells | at most 28% | 5.82% of 81,896 cells | signoff-4 | met | 5.88% of 83,157 |
-| Scan chains | 8 chains, balanced within 10% | 2,234 bits shifted clean through all eight on the final netlist | signoff-4 | met | see runs/signoff-4.rst |
-| Four-state reset simulation | every control output known | 12 outputs known from 4 cfg_clk cycles into reset | signoff-4 | met | see runs/signoff-4.rst |
+| Scan chains | 8 chains, balanced within 10% | 2,234 bits shifted clean through all eight on the final netlist | signoff-4 | met | the same on B0's netlist |
+| Four-state reset simulation | every control output known | 12 outputs known from 4 cfg_clk cycles into reset | signoff-4 | met | the same on B0's netlist |
 | cfg_clk against core_clk | mean arrivals within 30 ps | 26.8 ps at SS, -11.7 ps at FF, extracted | signoff-4 | met | frozen |
 | Setup, both modes, SS | no negative slack | -7.6 ps, 6 endpoints, TNS -0.024 ns | signoff-4 | open, four attempts | -28.1 ps, 59 endpoints, TNS -0.559 ns |
 | Hold, both modes, FF | no negative slack (B0 at 10 ps uncertainty) | -6.2 ps, 6 endpoints | signoff-4 | open | -3.1 ps, 10 endpoints |
