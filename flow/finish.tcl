@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build_dir/eco.odb
+read_db $build_dir/eco_swap.odb
 set block [ord::get_db_block]
 
 check_placement -verbose

@@ -127,7 +127,13 @@ $(TSO_BUILD)/eco.odb: $(TSO_BUILD)/eco_placed.odb $(TSO_ROOT)/flow/eco_route.tcl
 	$(OPENROAD) -log $(TSO_BUILD)/logs/eco_report.log flow/eco_report.tcl
 	$(record_stamp)
 
-$(TSO_BUILD)/final.odb: $(TSO_BUILD)/eco.odb $(TSO_ROOT)/flow/finish.tcl
+# Threshold-voltage swaps on the routed ECO database, which keep every wire
+# and so need no new routing (flow/eco_swap.tcl)
+$(TSO_BUILD)/eco_swap.odb: $(TSO_BUILD)/eco.odb $(TSO_ROOT)/flow/eco_swap.tcl $(TSO_ROOT)/flow/eco_utils.tcl
+	$(OPENROAD) -log $(TSO_BUILD)/logs/eco_swap.log flow/eco_swap.tcl
+	$(record_stamp)
+
+$(TSO_BUILD)/final.odb: $(TSO_BUILD)/eco_swap.odb $(TSO_ROOT)/flow/finish.tcl
 	$(OPENROAD) -log $(TSO_BUILD)/logs/finish.log flow/finish.tcl
 	$(record_stamp)
 
