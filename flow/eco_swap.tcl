@@ -98,7 +98,13 @@ proc swap_pass {dir} {
   for {set round 0} {$round < $swap_rounds} {incr round} {
     lassign [failing_path_drivers $delay] ends drivers
     if {$ends == 0} break
-    set swapped 0
+    # Every choice of a round is made on the timing read before its first
+    # swap: a swap drops the parasitics of the nets on the cell from the
+    # session's timing (a setup pass read -1,155 ps after its swaps, and
+    # +0.50 ps once the SPEF was read again, run eco-6), so the SPEF is
+    # read again after each round, and the room on the other side is read
+    # at the cell's output before anything moves.
+    set chosen {}
     set seen [dict create]
     foreach pin $drivers {
       set inst [sta::sta_to_db_inst [$pin instance]]
@@ -107,7 +113,6 @@ proc swap_pass {dir} {
       if {![swappable $inst $dir]} continue
       set twin [swap_twin [[$inst getMaster] getName] $dir]
       if {$twin eq ""} continue
-      # Room on the other side, read at the cell's output
       if {$dir > 0} {
         set room [get_property $pin slack_min]
         if {$room eq "" || $room < $swap_hold_room} continue
@@ -115,14 +120,20 @@ proc swap_pass {dir} {
         set room [get_property $pin slack_max]
         if {$room eq "" || $room < $swap_setup_room} continue
       }
+      lappend chosen [list $inst $twin $room]
+    }
+    foreach choice $chosen {
+      lassign $choice inst twin room
       set old [[$inst getMaster] getName]
       $inst swapMaster [[ord::get_db] findMaster $twin]
       puts "swap: [$inst getName] $old -> $twin (room [format %.1f $room] ps)"
-      incr swapped
     }
+    set swapped [llength $chosen]
     incr total $swapped
+    read_swap_mode $::sdc_func
     puts "swap $delay round $round: $ends failing endpoints, $swapped cells swapped"
-    report_worst_slack -$delay
+    report_worst_slack -max
+    report_worst_slack -min
     if {$swapped == 0} break
   }
   return $total
@@ -130,6 +141,7 @@ proc swap_pass {dir} {
 
 set sped [swap_pass 1]
 set slowed [swap_pass -1]
+incr sped [swap_pass 1]
 puts "eco_swap: $sped cells sped up, $slowed cells slowed"
 
 # The figures again from a fresh read of the constraints and the SPEF
