@@ -391,8 +391,8 @@ to 8 and the table after this one still give run signoff-2a's.
 ========================================= ============================================ ==========
 Item                                      Figure                                       Run
 ========================================= ============================================ ==========
-A0 setup at SS                            -7.6 ps, 6 endpoints, TNS -0.024 ns          signoff-4
-A0 hold at FF, both modes                 -6.2 ps, 6 scan-input endpoints              signoff-4
+A0 setup at SS                            +0.50 ps after the swap stage: met           signoff-5
+A0 hold at FF, both modes                 +0.12 ps after the swap stage: met           signoff-5
 A0 transition at SS                       35 pins over 150 ps, worst 212.5 ps          signoff-4
 A0 clock pin transition at TT             one pin at 70.5 ps against 60 ps             signoff-4
 A0 ``cfg_clk`` against ``core_clk``       26.8 ps at SS, -11.7 ps at FF: met           signoff-4

@@ -54,6 +54,8 @@ signoff-3  GDS, sign-off     -22.1 ps  -0.035 ns  -4.97    not read 0      not r
 eco-5      ECO, not routed   +8.06 ps  0.00 ns    +4.02    not read none   not read
 signoff-4  GDS, sign-off     -7.6 ps   -0.024 ns  -6.2     not read 0      12,000 um2
 b0-6       GDS, sign-off     -28.1 ps  -0.559 ns  -3.1     not read 0      12,136 um2
+eco-6      swaps, routed     +0.50 ps  0.00 ns    -6.22    not read 0      not read
+signoff-5  GDS, sign-off     +0.50 ps  0.00 ns    +0.12    not read 0      12,000 um2
 ========== ================= ========= ========== ======== ======== ====== ===========
 
 Run place-1b is the alternative macro arrangement of record place-1. Runs
@@ -96,7 +98,9 @@ b0-6 (B0, the same ``make signoff``) give the whole ``signoff`` runs'
 slacks, TNS at SS and the detailed router's final count; their overflow was
 not read and their cell area is the command's. Run signoff-3's figures were
 read from its log while it ran, since its machine and build folder were
-lost (signoff-4.rst); run eco-5's are its repair session's estimate.
+lost (signoff-4.rst); run eco-5's are its repair session's estimate, and
+run eco-6's the swap stage's own reading of the routed database with its
+extraction.
 
 The records are:
 
@@ -125,10 +129,11 @@ The records are:
   CI's placement got its stamp (ci-1.rst)
 * eco-3, eco-4, b0-5: the ECO's and B0's repair with estimates on their
   changed nets, and five tries at routing the changed nets alone (eco-3.rst)
-* signoff-3, eco-5, signoff-4, b0-6: a whole ``make signoff`` lost with its
-  machine during sign-off, the ECO's repeater pass tried on its database,
-  and the first whole ``make signoff`` from a clean checkout through A0 and
-  B0 in one session (signoff-4.rst)
+* signoff-3, eco-5, signoff-4, b0-6, eco-6: a whole ``make signoff`` lost
+  with its machine during sign-off, the ECO's repeater pass tried on its
+  database, the first whole ``make signoff`` from a clean checkout through
+  A0 and B0 in one session, threshold-voltage swaps on its routed
+  database, and A0 signed again with them (signoff-5) (signoff-4.rst)
 
 The file runs/signoff.csv holds the figures of the last whole ``signoff``
 run, written by the command's ``--record`` in ``make signoff``. It now

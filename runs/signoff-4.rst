@@ -212,18 +212,96 @@ repeated the root nets of ``core_clk_regs`` (148.7 and 146.3 ps, 166 and
 168 um long) and added 44.8 ps to the mean ``core_clk`` insertion, so the
 aim stays at 150 ps.
 
+Run eco-6: threshold-voltage swaps on the routed database
+=========================================================
+
+The flavours of one ASAP7 cell (_R, _L, _SL) have the same outline and pin
+shapes in the kit's LEFs (all 212 cells compared), so a swap among them
+keeps every wire, and the extraction of the routed database stands. Run
+eco-6 is flow/eco_swap.tcl (commit 5aa4da1, before the change that lets its
+hold pass slow a launching register) on run signoff-4's ``eco.odb`` with
+its extraction ``eco_after.spef``, on 3 threads in a scratch folder. Its
+setup pass speeds up every swappable cell on the worst path to each failing
+endpoint (R to L, L to SL) where the cell's hold slack keeps 10 ps; its hold
+pass slows cells on failing hold paths (SL to L, L to R) where setup keeps
+25 ps::
+
+   swap max round 0: 6 failing endpoints, 61 cells swapped
+   swap min round 0: 6 failing endpoints, 3 cells swapped
+   swap min round 1: 5 failing endpoints, 0 cells swapped
+   eco_swap: 61 cells sped up, 3 cells slowed
+   (constraints and SPEF read again)
+   worst slack max 0.50
+   worst slack min -6.22
+   tns max 0.00
+   tns min -19.65
+
+Setup went from -7.56 ps to +0.50 ps in one round, with the same reader
+that matched sign-off to the hundredth of a picosecond on this database.
+Hold did not move: the failing hold paths run from a register's output
+straight into a scan input, with no cell between to slow. The stage's hold
+pass therefore may now slow the launching register itself (where its
+setup keeps 25 ps). Commit 5aa4da1 puts the stage between the ECO's
+routing and the final database, and run signoff-5 is ``make signoff``
+again in the same build folder from that stage on.
+
+Run signoff-5: the swap stage in ``make signoff``
+=================================================
+
+Commit 02d9873 reads the SPEF again after each round of swaps (a swap
+drops its nets' parasitics from the session's timing: the first try of the
+stage at commit 5aa4da1 chose its hold swaps on that timing, and left
+setup at -3.50 ps) and runs a last setup pass after the hold pass. Run
+signoff-5 is ``make signoff FLOW_THREADS=12 SIGNOFF_ARGS="--record -j
+12"`` in run signoff-4's checkout brought to that commit: the content
+stamps found every stage up to the ECO's routing up to date, so it ran the
+swap stage, the final database, the GDS and the whole ``signoff`` run on
+A0. The swap stage (``build/tso/logs/eco_swap.log``)::
+
+   swap max round 0: 6 failing endpoints, 61 cells swapped
+   worst slack max 0.50
+   swap min round 0: 6 failing endpoints, 8 cells swapped
+   worst slack max -3.50
+   worst slack min 0.12
+   swap max round 0: 1 failing endpoints, 14 cells swapped
+   worst slack max 0.50
+   worst slack min 0.12
+   eco_swap: 75 cells sped up, 8 cells slowed
+   (shift mode) worst slack min 0.12
+
+In the whole ``signoff`` run on the final database, the slack class has
+no miss left: setup and hold pass in both modes at every corner, and its
+only failing item is the pending row, which the command asks to remove::
+
+   FAIL  slack        42 of 43 items passed
+         fail pending/*: nothing fails under the pending row tso:slack: remove the row
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 35 pins over; worst _073391_/B 0.2125 ns (at most 0.15)
+
+The command's figures give setup +0.499 ps and hold +0.120 ps (cell area
+12,000 um2, power 102.82 mW). The row is removed at the commit that
+records this run. Electrical is as in run signoff-4 (the swaps leave the
+slews as they were), and clocks fails on the same register clock pin::
+
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/TT: 70.469 ps (at most 60), u_stage.write_data_q[433]$_DFF_P_/CLK; 1 of 13948 pins over
+   SIGNOFF FAIL tso (not signed off): 25 passed; failed: slack, clocks; open: electrical
+
+The own checks and B0 from this database had not ended when this record
+was written, so they are not recorded here; ``runs/signoff.csv`` stays
+run signoff-4's.
+
 Left open or unchecked
 ======================
 
-* A0: setup -7.6 ps (6 endpoints), hold -6.2 ps at FF (6 endpoints) in both
-  modes, 35 pins over 150 ps at SS, one register clock pin at 70.5 ps
-  against 60 ps at TT.
+* A0: setup and hold are met at sign-off in run signoff-5; open are 35
+  pins over 150 ps at SS and (in run signoff-4) one register clock pin at
+  70.5 ps against 60 ps at TT.
 * B0: setup -28.1 ps (59 endpoints), hold -3.1 ps at FF, 447 pins over
   110 ps at SS, the same clock pin.
-* Not tried: a last stage on the routed database that changes only cells
-  whose layout stays (threshold-voltage flavours of one cell share their
-  pins and outline, so their wires stay), which could take the last
-  picoseconds of setup and hold without routing again.
+* The swap stage has no slew pass: a faster flavour on the drivers of the
+  35 pins over 150 ps was not tried. B0 has not been run on run
+  signoff-5's database, and B0's routing has no swap stage.
 
 B0's gate simulations and the views ended after the excerpts above
 (``build/gate_b0.log``, ``build/views.log``)::

@@ -40,18 +40,26 @@ checks on A0, then B0's ECO from A0's final database (run b0-6), the whole
   largest move 1.674 um, hold buffers 2.41% of cell area; `frozen` and
   `equiv` pass.
 
-Both revisions miss for one cause. The ECO's repair is timed with the
+Run signoff-5 is `make signoff` again in the same build folder at commit
+02d9873, which adds a stage after the ECO's routing that swaps only
+threshold-voltage flavours (their layouts share pins and outline, so every
+wire stays): 75 cells sped up and 8 slowed. In its whole `signoff` run on
+A0, setup (+0.499 ps) and hold (+0.120 ps) pass in both modes at every
+corner; it ends SIGNOFF FAIL on the pending row that setup no longer
+needs (removed since), the clocks miss of run signoff-4 (one register
+clock pin, 70.5 ps at TT) and electrical (35 pins over 150 ps at SS, open).
+Its own checks and B0 had not ended when this was written
+(runs/signoff-4.rst), so A0 is not signed off, and the table below keeps
+run signoff-4's figures except where it names signoff-5.
+
+Both revisions missed in run signoff-4 for one cause. The ECO's repair is timed with the
 extracted wires of the nets that it leaves and placement estimates of the
 nets that it changes, and met setup and hold there (A0: +8.1 ps and
 +4.0 ps; B0: +0.57 ps and +2.10 ps); then every net is routed again,
 because routing only the changed nets among the unchanged wires did not
 converge (runs/eco-3.rst), and the new routing takes 15.6 ps of setup and
-10.2 ps of hold from A0 and lays some nets out longer than before. Setup
-has missed in four attempts (runs route-2, signoff-2a, signoff-2 and
-signoff-4) and stays in `signoff/pending` with its best figure, run
-signoff-4's. A last stage that swaps only threshold-voltage flavours, whose
-layouts share pins and outline so that every wire stays, has not been
-tried. The top level's view of the block is given in *sublette-tso
+10.2 ps of hold from A0 and lays some nets out longer than before. The swap stage of run signoff-5 closes A0's setup and hold without new
+routing; B0 has no such stage yet. The top level's view of the block is given in *sublette-tso
 integration notes*, whose figures are those of run signoff-2a and are not
 yet brought up to run signoff-4.
 
@@ -70,8 +78,8 @@ commit 0b3ebf5.
 | Scan chains | 8 chains, balanced within 10% | 2,234 bits shifted clean through all eight on the final netlist | signoff-4 | met | the same on B0's netlist |
 | Four-state reset simulation | every control output known | 12 outputs known from 4 cfg_clk cycles into reset | signoff-4 | met | the same on B0's netlist |
 | cfg_clk against core_clk | mean arrivals within 30 ps | 26.8 ps at SS, -11.7 ps at FF, extracted | signoff-4 | met | frozen |
-| Setup, both modes, SS | no negative slack | -7.6 ps, 6 endpoints, TNS -0.024 ns | signoff-4 | open, four attempts | -28.1 ps, 59 endpoints, TNS -0.559 ns |
-| Hold, both modes, FF | no negative slack (B0 at 10 ps uncertainty) | -6.2 ps, 6 endpoints | signoff-4 | open | -3.1 ps, 10 endpoints |
+| Setup, both modes, SS | no negative slack | +0.499 ps; -7.6 ps before the swap stage (signoff-4) | signoff-5 | met | -28.1 ps, 59 endpoints, TNS -0.559 ns |
+| Hold, both modes, FF | no negative slack (B0 at 10 ps uncertainty) | +0.120 ps; -6.2 ps before the swap stage (signoff-4) | signoff-5 | met | -3.1 ps, 10 endpoints |
 | Maximum transition | 150 ps (A0), 110 ps (B0) | 35 pins over 150 ps at SS, worst 212.5 ps | signoff-4 | open | 447 pins over 110 ps at SS, worst 216.4 ps |
 | Clock transition at sign-off | the command's clock limits | one register clock pin at 70.5 ps against 60 ps at TT | signoff-4 | fails | the same pin, 75.9 ps |
 | Hold buffers at B0 | under 8% of cell area | A0 2.38% | signoff-4 | A0 figure | 2.41% |
