@@ -30,8 +30,29 @@ $(B0_BUILD)/placed.odb: $(A0_SPEF_DIR)/SS.spef $(A0_SPEF_DIR)/FF.spef $(TSO_ROOT
 	$(B0_OPENROAD) -log $(B0_BUILD)/logs/eco.log eco/b0.tcl
 	$(record_stamp)
 
-$(B0_BUILD)/final.odb: $(B0_BUILD)/placed.odb $(TSO_ROOT)/eco/b0_wires.tcl
+$(B0_BUILD)/routed.odb: $(B0_BUILD)/placed.odb $(TSO_ROOT)/eco/b0_wires.tcl
 	$(B0_OPENROAD) -log $(B0_BUILD)/logs/wires.log eco/b0_wires.tcl
+	$(record_stamp)
+
+# The routed database's extraction, threshold-voltage swaps for transition,
+# setup and hold with B0's constraints and limit (registers and clock tree
+# stay A0's), and the final views, each in a session of its own with A0's
+# scripts (flow/eco_extract.tcl, flow/eco_swap.tcl, flow/finish.tcl).
+B0_STAGE = cd $(TSO_ROOT) && TSO_BUILD=$(B0_BUILD) TSO_THREADS=$(B0_THREADS) openroad -exit -no_init -threads $(B0_THREADS)
+
+$(B0_BUILD)/routed.spef: $(B0_BUILD)/routed.odb $(TSO_ROOT)/flow/eco_extract.tcl $(TSO_ROOT)/flow/eco_utils.tcl
+	export ECO_INPUT=routed.odb ECO_SPEF=routed.spef; $(B0_STAGE) -log $(B0_BUILD)/logs/extract.log flow/eco_extract.tcl
+	$(record_stamp)
+
+$(B0_BUILD)/swap.odb: $(B0_BUILD)/routed.odb $(B0_BUILD)/routed.spef $(TSO_ROOT)/flow/eco_swap.tcl \
+    $(TSO_ROOT)/flow/eco_utils.tcl $(TSO_ROOT)/constraints/tso_b0_func.sdc $(TSO_ROOT)/constraints/tso_b0_shift.sdc
+	export ECO_SWAP_INPUT=routed.odb ECO_SWAP_SPEF=routed.spef ECO_SWAP_OUTPUT=swap.odb \
+	  ECO_SWAP_FUNC_SDC=constraints/tso_b0_func.sdc ECO_SWAP_SHIFT_SDC=constraints/tso_b0_shift.sdc \
+	  ECO_SWAP_SLEW_LIMIT=110.0 ECO_SWAP_FROZEN=1; $(B0_STAGE) -log $(B0_BUILD)/logs/swap.log flow/eco_swap.tcl
+	$(record_stamp)
+
+$(B0_BUILD)/final.odb: $(B0_BUILD)/swap.odb $(TSO_ROOT)/flow/finish.tcl
+	export FINISH_INPUT=swap.odb; $(B0_STAGE) -log $(B0_BUILD)/logs/finish.log flow/finish.tcl
 	$(record_stamp)
 
 # ----------------------------------------------------------------------------

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # b0_wires.tcl
-# Detailed routing and final views of B0
+# Detailed routing of B0
 # ----------------------------------------------------------------------------
 
 set ::tso_corners {ss ff}
@@ -65,23 +65,15 @@ filler_placement $fillers
 global_connect
 
 # ----------------------------------------------------------------------------
-# Final views
+# Routed database
 # ----------------------------------------------------------------------------
 
+# The swap stage (flow/eco_swap.tcl) and the final views follow, each in a
+# session of its own, as in A0's flow.
 check_placement -verbose
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net} message] || !$message} {
     error "b0_wires: supply $net is not connected: $message"
   }
 }
-
-write_db $b0_dir/final.odb
-write_def $b0_dir/final.def
-# Fillers, decaps and taps have no Liberty view, so they are named by master.
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} { lappend physical [$master getName] }
-  }
-}
-write_verilog -remove_cells $physical $b0_dir/final.v
+write_db $b0_dir/routed.odb

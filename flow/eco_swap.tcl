@@ -1,18 +1,23 @@
 # ----------------------------------------------------------------------------
 # eco_swap.tcl
-# Threshold-voltage swaps on the routed ECO database, without new routing
+# Threshold-voltage swaps on a routed database, without new routing
 # ----------------------------------------------------------------------------
 #
 # The flavours of one ASAP7 cell (_R, _L, _SL) share their outline and pin
 # shapes, so a swap among them keeps every wire and the extraction stands.
-# This stage reads the routed database and its extraction, speeds up cells
-# on the setup paths that miss (R to L to SL) where their hold slack has room,
+# This stage reads the routed database and its extraction, speeds up the
+# drivers of pins whose transition is over the aim, speeds up cells on the
+# setup paths that miss (R to L to SL) where their hold slack has room,
 # slows cells on the hold paths that miss (SL to L to R) where their setup
 # slack has room, and writes the database with nothing moved or rerouted.
+#
 # ECO_SWAP_INPUT, ECO_SWAP_SPEF and ECO_SWAP_OUTPUT name the database, its
-# SPEF and the result in the build folder.
+# SPEF and the result in the build folder (TSO_BUILD). ECO_SWAP_FUNC_SDC,
+# ECO_SWAP_SHIFT_SDC and ECO_SWAP_SLEW_LIMIT (ps) give the revision's
+# constraints and transition limit; ECO_SWAP_FROZEN = 1 keeps registers and
+# the clock tree as they are (B0, whose A0 flops and tree are frozen).
 
-set ::tso_corners {ss ff}
+set ::tso_corners {ss tt ff}
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/clock_utils.tcl
 source $flow_dir/eco_utils.tcl
@@ -20,15 +25,34 @@ source $flow_dir/eco_utils.tcl
 proc env_or {name default} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
-set input  [env_or ECO_SWAP_INPUT eco.odb]
-set spef   [env_or ECO_SWAP_SPEF eco_after.spef]
-set output [env_or ECO_SWAP_OUTPUT eco_swap.odb]
+set input      [env_or ECO_SWAP_INPUT eco.odb]
+set spef       [env_or ECO_SWAP_SPEF eco_after.spef]
+set output     [env_or ECO_SWAP_OUTPUT eco_swap.odb]
+set sdc_func   [file normalize [env_or ECO_SWAP_FUNC_SDC $sdc_func]]
+set sdc_shift  [file normalize [env_or ECO_SWAP_SHIFT_SDC $sdc_shift]]
+set slew_limit [env_or ECO_SWAP_SLEW_LIMIT 150.0]
+set frozen     [env_or ECO_SWAP_FROZEN 0]
+puts "eco_swap: $input with $spef to $output; [file tail $sdc_func], [file tail $sdc_shift];\
+  transition limit $slew_limit ps; registers and clock tree [expr {$frozen ? "frozen" : "free"}]"
 
 # Hold slack (ps) that a cell must keep before it is sped up, setup slack
 # that it must keep before it is slowed, and the most rounds of each pass.
 set swap_hold_room  10.0
 set swap_setup_room 25.0
 set swap_rounds     40
+
+# Transition aims, a little under the limits, since sign-off extracts the
+# wires again: every pin at every corner under the constraints' limit,
+# clock-net pins at SS under the specification's 110 ps for clock nets
+# (which B0, whose tree is A0's, must meet too), and clock sinks at TT
+# under the sign-off command's 60 ps for ASAP7 (its clocks class). A cell
+# is not slowed for hold if its output is within slow_slew_share of the
+# data limit at SS.
+set slew_margin       3.0
+set clock_pin_limit   60.0
+set clock_slew_margin 1.5
+set clock_net_limit   [env_or ECO_SWAP_CLOCK_NET_LIMIT 110.0]
+set slow_slew_share   0.8
 
 read_db $build_dir/$input
 source $platform_dir/setRC.tcl
@@ -66,7 +90,11 @@ proc swappable {inst dir} {
   set master [$inst getMaster]
   if {[$master isBlock] || [$inst isDoNotTouch]} { return 0 }
   if {[regexp {^(ICG|TIE|FILLER|DECAP|TAP)} [$master getName]]} { return 0 }
-  if {$dir > 0 && [regexp {^(DFF|SDF|DHL|DLL|ASYNC)} [$master getName]]} { return 0 }
+  set register [regexp {^(DFF|SDF|DHL|DLL|ASYNC)} [$master getName]]
+  if {$register && ($dir > 0 || $::frozen)} { return 0 }
+  # A cell that a transition pass sped up is not slowed again.
+  if {$dir < 0 && [dict exists $::slew_sped [$inst getName]]} { return 0 }
+  if {$dir < 0 && [dict exists $::near_slew_limit [$inst getName]]} { return 0 }
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
       set net [$iterm getNet]
@@ -139,10 +167,205 @@ proc swap_pass {dir} {
   return $total
 }
 
+# ----------------------------------------------------------------------------
+# Transition
+# ----------------------------------------------------------------------------
+
+# Pins over AIM (ps) at one corner, as a list of {pin slew net name}, where pin
+# is the database pin (iterm) and net its database net. The aim is set on
+# the design in the session only (the timer applies no -clock_path limit to
+# the tree's buffers); read_swap_mode puts the constraints' limits back. A
+# port over the aim is returned with pin "port".
+# Pins at or below SINK_ONLY_BELOW (ps) are kept only if they are clock
+# pins (CLK, or clk on a macro), which saves looking up the thousands of
+# data pins that the clock-pin aim catches at TT.
+proc slew_over {scene aim {sink_only_below 0}} {
+  set block [ord::get_db_block]
+  set_max_transition $aim [current_design]
+  # with_output_to_variable runs its body in a scope of its own, where
+  # $scene is unknown, and hides the error: the report is captured here.
+  sta::redirect_string_begin
+  set failed [catch {report_check_types -max_slew -violators -scenes $scene} message]
+  set text [sta::redirect_string_end]
+  if {$failed} { error "slew_over: report at $scene: $message" }
+  set over {}
+  set count 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> name limit slew slack]} continue
+    incr count
+    if {$slew <= $sink_only_below && ![regexp {/(CLK|clk)$} $name]} continue
+    if {![regexp {^(.*)/([^/]+)$} $name -> inst_name term_name]} {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} { set bterm [$block findBTerm [string map {[ \\[ ] \\]} $name]] }
+      if {$bterm eq "NULL"} { error "slew_over: port $name of the report not found" }
+      lappend over [list port $slew [$bterm getNet] $name]
+      continue
+    }
+    # The report prints brackets that the database's names escape, and
+    # that the timer's patterns read as a wildcard.
+    set cell [get_cells -quiet [string map {[ \\[ ] \\]} $inst_name]]
+    if {[llength $cell] != 1} { error "slew_over: instance $inst_name of the report not found" }
+    set inst [sta::sta_to_db_inst $cell]
+    set iterm [$inst findITerm $term_name]
+    if {$iterm eq "NULL"} { error "slew_over: pin $name of the report not found" }
+    lappend over [list $iterm $slew [$iterm getNet] $name]
+  }
+  if {[regexp -all {VIOLATED} $text] != $count} {
+    error "slew_over: [regexp -all {VIOLATED} $text] pins in the $scene report, $count read"
+  }
+  return $over
+}
+
+# Whether the database pin ITERM is a clock sink: the clock pin of a
+# register, clock gate or macro on a clock net, which is what the sign-off
+# command's clock-pin limit counts (13,948 pins in run signoff-4)
+proc clock_sink {iterm net} {
+  if {$iterm eq "port" || $net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} { return 0 }
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]]}]
+}
+
+# The limit (ps) that a pin is held to at one corner: the data limit on
+# every net at every corner, the specification's limit for clock nets at
+# SS (which the timer does not apply to the tree's buffers), and the
+# sign-off command's clock-pin limit at TT on clock sinks
+proc pin_limit {scene iterm net} {
+  global slew_limit clock_net_limit clock_pin_limit
+  set clock [expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}]
+  if {$clock && $scene eq "ss"} { return [expr {min($slew_limit, $clock_net_limit)}] }
+  if {$scene eq "tt" && [clock_sink $iterm $net]} { return [expr {min($slew_limit, $clock_pin_limit)}] }
+  return $slew_limit
+}
+
+# Pins over their aims, as {scene limit pin slew net name}; the aim is the
+# limit less the margin (the clock-pin margin for the clock-pin limit)
+proc slew_misses {} {
+  global slew_limit slew_margin clock_net_limit clock_pin_limit clock_slew_margin
+  set misses {}
+  foreach scene {ss tt ff} {
+    set lowest $slew_limit
+    if {$scene eq "ss"} { set lowest [expr {min($lowest, $clock_net_limit)}] }
+    if {$scene eq "tt"} { set lowest [expr {min($lowest, $clock_pin_limit)}] }
+    set sink_only_below [expr {$scene eq "tt" ? $slew_limit - $slew_margin : 0}]
+    foreach item [slew_over $scene [expr {$lowest - min($slew_margin, $clock_slew_margin)}] $sink_only_below] {
+      lassign $item iterm slew net
+      set limit [pin_limit $scene $iterm $net]
+      set margin [expr {$limit == $clock_pin_limit ? $clock_slew_margin : $slew_margin}]
+      if {$slew <= $limit - $margin} continue
+      lappend misses [linsert $item 0 $scene $limit]
+    }
+  }
+  return $misses
+}
+
+# Whether the transition pass may speed up the driver INST: any standard
+# cell but a macro, tie or filler; in a frozen revision, no register, clock
+# gate or clock-net driver either.
+proc slew_swappable {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isDoNotTouch]} { return 0 }
+  if {[regexp {^(TIE|FILLER|DECAP|TAP)} [$master getName]]} { return 0 }
+  if {!$::frozen} { return 1 }
+  if {[regexp {^(ICG|DFF|SDF|DHL|DLL|ASYNC)} [$master getName]]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { return 0 }
+  }
+  return 1
+}
+
+set slew_sped [dict create]
+set near_slew_limit [dict create]
+
+# Speeds up the driver of each net with a pin over its aim, one flavour a
+# round, until no pin is over or no driver has a faster flavour. Returns
+# the number of swaps; what is left is printed.
+proc slew_pass {} {
+  global swap_rounds
+  set total 0
+  set left {}
+  for {set round 0} {$round < $swap_rounds} {incr round} {
+    set misses [slew_misses]
+    if {![llength $misses]} break
+    set chosen [dict create]
+    set left {}
+    foreach miss $misses {
+      lassign $miss scene limit iterm slew net name
+      set what [format "%s %.1f ps at %s (limit %.0f)" $name $slew $scene $limit]
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL"} { lappend left "$what: a port drives it"; continue }
+      set inst [$driver getInst]
+      if {[dict exists $chosen [$inst getName]]} continue
+      if {![slew_swappable $inst]} { lappend left "$what: driver [$inst getName] is frozen"; continue }
+      set twin [swap_twin [[$inst getMaster] getName] 1]
+      if {$twin eq ""} { lappend left "$what: driver [$inst getName] ([[$inst getMaster] getName]) has no faster flavour"; continue }
+      dict set chosen [$inst getName] [list $inst $twin $what]
+    }
+    dict for {name choice} $chosen {
+      lassign $choice inst twin what
+      set old [[$inst getMaster] getName]
+      $inst swapMaster [[ord::get_db] findMaster $twin]
+      dict set ::slew_sped $name 1
+      puts "slew swap: $name $old -> $twin for $what"
+    }
+    incr total [dict size $chosen]
+    read_swap_mode $::sdc_func
+    puts "slew round $round: [llength $misses] pins over the aims, [dict size $chosen] drivers swapped"
+    if {![dict size $chosen]} break
+  }
+  foreach line [lsort -unique $left] { puts "slew left: $line" }
+  read_swap_mode $::sdc_func
+  return $total
+}
+
+# Cells whose output is near the data limit at SS are not slowed for hold.
+proc mark_near_slew_limit {} {
+  global slew_limit slow_slew_share
+  set ::near_slew_limit [dict create]
+  foreach item [slew_over ss [expr {$slow_slew_share * $slew_limit}]] {
+    set net [lindex $item 2]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} { dict set ::near_slew_limit [[$driver getInst] getName] 1 }
+  }
+  read_swap_mode $::sdc_func
+  puts [format "hold pass: %d cells drive a pin within %.0f%% of the limit at SS and are not slowed" [dict size $::near_slew_limit] [expr {100 * (1 - $slow_slew_share)}]]
+}
+
+proc report_swap_slews {title} {
+  global slew_limit clock_pin_limit clock_net_limit
+  puts "eco_swap $title:"
+  foreach scene {ss tt ff} {
+    set over [slew_over $scene $slew_limit]
+    puts "  pins over $slew_limit ps at $scene: [llength $over]"
+    foreach item [lrange [lsort -real -decreasing -index 1 $over] 0 9] { puts "    [lindex $item 3] [lindex $item 1]" }
+  }
+  set over [lmap item [slew_over tt $clock_pin_limit $slew_limit] {
+    if {![clock_sink [lindex $item 0] [lindex $item 2]]} continue
+    set item
+  }]
+  puts "  clock sinks over $clock_pin_limit ps at tt: [llength $over]"
+  foreach item [lrange [lsort -real -decreasing -index 1 $over] 0 9] { puts "    [lindex $item 3] [lindex $item 1]" }
+  set over [lmap item [slew_over ss $clock_net_limit] {
+    if {[lindex $item 2] eq "NULL" || [[lindex $item 2] getSigType] ne "CLOCK"} continue
+    set item
+  }]
+  puts "  clock-net pins over $clock_net_limit ps at ss: [llength $over]"
+  foreach item [lrange [lsort -real -decreasing -index 1 $over] 0 9] { puts "    [lindex $item 3] [lindex $item 1]" }
+  read_swap_mode $::sdc_func
+}
+
+# ----------------------------------------------------------------------------
+# Passes
+# ----------------------------------------------------------------------------
+
+report_swap_slews "before swaps"
+set fast [slew_pass]
 set sped [swap_pass 1]
+mark_near_slew_limit
 set slowed [swap_pass -1]
+incr fast [slew_pass]
 incr sped [swap_pass 1]
-puts "eco_swap: $sped cells sped up, $slowed cells slowed"
+puts "eco_swap: $fast drivers sped up for transition, $sped cells sped up for setup, $slowed cells slowed for hold"
 
 # The figures again from a fresh read of the constraints and the SPEF
 read_swap_mode $sdc_func
@@ -150,5 +373,7 @@ read_swap_mode $sdc_func
 report_eco "routed, after swaps, func"
 read_swap_mode $sdc_shift
 report_eco "routed, after swaps, shift"
+read_swap_mode $sdc_func
+report_swap_slews "after swaps"
 
 write_db $build_dir/$output

@@ -5,7 +5,9 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build_dir/eco_swap.odb
+# FINISH_INPUT names the last routed stage in the build folder (TSO_BUILD):
+# A0's swap stage unless set (B0 sets its own).
+read_db $build_dir/[expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "eco_swap.odb"}]
 set block [ord::get_db_block]
 
 check_placement -verbose
