@@ -56,6 +56,9 @@ signoff-4  GDS, sign-off     -7.6 ps   -0.024 ns  -6.2     not read 0      12,00
 b0-6       GDS, sign-off     -28.1 ps  -0.559 ns  -3.1     not read 0      12,136 um2
 eco-6      swaps, routed     +0.50 ps  0.00 ns    -6.22    not read 0      not read
 signoff-5  GDS, sign-off     +0.50 ps  0.00 ns    +0.12    not read 0      12,000 um2
+signoff-6  ECO routing,      -12.81 ps -0.103 ns  -10.02   not read 0      not read
+           running
+swap-1     swaps, routed     +0.08 ps  0.00 ns    -2.10    not read 0      not read
 ========== ================= ========= ========== ======== ======== ====== ===========
 
 Run place-1b is the alternative macro arrangement of record place-1. Runs
@@ -100,7 +103,11 @@ not read and their cell area is the command's. Run signoff-3's figures were
 read from its log while it ran, since its machine and build folder were
 lost (signoff-4.rst); run eco-5's are its repair session's estimate, and
 run eco-6's the swap stage's own reading of the routed database with its
-extraction.
+extraction. Run signoff-6's slacks are the ECO's extraction of its routed
+database before any edit (the run had not ended when it was recorded),
+and run swap-1's the swap stage's own reading of that database after its
+swaps, with no ECO before them; their DRC figure is the detailed router's
+final count.
 
 The records are:
 
@@ -134,6 +141,9 @@ The records are:
   database, the first whole ``make signoff`` from a clean checkout through
   A0 and B0 in one session, threshold-voltage swaps on its routed
   database, and A0 signed again with them (signoff-5) (signoff-4.rst)
+* signoff-6, swap-1: ``make signoff`` with the swap stage's transition
+  pass and B0's swap stage, recorded while it ran, and the swap stage on
+  the routed database before the ECO (signoff-6.rst)
 
 The file runs/signoff.csv holds the figures of the last whole ``signoff``
 run, written by the command's ``--record`` in ``make signoff``. It now

@@ -58,10 +58,23 @@ nets that it changes, and met setup and hold there (A0: +8.1 ps and
 +4.0 ps; B0: +0.57 ps and +2.10 ps); then every net is routed again,
 because routing only the changed nets among the unchanged wires did not
 converge (runs/eco-3.rst), and the new routing takes 15.6 ps of setup and
-10.2 ps of hold from A0 and lays some nets out longer than before. The swap stage of run signoff-5 closes A0's setup and hold without new
-routing; B0 has no such stage yet. The top level's view of the block is given in *sublette-tso
-integration notes*, whose figures are those of run signoff-2a and are not
-yet brought up to run signoff-4.
+10.2 ps of hold from A0 and lays some nets out longer than before. The
+swap stage of run signoff-5 closes A0's setup and hold without new
+routing.
+
+Commit b67e1b2 gives the swap stage a transition pass, which speeds up the
+driver of each pin over its aim (every net at the limit, clock nets at
+110 ps at SS, clock sinks at the command's 60 ps at TT), and gives B0 the
+same stage after its routing, with B0's constraints and its registers and
+clock tree left as A0's. On the routed database before the ECO, the stage
+alone read setup +0.08 ps, hold -2.10 ps (3 endpoints) and 8 pins over
+150 ps at SS of 39, in its own reading (run swap-1, runs/signoff-6.rst);
+the pins left have SLVT drivers and need a stronger driver, a repeater or
+a shorter wire. Run signoff-6, a `make signoff` with these stages, had
+reached the ECO's routing when this was written, so no sign-off figure of
+it stands yet. The top level's view of the block is given in
+*sublette-tso integration notes*, whose sections 1 to 8 still give run
+signoff-2a's figures.
 
 The table lists the targets against what run signoff-4 measured (B0 as run
 b0-6 of the same `make signoff`), on the RTL of commit 55e08cd, the flow of
@@ -157,14 +170,14 @@ start.
 | `make cts` | clock trees, SRAM clock buffers, cfg_clk balance, scan restitch and repair |
 | `make route` | global routing with repair, fill and detailed routing |
 | `make eco` | the timing ECO on the routed database: extraction with sign-off's rules, clock-net, slew, setup and hold repair in both modes, then every net routed again on the repaired placement, and fill |
-| `make layout` | final database, netlist, DEF and GDS |
+| `make layout` | threshold-voltage swaps for transition, setup and hold on the routed ECO database (no new routing), then the final database, netlist, DEF and GDS |
 | `make scan-shift` | gate-level shift through every scan chain (`GATE_ODB=` selects the database, `GATE_JOBS=` the simulations side by side) |
 | `make four-state` | four-state reset simulation of the gate netlist in Icarus |
 | `make check-utilisation`, `check-slvt`, `check-clocks`, `check-slew`, `check-hold-area`, `check-port-gates` | the project's own layout and timing checks (`CHECK_DB=` selects the database) |
 | `make gate-selftest`, `make checks-selftest` | each own check run on bad inputs, where it must fail |
 | `make views` | hand-off views of A0 and B0 in `build/views/` (`views-a0`, `views-b0` for one) |
 | `make check-views`, `make views-selftest` | each view read back by the tool that uses it, and the same check on faulty views, where it must fail |
-| `make b0` | B0 from A0's final database and its extracted parasitics, to GDS |
+| `make b0` | B0 from A0's final database and its extracted parasitics: repair, routing, extraction and threshold-voltage swaps, to GDS |
 | `make check-eco` | cells added, resized and moved against a start database (`CHECK_START_DB=`) |
 | `make b0-checks`, `make b0-gate` | the own checks and the gate simulations on B0's final database |
 | `make signoff` | the whole block from a clean checkout to GDS, a full `signoff` run and the own checks on the final database, then the same for B0, and the views of both |
