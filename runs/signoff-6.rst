@@ -24,6 +24,16 @@ holds B0's old rules, so it is stopped when it starts A0's ``signoff``
 run and ``make signoff`` is started again in the same folder; the content
 stamps then take it up at that point.
 
+That stop came early: the script that watched for A0's ``signoff`` run
+matched a ``signoff run signoff/tso.toml --only lock`` run at
+00:01 to read the edited pending list, and stopped the first make in the
+ECO's routing of every net, after two of its passes (30,052 and 5,081
+violations). ``make signoff`` at commit b67e1b2 started again in the same
+folder at 00:02; the stamps found every stage up to the ECO's repair
+(``eco_placed.odb``) up to date, and it routed every net of the ECO again
+from the start. The hour of routing was lost, and from the ECO's routing on
+the run is one make at commit b67e1b2.
+
 The run had not ended when this record was written: it was in the ECO's
 routing of every net. Its sign-off figures are not here, and the README
 and signoff/pending keep run signoff-4's and signoff-5's.
@@ -46,7 +56,8 @@ global route               21:03
 detailed route             22:36    93 min on 12 threads; violations
                                     29,785, 5,092, 3,839, 86, 3, 3, 0
 ECO extraction and repair  22:57
-ECO routing (every net)    running
+ECO routing (every net)    stopped  00:01, after two passes (above)
+ECO routing, again         running  from 00:02, make at b67e1b2
 ========================== ======== =======================================
 
 The routed database is the same as runs signoff-1's and signoff-4's: the
