@@ -1,14 +1,26 @@
 # ----------------------------------------------------------------------------
 # eco.tcl
-# Timing ECO on the routed database
+# Timing ECO on the routed database: the few cells that swaps cannot mend
 # ----------------------------------------------------------------------------
+#
+# The swap stage runs first on the routed database (route_swap.odb), and
+# keeps every wire. This stage then mends only what it left: clock pins
+# over the limit on long branches, data pins whose drivers have no faster
+# flavour, hold endpoints with no cell to slow, and cfg_clk's balance with
+# the extracted wires. It changes no other cell, so that only the nets of
+# the new and resized cells are routed again (eco_route.tcl), and the rest
+# of the block keeps the wires that sign-off reads. Run signoff-4's ECO
+# repaired the whole block (repair_design, repair_timing) and changed 938
+# nets, whose routing, with every other net routed again, cost 20 ps of
+# setup against its estimate (+8.06 to -12.81 ps at sign-off, runs
+# signoff-4 and swap-1).
 
 set ::tso_corners {ss ff}
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/clock_utils.tcl
 source $flow_dir/eco_utils.tcl
 
-read_db $build_dir/route.odb
+read_db $build_dir/route_swap.odb
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -82,6 +94,17 @@ foreach net [$block getNets] {
 }
 
 # ----------------------------------------------------------------------------
+# Global routing taken up
+# ----------------------------------------------------------------------------
+
+# Before any edit, so that the global router's incremental end routes only
+# the nets that the ECO changes, with the same layers and adjustment as the
+# flow's global routing (grt.tcl)
+set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_bottom_layer-$route_top_layer
+set_global_routing_layer_adjustment $route_bottom_layer-$route_top_layer $route_adjustment
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -112,7 +135,7 @@ tso_balance_cfg_clk $cfg_balance_aim $cfg_delay_buffer 0
 # 150 ps are left to the tree stage. The repeaters' nets are timed without
 # wires until the estimates below.
 set eco_clock_slew_aim 150
-set eco_slew_aim       140
+set eco_slew_aim       147
 set eco_repeater_span  25.0
 set eco_slew_buffer    BUFx4f_ASAP7_75t_R
 set clock_repeaters [eco_repair_slew_left [eco_slew_violators 1e9 $eco_clock_slew_aim] $eco_repeater_span $eco_slew_buffer]
@@ -127,28 +150,33 @@ puts "ECO: $clock_repeaters clock nets given a repeater or a stronger driver"
 eco_read_parasitics $build_dir/eco_before.spef
 eco_read_mode $sdc_func
 
-# Slew first, then setup, then hold in each mode. The margins cover the
-# placement estimates of the changed nets. The hold cells can drive long
-# wires (hold33662, an HB4xp67, 192 ps at SS in run signoff-2), so slew,
-# setup and hold are repaired once more after them.
+# Data pins over the aim that the swap stage left have drivers with no
+# faster flavour (place17800/A, 172.9 ps at SS behind a BUFx3, and
+# wire33047/A, 150.3 ps, in run swap-1): each net gets a repeater or a
+# stronger driver. The repeater is the data buffer, not sized afterwards:
+# the swap stage that follows routing speeds it up if its pins miss.
+set data_repeaters [eco_repair_slew_left [eco_slew_violators $eco_slew_aim 1e9] $eco_repeater_span $eco_slew_buffer]
+puts "ECO: $data_repeaters data nets given a repeater or a stronger driver"
+eco_read_mode $sdc_func
+
+# Hold endpoints that the swap stage left have no cell on their paths that
+# it may slow (three at FF in run swap-1, worst -2.10 ps): a delay cell goes
+# in front of one pin of each path, in shift mode on the scan inputs and in
+# functional mode elsewhere, with the setup margin kept at its pin. The
+# margin covers the placement estimates of the new nets; the swap stage
+# after routing reads their extracted wires.
 set eco_setup_margin 8
-set eco_hold_margin  4
+set eco_hold_margin  2
 set hold_leftover_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+tso_repair_shift_hold $eco_hold_margin $shift_hold_cell
+set hold_cells [tso_repair_hold_leftovers $eco_hold_margin $eco_setup_margin $hold_leftover_cells]
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+puts "ECO: $hold_cells delay cells for hold in functional mode"
 
-proc eco_repair {shift} {
-  global post_tree_slew_margin eco_setup_margin eco_hold_margin shift_hold_cell hold_leftover_cells
-  repair_design -slew_margin $post_tree_slew_margin -cap_margin 10
-  repair_timing -setup -setup_margin $eco_setup_margin
-  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
-  if {$shift} { tso_repair_shift_hold $eco_hold_margin $shift_hold_cell }
-  tso_repair_hold_leftovers $eco_hold_margin $eco_setup_margin $hold_leftover_cells
-  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-}
-
-# Cells that the repair left alone, or swapped to another threshold
-# voltage only, keep their places and their wires; the new and resized ones
-# are legalised among them, and their nets estimated at their new places.
+# Cells that the ECO left alone keep their places and their wires; the new
+# and resized ones are legalised among them, and their nets estimated at
+# their new places.
 proc eco_legalise {title} {
   global block original
   set locked {}
@@ -166,43 +194,46 @@ proc eco_legalise {title} {
   report_eco $title
 }
 
-eco_repair 1
-eco_repair 0
-report_eco "after repair, func, changed nets estimated"
-report_checks -path_delay max -group_path_count 5 -digits 1 -format end
-
-# ----------------------------------------------------------------------------
-# Legalisation and incremental routing
-# ----------------------------------------------------------------------------
-
-# Legalisation moves the new cells off the pins where repair put them, so
-# repair runs once more on the legal places.
 eco_legalise "after legalisation, func"
-# Data pins over the aim that the repair left (wire33047/A, 157.7 ps at SS
-# in run signoff-3), timed on their extracted wires where repair_design
-# judges its own estimate of them, get a repeater or a stronger driver;
-# the constraints' limits come back with the mode, and the repair then
-# sizes the new cells.
-set data_repeaters [eco_repair_slew_left [eco_slew_violators $eco_slew_aim 1e9] $eco_repeater_span $eco_slew_buffer]
-puts "ECO: $data_repeaters data nets given a repeater or a stronger driver"
-eco_read_mode $sdc_func
-eco_repair 0
-eco_legalise "after the second legalisation, func"
 report_checks -path_delay max -group_path_count 5 -digits 1 -format end
+report_checks -path_delay min -group_path_count 5 -digits 1 -format end
 eco_read_mode $sdc_shift
 report_eco "after legalisation, shift"
 eco_read_mode $sdc_func
 
+# ----------------------------------------------------------------------------
+# Changed nets and their global routes
+# ----------------------------------------------------------------------------
+
+# A net whose pins are new, moved or of another footprint loses its wires;
+# the global router, which took up the routed database above, routes those
+# nets alone, and the detailed router (eco_route.tcl) routes them among the
+# wires of the others.
 set rerouted {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} continue
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  lappend rerouted $net
+  lappend rerouted $name
 }
 puts "ECO: [llength $rerouted] nets changed"
+foreach name [lsort $rerouted] { puts "ECO changed net: $name" }
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $build_dir/logs/eco_congestion.rpt
+set unguided {}
+foreach name $rerouted {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+    lappend unguided $name
+  }
+}
+if {[llength $unguided]} {
+  error "eco: [llength $unguided] changed nets have no global route: [lrange $unguided 0 9]"
+}
 
-# The router runs in a session of its own (eco_route.tcl), which routes
-# every net again (the count above is the ECO's own change).
+set channel [open $build_dir/eco_changed.txt w]
+puts $channel [join [lsort $rerouted] "\n"]
+close $channel
 write_db $build_dir/eco_placed.odb

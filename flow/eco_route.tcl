@@ -8,31 +8,50 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $build_dir/eco_placed.odb
 set block [ord::get_db_block]
 
-# The router does not take up the routed block: started on the wires of
-# the unchanged nets (run signoff-1), its first pass read 2,977 of them as
-# broken (checkConnectivity), found 17,082 pins outside the guides that the
-# routed database carries, and stopped with a segmentation fault; in the
-# repair's own session it counted 3.3 million violations at 80% of that
-# pass. Those wires had been reordered in place by the extraction in the
-# same session (junctions and pin references), which now runs in a session
-# of its own (eco_extract.tcl); on unordered wires the router read no net as
-# broken, but met 12,725 violations in its first pass over the 938 changed
-# nets (run eco-3), and routing only the changed nets among fixed copies of
-# the others (flow/eco_route_held.py) has not converged either (32
-# violations left at best). Every net
-# is therefore routed again from a new global route, as in the flow's own
-# routing stage, and the placement of the ECO stays as it is.
+# The ECO (eco.tcl) took the wires off the nets that it changed and gave
+# them global routes among the guides that the routed database carries;
+# every other net keeps its wires, which the swap stage and sign-off read.
+# The detailed router routes those nets alone among them.
+#
+# Earlier tries that routed only the changed nets failed on the guides: the
+# extraction had reordered the wires in the repair's session (run
+# signoff-1), or the unchanged nets had pin-box guides in place of the
+# global router's, with 938 changed nets (run eco-3). The extraction now
+# runs in a session of its own, the global router takes up the routed
+# database's guides before the edits, and the ECO changes only the nets of
+# the few cells that swaps cannot mend. Should the router still leave
+# violations, every net is routed again from a new global route, as the
+# flow's routing stage does (route_everything below).
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_bottom_layer-$route_top_layer
-set destroyed 0
+set changed 0
+set unrouted {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr destroyed
+  if {[$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
 }
-puts "eco_route: wires of $destroyed nets removed"
-set_global_routing_layer_adjustment $route_bottom_layer-$route_top_layer $route_adjustment
-global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
-  -congestion_report_file $build_dir/logs/eco_congestion.rpt -verbose
+set listed [split [string trim [read [set channel [open $build_dir/eco_changed.txt]]]] "\n"]
+close $channel
+puts "eco_route: [llength $unrouted] nets without wires, [llength $listed] changed by the ECO"
+# A net without wires that the ECO did not change was unrouted before it;
+# the router routes it too, and it is named here.
+foreach name $unrouted {
+  if {[lsearch -exact $listed $name] < 0} { puts "eco_route: net $name has no wires and the ECO did not change it" }
+}
+
+proc route_everything {} {
+  global block build_dir route_bottom_layer route_top_layer route_adjustment route_congestion_iterations
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  puts "eco_route: wires of $destroyed nets removed, every net routed again"
+  set_global_routing_layer_adjustment $route_bottom_layer-$route_top_layer $route_adjustment
+  global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+    -congestion_report_file $build_dir/logs/eco_congestion_full.rpt -verbose
+}
 
 # The router holds the whole block, over 40 GB, so it waits until that
 # much is free, less what this session already holds.
@@ -67,7 +86,18 @@ proc route_eco {} {
   error "ECO: detailed routing stopped on pin access four times"
 }
 
-route_eco
+if {[llength $unrouted]} {
+  route_eco
+  set left [detailed_route_num_drvs]
+  puts "eco_route: $left violations after routing the changed nets alone"
+  if {$left > 0} {
+    route_everything
+    route_eco
+    puts "eco_route: [detailed_route_num_drvs] violations after routing every net"
+  }
+} else {
+  puts "eco_route: no net to route"
+}
 for {set round 0} {$round < 3} {incr round} {
   if {![check_antennas]} break
   repair_antennas

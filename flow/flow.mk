@@ -117,7 +117,16 @@ $(TSO_BUILD)/eco_before.spef: $(TSO_BUILD)/route.odb $(TSO_ROOT)/flow/eco_extrac
 	export ECO_INPUT=route.odb ECO_SPEF=eco_before.spef; $(OPENROAD) -log $(TSO_BUILD)/logs/eco_extract.log flow/eco_extract.tcl
 	$(record_stamp)
 
-$(TSO_BUILD)/eco_placed.odb: $(TSO_BUILD)/route.odb $(TSO_BUILD)/eco_before.spef $(TSO_ROOT)/flow/eco.tcl $(TSO_ROOT)/flow/eco_utils.tcl $(TSO_ROOT)/flow/clock_utils.tcl
+# Threshold-voltage swaps on the routed database first: they keep every wire
+# (flow/eco_swap.tcl), so the extraction stands for the next stage too.
+$(TSO_BUILD)/route_swap.odb: $(TSO_BUILD)/route.odb $(TSO_BUILD)/eco_before.spef $(TSO_ROOT)/flow/eco_swap.tcl $(TSO_ROOT)/flow/eco_utils.tcl
+	export ECO_SWAP_INPUT=route.odb ECO_SWAP_SPEF=eco_before.spef ECO_SWAP_OUTPUT=route_swap.odb; \
+	  $(OPENROAD) -log $(TSO_BUILD)/logs/route_swap.log flow/eco_swap.tcl
+	$(record_stamp)
+
+# Then the few cells that swaps cannot mend, with only their nets routed
+# again (flow/eco.tcl, flow/eco_route.tcl)
+$(TSO_BUILD)/eco_placed.odb: $(TSO_BUILD)/route_swap.odb $(TSO_BUILD)/eco_before.spef $(TSO_ROOT)/flow/eco.tcl $(TSO_ROOT)/flow/eco_utils.tcl $(TSO_ROOT)/flow/clock_utils.tcl
 	$(OPENROAD) -log $(TSO_BUILD)/logs/eco.log flow/eco.tcl
 	$(record_stamp)
 
@@ -127,8 +136,8 @@ $(TSO_BUILD)/eco.odb: $(TSO_BUILD)/eco_placed.odb $(TSO_ROOT)/flow/eco_route.tcl
 	$(OPENROAD) -log $(TSO_BUILD)/logs/eco_report.log flow/eco_report.tcl
 	$(record_stamp)
 
-# Threshold-voltage swaps on the routed ECO database, which keep every wire
-# and so need no new routing (flow/eco_swap.tcl)
+# Threshold-voltage swaps once more on the routed ECO database, with its
+# own extraction, for what the ECO's new nets changed
 $(TSO_BUILD)/eco_swap.odb: $(TSO_BUILD)/eco.odb $(TSO_ROOT)/flow/eco_swap.tcl $(TSO_ROOT)/flow/eco_utils.tcl
 	$(OPENROAD) -log $(TSO_BUILD)/logs/eco_swap.log flow/eco_swap.tcl
 	$(record_stamp)
