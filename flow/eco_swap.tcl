@@ -12,7 +12,8 @@
 # slack has room, and writes the database with nothing moved or rerouted.
 #
 # ECO_SWAP_INPUT, ECO_SWAP_SPEF and ECO_SWAP_OUTPUT name the database, its
-# SPEF and the result in the build folder (TSO_BUILD). ECO_SWAP_FUNC_SDC,
+# SPEF (a file, or a folder of one file a corner) and the result, in the
+# build folder (TSO_BUILD) unless given as absolute paths. ECO_SWAP_FUNC_SDC,
 # ECO_SWAP_SHIFT_SDC and ECO_SWAP_SLEW_LIMIT (ps) give the revision's
 # constraints and transition limit; ECO_SWAP_FROZEN = 1 keeps registers and
 # the clock tree as they are (B0, whose A0 flops and tree are frozen).
@@ -54,12 +55,22 @@ set clock_slew_margin 1.5
 set clock_net_limit   [env_or ECO_SWAP_CLOCK_NET_LIMIT 110.0]
 set slow_slew_share   0.8
 
-read_db $build_dir/$input
+read_db [file join $build_dir $input]
 source $platform_dir/setRC.tcl
+# A SPEF that names a folder holds one file for each corner (SS.spef,
+# TT.spef, FF.spef), as the sign-off command writes them; a file serves
+# every corner, as the flow's extraction does.
 proc read_swap_mode {sdc} {
   global build_dir spef
   read_mode $sdc
-  foreach corner $::tso_corners { read_spef -corner $corner $build_dir/$spef }
+  set path [file join $build_dir $spef]
+  foreach corner $::tso_corners {
+    if {[file isdirectory $path]} {
+      read_spef -corner $corner [file join $path [string toupper $corner].spef]
+    } else {
+      read_spef -corner $corner $path
+    }
+  }
 }
 read_swap_mode $sdc_func
 read_swap_mode $sdc_func
@@ -376,4 +387,4 @@ report_eco "routed, after swaps, shift"
 read_swap_mode $sdc_func
 report_swap_slews "after swaps"
 
-write_db $build_dir/$output
+write_db [file join $build_dir $output]
