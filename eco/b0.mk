@@ -23,11 +23,25 @@ b0: $(B0_BUILD)/final.gds
 B0_OPENROAD = cd $(TSO_ROOT) && TSO_BUILD=$(TSO_BUILD) TSO_B0_BUILD=$(B0_BUILD) TSO_A0_SPEF=$(A0_SPEF_DIR) \
   TSO_THREADS=$(B0_THREADS) openroad -exit -no_init -threads $(B0_THREADS)
 
-$(B0_BUILD)/placed.odb: $(A0_SPEF_DIR)/SS.spef $(A0_SPEF_DIR)/FF.spef $(TSO_ROOT)/eco/b0.tcl \
-    $(TSO_ROOT)/constraints/tso_b0_func.sdc $(TSO_ROOT)/constraints/tso_func.sdc
+B0_STAGE = cd $(TSO_ROOT) && TSO_BUILD=$(B0_BUILD) TSO_THREADS=$(B0_THREADS) openroad -exit -no_init -threads $(B0_THREADS)
+
+# Threshold-voltage swaps first, on A0's final database with A0's sign-off
+# parasitics, B0's constraints and limit, and A0's registers, clock gates
+# and clock drivers frozen (flow/eco_swap.tcl): they keep every wire, and
+# leave the repair fewer cells to add or resize.
+$(B0_BUILD)/a0_swap.odb: $(A0_SPEF_DIR)/SS.spef $(A0_SPEF_DIR)/TT.spef $(A0_SPEF_DIR)/FF.spef \
+    $(TSO_ROOT)/flow/eco_swap.tcl $(TSO_ROOT)/flow/eco_utils.tcl \
+    $(TSO_ROOT)/constraints/tso_b0_func.sdc $(TSO_ROOT)/constraints/tso_b0_shift.sdc
 	@test -f $(TSO_BUILD)/final.odb || { echo "b0: no A0 database at $(TSO_BUILD)/final.odb"; exit 1; }
 	mkdir -p $(B0_BUILD)/logs
-	$(B0_OPENROAD) -log $(B0_BUILD)/logs/eco.log eco/b0.tcl
+	export ECO_SWAP_INPUT=$(TSO_BUILD)/final.odb ECO_SWAP_SPEF=$(A0_SPEF_DIR) ECO_SWAP_OUTPUT=a0_swap.odb \
+	  ECO_SWAP_FUNC_SDC=constraints/tso_b0_func.sdc ECO_SWAP_SHIFT_SDC=constraints/tso_b0_shift.sdc \
+	  ECO_SWAP_SLEW_LIMIT=110.0 ECO_SWAP_FROZEN=1; $(B0_STAGE) -log $(B0_BUILD)/logs/a0_swap.log flow/eco_swap.tcl
+	$(record_stamp)
+
+$(B0_BUILD)/placed.odb: $(B0_BUILD)/a0_swap.odb $(TSO_ROOT)/eco/b0.tcl \
+    $(TSO_ROOT)/constraints/tso_b0_func.sdc $(TSO_ROOT)/constraints/tso_func.sdc
+	export TSO_A0_DB=$(B0_BUILD)/a0_swap.odb; $(B0_OPENROAD) -log $(B0_BUILD)/logs/eco.log eco/b0.tcl
 	$(record_stamp)
 
 $(B0_BUILD)/routed.odb: $(B0_BUILD)/placed.odb $(TSO_ROOT)/eco/b0_wires.tcl
@@ -38,8 +52,6 @@ $(B0_BUILD)/routed.odb: $(B0_BUILD)/placed.odb $(TSO_ROOT)/eco/b0_wires.tcl
 # setup and hold with B0's constraints and limit (registers and clock tree
 # stay A0's), and the final views, each in a session of its own with A0's
 # scripts (flow/eco_extract.tcl, flow/eco_swap.tcl, flow/finish.tcl).
-B0_STAGE = cd $(TSO_ROOT) && TSO_BUILD=$(B0_BUILD) TSO_THREADS=$(B0_THREADS) openroad -exit -no_init -threads $(B0_THREADS)
-
 $(B0_BUILD)/routed.spef: $(B0_BUILD)/routed.odb $(TSO_ROOT)/flow/eco_extract.tcl $(TSO_ROOT)/flow/eco_utils.tcl
 	export ECO_INPUT=routed.odb ECO_SPEF=routed.spef; $(B0_STAGE) -log $(B0_BUILD)/logs/extract.log flow/eco_extract.tcl
 	$(record_stamp)

@@ -2,6 +2,12 @@
 # b0.tcl
 # Hold and transition repair of A0, up to routing
 # ----------------------------------------------------------------------------
+#
+# TSO_A0_DB names the database that B0 starts from: A0's final database
+# after B0's swap stage (a0_swap.odb in b0.mk), whose flavour swaps keep
+# A0's wires. The counts of this session are made against it; B0's own
+# checks count against A0's final database.
+# ----------------------------------------------------------------------------
 
 set ::tso_corners {ss ff}
 source [file join [file dirname [info script]] .. flow setup.tcl]
@@ -108,6 +114,19 @@ foreach inst [$block getInsts] {
 set clock_nets [lmap net [$block getNets] { if {[$net getSigType] eq "CLOCK"} { set net } else continue }]
 foreach object [concat $frozen_insts $clock_nets] { $object setDoNotTouch 1 }
 puts "dont_touch: [llength $frozen_insts] cells, [llength $clock_nets] clock nets"
+
+# ----------------------------------------------------------------------------
+# Global routing taken up
+# ----------------------------------------------------------------------------
+
+# The routed database carries the global router's guides. Taken up before
+# any edit, they let the incremental end below route only the nets that the
+# ECO changes, with the flow's layers and adjustment (flow/grt.tcl), and
+# the routing session (b0_wires.tcl) route those nets alone among the
+# others' wires.
+set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_bottom_layer-$route_top_layer
+set_global_routing_layer_adjustment $route_bottom_layer-$route_top_layer $route_adjustment
+global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -247,11 +266,43 @@ report_tns -max
 # Changed nets
 # ----------------------------------------------------------------------------
 
-# Every net on a new, resized or moved cell loses its wires here; its pins
-# have new places or shapes. The routing session (b0_wires.tcl) then routes
-# every net afresh.
+# Every net on a new, moved or resized cell loses its wires here; its pins
+# have new places or shapes. A cell resized to another threshold-voltage
+# flavour of the same layout (_R, _L, _SL share outline and pins) keeps
+# them. The global router then routes those nets alone, and the routing
+# session (b0_wires.tcl) routes them among the others' wires.
+proc pin_shapes {mterm} {
+  set shapes {}
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $shapes
+}
+proc same_layout {a b} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [$a getName] -> base_a] ||
+      ![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [$b getName] -> base_b] || $base_a ne $base_b} { return 0 }
+  if {[$a getWidth] != [$b getWidth] || [$a getHeight] != [$b getHeight]} { return 0 }
+  foreach mterm [$a getMTerms] {
+    set other [$b findMTerm [$mterm getName]]
+    if {$other eq "NULL" || [pin_shapes $mterm] ne [pin_shapes $other]} { return 0 }
+  }
+  return 1
+}
+set relaid {}
+set flavours 0
+foreach inst $resized {
+  set a0_master [[ord::get_db] findMaster [lindex [dict get $a0_cells [$inst getName]] 0]]
+  if {[same_layout $a0_master [$inst getMaster]] && [a0_move $inst] == 0} {
+    incr flavours
+  } else {
+    lappend relaid $inst
+  }
+}
+puts "ECO resized cells: $flavours to another flavour of the same layout, [llength $relaid] to another layout"
 set touched [dict create]
-foreach inst [concat $added $resized [lmap item $moved { $block findInst [lindex $item 0] }]] {
+foreach inst [concat $added $relaid [lmap item $moved { $block findInst [lindex $item 0] }]] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -264,6 +315,19 @@ dict for {name net} $touched {
 puts "ECO nets rerouted: [dict size $touched]"
 
 global_connect
+global_route -end_incremental -allow_congestion -congestion_report_file $b0_dir/logs/grt_congestion.rpt
+set unguided {}
+dict for {name net} $touched {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+    lappend unguided $name
+  }
+}
+if {[llength $unguided]} {
+  error "b0: [llength $unguided] changed nets have no global route: [lrange $unguided 0 9]"
+}
+set channel [open $b0_dir/changed_nets.txt w]
+puts $channel [join [lsort [dict keys $touched]] "\n"]
+close $channel
 
 # Fillers and decaps go in after detailed routing (b0_wires.tcl), as in
 # A0's ECO.

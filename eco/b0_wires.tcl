@@ -16,22 +16,40 @@ set block [ord::get_db_block]
 # Global route
 # ----------------------------------------------------------------------------
 
-# The router does not take up a routed block: started on A0's wires in A0's
-# timing ECO (run signoff-1), its first pass read 2,977 unchanged nets as
-# broken, found 17,082 pins outside the carried guides, and stopped with a
-# segmentation fault. Every net is therefore routed again from a new global
-# route; B0's placement, which the ECO fixed, stays as it is.
+# The ECO (b0.tcl) took the wires off the nets that it changed and gave
+# them global routes among the guides that A0's routed database carries;
+# every other net keeps A0's wires. The detailed router routes those nets
+# alone among them (A0's ECO does the same, flow/eco_route.tcl). Should it
+# leave violations, every net is routed again from a new global route
+# (route_everything), as B0 did up to run b0-6; B0's placement, which the
+# ECO fixed, stays as it is either way.
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_bottom_layer-$route_top_layer
-set destroyed 0
+set unrouted {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr destroyed
+  if {[$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
 }
-puts "b0_wires: wires of $destroyed nets removed"
-set_global_routing_layer_adjustment $route_bottom_layer-$route_top_layer $route_adjustment
-global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
-  -congestion_report_file $b0_dir/logs/grt_congestion_full.rpt -verbose
+set listed [split [string trim [read [set channel [open $b0_dir/changed_nets.txt]]]] "\n"]
+close $channel
+puts "b0_wires: [llength $unrouted] nets without wires, [llength $listed] changed by the ECO"
+foreach name $unrouted {
+  if {[lsearch -exact $listed $name] < 0} { puts "b0_wires: net $name has no wires and the ECO did not change it" }
+}
+
+proc route_everything {} {
+  global block b0_dir route_bottom_layer route_top_layer route_adjustment route_congestion_iterations
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  puts "b0_wires: wires of $destroyed nets removed, every net routed again"
+  set_global_routing_layer_adjustment $route_bottom_layer-$route_top_layer $route_adjustment
+  global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+    -congestion_report_file $b0_dir/logs/grt_congestion_full.rpt -verbose
+}
 
 # ----------------------------------------------------------------------------
 # Detailed routing
@@ -50,8 +68,41 @@ while {[set free [available_gb]] < $route_memory_gb} {
   after 60000
 }
 
-detailed_route -droute_end_iter $route_end_iteration -output_drc $b0_dir/logs/drt_drc.rpt \
-  -drc_report_iter_step 10 -verbose 1
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the ECO left alone: that net loses its wires too, and routing starts
+# again.
+proc route_b0 {} {
+  global block b0_dir route_end_iteration
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    if {![catch {detailed_route -droute_end_iter $route_end_iteration -output_drc $b0_dir/logs/drt_drc.rpt \
+                   -drc_report_iter_step 10 -verbose 1} message]} return
+    if {![regexp {No access point for (\S+)/([^/\s]+) \(} $message -> inst_name term_name]} { error $message }
+    set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} { error $message }
+    puts "b0_wires: [$net getName] loses its wires after DRT-1231 at $inst_name/$term_name"
+    odb::dbWire_destroy [$net getWire]
+  }
+  error "b0_wires: detailed routing stopped on pin access four times"
+}
+
+if {[llength $unrouted]} {
+  route_b0
+  set left [detailed_route_num_drvs]
+  puts "b0_wires: $left violations after routing the changed nets alone"
+  if {$left > 0} {
+    route_everything
+    route_b0
+    puts "b0_wires: [detailed_route_num_drvs] violations after routing every net"
+  }
+} else {
+  puts "b0_wires: no net to route"
+}
+for {set round 0} {$round < 3} {incr round} {
+  if {![check_antennas]} break
+  repair_antennas
+  global_connect
+  route_b0
+}
 check_antennas
 
 # Decaps first, so that the widest gaps get them, as in the flow
