@@ -170,9 +170,15 @@ set eco_hold_margin  2
 set hold_leftover_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 tso_repair_shift_hold $eco_hold_margin $shift_hold_cell
+# The resizer's hold repair first: the project's pass for leftover
+# endpoints (tso_repair_hold_leftovers), which tries each delay cell in
+# place and takes it out again, stopped the timer after nine cells here
+# (STA-2300, a vertex whose level no longer matched the search, run
+# signoff-7's first try), so it only takes what the repair leaves.
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_buffer_percent 1
 set hold_cells [tso_repair_hold_leftovers $eco_hold_margin $eco_setup_margin $hold_leftover_cells]
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-puts "ECO: $hold_cells delay cells for hold in functional mode"
+puts "ECO: $hold_cells delay cells for hold in functional mode after the resizer's repair"
 
 # Cells that the ECO left alone keep their places and their wires; the new
 # and resized ones are legalised among them, and their nets estimated at
