@@ -94,17 +94,6 @@ foreach net [$block getNets] {
 }
 
 # ----------------------------------------------------------------------------
-# Global routing taken up
-# ----------------------------------------------------------------------------
-
-# Before any edit, so that the global router's incremental end routes only
-# the nets that the ECO changes, with the same layers and adjustment as the
-# flow's global routing (grt.tcl)
-set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_bottom_layer-$route_top_layer
-set_global_routing_layer_adjustment $route_bottom_layer-$route_top_layer $route_adjustment
-global_route -start_incremental
-
-# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -211,10 +200,9 @@ eco_read_mode $sdc_func
 # Changed nets and their global routes
 # ----------------------------------------------------------------------------
 
-# A net whose pins are new, moved or of another footprint loses its wires;
-# the global router, which took up the routed database above, routes those
-# nets alone, and the detailed router (eco_route.tcl) routes them among the
-# wires of the others.
+# A net whose pins are new, moved or of another footprint loses its wires,
+# and the routing session (eco_route.tcl) gives those nets alone new global
+# and detailed routes among the wires of the others.
 set rerouted {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -225,19 +213,6 @@ foreach net [$block getNets] {
 }
 puts "ECO: [llength $rerouted] nets changed"
 foreach name [lsort $rerouted] { puts "ECO changed net: $name" }
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $build_dir/logs/eco_congestion.rpt
-set unguided {}
-foreach name $rerouted {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
-    lappend unguided $name
-  }
-}
-if {[llength $unguided]} {
-  error "eco: [llength $unguided] changed nets have no global route: [lrange $unguided 0 9]"
-}
 
 set channel [open $build_dir/eco_changed.txt w]
 puts $channel [join [lsort $rerouted] "\n"]

@@ -8,10 +8,11 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $build_dir/eco_placed.odb
 set block [ord::get_db_block]
 
-# The ECO (eco.tcl) took the wires off the nets that it changed and gave
-# them global routes among the guides that the routed database carries;
-# every other net keeps its wires, which the swap stage and sign-off read.
-# The detailed router routes those nets alone among them.
+# The ECO (eco.tcl) took the wires off the nets that it changed; every
+# other net keeps its wires, which the swap stage and sign-off read. The
+# global router takes up the guides that the routed database carries and
+# routes the changed nets alone, and the detailed router routes them among
+# the others' wires.
 #
 # Earlier tries that routed only the changed nets failed on the guides: the
 # extraction had reordered the wires in the repair's session (run
@@ -37,6 +38,38 @@ puts "eco_route: [llength $unrouted] nets without wires, [llength $listed] chang
 # the router routes it too, and it is named here.
 foreach name $unrouted {
   if {[lsearch -exact $listed $name] < 0} { puts "eco_route: net $name has no wires and the ECO did not change it" }
+}
+
+# The global router's incremental mode routes again the nets that are
+# edited while it is open. It is opened here, in the routing session, and
+# not under the ECO's repair, where the resizer stopped on it (EST-0104,
+# run signoff-7's second try): each changed net loses and regains one pin,
+# which marks it, and the incremental end routes the marked nets.
+proc route_changed_globally {names} {
+  global block build_dir route_bottom_layer route_top_layer route_adjustment
+  set_global_routing_layer_adjustment $route_bottom_layer-$route_top_layer $route_adjustment
+  global_route -start_incremental
+  set marked 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} continue
+    $iterm disconnect
+    $iterm connect $net
+    incr marked
+  }
+  global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/logs/eco_congestion.rpt
+  set unguided {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+      lappend unguided $name
+    }
+  }
+  puts "eco_route: $marked changed nets given global routes, [llength $unguided] without one"
+  return [expr {[llength $unguided] == 0}]
 }
 
 proc route_everything {} {
@@ -87,6 +120,10 @@ proc route_eco {} {
 }
 
 if {[llength $unrouted]} {
+  if {[catch {route_changed_globally $unrouted} guided] || !$guided} {
+    puts "eco_route: the incremental global route failed ($guided), every net is routed again"
+    route_everything
+  }
   route_eco
   set left [detailed_route_num_drvs]
   puts "eco_route: $left violations after routing the changed nets alone"
