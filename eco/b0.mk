@@ -44,7 +44,7 @@ $(B0_BUILD)/placed.odb: $(B0_BUILD)/a0_swap.odb $(TSO_ROOT)/eco/b0.tcl \
 	export TSO_A0_DB=$(B0_BUILD)/a0_swap.odb; $(B0_OPENROAD) -log $(B0_BUILD)/logs/eco.log eco/b0.tcl
 	$(record_stamp)
 
-$(B0_BUILD)/routed.odb: $(B0_BUILD)/placed.odb $(TSO_ROOT)/eco/b0_wires.tcl
+$(B0_BUILD)/routed.odb: $(B0_BUILD)/placed.odb $(TSO_ROOT)/eco/b0_wires.tcl $(TSO_ROOT)/flow/eco_wires.tcl
 	$(B0_OPENROAD) -log $(B0_BUILD)/logs/wires.log eco/b0_wires.tcl
 	$(record_stamp)
 

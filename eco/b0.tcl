@@ -116,19 +116,6 @@ foreach object [concat $frozen_insts $clock_nets] { $object setDoNotTouch 1 }
 puts "dont_touch: [llength $frozen_insts] cells, [llength $clock_nets] clock nets"
 
 # ----------------------------------------------------------------------------
-# Global routing taken up
-# ----------------------------------------------------------------------------
-
-# The routed database carries the global router's guides. Taken up before
-# any edit, they let the incremental end below route only the nets that the
-# ECO changes, with the flow's layers and adjustment (flow/grt.tcl), and
-# the routing session (b0_wires.tcl) route those nets alone among the
-# others' wires.
-set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_bottom_layer-$route_top_layer
-set_global_routing_layer_adjustment $route_bottom_layer-$route_top_layer $route_adjustment
-global_route -start_incremental
-
-# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -269,8 +256,8 @@ report_tns -max
 # Every net on a new, moved or resized cell loses its wires here; its pins
 # have new places or shapes. A cell resized to another threshold-voltage
 # flavour of the same layout (_R, _L, _SL share outline and pins) keeps
-# them. The global router then routes those nets alone, and the routing
-# session (b0_wires.tcl) routes them among the others' wires.
+# them. The routing session (b0_wires.tcl) gives those nets alone new
+# global and detailed routes among the others' wires.
 proc pin_shapes {mterm} {
   set shapes {}
   foreach mpin [$mterm getMPins] {
@@ -315,16 +302,6 @@ dict for {name net} $touched {
 puts "ECO nets rerouted: [dict size $touched]"
 
 global_connect
-global_route -end_incremental -allow_congestion -congestion_report_file $b0_dir/logs/grt_congestion.rpt
-set unguided {}
-dict for {name net} $touched {
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
-    lappend unguided $name
-  }
-}
-if {[llength $unguided]} {
-  error "b0: [llength $unguided] changed nets have no global route: [lrange $unguided 0 9]"
-}
 set channel [open $b0_dir/changed_nets.txt w]
 puts $channel [join [lsort [dict keys $touched]] "\n"]
 close $channel

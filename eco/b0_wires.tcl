@@ -5,6 +5,7 @@
 
 set ::tso_corners {ss ff}
 source [file join [file dirname [info script]] .. flow setup.tcl]
+source $flow_dir/eco_wires.tcl
 
 set b0_dir [expr {[info exists ::env(TSO_B0_BUILD)] ? $::env(TSO_B0_BUILD) : "$tso_root/build/tso_b0"}]
 set route_memory_gb [expr {[info exists ::env(TSO_ROUTE_MEMORY_GB)] ? $::env(TSO_ROUTE_MEMORY_GB) : 38}]
@@ -16,10 +17,11 @@ set block [ord::get_db_block]
 # Global route
 # ----------------------------------------------------------------------------
 
-# The ECO (b0.tcl) took the wires off the nets that it changed and gave
-# them global routes among the guides that A0's routed database carries;
-# every other net keeps A0's wires. The detailed router routes those nets
-# alone among them (A0's ECO does the same, flow/eco_route.tcl). Should it
+# The ECO (b0.tcl) took the wires off the nets that it changed; every other
+# net keeps A0's wires. The global router takes up the guides that the
+# routed database carries and routes the changed nets alone, and the
+# detailed router routes them among the others' wires (A0's ECO does the
+# same, flow/eco_route.tcl). Should it
 # leave violations, every net is routed again from a new global route
 # (route_everything), as B0 did up to run b0-6; B0's placement, which the
 # ECO fixed, stays as it is either way.
@@ -86,6 +88,10 @@ proc route_b0 {} {
 }
 
 if {[llength $unrouted]} {
+  if {[catch {eco_route_changed_globally $unrouted $route_adjustment $b0_dir/logs/grt_congestion.rpt} guided] || !$guided} {
+    puts "b0_wires: the incremental global route failed ($guided), every net is routed again"
+    route_everything
+  }
   route_b0
   set left [detailed_route_num_drvs]
   puts "b0_wires: $left violations after routing the changed nets alone"

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/eco_wires.tcl
 
 read_db $build_dir/eco_placed.odb
 set block [ord::get_db_block]
@@ -19,8 +20,9 @@ set block [ord::get_db_block]
 # signoff-1), or the unchanged nets had pin-box guides in place of the
 # global router's, with 938 changed nets (run eco-3). The extraction now
 # runs in a session of its own, the global router takes up the routed
-# database's guides before the edits, and the ECO changes only the nets of
-# the few cells that swaps cannot mend. Should the router still leave
+# database's guides and makes routes for the changed nets made anew under
+# it (flow/eco_wires.tcl), and the ECO changes only the nets of the few
+# cells that swaps cannot mend. Should the router still leave
 # violations, every net is routed again from a new global route, as the
 # flow's routing stage does (route_everything below).
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_bottom_layer-$route_top_layer
@@ -38,38 +40,6 @@ puts "eco_route: [llength $unrouted] nets without wires, [llength $listed] chang
 # the router routes it too, and it is named here.
 foreach name $unrouted {
   if {[lsearch -exact $listed $name] < 0} { puts "eco_route: net $name has no wires and the ECO did not change it" }
-}
-
-# The global router's incremental mode routes again the nets that are
-# edited while it is open. It is opened here, in the routing session, and
-# not under the ECO's repair, where the resizer stopped on it (EST-0104,
-# run signoff-7's second try): each changed net loses and regains one pin,
-# which marks it, and the incremental end routes the marked nets.
-proc route_changed_globally {names} {
-  global block build_dir route_bottom_layer route_top_layer route_adjustment
-  set_global_routing_layer_adjustment $route_bottom_layer-$route_top_layer $route_adjustment
-  global_route -start_incremental
-  set marked 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm eq ""} continue
-    $iterm disconnect
-    $iterm connect $net
-    incr marked
-  }
-  global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/logs/eco_congestion.rpt
-  set unguided {}
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
-      lappend unguided $name
-    }
-  }
-  puts "eco_route: $marked changed nets given global routes, [llength $unguided] without one"
-  return [expr {[llength $unguided] == 0}]
 }
 
 proc route_everything {} {
@@ -120,7 +90,7 @@ proc route_eco {} {
 }
 
 if {[llength $unrouted]} {
-  if {[catch {route_changed_globally $unrouted} guided] || !$guided} {
+  if {[catch {eco_route_changed_globally $unrouted $route_adjustment $build_dir/logs/eco_congestion.rpt} guided] || !$guided} {
     puts "eco_route: the incremental global route failed ($guided), every net is routed again"
     route_everything
   }

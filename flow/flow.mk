@@ -130,7 +130,7 @@ $(TSO_BUILD)/eco_placed.odb: $(TSO_BUILD)/route_swap.odb $(TSO_BUILD)/eco_before
 	$(OPENROAD) -log $(TSO_BUILD)/logs/eco.log flow/eco.tcl
 	$(record_stamp)
 
-$(TSO_BUILD)/eco.odb: $(TSO_BUILD)/eco_placed.odb $(TSO_ROOT)/flow/eco_route.tcl $(TSO_ROOT)/flow/eco_report.tcl $(TSO_ROOT)/flow/eco_utils.tcl
+$(TSO_BUILD)/eco.odb: $(TSO_BUILD)/eco_placed.odb $(TSO_ROOT)/flow/eco_route.tcl $(TSO_ROOT)/flow/eco_wires.tcl $(TSO_ROOT)/flow/eco_report.tcl $(TSO_ROOT)/flow/eco_utils.tcl
 	cd $(TSO_ROOT) && TSO_BUILD=$(TSO_BUILD) TSO_THREADS=$(ECO_ROUTE_THREADS) openroad -exit -no_init \
 	  -log $(TSO_BUILD)/logs/eco_route.log flow/eco_route.tcl
 	$(OPENROAD) -log $(TSO_BUILD)/logs/eco_report.log flow/eco_report.tcl

@@ -1,0 +1,55 @@
+# ----------------------------------------------------------------------------
+# eco_wires.tcl
+# Global routes for the nets that an ECO changed
+# ----------------------------------------------------------------------------
+
+# The global router's incremental mode routes the nets that are made or
+# edited while it is open, and knows only the nets that carry guides when
+# it opens. An ECO's new nets, made in the repair's session, have none, and
+# taking one pin off and back did not route them (an added buffer's output
+# net stayed without guides or wires on a small block). Each changed net is
+# therefore made anew under the open router: its pins are taken off, the
+# net is destroyed and made again with the same name, type, rule and
+# dont_touch mark, and its pins go back on.
+proc eco_renew_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { return 0 }
+  set type   [$net getSigType]
+  set rule   [$net getNonDefaultRule]
+  set touch  [$net isDoNotTouch]
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  foreach iterm $iterms { $iterm disconnect }
+  foreach bterm $bterms { $bterm disconnect }
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $type
+  if {$rule ne "NULL"} { $net setNonDefaultRule $rule }
+  foreach iterm $iterms { $iterm connect $net }
+  foreach bterm $bterms { $bterm connect $net }
+  if {$touch} { $net setDoNotTouch 1 }
+  return 1
+}
+
+# Opens the incremental global route, makes the nets NAMES anew and routes
+# them; returns 1 if every one of them with two pins or more has guides.
+proc eco_route_changed_globally {names adjustment report} {
+  global route_bottom_layer route_top_layer
+  set block [ord::get_db_block]
+  set_global_routing_layer_adjustment $route_bottom_layer-$route_top_layer $adjustment
+  global_route -start_incremental
+  set renewed 0
+  foreach name $names { incr renewed [eco_renew_net $name] }
+  global_route -end_incremental -allow_congestion -congestion_report_file $report
+  set unguided {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+      lappend unguided $name
+    }
+  }
+  puts "eco_wires: $renewed changed nets given global routes, [llength $unguided] without one [lrange $unguided 0 9]"
+  return [expr {[llength $unguided] == 0}]
+}
