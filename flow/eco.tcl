@@ -164,7 +164,15 @@ tso_repair_shift_hold $eco_hold_margin $shift_hold_cell
 # place and takes it out again, stopped the timer after nine cells here
 # (STA-2300, a vertex whose level no longer matched the search, run
 # signoff-7's first try), so it only takes what the repair leaves.
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_buffer_percent 1
+# Called on the estimates that the session's own edits left, the repair
+# stopped at once (EST-0104, inconsistent parasitics, run signoff-7's
+# third try), so every net is estimated again and the SPEF read over the
+# unchanged ones first, as before the clock and data edits above.
+eco_read_parasitics $build_dir/eco_before.spef
+eco_read_mode $sdc_func
+if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_buffer_percent 1} message]} {
+  puts "ECO: the resizer's hold repair stopped ($message); the leftover pass takes every endpoint"
+}
 set hold_cells [tso_repair_hold_leftovers $eco_hold_margin $eco_setup_margin $hold_leftover_cells]
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 puts "ECO: $hold_cells delay cells for hold in functional mode after the resizer's repair"
