@@ -79,7 +79,8 @@ proc route_eco {} {
   global block build_dir route_end_iteration
   for {set attempt 0} {$attempt < 4} {incr attempt} {
     if {![catch {detailed_route -droute_end_iter $route_end_iteration -output_drc $build_dir/logs/eco_drc.rpt -verbose 1} message]} return
-    if {![regexp {No access point for (\S+)/([^/\s]+) \(} $message -> inst_name term_name]} { error $message }
+    if {![regexp {No access point for (\S+)/([^/\s]+) \(} $message -> inst_name term_name] &&
+        ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $message -> inst_name term_name]} { error $message }
     set iterm [[$block findInst $inst_name] findITerm $term_name]
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} { error $message }
