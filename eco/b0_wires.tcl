@@ -78,8 +78,11 @@ proc route_b0 {} {
   for {set attempt 0} {$attempt < 4} {incr attempt} {
     if {![catch {detailed_route -droute_end_iter $route_end_iteration -output_drc $b0_dir/logs/drt_drc.rpt \
                    -drc_report_iter_step 10 -verbose 1} message]} return
-    if {![regexp {No access point for (\S+)/([^/\s]+) \(} $message -> inst_name term_name] &&
-        ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $message -> inst_name term_name]} { error $message }
+    set pin [eco_no_access_pin $message $b0_dir/logs/wires.log]
+    if {![llength $pin]} { error $message }
+    lassign $pin inst_name term_name
+    if {[$block findInst $inst_name] eq "NULL"} { set inst_name [string map {\\ {}} $inst_name] }
+    if {[$block findInst $inst_name] eq "NULL"} { error "$message: instance $inst_name not found" }
     set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} { error $message }
     puts "b0_wires: [$net getName] loses its wires after DRT-1231 at $inst_name/$term_name"

@@ -79,8 +79,11 @@ proc route_eco {} {
   global block build_dir route_end_iteration
   for {set attempt 0} {$attempt < 4} {incr attempt} {
     if {![catch {detailed_route -droute_end_iter $route_end_iteration -output_drc $build_dir/logs/eco_drc.rpt -verbose 1} message]} return
-    if {![regexp {No access point for (\S+)/([^/\s]+) \(} $message -> inst_name term_name] &&
-        ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $message -> inst_name term_name]} { error $message }
+    set pin [eco_no_access_pin $message $build_dir/logs/eco_route.log]
+    if {![llength $pin]} { error $message }
+    lassign $pin inst_name term_name
+    if {[$block findInst $inst_name] eq "NULL"} { set inst_name [string map {\\ {}} $inst_name] }
+    if {[$block findInst $inst_name] eq "NULL"} { error "$message: instance $inst_name not found" }
     set iterm [[$block findInst $inst_name] findITerm $term_name]
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} { error $message }

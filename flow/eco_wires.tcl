@@ -53,3 +53,22 @@ proc eco_route_changed_globally {names adjustment report} {
   puts "eco_wires: $renewed changed nets given global routes, [llength $unguided] without one [lrange $unguided 0 9]"
   return [expr {[llength $unguided] == 0}]
 }
+
+# The instance and pin of a DRT-1231 stop (a pin without an access point),
+# from the error's text, or else from the session's log LOGFILE, since the
+# router's error result can be the message's code alone ('DRT-1231', run
+# signoff-7). Returns {} for any other error.
+proc eco_no_access_pin {message logfile} {
+  foreach pattern {{No access point for (\S+)/([^/\s]+) \(} {Pin (\S+)/([^/\s]+) does not have access point}} {
+    if {[regexp $pattern $message -> inst_name term_name]} { return [list $inst_name $term_name] }
+  }
+  if {![string match *DRT-1231* $message] || ![file readable $logfile]} { return {} }
+  set channel [open $logfile]
+  set text [read $channel]
+  close $channel
+  set found {}
+  foreach {all inst_name term_name} [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $text] {
+    set found [list $inst_name $term_name]
+  }
+  return $found
+}
