@@ -78,8 +78,9 @@ while {[set free [available_gb]] < $route_memory_gb} {
 proc route_eco {} {
   global block build_dir route_end_iteration
   for {set attempt 0} {$attempt < 4} {incr attempt} {
-    if {![catch {detailed_route -droute_end_iter $route_end_iteration -output_drc $build_dir/logs/eco_drc.rpt -verbose 1} message]} return
-    set pin [eco_no_access_pin $message $build_dir/logs/eco_route.log]
+    lassign [eco_detailed_route -droute_end_iter $route_end_iteration -output_drc $build_dir/logs/eco_drc.rpt -verbose 1] failed message text
+    if {!$failed} return
+    set pin [eco_no_access_pin $message $text]
     if {![llength $pin]} { error $message }
     lassign $pin inst_name term_name
     if {[$block findInst $inst_name] eq "NULL"} { set inst_name [string map {\\ {}} $inst_name] }

@@ -55,20 +55,27 @@ proc eco_route_changed_globally {names adjustment report} {
 }
 
 # The instance and pin of a DRT-1231 stop (a pin without an access point),
-# from the error's text, or else from the session's log LOGFILE, since the
-# router's error result can be the message's code alone ('DRT-1231', run
-# signoff-7). Returns {} for any other error.
-proc eco_no_access_pin {message logfile} {
+# from the error's text, or else from the router's output TEXT, since the
+# router's error result can be the message's code alone ('DRT-1231'), and
+# its log file is written only when the session ends (run signoff-7).
+# Returns {} for any other error.
+proc eco_no_access_pin {message text} {
   foreach pattern {{No access point for (\S+)/([^/\s]+) \(} {Pin (\S+)/([^/\s]+) does not have access point}} {
     if {[regexp $pattern $message -> inst_name term_name]} { return [list $inst_name $term_name] }
   }
-  if {![string match *DRT-1231* $message] || ![file readable $logfile]} { return {} }
-  set channel [open $logfile]
-  set text [read $channel]
-  close $channel
+  if {![string match *DRT-1231* $message]} { return {} }
   set found {}
   foreach {all inst_name term_name} [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $text] {
     set found [list $inst_name $term_name]
   }
   return $found
+}
+
+# Runs detailed_route with ARGS, its output copied into a string as well as
+# to the log. Returns {failed message text}.
+proc eco_detailed_route {args} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$args} message]
+  set text [utl::teeStringEnd]
+  return [list $failed $message $text]
 }
