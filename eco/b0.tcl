@@ -2,16 +2,13 @@
 # b0.tcl
 # Hold and transition repair of A0, up to routing
 # ----------------------------------------------------------------------------
-#
-# TSO_A0_DB names the database that B0 starts from: A0's final database
-# after B0's swap stage (a0_swap.odb in b0.mk), whose flavour swaps keep
-# A0's wires. The counts of this session are made against it; B0's own
-# checks count against A0's final database.
-# ----------------------------------------------------------------------------
 
 set ::tso_corners {ss ff}
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
+# B0 starts from A0's final database after B0's swap stage (a0_swap.odb),
+# whose flavour swaps keep A0's wires. This session counts its changes
+# against it; B0's own checks count against A0's final database.
 set a0_database [expr {[info exists ::env(TSO_A0_DB)] ? $::env(TSO_A0_DB) : "$build_dir/final.odb"}]
 set spef_dir    [expr {[info exists ::env(TSO_A0_SPEF)] ? $::env(TSO_A0_SPEF) : "$tso_root/build/signoff/tso/parasitics"}]
 set b0_dir      [expr {[info exists ::env(TSO_B0_BUILD)] ? $::env(TSO_B0_BUILD) : "$tso_root/build/tso_b0"}]
