@@ -15,22 +15,32 @@ each port of the DPU. The block is flat, routed on M1 to M7, and has its
 supply pins on M7, so a top level passes over it on M8 and M9 only. The
 host stream enters on the west edge, the cipher lanes leave on the east edge,
 and configuration, clocks, resets and scan are on the south edge. Revision A0
-is routed, and its views are built from the routed database of run
-signoff-2a, the best at hand; it is not signed off (section 9). Revision B0
-is a timing ECO on the routed A0 database with the same outline, pins and
-clock tree. The main figures of A0 are listed below, from run signoff-2a.
+is routed and not signed off (section 9). Its views are built from the final
+database of run signoff-4, a ``make signoff`` from a clean checkout at commit
+0b3ebf5. Run signoff-5 took the same build on at commit 02d9873, from a
+stage after the ECO's routing that swaps threshold-voltage flavours only and
+keeps every wire. A0's setup and hold are quoted from it, and no views of
+its database are recorded. Revision B0 is a timing ECO on the routed A0
+database with the same outline, pins and clock tree, built in run signoff-4
+as run b0-6. The main figures of A0 are listed below with the run that gives
+each.
 
-====================== ======================================================
-Item                   Value
-====================== ======================================================
-Die                    267.894 x 206.550 um, core inset 1.08 um on each side
+====================== ====================================================== ==========
+Item                   Value                                                  Run
+====================== ====================================================== ==========
+Die                    267.894 x 206.550 um, core inset 1.08 um on each side  signoff-2a
 Layers used            M1 to M7, nothing above M7
-Signal pins            1,432 (625 west, 666 east, 141 south, none north)
-Supply pins            VDD and VSS, 25 straps each on M7
+Signal pins            1,432 (625 west, 666 east, 141 south, none north)      signoff-2a
+Supply pins            VDD and VSS, 25 straps each on M7                      signoff-2a
 Clocks                 ``core_clk`` 943 ps, ``cfg_clk`` 1886 ps, synchronous
-Standard cells         81,464, 11,946 um2
+Standard cells         81,896, 11,999.5 um2                                   signoff-4
 Memories               ten fakeram macros inside the block
-====================== ======================================================
+====================== ====================================================== ==========
+
+The die, the pins and the supply straps were read on the database of run
+signoff-2a and are not recorded for run signoff-4. Run signoff-4 routed that
+same database again before its ECO, and its records give a die area of
+55,333.5 um2 and an aspect of 1.3001.
 
 2. Pins
 =======
@@ -41,8 +51,8 @@ Memories               ten fakeram macros inside the block
 Every signal pin touches the die edge. The floorplan scripts place the pins
 (first in run place-7), and no later stage moves them. The pins of each
 group are listed below as the databases of runs route-2 and signoff-2a both
-hold them. Positions are along the edge, measured from the south-west
-corner of the die.
+hold them (section 1). Positions are along the edge, measured from the
+south-west corner of the die.
 
 ===== ================================ ===== ===== =================== =============
 Edge  Ports                            Layer Count Span (um)           Pin size (um)
@@ -92,10 +102,12 @@ cfg_clk    1886 ps    10 ns   the AXI4-Lite slave and configuration registers
 --------------------------------
 
 The insertion delays below are the clock-tree arcs of the Liberty models,
-from the views of the run signoff-2a database (``make views``). They are the
+from the views of run signoff-2a's database (``make views``). They are the
 earliest and latest rising-edge arrivals at a register or macro clock pin
 with an ideal edge at the block's pin. The ``core_clk`` spread includes the
-macro clocks, which arrive about 50 ps early by design.
+macro clocks, which arrive about 50 ps early by design. The arcs of run
+signoff-4's views were not read, and its ECO added two clock repeaters
+(``clkrep_0`` and ``clkrep_1``), so they may differ from these.
 
 ====== ============ ============ ================ ================
 Corner core_clk min core_clk max cfg_clk min      cfg_clk max
@@ -105,16 +117,15 @@ TT     236.5 ps     408.8 ps     319.4 ps         336.2 ps
 FF     201.5 ps     353.2 ps     253.6 ps         266.3 ps
 ====== ============ ============ ================ ================
 
-The ``cfg_clk`` pin loads 2.56 fF and the ``core_clk`` pin 2.51 fF (at SS,
-same views): each pin drives one strong buffer beside it (BUFx12f for
-``cfg_clk``, BUFx16f for ``core_clk``), which drives the wire to its tree.
-With the sign-off driver (``BUFx2_ASAP7_75t_R``) on both pins, the mean
-register arrivals at SS are 419.5 ps for ``core_clk`` and 467.6 ps for
-``cfg_clk``, 48.1 ps apart against a target of 30 ps, and 0.8 ps apart at FF
-(``make check-clocks``, run signoff-2a). The ECO's trim of the ``cfg_clk``
-delay chain brings them to 25.5 ps at SS and -13.1 ps at FF on its own
-database (run signoff-2), which is not the one the views come from. This
-item is open (section 9).
+The ``cfg_clk`` pin loads 2.56 fF and the ``core_clk`` pin 2.51 fF at SS,
+in the same views of run signoff-2a. Each pin drives one strong buffer beside
+it (BUFx12f for ``cfg_clk``, BUFx16f for ``core_clk``), which drives the wire
+to its tree. With the sign-off driver (``BUFx2_ASAP7_75t_R``) on both pins,
+the mean register arrivals at SS on the final database of run signoff-4 are
+419.0 ps for ``core_clk`` and 445.9 ps for ``cfg_clk``
+(``make check-clocks``). The mean of ``cfg_clk`` is 26.8 ps after that of
+``core_clk`` at SS and -11.7 ps at FF, within the specification's 30 ps, and
+the views come from the same database.
 
 4. Resets
 =========
@@ -162,11 +173,10 @@ listed below as time outside the block, for inputs before the block and for
 outputs after it. Each budget is counted from the mean clock arrival at the
 block's registers (an SDC reference pin), not from the clock pin. The top
 level's registers that talk to the block must therefore be clocked at that
-mean arrival, which is 419.5 ps for ``core_clk`` at SS in run signoff-2a. The
-minimum delay outside is 0 ps both ways, so inputs must not change before
-the clock edge and the top's registers must meet hold with outputs that
-change at the edge. The time left inside the block is derived in
-*sublette-tso specification*, section 6.1.
+mean arrival (section 3.2). The minimum delay outside is 0 ps both ways, so
+inputs must not change before the clock edge and the top's registers must
+meet hold with outputs that change at the edge. The time left inside the
+block is derived in *sublette-tso specification*, section 6.1.
 
 ============== ================================ ======== ============== =============== =======
 Interface      Ports                            Clock    Input, outside Output, outside Minimum
@@ -200,7 +210,7 @@ only, so shift timing at the top needs the netlist and SPEF of the block
 
 The block's supply pins are the M7 straps of its grid, and nothing is built
 above M7. Their layout is listed below, from the database of run signoff-2a
-(the same as run route-2's).
+(section 1), which is also run route-2's.
 
 ====== ===== ====== ========= ======== =========== ====================
 Net    Layer Straps Width     Pitch    First strap Vertical extent
@@ -217,23 +227,25 @@ resistance, so OpenROAD's drop analysis of a top with straps there stops
 6.2 IR drop
 -----------
 
-The limit is 2% static drop on each rail (locked limits). The block's own
-drop and its share of that limit are listed below, from the whole sign-off
-run of run signoff-2a.
+The limit is the specification's 2% static drop on each rail. The block's
+own drop in each revision is listed below, from the whole ``signoff`` runs
+of run signoff-4 (A0) and run b0-6 (B0), with the share of the limit that
+it uses and what it leaves for the top's grid (the limit less the drop).
 
-====== ========= ======== ============== =========================
-Rail   Drop      Limit    Share of limit Left for the top's grid
-====== ========= ======== ============== =========================
-VDD    1.48%     2%       74%            0.52%
-VSS    0.73%     2%       37%            1.27%
-====== ========= ======== ============== =========================
+====== ============ ============ ======== ================= =========================
+Rail   A0 drop      B0 drop      Limit    Share of limit    Left for the top's grid
+====== ============ ============ ======== ================= =========================
+VDD    1.51%        1.54%        2%       76% (B0 77%)      0.49% (B0 0.46%)
+VSS    0.75%        0.75%        2%       38%               1.25%
+====== ============ ============ ======== ================= =========================
 
 The figure is the static drop from the 25 M7 pin shapes of each rail, taken
 as ideal sources, to the cells. It uses the power of the large-send workload
-at TT (102.65 mW), in which each macro draws about 6 mW from its Liberty view
+at TT (section 8), in which each macro draws about 6 mW from its Liberty view
 rather than the 3 mW planned for the grid, so its macro share is an estimate.
 The drop of the top's grid up to the block's pins is not in the figure and
-adds to it, so it must stay within the remainder on each rail.
+adds to it, so it must stay within what the block leaves of the 2% on each
+rail.
 
 7. Views
 ========
@@ -308,10 +320,10 @@ SDC that sources a project file and a truncated SPEF), and it must fail on
 each. ``make signoff`` builds A0's views after the sign-off run and runs
 both.
 
-On the database of run signoff-2a, ``make views-a0`` took 7 min on 2
-threads and ``make check-views`` passed A0's 11 views in 3 min 34 s, beside
-B0's repair and a CI run (on run route-2's database: 6 min 21 s to 6 min 46
-s and 4 min 7 s to 7 min 49 s on 4 threads).
+In run signoff-4, ``make check-views`` passed the 11 views of A0 in 93 s
+and those of B0 in 100 s, and ``make views-selftest`` failed on all six
+faulty copies. The run time of ``make views`` was not recorded there. On the
+database of run signoff-2a, ``make views-a0`` took 7 min on 2 threads.
 
 7.4 Notes on the views
 ----------------------
@@ -359,41 +371,47 @@ B0's views are made by ``make views`` from ``build/tso_b0/final.odb``, with
 the netlist and GDS beside it, ``constraints/tso_b0_func.sdc`` and
 ``constraints/tso_b0_shift.sdc``, and the SPEF of B0's own sign-off run,
 read from ``build/signoff/tso_b0/parasitics/`` (the make variable
-``B0_SPEF_DIR`` if its sign-off run is named otherwise). Until that
-database exists, the B0 part of ``make views`` and of ``make check-views``
-fails. The figures of both revisions are listed below.
+``B0_SPEF_DIR`` if its sign-off run is named otherwise). Run signoff-4 built
+B0 from A0's final database (run b0-6), ran the whole ``signoff`` run on it
+and read its views back. The figures of both revisions are listed below,
+from the whole ``signoff`` runs and the own checks of run signoff-4, with
+A0's setup and hold also from run signoff-5.
 
-============================= ============================ =====================================
-Figure                        A0 (run signoff-2a)          B0 (run b0-5, before routing)
-============================= ============================ =====================================
-Setup slack, SS               -12.8 ps, 20 endpoints       +0.35 ps, repair estimate
-Hold slack, FF                -11.1 ps, 12 endpoints       +2.0 ps at 10 ps, repair estimate
-Pins over 150 ps, SS          39, worst 187.9 ps           not measured
-Hold buffers, share of area   2.35%                        not measured (2.39% in run b0-4)
-Instances added or resized    none, the reference          1,636 added, 223 resized, 84 moved
-                                                           (2.39% of 81,464), largest 1.728 um
-IR drop, VDD and VSS          1.48% and 0.73%              not measured
-============================= ============================ =====================================
+============================= ================================= =====================================
+Figure                        A0 (run signoff-4)                B0 (run b0-6)
+============================= ================================= =====================================
+Setup slack, SS               +0.499 ps in run signoff-5,       -28.1 ps, 59 endpoints,
+                              -7.6 ps and 6 endpoints before    TNS -0.559 ns
+                              its swap stage
+Hold slack, FF                +0.120 ps in run signoff-5,       -3.1 ps at 10 ps, 10 endpoints
+                              -6.2 ps and 6 endpoints before
+                              its swap stage
+Pins over the limit, SS       35 over 150 ps, worst 212.5 ps    447 over 110 ps, worst 216.4 ps
+Clock pin transition, TT      one pin at 70.5 ps against 60 ps  the same pin at 75.9 ps
+Hold buffers, share of area   2.38%                             2.41%
+Instances changed             none, the reference               1,261 added, 157 resized, 71 moved
+                                                                (1.73% of 81,896), largest 1.674 um
+Power                         102.81 mW                         103.17 mW
+============================= ================================= =====================================
 
-B0 has not been routed, so its figures are the repair session's estimate on
-its placement, with A0's extracted parasitics on the nets that it left
-alone and placement estimates on the nets that it changed, and B0 has no
-views yet.
+B0 was built from A0 as run signoff-4 left it, before the swap stage.
 
 9. Open items
 =============
 
 Neither revision is signed off. Run signoff-4, one ``make signoff`` from a
 clean checkout at commit 0b3ebf5, built A0 and B0 (run b0-6) to GDS, signed
-both whole and built the views of both. Its figures are these; sections 1
-to 8 and the table after this one still give run signoff-2a's.
+both whole and built the views of both. Run signoff-5 took the same build
+on at commit 02d9873 from its swap stage. The state of each item is listed
+below with the run that measured it.
 
 ========================================= ============================================ ==========
 Item                                      Figure                                       Run
 ========================================= ============================================ ==========
-A0 setup at SS                            +0.50 ps after the swap stage: met           signoff-5
-A0 hold at FF, both modes                 +0.12 ps after the swap stage: met           signoff-5
+A0 setup at SS                            +0.499 ps after the swap stage: met          signoff-5
+A0 hold at FF, both modes                 +0.120 ps after the swap stage: met          signoff-5
 A0 transition at SS                       35 pins over 150 ps, worst 212.5 ps          signoff-4
+A0 nets over 150 ps at SS                 25 (``make check-slew``)                     signoff-4
 A0 clock pin transition at TT             one pin at 70.5 ps against 60 ps             signoff-4
 A0 ``cfg_clk`` against ``core_clk``       26.8 ps at SS, -11.7 ps at FF: met           signoff-4
 A0 static IR drop                         1.51% on VDD, 0.75% on VSS: met              signoff-4
@@ -405,39 +423,14 @@ B0 changed instances                      1,489 of 81,896 (1.73%), largest move 
 B0 hold buffers                           2.41% of cell area: met                      b0-6
 ========================================= ============================================ ==========
 
-The views of A0 in sections 1 to 8 come from the database of run
-signoff-2a, whose whole sign-off run ends SIGNOFF OPEN, and the items below
-are open on it, each with the run that measured it. Run signoff-2 is the
-same database through the timing ECO and routed again; it is listed where it
-differs.
-
-========================================= ============================================ ==========
-Item                                      Figure                                       Run
-========================================= ============================================ ==========
-Setup at SS                               -12.8 ps, 20 endpoints, from                 signoff-2a
-                                          ``u_stage.select_forward`` into the merge
-                                          stage; -15.4 ps after the ECO                signoff-2
-Hold at FF, both modes                    -11.1 ps, 12 endpoints, host inputs into     signoff-2a
-                                          ``u_host_rx``; -7.9 ps after the ECO         signoff-2
-Transition at SS                          39 pins over 150 ps, worst 187.9 ps;         signoff-2a
-                                          59 after the ECO                             signoff-2
-``cfg_clk`` against ``core_clk`` at SS    48.1 ps against 30 ps; 25.5 ps after the     signoff-2a
-                                          ECO's trim                                   signoff-2
-Nets over 150 ps at SS                    22 (``make check-slew``); 34 after the ECO   signoff-2a
-Clock pin transition at TT                met; one pin at 72.7 ps against 60 ps after  signoff-2
-                                          the ECO
-========================================= ============================================ ==========
-
 The following are not made or not measured yet:
 
-* B0 was routed, signed and given views in run signoff-4 (run b0-6); the
-  views check read back all 11 views of each revision there.
-* The timing ECO does not converge: routing only the nets that it changes
+* In the timing ECO of run signoff-4, routing only the nets that it changes
   among the others' wires did not converge (run eco-3, 32 violations left
-  at best), so the ECO routes
-  every net again, and its repairs are then signed on a new routing.
+  at best), so every net is routed again and the repairs are signed on a
+  new routing. Run signoff-7, a ``make signoff`` with a timing ECO that
+  swaps threshold-voltage flavours first and routes only the nets that it
+  changes, had given no sign-off figure when these notes were written.
+* No B0 has been built from the database of run signoff-5.
 * No Liberty model exists for the shift mode, and none has been compared
   with flat timing of the netlist and SPEF at the top.
-* B0's SPEF folder is taken to be ``build/signoff/tso_b0/parasitics/``, the
-  folder that a sign-off configuration named ``tso_b0`` writes. It has not
-  been read yet.
