@@ -57,8 +57,10 @@ b0-6       GDS, sign-off     -28.1 ps  -0.559 ns  -3.1     not read 0      12,13
 eco-6      swaps, routed     +0.50 ps  0.00 ns    -6.22    not read 0      not read
 signoff-5  GDS, sign-off     +0.50 ps  0.00 ns    +0.12    not read 0      12,000 um2
 signoff-6  ECO routing,      -12.81 ps -0.103 ns  -10.02   not read 0      not read
-           running
+           session ended
 swap-1     swaps, routed     +0.08 ps  0.00 ns    -2.10    not read 0      not read
+signoff-7  ECO, every net    +0.08 ps  0.00 ns    +2.15    not read 156    not read
+           routed, running
 ========== ================= ========= ========== ======== ======== ====== ===========
 
 Run place-1b is the alternative macro arrangement of record place-1. Runs
@@ -107,7 +109,11 @@ extraction. Run signoff-6's slacks are the ECO's extraction of its routed
 database before any edit (the run had not ended when it was recorded),
 and run swap-1's the swap stage's own reading of that database after its
 swaps, with no ECO before them; their DRC figure is the detailed router's
-final count.
+final count. Run signoff-6 ended with its session in the ECO's routing.
+Run signoff-7's slacks are its ECO's estimate after legalisation (the
+extracted wires of the unchanged nets, placement estimates of the 53 that
+it changed), and its DRC figure the detailed router's count after it
+had routed those nets alone, before it routed every net again.
 
 The records are:
 
@@ -144,6 +150,8 @@ The records are:
 * signoff-6, swap-1: ``make signoff`` with the swap stage's transition
   pass and B0's swap stage, recorded while it ran, and the swap stage on
   the routed database before the ECO (signoff-6.rst)
+* signoff-7: ``make signoff`` with the timing ECO that swaps first and
+  routes only the nets that it changes, and its stops (signoff-7.rst)
 
 The file runs/signoff.csv holds the figures of the last whole ``signoff``
 run, written by the command's ``--record`` in ``make signoff``. It now

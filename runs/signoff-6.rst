@@ -35,8 +35,9 @@ from the start. The hour of routing was lost, and from the ECO's routing on
 the run is one make at commit b67e1b2.
 
 The run had not ended when this record was written: it was in the ECO's
-routing of every net. Its sign-off figures are not here, and the README
-and signoff/pending keep run signoff-4's and signoff-5's.
+routing of every net. The session ended while it ran, and its build
+folder was not kept, so it gave no sign-off figure; the README and
+signoff/pending keep run signoff-4's and signoff-5's.
 
 Timeline
 ========

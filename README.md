@@ -64,17 +64,32 @@ routing.
 
 Commit b67e1b2 gives the swap stage a transition pass, which speeds up the
 driver of each pin over its aim (every net at the limit, clock nets at
-110 ps at SS, clock sinks at the command's 60 ps at TT), and gives B0 the
-same stage after its routing, with B0's constraints and its registers and
-clock tree left as A0's. On the routed database before the ECO, the stage
-alone read setup +0.08 ps, hold -2.10 ps (3 endpoints) and 8 pins over
-150 ps at SS of 39, in its own reading (run swap-1, runs/signoff-6.rst);
-the pins left have SLVT drivers and need a stronger driver, a repeater or
-a shorter wire. Run signoff-6, a `make signoff` with these stages, had
-reached the ECO's routing when this was written, so no sign-off figure of
-it stands yet. The top level's view of the block is given in
-*sublette-tso integration notes*, whose sections 1 to 8 still give run
-signoff-2a's figures.
+110 ps at SS, clock sinks at the command's 60 ps at TT). On the routed
+database before the ECO, the stage alone read setup +0.08 ps, hold
+-2.10 ps (3 endpoints) and 8 pins over 150 ps at SS of 39, in its own
+reading (run swap-1, runs/signoff-6.rst). Run signoff-6, a `make signoff`
+with it, ended with its session before sign-off.
+
+From commit e24693b the ECO runs in a new order (runs/signoff-7.rst): the
+swap stage first, on the routed database, keeping every wire; then only
+the cells that swaps cannot mend (repeaters or stronger drivers on the
+nets still over the limit, hold buffers on the endpoints still missing,
+`cfg_clk`'s trim); then only the nets of those cells are routed again,
+among the wires of all the others, from the global router's incremental
+routes; then the swap stage once more. B0 gets the same order from commit
+0e4cdb4 (swaps on A0's final database with B0's constraints first, its
+repair, the changed nets alone routed). Run signoff-7, a `make signoff`
+with it, mended 53 nets in A0's ECO, whose own estimate read setup
++0.08 ps and hold +2.15 ps (functional) and +2.43 ps (shift), with
+`cfg_clk` 6.1 ps from `core_clk` at SS. Routing those nets alone did not
+converge: the router left 156 violations, 80 of whose nets it had not
+been given and which kept the routed database's clean wires, most of them
+gated clock nets next to the rails. The stage then routed every net again,
+as before, and that had not ended when this was written, so the run gives
+no sign-off figure yet.
+
+The top level's view of the block is given in *sublette-tso integration
+notes*, whose sections 1 to 8 still give run signoff-2a's figures.
 
 The table lists the targets against what run signoff-4 measured (B0 as run
 b0-6 of the same `make signoff`), on the RTL of commit 55e08cd, the flow of
@@ -169,15 +184,15 @@ start.
 | `make congestion` | probabilistic congestion estimate of the placement |
 | `make cts` | clock trees, SRAM clock buffers, cfg_clk balance, scan restitch and repair |
 | `make route` | global routing with repair, fill and detailed routing |
-| `make eco` | the timing ECO on the routed database: extraction with sign-off's rules, clock-net, slew, setup and hold repair in both modes, then every net routed again on the repaired placement, and fill |
-| `make layout` | threshold-voltage swaps for transition, setup and hold on the routed ECO database (no new routing), then the final database, netlist, DEF and GDS |
+| `make eco` | the timing ECO on the routed database: extraction with sign-off's rules, threshold-voltage swaps for transition, setup and hold (every wire kept), then repeaters or stronger drivers on the nets still over the limit, hold buffers in both modes and `cfg_clk`'s trim, with only their nets routed again among the others' wires (every net only if that leaves violations), and fill |
+| `make layout` | threshold-voltage swaps once more on the routed ECO database with its own extraction (no new routing), then the final database, netlist, DEF and GDS |
 | `make scan-shift` | gate-level shift through every scan chain (`GATE_ODB=` selects the database, `GATE_JOBS=` the simulations side by side) |
 | `make four-state` | four-state reset simulation of the gate netlist in Icarus |
 | `make check-utilisation`, `check-slvt`, `check-clocks`, `check-slew`, `check-hold-area`, `check-port-gates` | the project's own layout and timing checks (`CHECK_DB=` selects the database) |
 | `make gate-selftest`, `make checks-selftest` | each own check run on bad inputs, where it must fail |
 | `make views` | hand-off views of A0 and B0 in `build/views/` (`views-a0`, `views-b0` for one) |
 | `make check-views`, `make views-selftest` | each view read back by the tool that uses it, and the same check on faulty views, where it must fail |
-| `make b0` | B0 from A0's final database and its extracted parasitics: repair, routing, extraction and threshold-voltage swaps, to GDS |
+| `make b0` | B0 from A0's final database and its sign-off parasitics: threshold-voltage swaps with B0's constraints, repair, routing of the changed nets among A0's wires, extraction and swaps once more, to GDS |
 | `make check-eco` | cells added, resized and moved against a start database (`CHECK_START_DB=`) |
 | `make b0-checks`, `make b0-gate` | the own checks and the gate simulations on B0's final database |
 | `make signoff` | the whole block from a clean checkout to GDS, a full `signoff` run and the own checks on the final database, then the same for B0, and the views of both |
