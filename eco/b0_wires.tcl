@@ -97,16 +97,20 @@ if {[llength $unrouted]} {
     puts "b0_wires: the incremental global route failed ($guided), every net is routed again"
     route_everything
   }
+  set released [eco_release_rules]
   route_b0
   set left [detailed_route_num_drvs]
   puts "b0_wires: $left violations after routing the changed nets alone"
   if {$left > 0} {
+    eco_restore_rules $released
+    set released {}
     route_everything
     route_b0
     puts "b0_wires: [detailed_route_num_drvs] violations after routing every net"
   }
 } else {
   puts "b0_wires: no net to route"
+  set released {}
 }
 for {set round 0} {$round < 3} {incr round} {
   if {![check_antennas]} break
@@ -115,6 +119,7 @@ for {set round 0} {$round < 3} {incr round} {
   route_b0
 }
 check_antennas
+eco_restore_rules $released
 
 # Decaps first, so that the widest gaps get them, as in the flow
 set fillers {}

@@ -99,16 +99,20 @@ if {[llength $unrouted]} {
     puts "eco_route: the incremental global route failed ($guided), every net is routed again"
     route_everything
   }
+  set released [eco_release_rules]
   route_eco
   set left [detailed_route_num_drvs]
   puts "eco_route: $left violations after routing the changed nets alone"
   if {$left > 0} {
+    eco_restore_rules $released
+    set released {}
     route_everything
     route_eco
     puts "eco_route: [detailed_route_num_drvs] violations after routing every net"
   }
 } else {
   puts "eco_route: no net to route"
+  set released {}
 }
 for {set round 0} {$round < 3} {incr round} {
   if {![check_antennas]} break
@@ -117,6 +121,7 @@ for {set round 0} {$round < 3} {incr round} {
   route_eco
 }
 check_antennas
+eco_restore_rules $released
 
 # Fill
 set fillers {}
