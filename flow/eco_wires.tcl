@@ -81,11 +81,11 @@ proc eco_detailed_route {args} {
 }
 
 # The tree builder gives its root nets a non-default rule of double
-# spacing. Read back from the database, their pin stubs on M1 and M2 lie
-# inside that spacing from the rails, which the router then reports on every
-# pass and never mends (run signoff-7 ended at 156 violations, most of them
-# on such nets that the ECO had not touched). Nets that keep their wires
-# therefore lose the rule while the changed nets are routed, and get it back
+# spacing. With their wires read back from the database, the router
+# reported spacing faults to the rails on M1 and M2 on such nets that the
+# ECO had not touched, on every pass, and never mended them (run
+# signoff-7 ended at 156 violations). Nets that keep their wires therefore
+# lose the rule while the changed nets are routed, and get it back
 # afterwards. Returns the nets and rules taken off.
 proc eco_release_rules {} {
   set released {}

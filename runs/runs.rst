@@ -61,6 +61,8 @@ signoff-6  ECO routing,      -12.81 ps -0.103 ns  -10.02   not read 0      not r
 swap-1     swaps, routed     +0.08 ps  0.00 ns    -2.10    not read 0      not read
 signoff-7  ECO, every net    +0.08 ps  0.00 ns    +2.15    not read 156    not read
            routed, running
+signoff-8  ECO routing,      +0.08 ps  0.00 ns    +2.15    not read 0      not read
+           running
 ========== ================= ========= ========== ======== ======== ====== ===========
 
 Run place-1b is the alternative macro arrangement of record place-1. Runs
@@ -113,7 +115,10 @@ final count. Run signoff-6 ended with its session in the ECO's routing.
 Run signoff-7's slacks are its ECO's estimate after legalisation (the
 extracted wires of the unchanged nets, placement estimates of the 53 that
 it changed), and its DRC figure the detailed router's count after it
-had routed those nets alone, before it routed every net again.
+had routed those nets alone, before it routed every net again. Run
+signoff-8's slacks are its ECO's estimate as well (the same 53 nets), and
+its DRC figure the flow's detailed routing before the ECO; the ECO's own
+routing was running when it was recorded.
 
 The records are:
 
@@ -152,6 +157,8 @@ The records are:
   the routed database before the ECO (signoff-6.rst)
 * signoff-7: ``make signoff`` with the timing ECO that swaps first and
   routes only the nets that it changes, and its stops (signoff-7.rst)
+* signoff-8: ``make signoff`` again, and the tree's non-default rules as
+  the cause of the stall in routing the changed nets alone (signoff-8.rst)
 
 The file runs/signoff.csv holds the figures of the last whole ``signoff``
 run, written by the command's ``--record`` in ``make signoff``. It now

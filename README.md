@@ -88,6 +88,15 @@ gated clock nets next to the rails. The stage then routed every net again,
 as before, and that had not ended when this was written, so the run gives
 no sign-off figure yet.
 
+Those gated clock nets carry the tree builder's non-default rule of double
+spacing. From commit d9be20a every net that keeps its wires is routed
+without it while the changed nets are routed, and gets it back afterwards.
+On run signoff-8's routed database, 52 nets with their wires taken off,
+one of them a ruled clock root, then routed clean alone in three passes
+(runs/signoff-8.rst). Run signoff-8's own ECO routing was running when this
+was written, on a machine about twice as slow as the last one, so it gives
+no sign-off figure either.
+
 The top level's view of the block is given in *sublette-tso integration
 notes*, whose sections 1 to 8 still give run signoff-2a's figures.
 
