@@ -142,8 +142,29 @@ $(TSO_BUILD)/eco_swap.odb: $(TSO_BUILD)/eco.odb $(TSO_ROOT)/flow/eco_swap.tcl $(
 	$(OPENROAD) -log $(TSO_BUILD)/logs/eco_swap.log flow/eco_swap.tcl
 	$(record_stamp)
 
-$(TSO_BUILD)/final.odb: $(TSO_BUILD)/eco_swap.odb $(TSO_ROOT)/flow/finish.tcl
-	$(OPENROAD) -log $(TSO_BUILD)/logs/finish.log flow/finish.tcl
+# Delay cells for the hold misses that the swaps leave, routed, extracted
+# and swapped by the ECO's own scripts in a folder of their own
+HOLD_BUILD = $(TSO_BUILD)/hold
+HOLD_STAGE = cd $(TSO_ROOT) && TSO_BUILD=$(HOLD_BUILD) TSO_THREADS=$(FLOW_THREADS) openroad -exit -no_init
+
+$(HOLD_BUILD)/eco_placed.odb: $(TSO_BUILD)/eco_swap.odb $(TSO_ROOT)/flow/eco_hold.tcl $(TSO_ROOT)/flow/eco_utils.tcl $(TSO_ROOT)/flow/clock_utils.tcl
+	mkdir -p $(HOLD_BUILD)/logs
+	export ECO_HOLD_INPUT=$(TSO_BUILD)/eco_swap.odb ECO_HOLD_SPEF=$(TSO_BUILD)/eco_after.spef; \
+	  $(HOLD_STAGE) -log $(HOLD_BUILD)/logs/eco_hold.log flow/eco_hold.tcl
+	$(record_stamp)
+
+$(HOLD_BUILD)/eco.odb: $(HOLD_BUILD)/eco_placed.odb $(TSO_ROOT)/flow/eco_route.tcl $(TSO_ROOT)/flow/eco_wires.tcl $(TSO_ROOT)/flow/eco_report.tcl $(TSO_ROOT)/flow/eco_utils.tcl
+	cd $(TSO_ROOT) && TSO_BUILD=$(HOLD_BUILD) TSO_THREADS=$(ECO_ROUTE_THREADS) openroad -exit -no_init \
+	  -log $(HOLD_BUILD)/logs/eco_route.log flow/eco_route.tcl
+	$(HOLD_STAGE) -log $(HOLD_BUILD)/logs/eco_report.log flow/eco_report.tcl
+	$(record_stamp)
+
+$(HOLD_BUILD)/eco_swap.odb: $(HOLD_BUILD)/eco.odb $(TSO_ROOT)/flow/eco_swap.tcl $(TSO_ROOT)/flow/eco_utils.tcl
+	$(HOLD_STAGE) -log $(HOLD_BUILD)/logs/eco_swap.log flow/eco_swap.tcl
+	$(record_stamp)
+
+$(TSO_BUILD)/final.odb: $(HOLD_BUILD)/eco_swap.odb $(TSO_ROOT)/flow/finish.tcl
+	export FINISH_INPUT=hold/eco_swap.odb; $(OPENROAD) -log $(TSO_BUILD)/logs/finish.log flow/finish.tcl
 	$(record_stamp)
 
 # The fakerams have no layout, so their cells stay empty in the GDS. The

@@ -89,9 +89,34 @@ their wires::
    eco_wires: 53 changed nets given global routes, 0 without one
    eco_wires: 64 nets keep their wires without their non-default rule
 
-Its detailed routing was in its first pass when this record was written,
-so its violation count, and whether it needed to route every net, are not
-known here.
+Its detailed routing then ended clean in four passes, with no fall-back
+to routing every net (run signoff-7 stalled at 156 on the same 53 nets)::
+
+   violations by pass: 494, 23, 16, 0
+   eco_route: 0 violations after routing the changed nets alone
+
+The antenna check found no net and no pin violation, and 165,921 fillers
+were placed again. The ECO's report on its own extraction of the routed
+result (flow/eco_report.tcl) read::
+
+   ECO after, func:
+   worst slack max 0.02
+   worst slack min -3.50
+   tns min -8.76
+   ECO after, shift:
+   worst slack min -1.01
+
+The worst hold path in the functional mode runs from the input
+``host_tuser_payload_len[15]`` through two buffers into
+``u_host_rx.port_payload_len[15]`` (-2.2 ps at FF); the second swap stage
+(flow/eco_swap.tcl) is the stage that mends such misses by threshold-voltage
+swaps without new routing.
+
+The session ended during the second swap stage, and the machine was
+restarted. The stages up to ``eco.odb`` were kept in the run folder with
+their input stamps (flow/stamp.sh), so ``make signoff`` with the same
+arguments, started again in the same folder at the same commit, went on
+from the second swap stage without repeating any earlier stage.
 
 Left open
 =========
