@@ -33,12 +33,11 @@ eco_read_mode $sdc_func
 # Delay cells
 # ----------------------------------------------------------------------------
 
-# The router moved wires of nets that the ECO had not changed, and the
-# input paths host_tuser_payload_len[10], [14] and [15] lost up to 6.6 ps
-# of hold against the ECO's estimate (run signoff-8). Their cells are the
-# slowest flavour already, so the swaps after routing could not mend
-# [15] (-2.25 ps at FF, -1.13 ps at sign-off). Each endpoint under the
-# margin gets a delay cell, so only a few nets are routed again.
+# Routing the ECO's nets moved wires of others, and inputs such as
+# host_tuser_payload_len[10] lost up to 6.6 ps of hold that the ECO had
+# not seen (run signoff-8). Where such a path's cells are the slowest
+# flavour already, the swaps can't mend it, so each endpoint under the
+# margin gets a delay cell and only a few nets are routed again.
 set hold_margin  3
 set setup_margin 8
 set hold_cells   {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}

@@ -61,8 +61,7 @@ signoff-6  ECO routing,      -12.81 ps -0.103 ns  -10.02   not read 0      not r
 swap-1     swaps, routed     +0.08 ps  0.00 ns    -2.10    not read 0      not read
 signoff-7  ECO, every net    +0.08 ps  0.00 ns    +2.15    not read 156    not read
            routed, running
-signoff-8  ECO routing,      +0.08 ps  0.00 ns    +2.15    not read 0      not read
-           running
+signoff-8  GDS, sign-off     +0.02 ps  0.00 ns    -1.13    not read 0      11,949 um2
 ========== ================= ========= ========== ======== ======== ====== ===========
 
 Run place-1b is the alternative macro arrangement of record place-1. Runs
@@ -116,9 +115,8 @@ Run signoff-7's slacks are its ECO's estimate after legalisation (the
 extracted wires of the unchanged nets, placement estimates of the 53 that
 it changed), and its DRC figure the detailed router's count after it
 had routed those nets alone, before it routed every net again. Run
-signoff-8's slacks are its ECO's estimate as well (the same 53 nets), and
-its DRC figure the flow's detailed routing before the ECO; the ECO's own
-routing was running when it was recorded.
+signoff-8's slacks, DRC count and cell area are its whole ``signoff`` run's
+on A0, as for run signoff-4.
 
 The records are:
 
@@ -157,12 +155,14 @@ The records are:
   the routed database before the ECO (signoff-6.rst)
 * signoff-7: ``make signoff`` with the timing ECO that swaps first and
   routes only the nets that it changes, and its stops (signoff-7.rst)
-* signoff-8: ``make signoff`` again, and the tree's non-default rules as
-  the cause of the stall in routing the changed nets alone (signoff-8.rst)
+* signoff-8: ``make signoff`` again, the tree's non-default rules as the
+  cause of the stall in routing the changed nets alone, and A0 signed with
+  no pin over the transition limit and one hold miss (signoff-8.rst)
 
 The file runs/signoff.csv holds the figures of the last whole ``signoff``
-run, written by the command's ``--record`` in ``make signoff``. It now
-comes from run signoff-4 (A0 as ``tso``, B0 as ``tso_b0``).
+run, written by the command's ``--record`` in ``make signoff``. Its rows
+for A0 (``tso``) now come from run signoff-8 and those for B0
+(``tso_b0``) from run signoff-4.
 
 The project's own checks were each seen to fail once on a bad input:
 

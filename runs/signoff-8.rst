@@ -118,13 +118,87 @@ their input stamps (flow/stamp.sh), so ``make signoff`` with the same
 arguments, started again in the same folder at the same commit, went on
 from the second swap stage without repeating any earlier stage.
 
+The second swap stage slowed four cells for hold and found nothing left to
+speed up: no pin over 150 ps at any corner and no clock sink over 60 ps at
+TT in its own reading, and one hold endpoint left, the input
+``host_tuser_payload_len[15]`` into ``u_host_rx.port_payload_len[15]``
+(-2.25 ps at FF), whose two buffers are the slowest flavour already::
+
+   eco_swap: 0 drivers sped up for transition, 0 cells sped up for setup, 4 cells slowed for hold
+   ECO routed, after swaps, func:
+   worst slack max 0.02
+   worst slack min -2.25
+
+A0's sign-off
+=============
+
+The whole ``signoff`` run on the final database ended with two failing
+classes. Electrical fails only because its pending row has nothing left to
+cover, and slack fails on the one input path above::
+
+   FAIL  electrical   13 of 14 items passed
+         fail pending/*: nothing fails under the pending row tso:electrical: remove the row
+   FAIL  slack        40 of 42 items passed
+         fail hold/func/FF: -0.001126 ns (at least 0), host_tuser_payload_len[15] to u_host_rx.port_payload_len[15]$_DFF_P_/D; 1 of 30177 endpoints miss
+         fail hold/shift/FF: -0.001126 ns (at least 0), (the same path)
+   PASS  clocks       16 of 16 items passed
+   SIGNOFF FAIL tso (not signed off): 25 passed; failed: slack, electrical
+
+The worst transition is ``clkbuf_0_core_clk/A``, the clock root's input,
+at 146.9 ps at SS and 148.8 ps at FF. The clock-pin slew at TT is 57.8 ps
+on ``u_stage.write_data_q[433]``, which failed at 70.5 ps in run
+signoff-4. Every own check and both gate simulations passed::
+
+   utilisation: PASS utilisation 52.69%, aspect 1.3001
+   slvt: PASS SLVT 5.82% of 81483 cells, limit 28.0%
+   clocks: PASS cfg_clk mean 20.6 ps from core_clk at ss, -20.0 ps at ff, SRAM leads within bounds
+   slew: PASS 725 signal nets between 110 and 150 ps, worst 146.9 ps, extracted
+   hold_area: PASS hold buffers 2.36% of cell area (2788, 282.2 um2), limit 8.0%
+   port_gates: PASS 1448 port-path registers, none behind a clock gate
+   scan-shift: PASS 8 chains in 4 runs, 2234 bits checked, 0 mismatches
+   four-state: PASS 12 control outputs known in 73 samples from 4 cfg_clk cycles into reset
+
+The table sets the command's figures against runs signoff-4 and signoff-5.
+
+================================ ============ ============ ============
+Figure                           signoff-4    signoff-5    signoff-8
+================================ ============ ============ ============
+Setup at SS                      -7.6 ps      +0.499 ps    +0.019 ps
+Hold at FF, both modes           -6.2 ps      +0.120 ps    -1.126 ps
+Pins over 150 ps, SS/TT/FF       35/1/2       35/1/2       0/0/0
+Clock-pin slew at TT             70.5 ps      70.5 ps      57.8 ps
+Clock skew (command)             186.2 ps     not read     158.8 ps
+IR drop, VDD/VSS                 1.509/0.755% not read     1.483/0.727%
+Power                            102.81 mW    102.82 mW    102.66 mW
+Cell area                        12,000 um2   12,000 um2   11,949 um2
+================================ ============ ============ ============
+
+So the swaps-first ECO, routed with the fix above, met the transition
+limit on every pin and the clock-pin limit, which were the third attempt's
+aims for ``tso:electrical``, and that row is removed.
+
+The hold miss was not in the ECO's estimate, which read +2.15 ps at worst
+after legalisation. Routed and extracted, the inputs
+``host_tuser_payload_len[10]``, ``[14]`` and ``[15]`` read -3.5, -2.7 and
+-2.2 ps, although none of their cells or nets was changed. A session of
+its own on the ECO's placed database, with the extraction from before the
+ECO, read +3.1, +2.1 and -2.2 ps on the same three paths. For the first
+two the router is the cause: the net from ``wire4193`` to
+``u_host_rx.port_payload_len[10]`` had 27.3 ps of wire delay before the
+ECO and 21.3 ps after it, so the detailed router moved wires of nets that
+it had not been given. For ``[15]`` that session and the routed database
+agree, and why the ECO's own session read it above +2.15 ps was not found. A hold stage after the swaps (flow/eco_hold.tcl) places delay
+cells on such endpoints and routes only their nets again, and run
+signoff-9 is its first run.
+
 Left open
 =========
 
-* A0's ECO routing with the fix, the second swap stage, A0's sign-off and
-  B0 had not run when this record was written, so run signoff-8 gives no
-  sign-off figure. The figures that stand are still runs signoff-4's and
-  signoff-5's.
-* On this machine the whole ``make signoff`` takes longer than the six
-  hours of a working session: about 3.6 hours to the routed database and
-  about 2 more to A0's swap stage after the ECO.
+* A0's hold at FF, -1.126 ps on one input path, for which run signoff-9
+  runs the hold stage.
+* B0 was started in the same folder after A0's checks and had not ended
+  when this record was written.
+* The test of the rule fix had no control with the rules left on.
+* On this machine the whole ``make signoff`` takes longer than a working
+  session: about 3.6 hours to the routed database and 2.4 more to A0's
+  final database.
