@@ -399,22 +399,22 @@ B0 was built from A0 as run signoff-4 left it, before the swap stage.
 9. Open items
 =============
 
-Neither revision is signed off. Run signoff-4, one ``make signoff`` from a
-clean checkout at commit 0b3ebf5, built A0 and B0 (run b0-6) to GDS, signed
-both whole and built the views of both. Run signoff-5 took the same build
-on at commit 02d9873 from its swap stage. The state of each item is listed
-below with the run that measured it.
+Neither revision is signed off. Run signoff-8's A0 misses only hold, by 1.126 ps on one input, and run signoff-9 adds a hold stage for it, whose sign-off had not ended when this was written. The A0 figures below come from runs signoff-8 and signoff-9, the
+B0 figures from run b0-6 of run signoff-4, built from an earlier A0. The
+views of section 7 and the figures of sections 1 to 8 are still those of
+the runs named there. The state of each item is listed below with the run
+that measured it.
 
 ========================================= ============================================ ==========
 Item                                      Figure                                       Run
 ========================================= ============================================ ==========
-A0 setup at SS                            +0.499 ps after the swap stage: met          signoff-5
-A0 hold at FF, both modes                 +0.120 ps after the swap stage: met          signoff-5
-A0 transition at SS                       35 pins over 150 ps, worst 212.5 ps          signoff-4
-A0 nets over 150 ps at SS                 25 (``make check-slew``)                     signoff-4
-A0 clock pin transition at TT             one pin at 70.5 ps against 60 ps             signoff-4
-A0 ``cfg_clk`` against ``core_clk``       26.8 ps at SS, -11.7 ps at FF: met           signoff-4
-A0 static IR drop                         1.51% on VDD, 0.75% on VSS: met              signoff-4
+A0 setup at SS                            +0.019 ps: met                               signoff-8
+A0 hold at FF, both modes                 -1.126 ps, one input endpoint                signoff-8
+A0 transition, every corner               no pin over 150 ps, worst 148.8 ps: met      signoff-8
+A0 nets between 110 and 150 ps at SS      725 (``make check-slew``), worst 146.9 ps    signoff-8
+A0 clock pin transition at TT             57.8 ps against 60 ps: met                   signoff-8
+A0 ``cfg_clk`` against ``core_clk``       20.6 ps at SS, -20.0 ps at FF: met           signoff-8
+A0 static IR drop                         1.48% on VDD, 0.73% on VSS: met              signoff-8
 B0 setup at SS                            -28.1 ps, 59 endpoints, TNS -0.559 ns        b0-6
 B0 hold at FF, 10 ps uncertainty          -3.1 ps, 10 endpoints                        b0-6
 B0 transition at SS                       447 pins over 110 ps, worst 216.4 ps         b0-6
@@ -425,12 +425,8 @@ B0 hold buffers                           2.41% of cell area: met               
 
 The following are not made or not measured yet:
 
-* In the timing ECO of run signoff-4, routing only the nets that it changes
-  among the others' wires did not converge (run eco-3, 32 violations left
-  at best), so every net is routed again and the repairs are signed on a
-  new routing. Run signoff-7, a ``make signoff`` with a timing ECO that
-  swaps threshold-voltage flavours first and routes only the nets that it
-  changes, had given no sign-off figure when these notes were written.
-* No B0 has been built from the database of run signoff-5.
+* B0 has not been built to GDS from A0's current database. Its repair in
+  the new order ran on run signoff-8's database (run b0-7) and was stopped
+  before routing.
 * No Liberty model exists for the shift mode, and none has been compared
   with flat timing of the netlist and SPEF at the top.

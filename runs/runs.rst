@@ -62,6 +62,9 @@ swap-1     swaps, routed     +0.08 ps  0.00 ns    -2.10    not read 0      not r
 signoff-7  ECO, every net    +0.08 ps  0.00 ns    +2.15    not read 156    not read
            routed, running
 signoff-8  GDS, sign-off     +0.02 ps  0.00 ns    -1.13    not read 0      11,949 um2
+b0-7       ECO, not routed   +0.81 ps  0.00 ns    +2.04    not read none   not read
+signoff-9  hold stage,       +0.02 ps  0.00 ns    +3.22    not read 0      not read
+           routed, running
 ========== ================= ========= ========== ======== ======== ====== ===========
 
 Run place-1b is the alternative macro arrangement of record place-1. Runs
@@ -116,7 +119,11 @@ extracted wires of the unchanged nets, placement estimates of the 53 that
 it changed), and its DRC figure the detailed router's count after it
 had routed those nets alone, before it routed every net again. Run
 signoff-8's slacks, DRC count and cell area are its whole ``signoff`` run's
-on A0, as for run signoff-4.
+on A0, as for run signoff-4. Run b0-7 is B0's repair on run signoff-8's
+final database, with the repair session's estimate as for runs b0-2 to
+b0-4. Run signoff-9's slacks are its hold stage's own extraction of its
+routed database, both modes, and its DRC figure that stage's router count;
+its sign-off was running when it was recorded.
 
 The records are:
 
@@ -157,7 +164,10 @@ The records are:
   routes only the nets that it changes, and its stops (signoff-7.rst)
 * signoff-8: ``make signoff`` again, the tree's non-default rules as the
   cause of the stall in routing the changed nets alone, and A0 signed with
-  no pin over the transition limit and one hold miss (signoff-8.rst)
+  no pin over the transition limit and one hold miss, and B0's repair on
+  it, stopped before routing (b0-7) (signoff-8.rst)
+* signoff-9: the hold stage after the ECO's swaps for run signoff-8's one
+  hold miss (signoff-9.rst)
 
 The file runs/signoff.csv holds the figures of the last whole ``signoff``
 run, written by the command's ``--record`` in ``make signoff``. Its rows

@@ -191,13 +191,34 @@ agree, and why the ECO's own session read it above +2.15 ps was not found. A hol
 cells on such endpoints and routes only their nets again, and run
 signoff-9 is its first run.
 
+B0 from this database
+=====================
+
+The same make went on to B0 (run b0-7), in the new order. The swap stage
+on A0's final database with B0's constraints read 3,730 pins over 110 ps
+at SS before its swaps and sped up 676 drivers, which left 1,860 pins over
+its aims, and hold at -7.25 ps on 16 endpoints that it could not slow.
+B0's repair (eco/b0.tcl) then gave this estimate before routing::
+
+   ECO cells: 1116 added, 29 resized, 1 resizes given up
+   ECO moves: 9 cells, largest 1.026 um
+   After legalisation, changed nets estimated at their places:
+   worst slack max 0.81
+   worst slack min 2.04
+   ECO nets rerouted: 1935
+
+That is 1,154 changed instances of A0's 81,483 logic instances (1.42%,
+against 4%). The run was stopped as B0's routing started, so that run
+signoff-9 could route its hold stage, and B0 gives no sign-off figure
+here.
+
 Left open
 =========
 
 * A0's hold at FF, -1.126 ps on one input path, for which run signoff-9
   runs the hold stage.
-* B0 was started in the same folder after A0's checks and had not ended
-  when this record was written.
+* B0 (run b0-7) was stopped before its routing, with 1,935 nets to route
+  again.
 * The test of the rule fix had no control with the rules left on.
 * On this machine the whole ``make signoff`` takes longer than a working
   session: about 3.6 hours to the routed database and 2.4 more to A0's

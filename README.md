@@ -17,116 +17,84 @@ are grey by density, and fillers are left out.
 
 ## Status
 
-Neither revision is signed off, and release 1.0 is not made.
+Neither revision is signed off. Release 1.0 is not made.
 
-Run signoff-4 is one `make signoff FLOW_THREADS=12 SIGNOFF_ARGS="--record
--j 12"` from a clean checkout at commit 0b3ebf5, with nothing done by hand:
-synthesis to A0's GDS, the timing ECO, the whole `signoff` run and the own
-checks on A0, then B0's ECO from A0's final database (run b0-6), the whole
-`signoff` run and the own checks on B0, and the views, in about four hours
-(runs/signoff-4.rst).
+Run signoff-8 is `make route` and then `make signoff FLOW_THREADS=12
+SIGNOFF_ARGS="--record -j 12"` in a clean clone at commit b6fee26, with
+commit d9be20a (the ECO's routing without the clock tree's non-default
+rule on the nets that keep their wires) pulled in before the ECO's routing
+stage. It was resumed in the same folder by the same make after the machine
+restarted (runs/signoff-8.rst). Run signoff-9 is the same make at commit
+44d703c, which adds a hold stage after the ECO's swaps, in a clone whose
+build folder is a copy of run signoff-8's stage results
+(runs/signoff-9.rst). Neither is one `make signoff` from a clean checkout
+at a single commit, and on this machine such a run takes longer than a
+working session (about 3.6 hours to the routed database).
 
-* A0 (`signoff/tso.toml`): SIGNOFF FAIL. 25 classes pass (routing, DRC,
-  LVS, grid, IR drop, power, gate simulation, equivalence, crossings and
-  goals among them). Open are slack (setup -7.6 ps at SS on 6 endpoints,
-  hold -6.2 ps at FF on 6 scan-input endpoints) and electrical (35 pins
-  over 150 ps at SS); clocks fail on one register clock pin at 70.5 ps
-  against 60 ps at TT. Every own check passes but the slew histogram (25
-  nets over 150 ps).
-* B0 (`signoff/tso_b0.toml`): SIGNOFF FAIL. Slack fails (setup -28.1 ps on
-  59 endpoints, hold -3.1 ps at FF at 10 ps of uncertainty), clocks fail on
-  A0's frozen clock pin, and electrical is open (447 pins over 110 ps at
-  SS). B0 changed 1,489 of A0's 81,896 logic instances (1.73% against 4%),
-  largest move 1.674 um, hold buffers 2.41% of cell area; `frozen` and
-  `equiv` pass.
+* A0 (`signoff/tso.toml`): SIGNOFF FAIL in run signoff-8. Slack fails
+  on hold at FF, by 1.126 ps in both modes on the input
+  `host_tuser_payload_len[15]`, with setup met by 0.019 ps. Electrical
+  fails only because its pending row `tso:electrical` had nothing left to
+  cover: no pin is over 150 ps at any corner, so the third attempt met it
+  and the row is removed. Clocks pass (clock pins at most 57.8 ps at TT),
+  as do 25 classes in all and every own check. Run signoff-9's hold stage
+  put seven delay cells in and routed their 14 nets clean, and its own
+  extraction reads hold +3.22 ps and setup +0.02 ps in both modes with no
+  pin over 150 ps. Its `signoff` run had not ended when this was written.
+* B0 (`signoff/tso_b0.toml`): SIGNOFF FAIL in run b0-6 (run signoff-4's
+  `make signoff`), which stands: setup -28.1 ps on 59 endpoints, hold
+  -3.1 ps at FF at 10 ps of uncertainty, 447 pins over 110 ps at SS, and
+  A0's frozen clock pin over 60 ps at TT. B0 then changed 1,489 of A0's
+  81,896 logic instances (1.73% against 4%), largest move 1.674 um, hold
+  buffers 2.41% of cell area; `frozen` and `equiv` passed. B0's new order
+  (swaps on A0's final database first, then the repair, only the changed
+  nets routed again) gave, on run signoff-8's database, 1,116 cells added,
+  29 resized and 9 moved (1.42%, largest move 1.026 um) with setup
+  +0.81 ps and hold +2.04 ps in its estimate, and was stopped before its
+  routing of 1,935 nets (run b0-7).
 
-Run signoff-5 is `make signoff` again in the same build folder at commit
-02d9873, which adds a stage after the ECO's routing that swaps only
-threshold-voltage flavours (their layouts share pins and outline, so every
-wire stays): 75 cells sped up and 8 slowed. In its whole `signoff` run on
-A0, setup (+0.499 ps) and hold (+0.120 ps) pass in both modes at every
-corner; it ends SIGNOFF FAIL on the pending row that setup no longer
-needs (removed since), the clocks miss of run signoff-4 (one register
-clock pin, 70.5 ps at TT) and electrical (35 pins over 150 ps at SS, open).
-Its own checks and B0 had not ended when this was written
-(runs/signoff-4.rst), so A0 is not signed off, and the table below keeps
-run signoff-4's figures except where it names signoff-5.
-
-Both revisions missed in run signoff-4 for one cause. The ECO's repair is timed with the
-extracted wires of the nets that it leaves and placement estimates of the
-nets that it changes, and met setup and hold there (A0: +8.1 ps and
-+4.0 ps; B0: +0.57 ps and +2.10 ps); then every net is routed again,
-because routing only the changed nets among the unchanged wires did not
-converge (runs/eco-3.rst), and the new routing takes 15.6 ps of setup and
-10.2 ps of hold from A0 and lays some nets out longer than before. The
-swap stage of run signoff-5 closes A0's setup and hold without new
-routing.
-
-Commit b67e1b2 gives the swap stage a transition pass, which speeds up the
-driver of each pin over its aim (every net at the limit, clock nets at
-110 ps at SS, clock sinks at the command's 60 ps at TT). On the routed
-database before the ECO, the stage alone read setup +0.08 ps, hold
--2.10 ps (3 endpoints) and 8 pins over 150 ps at SS of 39, in its own
-reading (run swap-1, runs/signoff-6.rst). Run signoff-6, a `make signoff`
-with it, ended with its session before sign-off.
-
-From commit e24693b the ECO runs in a new order (runs/signoff-7.rst): the
-swap stage first, on the routed database, keeping every wire; then only
-the cells that swaps cannot mend (repeaters or stronger drivers on the
-nets still over the limit, hold buffers on the endpoints still missing,
-`cfg_clk`'s trim); then only the nets of those cells are routed again,
-among the wires of all the others, from the global router's incremental
-routes; then the swap stage once more. B0 gets the same order from commit
-0e4cdb4 (swaps on A0's final database with B0's constraints first, its
-repair, the changed nets alone routed). Run signoff-7, a `make signoff`
-with it, mended 53 nets in A0's ECO, whose own estimate read setup
-+0.08 ps and hold +2.15 ps (functional) and +2.43 ps (shift), with
-`cfg_clk` 6.1 ps from `core_clk` at SS. Routing those nets alone did not
-converge: the router left 156 violations, 80 of whose nets it had not
-been given and which kept the routed database's clean wires, most of them
-gated clock nets next to the rails. The stage then routed every net again,
-as before, and that had not ended when this was written, so the run gives
-no sign-off figure yet.
-
-Those gated clock nets carry the tree builder's non-default rule of double
-spacing. From commit d9be20a every net that keeps its wires is routed
-without it while the changed nets are routed, and gets it back afterwards.
-On run signoff-8's routed database, 52 nets with their wires taken off,
-one of them a ruled clock root, then routed clean alone in three passes
-(runs/signoff-8.rst). Run signoff-8's own ECO routing was running when this
-was written, on a machine about twice as slow as the last one, so it gives
-no sign-off figure either.
+A0's timing ECO runs on the routed database in this order: threshold-voltage
+swaps, which keep every wire; repeaters, stronger drivers and delay cells
+where swaps can't mend a path, with only their nets routed again among the
+others' wires; swaps once more; the hold stage, which puts a delay cell on
+each endpoint still under 3 ps of hold and routes those nets alone; and a
+last swap stage. Two causes were found on the way. The clock tree's root
+nets carry a double-spacing rule, under which the router flagged their
+untouched pin stubs next to the rails and never mended them, so the kept
+nets are routed without it and get it back afterwards (run signoff-8). The
+router also moves wires of nets that it was not given, which took up to
+6.6 ps of hold from host inputs that the ECO had not touched, hence the
+hold stage (run signoff-9).
 
 The top level's view of the block is given in *sublette-tso integration
-notes*, whose sections 1 to 8 still give run signoff-2a's figures.
+notes*.
 
-The table lists the targets against what run signoff-4 measured (B0 as run
-b0-6 of the same `make signoff`), on the RTL of commit 55e08cd, the flow of
-commit 0b3ebf5.
+The table lists the targets against what runs signoff-8 and signoff-9
+measured for A0, and run b0-6 for B0.
 
 | Target | Specification | A0 measured | Run | A0 status | B0 (run b0-6) |
 |---|---|---|---|---|---|
-| 64 KB send at MSS 1,400 | at most 1,200 cycles | 1,163 cycles | signoff-4 | met | same RTL, 1,163 |
-| Header latency, every segment | at most 10 cycles | 10 cycles | signoff-4 | met | same RTL, 10 |
-| Mutants caught | 26 of 30, 14 of 20 | mutants class passed | signoff-4 | met | same RTL |
-| RTL line and branch coverage | 90% | coverage class passed | signoff-4 | met | same RTL |
-| Outline | die 54,600 to 55,650 um2, aspect 1.3, 53% utilisation | die 55,334 um2, aspect 1.3001, 52.69% | signoff-4 | met | frozen, 55,334 um2 |
-| SLVT share of cells | at most 28% | 5.82% of 81,896 cells | signoff-4 | met | 5.88% of 83,157 |
-| Scan chains | 8 chains, balanced within 10% | 2,234 bits shifted clean through all eight on the final netlist | signoff-4 | met | the same on B0's netlist |
-| Four-state reset simulation | every control output known | 12 outputs known from 4 cfg_clk cycles into reset | signoff-4 | met | the same on B0's netlist |
-| cfg_clk against core_clk | mean arrivals within 30 ps | 26.8 ps at SS, -11.7 ps at FF, extracted | signoff-4 | met | frozen |
-| Setup, both modes, SS | no negative slack | +0.499 ps; -7.6 ps before the swap stage (signoff-4) | signoff-5 | met | -28.1 ps, 59 endpoints, TNS -0.559 ns |
-| Hold, both modes, FF | no negative slack (B0 at 10 ps uncertainty) | +0.120 ps; -6.2 ps before the swap stage (signoff-4) | signoff-5 | met | -3.1 ps, 10 endpoints |
-| Maximum transition | 150 ps (A0), 110 ps (B0) | 35 pins over 150 ps at SS, worst 212.5 ps | signoff-4 | open | 447 pins over 110 ps at SS, worst 216.4 ps |
-| Clock transition at sign-off | the command's clock limits | one register clock pin at 70.5 ps against 60 ps at TT | signoff-4 | fails | the same pin, 75.9 ps |
-| Hold buffers at B0 | under 8% of cell area | A0 2.38% | signoff-4 | A0 figure | 2.41% |
+| 64 KB send at MSS 1,400 | at most 1,200 cycles | 1,163 cycles | signoff-8 | met | same RTL, 1,163 |
+| Header latency, every segment | at most 10 cycles | 10 cycles | signoff-8 | met | same RTL, 10 |
+| Mutants caught | 26 of 30, 14 of 20 | mutants class passed | signoff-8 | met | same RTL |
+| RTL line and branch coverage | 90% | coverage class passed | signoff-8 | met | same RTL |
+| Outline | die 54,600 to 55,650 um2, aspect 1.3, 53% utilisation | die 55,334 um2, aspect 1.3001, 52.69% | signoff-8 | met | frozen, 55,334 um2 |
+| SLVT share of cells | at most 28% | 5.82% of 81,483 cells | signoff-8 | met | 5.88% of 83,157 |
+| Scan chains | 8 chains, balanced within 10% | 2,234 bits shifted clean through all eight on the final netlist | signoff-8 | met | the same on B0's netlist |
+| Four-state reset simulation | every control output known | 12 outputs known from 4 cfg_clk cycles into reset | signoff-8 | met | the same on B0's netlist |
+| cfg_clk against core_clk | mean arrivals within 30 ps | 20.6 ps at SS, -20.0 ps at FF, extracted | signoff-8 | met | frozen |
+| Setup, both modes, SS | no negative slack | +0.019 ps; +0.02 ps in run signoff-9's own reading | signoff-8 | met | -28.1 ps, 59 endpoints, TNS -0.559 ns |
+| Hold, both modes, FF | no negative slack (B0 at 10 ps uncertainty) | -1.126 ps on one input; +3.22 ps in run signoff-9's own reading | signoff-8 | open | -3.1 ps, 10 endpoints |
+| Maximum transition | 150 ps (A0), 110 ps (B0) | no pin over 150 ps at SS, TT or FF, worst 148.8 ps (clkbuf_0_core_clk/A at FF) | signoff-8 | met | 447 pins over 110 ps at SS, worst 216.4 ps |
+| Clock transition at sign-off | the command's clock limits | worst register clock pin 57.8 ps against 60 ps at TT | signoff-8 | met | one pin at 75.9 ps |
+| Hold buffers at B0 | under 8% of cell area | A0 2.36% | signoff-8 | A0 figure | 2.41% |
 | Cells changed by B0 | at most 4% of A0's logic cells, moves up to 2 um | | | | 1,261 added, 157 resized, 71 moved: 1.73% of 81,896, largest move 1.674 um |
-| Routing and DRC | clean | 0 router violations, no judged DRC marker | signoff-4 | met | met |
-| LVS | clean | passed | signoff-4 | met | passed |
-| Static IR drop per rail | 2% at 3 mW per macro | 1.51% on VDD, 0.75% on VSS | signoff-4 | met | 1.54% on VDD, 0.75% on VSS |
-| Clock insertion and skew (the command's) | | core_clk mean 419.0 ps at SS (own check); skew 186.2 ps | signoff-4 | | skew 188.5 ps |
-| Power | | 102.81 mW | signoff-4 | | 103.17 mW |
-| Standard cells | about 50,000 planned, corrected to 67,000 | 65,383 after synthesis | signoff-4 | see below | same netlist |
+| Routing and DRC | clean | 0 router violations, no judged DRC marker | signoff-8 | met | met |
+| LVS | clean | passed | signoff-8 | met | passed |
+| Static IR drop per rail | 2% at 3 mW per macro | 1.48% on VDD, 0.73% on VSS | signoff-8 | met | 1.54% on VDD, 0.75% on VSS |
+| Clock insertion and skew (the command's) | | core_clk mean 413.6 ps at SS (own check); skew 158.8 ps | signoff-8 | | skew 188.5 ps |
+| Power | | 102.66 mW | signoff-8 | | 103.17 mW |
+| Standard cells | about 50,000 planned, corrected to 67,000 | 65,383 after synthesis | signoff-8 | see below | same netlist |
 
 The cell count is a third above the requirements' estimate of 50,000 even at
 the smallest legal `DESC_DEPTH` (8), because every 512-bit stage is a register
