@@ -399,7 +399,9 @@ B0 was built from A0 as run signoff-4 left it, before the swap stage.
 9. Open items
 =============
 
-Neither revision is signed off. Run signoff-8's A0 misses only hold, by 1.126 ps on one input, and run signoff-9 adds a hold stage for it, whose sign-off had not ended when this was written. The A0 figures below come from runs signoff-8 and signoff-9, the
+A0 ends SIGNOFF PASS in run signoff-9, whose hold stage mended run
+signoff-8's one hold miss (1.126 ps on one input). B0 is not signed off.
+The A0 figures below come from runs signoff-8 and signoff-9, the
 B0 figures from run b0-6 of run signoff-4, built from an earlier A0. The
 views of section 7 and the figures of sections 1 to 8 are still those of
 the runs named there. The state of each item is listed below with the run
@@ -408,8 +410,8 @@ that measured it.
 ========================================= ============================================ ==========
 Item                                      Figure                                       Run
 ========================================= ============================================ ==========
-A0 setup at SS                            +0.019 ps: met                               signoff-8
-A0 hold at FF, both modes                 -1.126 ps, one input endpoint                signoff-8
+A0 setup at SS                            +0.019 ps: met                               signoff-9
+A0 hold at FF, both modes                 +3.221 ps: met                               signoff-9
 A0 transition, every corner               no pin over 150 ps, worst 148.8 ps: met      signoff-8
 A0 nets between 110 and 150 ps at SS      725 (``make check-slew``), worst 146.9 ps    signoff-8
 A0 clock pin transition at TT             57.8 ps against 60 ps: met                   signoff-8

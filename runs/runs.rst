@@ -63,8 +63,7 @@ signoff-7  ECO, every net    +0.08 ps  0.00 ns    +2.15    not read 156    not r
            routed, running
 signoff-8  GDS, sign-off     +0.02 ps  0.00 ns    -1.13    not read 0      11,949 um2
 b0-7       ECO, not routed   +0.81 ps  0.00 ns    +2.04    not read none   not read
-signoff-9  hold stage,       +0.02 ps  0.00 ns    +3.22    not read 0      not read
-           routed, running
+signoff-9  GDS, sign-off     +0.02 ps  0.00 ns    +3.22    not read 0      11,949 um2
 ========== ================= ========= ========== ======== ======== ====== ===========
 
 Run place-1b is the alternative macro arrangement of record place-1. Runs
@@ -121,9 +120,7 @@ had routed those nets alone, before it routed every net again. Run
 signoff-8's slacks, DRC count and cell area are its whole ``signoff`` run's
 on A0, as for run signoff-4. Run b0-7 is B0's repair on run signoff-8's
 final database, with the repair session's estimate as for runs b0-2 to
-b0-4. Run signoff-9's slacks are its hold stage's own extraction of its
-routed database, both modes, and its DRC figure that stage's router count;
-its sign-off was running when it was recorded.
+b0-4. Run signoff-9's figures are its whole ``signoff`` run's on A0.
 
 The records are:
 
@@ -167,11 +164,11 @@ The records are:
   no pin over the transition limit and one hold miss, and B0's repair on
   it, stopped before routing (b0-7) (signoff-8.rst)
 * signoff-9: the hold stage after the ECO's swaps for run signoff-8's one
-  hold miss (signoff-9.rst)
+  hold miss, and A0's first SIGNOFF PASS (signoff-9.rst)
 
 The file runs/signoff.csv holds the figures of the last whole ``signoff``
 run, written by the command's ``--record`` in ``make signoff``. Its rows
-for A0 (``tso``) now come from run signoff-8 and those for B0
+for A0 (``tso``) now come from run signoff-9 and those for B0
 (``tso_b0``) from run signoff-4.
 
 The project's own checks were each seen to fail once on a bad input:

@@ -60,17 +60,61 @@ routed result then read::
      pins over 150.0 ps at tt: 0
      pins over 150.0 ps at ff: 0
 
-The last swap stage found nothing to swap. The final database, its GDS
-and the whole ``signoff`` run followed in the same make, and the run had
-not ended when this record was written, so run signoff-9 gives no sign-off
-figure here.
+The last swap stage found nothing to swap.
+
+A0's sign-off
+=============
+
+The whole ``signoff`` run on the final database passed every class::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS tso: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The table sets the command's figures against run signoff-8.
+
+============================ ================ ================
+Figure                       signoff-8        signoff-9
+============================ ================ ================
+Setup at SS                  +0.019 ps        +0.019 ps
+Hold at FF, both modes       -1.126 ps        +3.221 ps
+Pins over 150 ps, SS/TT/FF   0/0/0            0/0/0
+Worst transition (FF)        148.8 ps         148.8 ps
+Clock-pin slew at TT         57.8 ps          57.8 ps
+IR drop, VDD/VSS             1.483/0.727%     1.483/0.727%
+Power                        102.66 mW        102.66 mW
+Cell area                    11,949 um2       11,949 um2
+============================ ================ ================
+
+The worst hold is now a scan input, ``u_hdr_store.hs_rd_data[282]`` from
+``u_realign.s1_data[313]``, and the worst setup path is run signoff-8's
+(``_108485_`` into ``u_realign.s1_data[246]``), untouched by the stage.
+Every own check and both gate simulations passed on the final database::
+
+   utilisation: PASS utilisation 52.69%, aspect 1.3001
+   slvt: PASS SLVT 5.82% of 81490 cells, limit 28.0%
+   clocks: PASS cfg_clk mean 20.6 ps from core_clk at ss, -20.0 ps at ff, SRAM leads within bounds (core_clk 413.6 ps, cfg_clk 434.2 ps mean at ss, extracted)
+   slew: PASS 725 signal nets between 110 and 150 ps, worst 146.9 ps, extracted
+   hold_area: PASS hold buffers 2.36% of cell area (2794, 282.6 um2), limit 8.0%
+   port_gates: PASS 1448 port-path registers, none behind a clock gate
+   scan-shift: PASS 8 chains in 4 runs, 2234 bits checked, 0 mismatches
+   four-state: PASS 12 control outputs known in 73 samples from 4 cfg_clk cycles into reset
+
+The same make then went on to B0, which had not ended when this record
+was written.
 
 Left open
 =========
 
-* The sign-off of run signoff-9, its own checks, B0 from its database and
-  the views.
+* B0 from run signoff-9's database, B0's sign-off and the views.
 * The stage's margin of 3 ps rests on the losses seen in run signoff-8
   (up to 6.6 ps where the ECO had routed 53 nets). The losses from routing
   14 nets were not measured apart from the stage's own reading.
-* A ``make signoff`` from a clean checkout at one commit with this stage.
+* A ``make signoff`` from a clean checkout at one commit with this stage,
+  which A0's closure still asks for. This run took its stages up to the
+  ECO's placement from run signoff-8, which ran at commit b6fee26 with
+  commit d9be20a pulled in before the ECO's routing.
+* Setup at SS is met by 0.019 ps, so any later change to A0's routing can
+  break it.

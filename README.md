@@ -17,7 +17,9 @@ are grey by density, and fillers are left out.
 
 ## Status
 
-Neither revision is signed off. Release 1.0 is not made.
+A0 ends SIGNOFF PASS in run signoff-9, which is not yet one `make signoff`
+from a clean checkout at one commit (see below). B0 is not signed off, and
+release 1.0 is not made.
 
 Run signoff-8 is `make route` and then `make signoff FLOW_THREADS=12
 SIGNOFF_ARGS="--record -j 12"` in a clean clone at commit b6fee26, with
@@ -38,9 +40,12 @@ working session (about 3.6 hours to the routed database).
   cover: no pin is over 150 ps at any corner, so the third attempt met it
   and the row is removed. Clocks pass (clock pins at most 57.8 ps at TT),
   as do 25 classes in all and every own check. Run signoff-9's hold stage
-  put seven delay cells in and routed their 14 nets clean, and its own
-  extraction reads hold +3.22 ps and setup +0.02 ps in both modes with no
-  pin over 150 ps. Its `signoff` run had not ended when this was written.
+  put seven delay cells in and routed their 14 nets clean. In run
+  signoff-9 A0 ends SIGNOFF PASS with 27 classes passed: setup +0.019 ps
+  at SS, hold +3.221 ps at FF in both modes, no pin over 150 ps at any
+  corner (worst 148.8 ps), clock pins at most 57.8 ps at TT, IR drop
+  1.48% on VDD and 0.73% on VSS, power 102.66 mW. Every own check and
+  both gate simulations passed on that database.
 * B0 (`signoff/tso_b0.toml`): SIGNOFF FAIL in run b0-6 (run signoff-4's
   `make signoff`), which stands: setup -28.1 ps on 59 endpoints, hold
   -3.1 ps at FF at 10 ps of uncertainty, 447 pins over 110 ps at SS, and
@@ -83,8 +88,8 @@ measured for A0, and run b0-6 for B0.
 | Scan chains | 8 chains, balanced within 10% | 2,234 bits shifted clean through all eight on the final netlist | signoff-8 | met | the same on B0's netlist |
 | Four-state reset simulation | every control output known | 12 outputs known from 4 cfg_clk cycles into reset | signoff-8 | met | the same on B0's netlist |
 | cfg_clk against core_clk | mean arrivals within 30 ps | 20.6 ps at SS, -20.0 ps at FF, extracted | signoff-8 | met | frozen |
-| Setup, both modes, SS | no negative slack | +0.019 ps; +0.02 ps in run signoff-9's own reading | signoff-8 | met | -28.1 ps, 59 endpoints, TNS -0.559 ns |
-| Hold, both modes, FF | no negative slack (B0 at 10 ps uncertainty) | -1.126 ps on one input; +3.22 ps in run signoff-9's own reading | signoff-8 | open | -3.1 ps, 10 endpoints |
+| Setup, both modes, SS | no negative slack | +0.019 ps | signoff-9 | met | -28.1 ps, 59 endpoints, TNS -0.559 ns |
+| Hold, both modes, FF | no negative slack (B0 at 10 ps uncertainty) | +3.221 ps; -1.126 ps on one input before the hold stage (signoff-8) | signoff-9 | met | -3.1 ps, 10 endpoints |
 | Maximum transition | 150 ps (A0), 110 ps (B0) | no pin over 150 ps at SS, TT or FF, worst 148.8 ps (clkbuf_0_core_clk/A at FF) | signoff-8 | met | 447 pins over 110 ps at SS, worst 216.4 ps |
 | Clock transition at sign-off | the command's clock limits | worst register clock pin 57.8 ps against 60 ps at TT | signoff-8 | met | one pin at 75.9 ps |
 | Hold buffers at B0 | under 8% of cell area | A0 2.36% | signoff-8 | A0 figure | 2.41% |
