@@ -52,6 +52,9 @@ expect_fail port_gates  "behind a clock gate"         CHECK_DB="$out/port_gate.o
 expect_fail clocks      "cfg_clk mean is .* from core_clk" CHECK_DB="$out/cfg_delay.odb"
 expect_fail clocks      "SRAM lead out of bounds"     CHECK_DB="$tree_db" CHECK_SRAM_LEAD_MIN_SS=1000
 expect_fail slew        "nets above 20"               CHECK_DB="$tree_db" CHECK_SLEW_LIMIT=20
+# Before the tree a clock is one net with thousands of sinks, far over the
+# clock-net limit, once the check is told to judge it as a tree
+expect_fail slew        "clock nets above 110"        CHECK_DB="$tree_db" CHECK_SLEW_LIMIT=1000000 CHECK_TREE_FANOUT=1000000
 expect_fail eco         "cells changed, .* over the limit" CHECK_DB="$out/eco_resized.odb" CHECK_START_DB="$place_db"
 expect_fail eco         "moved 3.000 um, over the limit"   CHECK_DB="$out/eco_moved.odb" CHECK_START_DB="$place_db"
 

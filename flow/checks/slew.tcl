@@ -11,9 +11,14 @@ start_check slew
 # ----------------------------------------------------------------------------
 
 # The specification's limit is 150 ps for A0 and 110 ps for B0. Nets
-# between the two are counted, because B0 must bring each one down.
-set slew_limit [setting SLEW_LIMIT 150.0]
-set next_limit [setting SLEW_NEXT_LIMIT 110.0]
+# between the two are counted, because B0 must bring each one down. Clock
+# nets have a limit of their own, 110 ps at SS in both revisions
+# (specification, sections 8 and 11). The sign-off command's report judged
+# the clock root's input against 150 ps (run signoff-4), and its clocks
+# class reads register clock pins at TT.
+set slew_limit  [setting SLEW_LIMIT 150.0]
+set next_limit  [setting SLEW_NEXT_LIMIT 110.0]
+set clock_limit [setting SLEW_CLOCK_LIMIT 110.0]
 set bin_edges  {20 40 60 80 100 110 120 130 140 150}
 set list_count 20
 set database   [setting DB $tso_root/build/tso/final.odb]
@@ -61,7 +66,13 @@ foreach pin $loads {
     if {$net eq "NULL"} continue
   }
   set name [get_full_name $net]
+  # A net counts as a clock net if the timer finds a clock on it or the
+  # database types it as one.
   set is_clock [sta::is_clock $pin]
+  if {!$is_clock && ![$pin is_top_level_port]} {
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK"} { set is_clock 1 }
+  }
   if {$is_clock && !$tree_built} {
     dict set untreed $name 1
     continue
@@ -87,6 +98,8 @@ lappend labels "above $low"
 set counts [dict create signal [lrepeat [llength $labels] 0] clock [lrepeat [llength $labels] 0]]
 set between 0
 set above   0
+set clock_above {}
+set clock_worst {}
 dict for {name row} $worst {
   lassign $row slew pin is_clock
   set kind [expr {$is_clock ? "clock" : "signal"}]
@@ -95,6 +108,10 @@ dict for {name row} $worst {
   dict set counts $kind [lreplace [dict get $counts $kind] $bin $bin [expr {[lindex [dict get $counts $kind] $bin] + 1}]]
   if {$kind eq "signal" && $slew > $next_limit && $slew <= $slew_limit} { incr between }
   if {$slew > $slew_limit} { incr above }
+  if {$is_clock} {
+    if {$clock_worst eq "" || $slew > [lindex $clock_worst 0]} { set clock_worst [list $slew $name $pin] }
+    if {$slew > $clock_limit} { lappend clock_above $name $row }
+  }
 }
 
 report "Database         $database"
@@ -142,6 +159,21 @@ foreach {name row} [lrange $ranked 0 [expr {2 * $list_count - 1}]] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock nets over their limit
+# ----------------------------------------------------------------------------
+
+report ""
+if {$tree_built} {
+  report [format "Clock nets over %.0f ps: %d" $clock_limit [expr {[llength $clock_above] / 2}]]
+  foreach {name row} [lsort -real -decreasing -index {1 0} -stride 2 $clock_above] {
+    lassign $row slew pin
+    report [format "%8.1f %-48s %-40s %s" $slew $name $pin [net_driver $pin]]
+  }
+} else {
+  report "Clock nets over [format %.0f $clock_limit] ps: not judged, no tree"
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 
@@ -149,7 +181,17 @@ set summary [format "worst %.1f ps, %s" [lindex $ranked 1 0] [lindex [split $par
 if {$next_limit < $slew_limit} {
   set summary [format "%d signal nets between %.0f and %.0f ps, %s" $between $next_limit $slew_limit $summary]
 }
+if {$tree_built && $clock_worst ne ""} {
+  set summary [format "%s, clock nets worst %.1f ps" $summary [lindex $clock_worst 0]]
+}
 if {$above} {
   verdict 0 [format "%d nets above %.0f ps, worst %s (%s)" $above $slew_limit [lindex $ranked 0] $summary]
+}
+if {[llength $clock_above]} {
+  verdict 0 [format "%d clock nets above %.0f ps, worst %s at %.1f ps (%s)" [expr {[llength $clock_above] / 2}] \
+    $clock_limit [lindex $clock_worst 1] [lindex $clock_worst 0] $summary]
+}
+if {!$tree_built} {
+  set summary "$summary, clock nets not judged before the tree"
 }
 verdict 1 $summary
