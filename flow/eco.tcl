@@ -91,10 +91,10 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 
 # cfg_clk's delay chain, balanced at global routing, is trimmed once more
-# with the extracted wires.
+# below, after the clock repeaters, which move core_clk's arrivals.
 set ::tso_parasitics extracted
 tso_buffer_cfg_port $cfg_port_buffer
-tso_balance_cfg_clk $cfg_balance_aim $cfg_delay_buffer 0
+tso_cfg_gap
 
 # The clock-slew split of the tree stage (tso_repair_clock_slew) is not
 # run again here. Run on the extracted wires at its 75 ps aim, it split
@@ -109,14 +109,18 @@ tso_balance_cfg_clk $cfg_balance_aim $cfg_delay_buffer 0
 # (clkslew_buf_1/A, 180.3 ps at SS, 100 um from clkbuf_6_30__f_core_clk_regs;
 # clkslew_buf_3/A and _4/A behind clkbuf_3_2_0_u_rebuild.header_clk, run
 # signoff-3), which the repair does not touch, being clock nets. The aim
-# is A0's limit. At 100 ps, under B0's 110, it also took the root nets
-# core_clk_regs and net28951 (148.7 and 146.3 ps at SS, 166 and 168 um
-# long), and their repeaters put 44.8 ps on core_clk's mean arrival in the
-# estimate (probe on run signoff-3's repair), which the balance of cfg_clk,
-# made before the estimates, would not see; clock pins between 110 and
-# 150 ps are left to the tree stage. The repeaters' nets are timed without
-# wires until the estimates below.
-set eco_clock_slew_aim 150
+# is the specification's clock-net limit, 110 ps at SS. On run signoff-10's
+# routed database after the swaps it takes four nets: the two above, the
+# root net from the core_clk port buffer (net28951, 148.7 ps at SS,
+# 168 um), and clknet_3_6_0_u_hdr_store.read_clk (126.5 ps). The root's
+# repeater puts about 38 ps on core_clk's mean arrival in the estimate, so
+# cfg_clk's chain is trimmed after these edits, not before (probe on run
+# signoff-10's database: setup +3.03 ps, hold -6.84 ps on host inputs
+# before the hold repair below). An aim of 105 ps also took the branch to
+# sram_clkbuf_7 (107.8 ps), whose repeater made the SRAM's clock later and
+# cost 26 ps of hold on its write data (TNS -1.82 ns in the same probe).
+# The repeaters' nets are timed without wires until the estimates below.
+set eco_clock_slew_aim 110
 set eco_slew_aim       147
 set eco_repeater_span  25.0
 set eco_slew_buffer    BUFx4f_ASAP7_75t_R
@@ -131,6 +135,14 @@ puts "ECO: $clock_repeaters clock nets given a repeater or a stronger driver"
 # again.
 eco_read_parasitics $build_dir/eco_before.spef
 eco_read_mode $sdc_func
+
+# cfg_clk's trim with the clock repeaters in place, and the estimates and
+# constraints read again if it changed the chain
+if {[tso_balance_cfg_clk $cfg_balance_aim $cfg_delay_buffer 0] != 0} {
+  eco_read_parasitics $build_dir/eco_before.spef
+  eco_read_mode $sdc_func
+}
+tso_cfg_gap
 
 # Data pins over the aim that the swap stage left have drivers with no
 # faster flavour (place17800/A, 172.9 ps at SS behind a BUFx3, and
