@@ -91,10 +91,14 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 
 # cfg_clk's delay chain, balanced at global routing, is trimmed once more
-# below, after the clock repeaters, which move core_clk's arrivals.
+# with the extracted wires, before the clock repeaters below. Their nets
+# are timed with the platform's clock wire until routed, which put 38 ps
+# on core_clk's mean arrival at SS; routed and extracted, they took 2.4 ps
+# off it at SS and 5.3 ps at FF (run signoff-10). A trim after them, on
+# that estimate, left cfg_clk 57.9 ps later than core_clk at SS.
 set ::tso_parasitics extracted
 tso_buffer_cfg_port $cfg_port_buffer
-tso_cfg_gap
+tso_balance_cfg_clk $cfg_balance_aim $cfg_delay_buffer 0
 
 # The clock-slew split of the tree stage (tso_repair_clock_slew) is not
 # run again here. Run on the extracted wires at its 75 ps aim, it split
@@ -113,12 +117,14 @@ tso_cfg_gap
 # routed database after the swaps it takes four nets: the two above, the
 # root net from the core_clk port buffer (net28951, 148.7 ps at SS,
 # 168 um), and clknet_3_6_0_u_hdr_store.read_clk (126.5 ps). The root's
-# repeater puts about 38 ps on core_clk's mean arrival in the estimate, so
-# cfg_clk's chain is trimmed after these edits, not before (probe on run
-# signoff-10's database: setup +3.03 ps, hold -6.84 ps on host inputs
-# before the hold repair below). An aim of 105 ps also took the branch to
-# sram_clkbuf_7 (107.8 ps), whose repeater made the SRAM's clock later and
-# cost 26 ps of hold on its write data (TNS -1.82 ns in the same probe).
+# repeater puts about 38 ps on core_clk's mean arrival in the estimate
+# and takes 2.4 ps off it once routed (above). In a probe on run
+# signoff-10's database the estimate read setup +3.03 ps and hold -6.84 ps
+# on host inputs before the hold repair below; routed and extracted, setup
+# +5.60 ps and hold -3.23 ps before the swaps. An aim of 105 ps also took
+# the branch to sram_clkbuf_7 (107.8 ps), whose repeater made the SRAM's
+# clock later and cost 26 ps of hold on its write data (TNS -1.82 ns in
+# the same probe).
 # The repeaters' nets are timed without wires until the estimates below.
 set eco_clock_slew_aim 110
 set eco_slew_aim       147
@@ -135,14 +141,6 @@ puts "ECO: $clock_repeaters clock nets given a repeater or a stronger driver"
 # again.
 eco_read_parasitics $build_dir/eco_before.spef
 eco_read_mode $sdc_func
-
-# cfg_clk's trim with the clock repeaters in place, and the estimates and
-# constraints read again if it changed the chain
-if {[tso_balance_cfg_clk $cfg_balance_aim $cfg_delay_buffer 0] != 0} {
-  eco_read_parasitics $build_dir/eco_before.spef
-  eco_read_mode $sdc_func
-}
-tso_cfg_gap
 
 # Data pins over the aim that the swap stage left have drivers with no
 # faster flavour (place17800/A, 172.9 ps at SS behind a BUFx3, and
