@@ -415,6 +415,9 @@ A0 hold at FF, both modes                 +3.221 ps: met                        
 A0 transition, every corner               no pin over 150 ps, worst 148.8 ps: met      signoff-8
 A0 nets between 110 and 150 ps at SS      725 (``make check-slew``), worst 146.9 ps    signoff-8
 A0 clock pin transition at TT             57.8 ps against 60 ps: met                   signoff-8
+A0 clock nets at SS, limit 110 ps         ``clkbuf_0_core_clk/A`` 146.9 ps: not met    signoff-8
+A0 clock nets over 110 ps at SS, routed   4 nets, worst 176.7 ps, before the ECO;      signoff-10
+                                          none after commit 6da55de's ECO
 A0 ``cfg_clk`` against ``core_clk``       20.6 ps at SS, -20.0 ps at FF: met           signoff-8
 A0 static IR drop                         1.48% on VDD, 0.73% on VSS: met              signoff-8
 B0 setup at SS                            -28.1 ps, 59 endpoints, TNS -0.559 ns        b0-6
@@ -426,6 +429,13 @@ B0 hold buffers                           2.41% of cell area: met               
 ========================================= ============================================ ==========
 
 The following are not made or not measured yet:
+
+* A0 with the ECO of commit 87bae76, which repeats clock nets down to
+  110 ps at SS, has not been signed off. Its first try (commit 6da55de)
+  left no clock net over 110 ps once routed and extracted, but cfg_clk
+  57.9 ps later than core_clk at SS; run signoff-10 was running the ECO
+  again when these notes were last brought up to date. A top level
+  taking A0 as signed in run signoff-9 gets clock nets over 110 ps at SS.
 
 * B0 has not been built to GDS from A0's current database. Its repair in
   the new order ran on run signoff-8's database (run b0-7) and was stopped

@@ -64,6 +64,8 @@ signoff-7  ECO, every net    +0.08 ps  0.00 ns    +2.15    not read 156    not r
 signoff-8  GDS, sign-off     +0.02 ps  0.00 ns    -1.13    not read 0      11,949 um2
 b0-7       ECO, not routed   +0.81 ps  0.00 ns    +2.04    not read none   not read
 signoff-9  GDS, sign-off     +0.02 ps  0.00 ns    +3.22    not read 0      11,949 um2
+signoff-10 ECO, routed       +5.60 ps  0.00 ns    -3.23    not read 0      not read
+           running
 ========== ================= ========= ========== ======== ======== ====== ===========
 
 Run place-1b is the alternative macro arrangement of record place-1. Runs
@@ -121,6 +123,10 @@ signoff-8's slacks, DRC count and cell area are its whole ``signoff`` run's
 on A0, as for run signoff-4. Run b0-7 is B0's repair on run signoff-8's
 final database, with the repair session's estimate as for runs b0-2 to
 b0-4. Run signoff-9's figures are its whole ``signoff`` run's on A0.
+Run signoff-10's slacks are the ECO's own extraction of its routed
+database at commit 6da55de, before the swaps, with SS and FF loaded, and
+its DRC figure the router's final count on the 108 nets that ECO changed;
+that ECO was then run again at commit 87bae76 (signoff-10.rst).
 
 The records are:
 
@@ -165,6 +171,11 @@ The records are:
   it, stopped before routing (b0-7) (signoff-8.rst)
 * signoff-9: the hold stage after the ECO's swaps for run signoff-8's one
   hold miss, and A0's first SIGNOFF PASS (signoff-9.rst)
+* signoff-10: ``make signoff`` from an empty folder on a new machine,
+  which repeated run signoff-8 to the ECO's routing; A0's clock nets over
+  the specification's 110 ps, the check that now reads them, the ECO's
+  clock aim lowered to 110 ps, and the make resumed with it
+  (signoff-10.rst)
 
 The file runs/signoff.csv holds the figures of the last whole ``signoff``
 run, written by the command's ``--record`` in ``make signoff``. Its rows
@@ -195,7 +206,9 @@ The project's own checks were each seen to fail once on a bad input:
   input: a utilisation target of 60%, every cell swapped to its SLVT twin
   (35.00%), 10,761 added ``hold`` buffers (10.00%), a clock gate in front of
   ``u_host_rx.port_data[0]``, 20 buffers after the cfg_clk pin (485.1 ps
-  apart), a slew limit of 20 ps, one cell in 15 swapped to its flavour
+  apart), a slew limit of 20 ps, the untreed clock nets of CI's placed
+  database judged as a tree against the clock-net limit of 110 ps (25 clock
+  nets over it, in CI's run of commit 6da55de), one cell in 15 swapped to its flavour
   twin (5,030 resized, 6.67%) and one cell moved 3 um against the ECO
   change check.
 * The views check (``make views-selftest``) failed on six faulty copies of

@@ -18,8 +18,23 @@ are grey by density, and fillers are left out.
 ## Status
 
 A0 ends SIGNOFF PASS in run signoff-9, which is not yet one `make signoff`
-from a clean checkout at one commit (see below). B0 is not signed off, and
-release 1.0 is not made.
+from a clean checkout at one commit (see below). A0 as signed there misses
+the specification's clock-net limit of 110 ps at SS. A0's sign-off run
+judges clock pins against the 150 ps of every net, and no own check read
+the clock-net limit until `make check-slew` was given it: on the final
+database of run signoff-8, whose clock tree run signoff-9 keeps, the clock
+root's input `clkbuf_0_core_clk/A` reads 146.9 ps at SS in the command's
+report, and on run signoff-10's routed
+database after the swaps the check reads four clock nets over 110 ps
+(worst 176.7 ps). From commit 6da55de the timing ECO repeats clock nets
+down to 110 ps. Routed and extracted in run signoff-10, its first try left
+no clock net over 110 ps (worst 107.4 ps) and no net over 150 ps, with
+setup at +5.60 ps and hold at -3.23 ps before the swaps, but cfg_clk
+57.9 ps later than core_clk at SS against 30 ps, because it trimmed
+cfg_clk's chain after the repeaters on an estimate of their delay. Commit
+87bae76 trims it before them again, and the run, started again at that
+commit, had not reached sign-off when this was written. B0 is not signed
+off, and release 1.0 is not made.
 
 Run signoff-8 is `make route` and then `make signoff FLOW_THREADS=12
 SIGNOFF_ARGS="--record -j 12"` in a clean clone at commit b6fee26, with
@@ -32,6 +47,15 @@ build folder is a copy of run signoff-8's stage results
 (runs/signoff-9.rst). Neither is one `make signoff` from a clean checkout
 at a single commit, and on this machine such a run takes longer than a
 working session (about 3.6 hours to the routed database).
+
+Run signoff-10 is `make signoff FLOW_THREADS=12 SIGNOFF_ARGS="--record -j
+12"` in a fresh clone at commit c232e82 with `build/` an empty folder, on a
+new machine that took 2 h 14 min to the routed database. It repeated run
+signoff-8 exactly as far as the ECO's routing (runs/signoff-10.rst). It was
+then stopped, pulled to commit 6da55de in the same folder and started
+again, so that its stages from the ECO on run with clock nets repeated down
+to 110 ps, and once more at commit 87bae76; the content stamps kept every
+earlier stage, whose inputs those commits do not change.
 
 * A0 (`signoff/tso.toml`): SIGNOFF FAIL in run signoff-8. Slack fails
   on hold at FF, by 1.126 ps in both modes on the input
@@ -59,9 +83,10 @@ working session (about 3.6 hours to the routed database).
   routing of 1,935 nets (run b0-7).
 
 A0's timing ECO runs on the routed database in this order: threshold-voltage
-swaps, which keep every wire; repeaters, stronger drivers and delay cells
-where swaps can't mend a path, with only their nets routed again among the
-others' wires; swaps once more; the hold stage, which puts a delay cell on
+swaps, which keep every wire; cfg_clk's trim; repeaters on clock nets over
+110 ps at SS (over 150 ps before commit 6da55de); repeaters, stronger
+drivers and delay cells for data nets where swaps can't mend a path, with
+only the changed nets routed again among the others' wires; swaps once more; the hold stage, which puts a delay cell on
 each endpoint still under 3 ps of hold and routes those nets alone; and a
 last swap stage. Two causes were found on the way. The clock tree's root
 nets carry a double-spacing rule, under which the router flagged their
@@ -91,6 +116,7 @@ measured for A0, and run b0-6 for B0.
 | Setup, both modes, SS | no negative slack | +0.019 ps | signoff-9 | met | -28.1 ps, 59 endpoints, TNS -0.559 ns |
 | Hold, both modes, FF | no negative slack (B0 at 10 ps uncertainty) | +3.221 ps; -1.126 ps on one input before the hold stage (signoff-8) | signoff-9 | met | -3.1 ps, 10 endpoints |
 | Maximum transition | 150 ps (A0), 110 ps (B0) | no pin over 150 ps at SS, TT or FF, worst 148.8 ps (clkbuf_0_core_clk/A at FF) | signoff-8 | met | 447 pins over 110 ps at SS, worst 216.4 ps |
+| Clock-net transition | 110 ps at SS, A0 and B0 | `clkbuf_0_core_clk/A` 146.9 ps at SS (the command's report); four clock nets over 110 ps on the routed database after the swaps, worst 176.7 ps (`make check-slew`, signoff-10); none after the ECO of commit 6da55de, routed and extracted (worst 107.4 ps), which is not signed off | signoff-8, signoff-10 | not met | frozen A0 tree: not met |
 | Clock transition at sign-off | the command's clock limits | worst register clock pin 57.8 ps against 60 ps at TT | signoff-8 | met | one pin at 75.9 ps |
 | Hold buffers at B0 | under 8% of cell area | A0 2.36% | signoff-8 | A0 figure | 2.41% |
 | Cells changed by B0 | at most 4% of A0's logic cells, moves up to 2 um | | | | 1,261 added, 157 resized, 71 moved: 1.73% of 81,896, largest move 1.674 um |
