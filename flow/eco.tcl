@@ -17,7 +17,14 @@ read_db $build_dir/route_swap.odb
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# New clock nets are estimated with M5's resistance, as in the tree stage
+# and the own checks, and not with the platform's clock wire: with that,
+# the root's repeater added 38 ps to core_clk's mean arrival in the
+# estimate and took 2.4 ps off it once routed, and after cfg_clk's trim
+# the hold repair found 158 endpoints to mend, against 20 without the trim
+# (run signoff-10).
 source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # ----------------------------------------------------------------------------
