@@ -430,7 +430,7 @@ B0 hold buffers                           2.41% of cell area: met               
 
 The following are not made or not measured yet:
 
-* A0 with the ECO of commit 87bae76, which repeats clock nets down to
+* A0 with the ECO of commit 7b1fae2, which repeats clock nets down to
   110 ps at SS, has not been signed off. Its first try (commit 6da55de)
   left no clock net over 110 ps once routed and extracted, but cfg_clk
   57.9 ps later than core_clk at SS; run signoff-10 was running the ECO

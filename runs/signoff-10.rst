@@ -13,8 +13,10 @@ empty folder in /var/cache, on a new machine whose earlier build folders
 were gone. It was meant to be issue 8's one whole run from a clean
 checkout. It found that A0 misses the specification's clock-net limit, so
 it was stopped after the ECO's routing and started again in the same
-folder at commit 6da55de, whose ECO repeats clock nets down to that limit.
-The run had not reached sign-off when this was written.
+folder at commit 6da55de, whose ECO repeats clock nets down to that limit,
+and then at commits 87bae76 and 7b1fae2, which mend that ECO's cfg_clk
+trim and its estimate of the new clock nets. The run had not reached
+sign-off when this was written.
 
 Stage times
 ===========
@@ -184,20 +186,67 @@ stopped in the swap stage after that routing, at 00:03, pulled to commit
 87bae76 and started again in the same folder; the stamps began again at
 the ECO.
 
+At commit 87bae76 the trim removed one buffer of cfg_clk's chain (23.8 ps)
+and the ECO took the same four clock nets, but its shift-mode pass then
+left 141 endpoints within 2 ps to the functional repair (3 at commit
+6da55de), the resizer found 158 hold endpoints (20 before), and the ECO
+changed 412 nets, against 108. The trim had made cfg_clk 24 ps earlier
+while the estimate put core_clk 38 ps later, which would take about 62 ps
+of hold from paths launched by cfg_clk into core_clk's registers; the
+158 endpoints were not listed, so that cause is reasoned, not shown. Setup after legalisation read +3.03 ps and
+hold +2.07 ps. Commit 7b1fae2 estimates the new clock nets with M5's
+resistance, as the tree stage and the own checks do, so that the
+estimate of the repeaters comes nearer their routed delay; the make was
+stopped before the ECO's routing, at 00:20, and started again at that
+commit.
+
+At commit 7b1fae2 the ECO read::
+
+   cfg_clk balance: cfg_clk later than core_clk by   55.6 ps at SS    4.6 ps at FF, mean   30.1 ps
+   cfg_clk balance: 1 buffers removed at 23.8 ps each
+   ECO: 4 clock nets given a repeater or a stronger driver
+   ECO: 8 data nets given a repeater or a stronger driver
+   shift hold: 1 delay cells on scan inputs, 0 other endpoints within 2 ps left to the functional repair
+   [INFO RSZ-0046] Found 7 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 3 hold buffers.
+   ECO after legalisation, func:
+   clock latency core_clk ss  mean  401.2 ps, min  315.2, max  467.3, spread 152.0
+   clock latency core_clk ff  mean  256.5 ps, min  207.9, max  314.7, spread 106.8
+   clock latency cfg_clk  ss  mean  408.9 ps, min  404.1, max  412.0, spread   7.8
+   clock latency cfg_clk  ff  mean  227.8 ps, min  224.9, max  230.3, spread   5.4
+   worst slack max 5.98
+   worst slack min 2.02
+   ECO after legalisation, shift:
+   worst slack min 3.16
+   ECO: 37 nets changed
+
+core_clk's estimated mean (401.2 and 256.5 ps) now lies within 0.7 ps of
+the routed one of the try at commit 6da55de (400.5 and 257.1 ps). In this
+estimate cfg_clk is 7.7 ps later than core_clk at SS and 28.7 ps earlier
+at FF, within 30 ps but close at FF; the cfg_clk chain's changed net is
+estimated too, and the routed figure comes from ``make check-clocks`` on
+the final database.
+
 State when recorded
 ===================
 
-STATE
+The ECO at commit 7b1fae2 had written ``eco_placed.odb`` with its stamp
+and the ECO's routing of its 37 nets had begun when this was recorded, at
+00:35. The session's end stops it; the build folder holds every stage up
+to ``eco_placed.odb``, so ``make signoff`` with the same arguments in the
+same folder at the same commit goes on from the ECO's routing.
 
 Left open
 =========
 
 * A0 with the clock repeaters has no sign-off figure yet; its routing,
-  swaps, hold stage and sign-off were still to run.
-* Whether the root repeater's input meets 110 ps once routed and
-  extracted, and whether cfg_clk stays within 30 ps at FF with extracted
-  wires (``make check-clocks``).
+  swaps, hold stage and sign-off were still to run at commit 7b1fae2.
+* Whether cfg_clk stays within 30 ps of core_clk at FF with extracted
+  wires at commit 7b1fae2 (``make check-clocks``); the clock nets were all
+  within 110 ps once routed in the try at commit 6da55de.
 * The run is not one ``make signoff`` at a single commit: the stages up to
-  ``route_swap.odb`` ran at commit c232e82 and the rest at 6da55de, which
+  ``route_swap.odb`` ran at commit c232e82 and the ECO at 7b1fae2, which
   changes none of the earlier stages' inputs.
+* The ECO's earlier figure for the shift-mode pass (141 endpoints at
+  commit 87bae76) and its cause were not read path by path.
 * B0 builds on A0's final database, so its clock nets follow A0's.

@@ -32,8 +32,11 @@ no clock net over 110 ps (worst 107.4 ps) and no net over 150 ps, with
 setup at +5.60 ps and hold at -3.23 ps before the swaps, but cfg_clk
 57.9 ps later than core_clk at SS against 30 ps, because it trimmed
 cfg_clk's chain after the repeaters on an estimate of their delay. Commit
-87bae76 trims it before them again, and the run, started again at that
-commit, had not reached sign-off when this was written. B0 is not signed
+87bae76 trims it before them again, and commit 7b1fae2 estimates the new
+clock nets with M5's resistance, which brought the estimate of core_clk's
+arrival within 0.7 ps of the routed one; the run, started again at that
+commit, had reached the ECO's routing and not sign-off when this was
+written. B0 is not signed
 off, and release 1.0 is not made.
 
 Run signoff-8 is `make route` and then `make signoff FLOW_THREADS=12
@@ -54,7 +57,7 @@ new machine that took 2 h 14 min to the routed database. It repeated run
 signoff-8 exactly as far as the ECO's routing (runs/signoff-10.rst). It was
 then stopped, pulled to commit 6da55de in the same folder and started
 again, so that its stages from the ECO on run with clock nets repeated down
-to 110 ps, and once more at commit 87bae76; the content stamps kept every
+to 110 ps, and again at commits 87bae76 and 7b1fae2; the content stamps kept every
 earlier stage, whose inputs those commits do not change.
 
 * A0 (`signoff/tso.toml`): SIGNOFF FAIL in run signoff-8. Slack fails
