@@ -72,8 +72,106 @@ proc read_swap_mode {sdc} {
     }
   }
 }
+# Drivers without parasitics, from the timer's annotation report
+proc unannotated_drivers {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $text -> count]} {
+    error "unannotated_drivers: no count in the annotation report"
+  }
+  return $count
+}
+
+# A swap between flavours that the timer finds equivalent (the same pins,
+# functions and timing arcs) keeps the extracted parasitics of the nets on
+# the cell, and the timing updates incrementally: on a routed test block
+# three such swaps gave the same worst slack before and after the SPEF was
+# read again. Each of the first rounds' reads of the constraints and the
+# SPEF at three corners then is not needed. After the swaps of a round,
+# swaps_timed reads the SPEF again only if a swap was not between
+# equivalent cells or a driver has lost its parasitics; it returns 1 if it
+# read them again.
+proc swap_equivalent {old_master new_master} {
+  set from [lindex [get_lib_cells -quiet */$old_master] 0]
+  set to [lindex [get_lib_cells -quiet */$new_master] 0]
+  if {$from eq "" || $to eq ""} { return 0 }
+  return [sta::equiv_cells $from $to]
+}
+# The first round with swaps is timed both ways, incrementally and after
+# the SPEF is read again; if the worst slacks differ, every later round
+# reads the SPEF again, as before.
+set ::swap_unequivalent 0
+set ::swap_compared 0
+set ::swap_always_read 0
+proc swap_worst {} {
+  return [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
+}
+proc swaps_timed {} {
+  if {!$::swap_compared} {
+    set ::swap_compared 1
+    set incremental [swap_worst]
+    read_swap_mode $::sdc_func
+    set again [swap_worst]
+    set ::swap_unequivalent 0
+    set same [expr {abs([lindex $incremental 0] - [lindex $again 0]) < 1e-15 &&
+                    abs([lindex $incremental 1] - [lindex $again 1]) < 1e-15}]
+    puts [format "swap: worst slack after the first swaps, incremental %.4f / %.4f ps, SPEF read again %.4f / %.4f ps: %s" \
+      [expr {1e12 * [lindex $incremental 0]}] [expr {1e12 * [lindex $incremental 1]}] \
+      [expr {1e12 * [lindex $again 0]}] [expr {1e12 * [lindex $again 1]}] \
+      [expr {$same ? "the same, later rounds are timed incrementally" : "they differ, every round reads the SPEF again"}]]
+    if {!$same} { set ::swap_always_read 1 }
+    return 1
+  }
+  set unannotated [unannotated_drivers]
+  if {$::swap_always_read || $::swap_unequivalent || $unannotated != $::unannotated_start} {
+    puts "swap: read the SPEF again ($::swap_unequivalent swaps between cells\
+      that are not equivalent, $unannotated drivers without parasitics against\
+      $::unannotated_start before the swaps)"
+    read_swap_mode $::sdc_func
+    set ::swap_unequivalent 0
+    return 1
+  }
+  return 0
+}
+proc swap_master {inst twin} {
+  set old [[$inst getMaster] getName]
+  if {![swap_equivalent $old $twin]} { incr ::swap_unequivalent }
+  $inst swapMaster [[ord::get_db] findMaster $twin]
+  return $old
+}
+
+# The transition reports set an aim on the design in the session; this
+# puts the constraints' own limit on the design back, which is the
+# revision's limit (checked below against the constraints' text).
+proc design_slew_limit {sdc} {
+  set limit ""
+  set text [read [set fh [open $sdc]]][close $fh]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*source\s+(\S+)} $line -> file]} {
+      set sourced [design_slew_limit $file]
+      if {$sourced ne ""} { set limit $sourced }
+    }
+    if {[regexp {^\s*set_max_transition\s+([0-9.]+)\s+\[current_design\]} $line -> value]} {
+      set limit $value
+    }
+  }
+  return $limit
+}
+foreach sdc [list $sdc_func $sdc_shift] {
+  set limit [design_slew_limit $sdc]
+  if {$limit eq "" || $limit != $slew_limit} {
+    error "eco_swap: [file tail $sdc] sets '$limit' ps on the design, the stage's limit is $slew_limit ps"
+  }
+}
+proc restore_slew_limit {} {
+  set_max_transition $::slew_limit [current_design]
+}
+
 read_swap_mode $sdc_func
 read_swap_mode $sdc_func
+set ::unannotated_start [unannotated_drivers]
+puts "eco_swap: $::unannotated_start drivers without parasitics after the SPEF"
 report_eco "routed, before swaps, func"
 read_swap_mode $sdc_shift
 report_eco "routed, before swaps, shift"
@@ -163,13 +261,12 @@ proc swap_pass {dir} {
     }
     foreach choice $chosen {
       lassign $choice inst twin room
-      set old [[$inst getMaster] getName]
-      $inst swapMaster [[ord::get_db] findMaster $twin]
+      set old [swap_master $inst $twin]
       puts "swap: [$inst getName] $old -> $twin (room [format %.1f $room] ps)"
     }
     set swapped [llength $chosen]
     incr total $swapped
-    read_swap_mode $::sdc_func
+    swaps_timed
     puts "swap $delay round $round: $ends failing endpoints, $swapped cells swapped"
     report_worst_slack -max
     report_worst_slack -min
@@ -185,7 +282,7 @@ proc swap_pass {dir} {
 # Pins over AIM (ps) at one corner, as a list of {pin slew net name}, where pin
 # is the database pin (iterm) and net its database net. The aim is set on
 # the design in the session only (the timer applies no -clock_path limit to
-# the tree's buffers); read_swap_mode puts the constraints' limits back. A
+# the tree's buffers); restore_slew_limit puts the constraints' limit back. A
 # port over the aim is returned with pin "port".
 # Pins at or below SINK_ONLY_BELOW (ps) are kept only if they are clock
 # pins (CLK, or clk on a macro), which saves looking up the thousands of
@@ -313,18 +410,18 @@ proc slew_pass {} {
     }
     dict for {name choice} $chosen {
       lassign $choice inst twin what
-      set old [[$inst getMaster] getName]
-      $inst swapMaster [[ord::get_db] findMaster $twin]
+      set old [swap_master $inst $twin]
       dict set ::slew_sped $name 1
       puts "slew swap: $name $old -> $twin for $what"
     }
     incr total [dict size $chosen]
-    read_swap_mode $::sdc_func
+    restore_slew_limit
+    swaps_timed
     puts "slew round $round: [llength $misses] pins over the aims, [dict size $chosen] drivers swapped"
     if {![dict size $chosen]} break
   }
   foreach line [lsort -unique $left] { puts "slew left: $line" }
-  read_swap_mode $::sdc_func
+  restore_slew_limit
   return $total
 }
 
@@ -338,7 +435,7 @@ proc mark_near_slew_limit {} {
     set driver [$net getFirstOutput]
     if {$driver ne "NULL"} { dict set ::near_slew_limit [[$driver getInst] getName] 1 }
   }
-  read_swap_mode $::sdc_func
+  restore_slew_limit
   puts [format "hold pass: %d cells drive a pin within %.0f%% of the limit at SS and are not slowed" [dict size $::near_slew_limit] [expr {100 * (1 - $slow_slew_share)}]]
 }
 
@@ -362,7 +459,7 @@ proc report_swap_slews {title} {
   }]
   puts "  clock-net pins over $clock_net_limit ps at ss: [llength $over]"
   foreach item [lrange [lsort -real -decreasing -index 1 $over] 0 9] { puts "    [lindex $item 3] [lindex $item 1]" }
-  read_swap_mode $::sdc_func
+  restore_slew_limit
 }
 
 # ----------------------------------------------------------------------------
