@@ -13,6 +13,20 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/clock_utils.tcl
 source $flow_dir/eco_utils.tcl
 
+# Every edit of this stage is followed by a timing update from scratch.
+# Incrementally, the timer stopped on a vertex whose level had changed
+# while it waited in a search queue (STA-2300 on hold_left_1/A, level 161
+# against 162, after four delay cells had gone in and their trials had come
+# out again, run signoff-11). Invalidating every delay after each edit
+# empties those queues, keeps the extracted parasitics, and costs a full
+# update at each of the stage's few dozen queries.
+rename tso_estimate_changed tso_estimate_changed_nets
+proc tso_estimate_changed {} {
+  set estimated [tso_estimate_changed_nets]
+  sta::delays_invalid
+  return $estimated
+}
+
 read_db $::env(ECO_HOLD_INPUT)
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
