@@ -17,7 +17,8 @@ include eco/b0.mk
 # in a new checkout (flow/stamp.sh)
 A0_STAGES = $(addprefix $(TSO_BUILD)/,synth.v floorplan.odb scan.odb pdn.odb place.odb cts_tree.odb \
   cts.odb grt.odb route.odb eco_before.spef route_swap.odb eco_placed.odb eco.odb eco_swap.odb \
-  hold/eco_placed.odb hold/eco.odb hold/eco_swap.odb final.odb klayout.lyt final.gds)
+  hold/eco_placed.odb hold/eco.odb hold/eco_swap.odb \
+  hold2/eco_placed.odb hold2/eco.odb hold2/eco_swap.odb final.odb klayout.lyt final.gds)
 B0_STAGES = $(addprefix $(B0_BUILD)/,a0_swap.odb placed.odb routed.odb routed.spef swap.odb final.odb klayout.lyt final.gds)
 $(shell $(TSO_ROOT)/flow/stamp.sh refresh $(TSO_ROOT) $(A0_STAGES) >&2)
 $(shell $(TSO_ROOT)/flow/stamp.sh refresh $(TSO_ROOT) $(B0_STAGES) >&2)
