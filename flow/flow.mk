@@ -143,51 +143,37 @@ $(TSO_BUILD)/eco_swap.odb: $(TSO_BUILD)/eco.odb $(TSO_ROOT)/flow/eco_swap.tcl $(
 	$(record_stamp)
 
 # Delay cells for the hold misses that the swaps leave, routed, extracted
-# and swapped by the ECO's own scripts in a folder of their own
-HOLD_BUILD = $(TSO_BUILD)/hold
-HOLD_STAGE = cd $(TSO_ROOT) && TSO_BUILD=$(HOLD_BUILD) TSO_THREADS=$(FLOW_THREADS) openroad -exit -no_init
+# and swapped by the ECO's own scripts in a folder of their own. A round
+# (hold_round FOLDER, INPUT) reads INPUT's swapped database and extraction.
+define hold_round
+$(1)/eco_placed.odb: $(2)/eco_swap.odb $$(TSO_ROOT)/flow/eco_hold.tcl $$(TSO_ROOT)/flow/eco_utils.tcl $$(TSO_ROOT)/flow/clock_utils.tcl
+	mkdir -p $(1)/logs
+	export ECO_HOLD_INPUT=$(2)/eco_swap.odb ECO_HOLD_SPEF=$(2)/eco_after.spef; \
+	  cd $$(TSO_ROOT) && TSO_BUILD=$(1) TSO_THREADS=$$(FLOW_THREADS) openroad -exit -no_init -log $(1)/logs/eco_hold.log flow/eco_hold.tcl
+	$$(record_stamp)
 
-$(HOLD_BUILD)/eco_placed.odb: $(TSO_BUILD)/eco_swap.odb $(TSO_ROOT)/flow/eco_hold.tcl $(TSO_ROOT)/flow/eco_utils.tcl $(TSO_ROOT)/flow/clock_utils.tcl
-	mkdir -p $(HOLD_BUILD)/logs
-	export ECO_HOLD_INPUT=$(TSO_BUILD)/eco_swap.odb ECO_HOLD_SPEF=$(TSO_BUILD)/eco_after.spef; \
-	  $(HOLD_STAGE) -log $(HOLD_BUILD)/logs/eco_hold.log flow/eco_hold.tcl
-	$(record_stamp)
+$(1)/eco.odb: $(1)/eco_placed.odb $$(TSO_ROOT)/flow/eco_route.tcl $$(TSO_ROOT)/flow/eco_wires.tcl $$(TSO_ROOT)/flow/eco_report.tcl $$(TSO_ROOT)/flow/eco_utils.tcl
+	cd $$(TSO_ROOT) && TSO_BUILD=$(1) TSO_THREADS=$$(ECO_ROUTE_THREADS) openroad -exit -no_init \
+	  -log $(1)/logs/eco_route.log flow/eco_route.tcl
+	cd $$(TSO_ROOT) && TSO_BUILD=$(1) TSO_THREADS=$$(FLOW_THREADS) openroad -exit -no_init -log $(1)/logs/eco_report.log flow/eco_report.tcl
+	$$(record_stamp)
 
-$(HOLD_BUILD)/eco.odb: $(HOLD_BUILD)/eco_placed.odb $(TSO_ROOT)/flow/eco_route.tcl $(TSO_ROOT)/flow/eco_wires.tcl $(TSO_ROOT)/flow/eco_report.tcl $(TSO_ROOT)/flow/eco_utils.tcl
-	cd $(TSO_ROOT) && TSO_BUILD=$(HOLD_BUILD) TSO_THREADS=$(ECO_ROUTE_THREADS) openroad -exit -no_init \
-	  -log $(HOLD_BUILD)/logs/eco_route.log flow/eco_route.tcl
-	$(HOLD_STAGE) -log $(HOLD_BUILD)/logs/eco_report.log flow/eco_report.tcl
-	$(record_stamp)
+$(1)/eco_swap.odb: $(1)/eco.odb $$(TSO_ROOT)/flow/eco_swap.tcl $$(TSO_ROOT)/flow/eco_utils.tcl
+	cd $$(TSO_ROOT) && TSO_BUILD=$(1) TSO_THREADS=$$(FLOW_THREADS) openroad -exit -no_init -log $(1)/logs/eco_swap.log flow/eco_swap.tcl
+	$$(record_stamp)
+endef
 
-$(HOLD_BUILD)/eco_swap.odb: $(HOLD_BUILD)/eco.odb $(TSO_ROOT)/flow/eco_swap.tcl $(TSO_ROOT)/flow/eco_utils.tcl
-	$(HOLD_STAGE) -log $(HOLD_BUILD)/logs/eco_swap.log flow/eco_swap.tcl
-	$(record_stamp)
-
-# The hold stage once more, on the first round's swapped result. The router
+# The second round works on the first round's swapped result. The router
 # moves wires of nets that it was not given: routing the first round's 12
 # nets took about 11 ps of hold from the input host_tuser_payload_len[10],
 # whose register that round had not touched, and left it at -2.32 ps after
 # the swaps (run signoff-11). With no endpoint under the margin the second
 # round places nothing and routes nothing, and costs its extraction and its
 # swap stage's reading.
+HOLD_BUILD  = $(TSO_BUILD)/hold
 HOLD2_BUILD = $(TSO_BUILD)/hold2
-HOLD2_STAGE = cd $(TSO_ROOT) && TSO_BUILD=$(HOLD2_BUILD) TSO_THREADS=$(FLOW_THREADS) openroad -exit -no_init
-
-$(HOLD2_BUILD)/eco_placed.odb: $(HOLD_BUILD)/eco_swap.odb $(TSO_ROOT)/flow/eco_hold.tcl $(TSO_ROOT)/flow/eco_utils.tcl $(TSO_ROOT)/flow/clock_utils.tcl
-	mkdir -p $(HOLD2_BUILD)/logs
-	export ECO_HOLD_INPUT=$(HOLD_BUILD)/eco_swap.odb ECO_HOLD_SPEF=$(HOLD_BUILD)/eco_after.spef; \
-	  $(HOLD2_STAGE) -log $(HOLD2_BUILD)/logs/eco_hold.log flow/eco_hold.tcl
-	$(record_stamp)
-
-$(HOLD2_BUILD)/eco.odb: $(HOLD2_BUILD)/eco_placed.odb $(TSO_ROOT)/flow/eco_route.tcl $(TSO_ROOT)/flow/eco_wires.tcl $(TSO_ROOT)/flow/eco_report.tcl $(TSO_ROOT)/flow/eco_utils.tcl
-	cd $(TSO_ROOT) && TSO_BUILD=$(HOLD2_BUILD) TSO_THREADS=$(ECO_ROUTE_THREADS) openroad -exit -no_init \
-	  -log $(HOLD2_BUILD)/logs/eco_route.log flow/eco_route.tcl
-	$(HOLD2_STAGE) -log $(HOLD2_BUILD)/logs/eco_report.log flow/eco_report.tcl
-	$(record_stamp)
-
-$(HOLD2_BUILD)/eco_swap.odb: $(HOLD2_BUILD)/eco.odb $(TSO_ROOT)/flow/eco_swap.tcl $(TSO_ROOT)/flow/eco_utils.tcl
-	$(HOLD2_STAGE) -log $(HOLD2_BUILD)/logs/eco_swap.log flow/eco_swap.tcl
-	$(record_stamp)
+$(eval $(call hold_round,$(HOLD_BUILD),$(TSO_BUILD)))
+$(eval $(call hold_round,$(HOLD2_BUILD),$(HOLD_BUILD)))
 
 $(TSO_BUILD)/final.odb: $(HOLD2_BUILD)/eco_swap.odb $(TSO_ROOT)/flow/finish.tcl
 	export FINISH_INPUT=hold2/eco_swap.odb; $(OPENROAD) -log $(TSO_BUILD)/logs/finish.log flow/finish.tcl
