@@ -399,27 +399,28 @@ B0 was built from A0 as run signoff-4 left it, before the swap stage.
 9. Open items
 =============
 
-A0 ends SIGNOFF PASS in run signoff-9, whose hold stage mended run
-signoff-8's one hold miss (1.126 ps on one input). B0 is not signed off.
-The A0 figures below come from runs signoff-8 and signoff-9, the
-B0 figures from run b0-6 of run signoff-4, built from an earlier A0. The
-views of section 7 and the figures of sections 1 to 8 are still those of
-the runs named there. The state of each item is listed below with the run
-that measured it.
+A0 is not signed off: its last whole ``signoff`` run, run signoff-11, ends
+SIGNOFF FAIL on hold at FF, by 1.343 ps in both modes on the input
+``host_tuser_payload_len[10]``, with every other class and every own check
+passing. Run signoff-9's SIGNOFF PASS no longer stands, since its clock
+tree leaves clock nets over the specification's 110 ps at SS. B0 is not
+signed off. The A0 figures below come from run signoff-11, the B0 figures
+from run b0-6 of run signoff-4, built from an earlier A0. The views of
+section 7 and the figures of sections 1 to 8 are still those of the runs
+named there. The state of each item is listed below with the run that
+measured it.
 
 ========================================= ============================================ ==========
 Item                                      Figure                                       Run
 ========================================= ============================================ ==========
-A0 setup at SS                            +0.019 ps: met                               signoff-9
-A0 hold at FF, both modes                 +3.221 ps: met                               signoff-9
-A0 transition, every corner               no pin over 150 ps, worst 148.8 ps: met      signoff-8
-A0 nets between 110 and 150 ps at SS      725 (``make check-slew``), worst 146.9 ps    signoff-8
-A0 clock pin transition at TT             57.8 ps against 60 ps: met                   signoff-8
-A0 clock nets at SS, limit 110 ps         ``clkbuf_0_core_clk/A`` 146.9 ps: not met    signoff-8
-A0 clock nets over 110 ps at SS, routed   4 nets, worst 176.7 ps, before the ECO;      signoff-10
-                                          none after commit 6da55de's ECO
-A0 ``cfg_clk`` against ``core_clk``       20.6 ps at SS, -20.0 ps at FF: met           signoff-8
-A0 static IR drop                         1.48% on VDD, 0.73% on VSS: met              signoff-8
+A0 setup at SS                            +5.599 ps: met                               signoff-11
+A0 hold at FF, both modes                 -1.343 ps on one input: not met              signoff-11
+A0 transition, every corner               no pin over 150 ps, worst 146.7 ps: met      signoff-11
+A0 nets between 110 and 150 ps at SS      722 (``make check-slew``), worst 146.7 ps    signoff-11
+A0 clock pin transition at TT             57.8 ps against 60 ps: met                   signoff-11
+A0 clock nets at SS, limit 110 ps         none over, worst 107.4 ps, extracted: met    signoff-11
+A0 ``cfg_clk`` against ``core_clk``       21.6 ps at SS, -14.8 ps at FF: met           signoff-11
+A0 static IR drop                         1.48% on VDD, 0.73% on VSS: met              signoff-11
 B0 setup at SS                            -28.1 ps, 59 endpoints, TNS -0.559 ns        b0-6
 B0 hold at FF, 10 ps uncertainty          -3.1 ps, 10 endpoints                        b0-6
 B0 transition at SS                       447 pins over 110 ps, worst 216.4 ps         b0-6
@@ -430,12 +431,11 @@ B0 hold buffers                           2.41% of cell area: met               
 
 The following are not made or not measured yet:
 
-* A0 with the ECO of commit 7b1fae2, which repeats clock nets down to
-  110 ps at SS, has not been signed off. Its first try (commit 6da55de)
-  left no clock net over 110 ps once routed and extracted, but cfg_clk
-  57.9 ps later than core_clk at SS; run signoff-10 was running the ECO
-  again when these notes were last brought up to date. A top level
-  taking A0 as signed in run signoff-9 gets clock nets over 110 ps at SS.
+* A0's one hold miss comes from the hold stage's own routing, which took
+  about 11 ps of hold from a host input next to the nets that it routed.
+  A second round of the hold stage (from commit e228464) has not yet run
+  through sign-off. A top level taking A0 as signed in run signoff-9 gets
+  clock nets over 110 ps at SS.
 
 * B0 has not been built to GDS from A0's current database. Its repair in
   the new order ran on run signoff-8's database (run b0-7) and was stopped

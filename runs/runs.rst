@@ -65,7 +65,8 @@ signoff-8  GDS, sign-off     +0.02 ps  0.00 ns    -1.13    not read 0      11,94
 b0-7       ECO, not routed   +0.81 ps  0.00 ns    +2.04    not read none   not read
 signoff-9  GDS, sign-off     +0.02 ps  0.00 ns    +3.22    not read 0      11,949 um2
 signoff-10 ECO, routed       +5.60 ps  0.00 ns    -3.23    not read 0      not read
-           running
+           session ended
+signoff-11 GDS, sign-off     +5.60 ps  0.00 ns    -1.34    not read 0      11,949 um2
 ========== ================= ========= ========== ======== ======== ====== ===========
 
 Run place-1b is the alternative macro arrangement of record place-1. Runs
@@ -126,7 +127,9 @@ b0-4. Run signoff-9's figures are its whole ``signoff`` run's on A0.
 Run signoff-10's slacks are the ECO's own extraction of its routed
 database at commit 6da55de, before the swaps, with SS and FF loaded, and
 its DRC figure the router's final count on the 108 nets that ECO changed;
-that ECO was then run again at commit 87bae76 (signoff-10.rst).
+that ECO was then run again at commit 87bae76 (signoff-10.rst), and the
+run ended with its session in the ECO's routing at commit 7b1fae2. Run
+signoff-11's figures are its whole ``signoff`` run's on A0.
 
 The records are:
 
@@ -176,10 +179,15 @@ The records are:
   the specification's 110 ps, the check that now reads them, the ECO's
   clock aim lowered to 110 ps, and the make resumed with it
   (signoff-10.rst)
+* signoff-11: ``make signoff`` from an empty folder with the clock nets
+  repeated down to 110 ps, the swap stage timed incrementally, the hold
+  stage's timer error, A0's sign-off with every clock net within 110 ps
+  and one hold miss of 1.343 ps that the hold stage's own routing made,
+  and a second round of the hold stage (signoff-11.rst)
 
 The file runs/signoff.csv holds the figures of the last whole ``signoff``
 run, written by the command's ``--record`` in ``make signoff``. Its rows
-for A0 (``tso``) now come from run signoff-9 and those for B0
+for A0 (``tso``) now come from run signoff-11 and those for B0
 (``tso_b0``) from run signoff-4.
 
 The project's own checks were each seen to fail once on a bad input:

@@ -8,71 +8,50 @@ segments to the AES-GCM cipher lanes on a second 512-bit stream with credits.
 It is one flat block, `tso`, in ASAP7 at 1.06 GHz (943 ps), with ten SRAM
 macros and about 65,000 standard cells.
 
-![A0 routed and through the timing ECO, run signoff-4](runs/signoff-4.png)
+![A0's final database, run signoff-11](runs/signoff-11.png)
 
-The picture shows A0's final database of run signoff-4: the staging buffer
+The picture shows A0's final database of run signoff-11 (`make picture
+PICTURE_DB=build/tso/final.odb`): the staging buffer
 along the north edge, the header store and SA tables along the south edge,
 host pins spread over the west edge and cipher pins on the east edge. Cells
 are grey by density, and fillers are left out.
 
 ## Status
 
-A0 ends SIGNOFF PASS in run signoff-9, which is not yet one `make signoff`
-from a clean checkout at one commit (see below). A0 as signed there misses
-the specification's clock-net limit of 110 ps at SS. A0's sign-off run
-judges clock pins against the 150 ps of every net, and no own check read
-the clock-net limit until `make check-slew` was given it: on the final
-database of run signoff-8, whose clock tree run signoff-9 keeps, the clock
-root's input `clkbuf_0_core_clk/A` reads 146.9 ps at SS in the command's
-report, and on run signoff-10's routed
-database after the swaps the check reads four clock nets over 110 ps
-(worst 176.7 ps). From commit 6da55de the timing ECO repeats clock nets
-down to 110 ps. Routed and extracted in run signoff-10, its first try left
-no clock net over 110 ps (worst 107.4 ps) and no net over 150 ps, with
-setup at +5.60 ps and hold at -3.23 ps before the swaps, but cfg_clk
-57.9 ps later than core_clk at SS against 30 ps, because it trimmed
-cfg_clk's chain after the repeaters on an estimate of their delay. Commit
-87bae76 trims it before them again, and commit 7b1fae2 estimates the new
-clock nets with M5's resistance, which brought the estimate of core_clk's
-arrival within 0.7 ps of the routed one; the run, started again at that
-commit, had reached the ECO's routing and not sign-off when this was
-written. B0 is not signed
-off, and release 1.0 is not made.
+A0 is not signed off. Its last whole sign-off run, run signoff-11, ends
+SIGNOFF FAIL on one item of one class: hold at FF misses by 1.343 ps, in
+both modes, on the input `host_tuser_payload_len[10]` into
+`u_host_rx.port_payload_len[10]`. Every other class passes, and so does
+every own check. Setup at SS is +5.599 ps, no pin is over 150 ps at any
+corner (worst 146.7 ps at SS), every clock net is within the
+specification's 110 ps at SS (worst 107.4 ps, extracted, `make
+check-slew`), cfg_clk's mean arrival is 21.6 ps after core_clk's at SS and
+14.8 ps before it at FF, and IR drop is 1.48% on VDD and 0.73% on VSS
+(runs/signoff-11.rst).
 
-Run signoff-8 is `make route` and then `make signoff FLOW_THREADS=12
-SIGNOFF_ARGS="--record -j 12"` in a clean clone at commit b6fee26, with
-commit d9be20a (the ECO's routing without the clock tree's non-default
-rule on the nets that keep their wires) pulled in before the ECO's routing
-stage. It was resumed in the same folder by the same make after the machine
-restarted (runs/signoff-8.rst). Run signoff-9 is the same make at commit
-44d703c, which adds a hold stage after the ECO's swaps, in a clone whose
-build folder is a copy of run signoff-8's stage results
-(runs/signoff-9.rst). Neither is one `make signoff` from a clean checkout
-at a single commit, and on this machine such a run takes longer than a
-working session (about 3.6 hours to the routed database).
+Run signoff-11 is `make signoff FLOW_THREADS=12 SIGNOFF_ARGS="--record -j
+12"` in a fresh clone with `build/` an empty folder, started at commit
+f43e74b. It took 1 h 38 min to the routed database. The clone was pulled
+to commit df576fa (the swap stage's script only) before the swap stage
+began, and to commit 3d25628 (the hold stage's script only) after the hold
+stage had stopped on an error of the timer; the same make then went on in
+the same folder, where the content stamps kept every earlier stage. The
+miss comes from the hold stage's own routing: routing its 12 nets took
+about 11 ps of hold from that input, whose register it had not touched,
+and swaps brought it back only to -2.32 ps in the flow's extraction.
+Commit e228464 adds a second round of the hold stage for such a miss;
+it has not yet run through sign-off.
 
-Run signoff-10 is `make signoff FLOW_THREADS=12 SIGNOFF_ARGS="--record -j
-12"` in a fresh clone at commit c232e82 with `build/` an empty folder, on a
-new machine that took 2 h 14 min to the routed database. It repeated run
-signoff-8 exactly as far as the ECO's routing (runs/signoff-10.rst). It was
-then stopped, pulled to commit 6da55de in the same folder and started
-again, so that its stages from the ECO on run with clock nets repeated down
-to 110 ps, and again at commits 87bae76 and 7b1fae2; the content stamps kept every
-earlier stage, whose inputs those commits do not change.
+The earlier A0 sign-off, run signoff-9 (SIGNOFF PASS at commit 44d703c,
+setup +0.019 ps, hold +3.221 ps), no longer stands for A0: its clock tree
+leaves clock nets over the specification's 110 ps at SS (the clock root's
+input `clkbuf_0_core_clk/A` at 146.9 ps in the command's report on run
+signoff-8's final database), which no check read then. From commit
+6da55de the timing ECO repeats clock nets down to 110 ps, and `make
+check-slew` judges clock nets against it.
 
-* A0 (`signoff/tso.toml`): SIGNOFF FAIL in run signoff-8. Slack fails
-  on hold at FF, by 1.126 ps in both modes on the input
-  `host_tuser_payload_len[15]`, with setup met by 0.019 ps. Electrical
-  fails only because its pending row `tso:electrical` had nothing left to
-  cover: no pin is over 150 ps at any corner, so the third attempt met it
-  and the row is removed. Clocks pass (clock pins at most 57.8 ps at TT),
-  as do 25 classes in all and every own check. Run signoff-9's hold stage
-  put seven delay cells in and routed their 14 nets clean. In run
-  signoff-9 A0 ends SIGNOFF PASS with 27 classes passed: setup +0.019 ps
-  at SS, hold +3.221 ps at FF in both modes, no pin over 150 ps at any
-  corner (worst 148.8 ps), clock pins at most 57.8 ps at TT, IR drop
-  1.48% on VDD and 0.73% on VSS, power 102.66 mW. Every own check and
-  both gate simulations passed on that database.
+* A0 (`signoff/tso.toml`): SIGNOFF FAIL in run signoff-11, on hold at FF
+  by 1.343 ps on one endpoint; 26 classes passed.
 * B0 (`signoff/tso_b0.toml`): SIGNOFF FAIL in run b0-6 (run signoff-4's
   `make signoff`), which stands: setup -28.1 ps on 59 endpoints, hold
   -3.1 ps at FF at 10 ps of uncertainty, 447 pins over 110 ps at SS, and
@@ -83,52 +62,63 @@ earlier stage, whose inputs those commits do not change.
   nets routed again) gave, on run signoff-8's database, 1,116 cells added,
   29 resized and 9 moved (1.42%, largest move 1.026 um) with setup
   +0.81 ps and hold +2.04 ps in its estimate, and was stopped before its
-  routing of 1,935 nets (run b0-7).
+  routing of 1,935 nets (run b0-7). B0 was not built in run signoff-11,
+  which was stopped before it because A0's final database misses hold.
+* Release 1.0 is not made.
+
+On this machine a whole `make signoff` takes longer than a working
+session: run signoff-11 reached A0's sign-off about 4 h 50 min after its
+start, with 36 minutes lost to the hold stage's stop, and B0, its
+sign-off and the views took 1 h 7 min more in run signoff-4.
 
 A0's timing ECO runs on the routed database in this order: threshold-voltage
 swaps, which keep every wire; cfg_clk's trim; repeaters on clock nets over
 110 ps at SS (over 150 ps before commit 6da55de); repeaters, stronger
 drivers and delay cells for data nets where swaps can't mend a path, with
-only the changed nets routed again among the others' wires; swaps once more; the hold stage, which puts a delay cell on
-each endpoint still under 3 ps of hold and routes those nets alone; and a
-last swap stage. Two causes were found on the way. The clock tree's root
+only the changed nets routed again among the others' wires; swaps once
+more; the hold stage, which puts a delay cell on each endpoint still under
+3 ps of hold, routes those nets alone and swaps again; and, from commit
+e228464, a second round of the hold stage. Three causes were found on the way. The clock tree's root
 nets carry a double-spacing rule, under which the router flagged their
 untouched pin stubs next to the rails and never mended them, so the kept
 nets are routed without it and get it back afterwards (run signoff-8). The
 router also moves wires of nets that it was not given, which took up to
 6.6 ps of hold from host inputs that the ECO had not touched, hence the
-hold stage (run signoff-9).
+hold stage (run signoff-9); the hold stage's own routing of 12 nets took
+about 11 ps from another of those inputs (run signoff-11), hence its
+second round.
 
 The top level's view of the block is given in *sublette-tso integration
 notes*.
 
-The table lists the targets against what runs signoff-8 and signoff-9
-measured for A0, and run b0-6 for B0.
+The table lists the targets against what run signoff-11 measured for A0
+(its whole `signoff` run, own checks and gate simulations on the final
+database), and run b0-6 for B0.
 
 | Target | Specification | A0 measured | Run | A0 status | B0 (run b0-6) |
 |---|---|---|---|---|---|
-| 64 KB send at MSS 1,400 | at most 1,200 cycles | 1,163 cycles | signoff-8 | met | same RTL, 1,163 |
-| Header latency, every segment | at most 10 cycles | 10 cycles | signoff-8 | met | same RTL, 10 |
-| Mutants caught | 26 of 30, 14 of 20 | mutants class passed | signoff-8 | met | same RTL |
-| RTL line and branch coverage | 90% | coverage class passed | signoff-8 | met | same RTL |
-| Outline | die 54,600 to 55,650 um2, aspect 1.3, 53% utilisation | die 55,334 um2, aspect 1.3001, 52.69% | signoff-8 | met | frozen, 55,334 um2 |
-| SLVT share of cells | at most 28% | 5.82% of 81,483 cells | signoff-8 | met | 5.88% of 83,157 |
-| Scan chains | 8 chains, balanced within 10% | 2,234 bits shifted clean through all eight on the final netlist | signoff-8 | met | the same on B0's netlist |
-| Four-state reset simulation | every control output known | 12 outputs known from 4 cfg_clk cycles into reset | signoff-8 | met | the same on B0's netlist |
-| cfg_clk against core_clk | mean arrivals within 30 ps | 20.6 ps at SS, -20.0 ps at FF, extracted | signoff-8 | met | frozen |
-| Setup, both modes, SS | no negative slack | +0.019 ps | signoff-9 | met | -28.1 ps, 59 endpoints, TNS -0.559 ns |
-| Hold, both modes, FF | no negative slack (B0 at 10 ps uncertainty) | +3.221 ps; -1.126 ps on one input before the hold stage (signoff-8) | signoff-9 | met | -3.1 ps, 10 endpoints |
-| Maximum transition | 150 ps (A0), 110 ps (B0) | no pin over 150 ps at SS, TT or FF, worst 148.8 ps (clkbuf_0_core_clk/A at FF) | signoff-8 | met | 447 pins over 110 ps at SS, worst 216.4 ps |
-| Clock-net transition | 110 ps at SS, A0 and B0 | `clkbuf_0_core_clk/A` 146.9 ps at SS (the command's report); four clock nets over 110 ps on the routed database after the swaps, worst 176.7 ps (`make check-slew`, signoff-10); none after the ECO of commit 6da55de, routed and extracted (worst 107.4 ps), which is not signed off | signoff-8, signoff-10 | not met | frozen A0 tree: not met |
-| Clock transition at sign-off | the command's clock limits | worst register clock pin 57.8 ps against 60 ps at TT | signoff-8 | met | one pin at 75.9 ps |
-| Hold buffers at B0 | under 8% of cell area | A0 2.36% | signoff-8 | A0 figure | 2.41% |
+| 64 KB send at MSS 1,400 | at most 1,200 cycles | 1,163 cycles | signoff-11 | met | same RTL, 1,163 |
+| Header latency, every segment | at most 10 cycles | 10 cycles | signoff-11 | met | same RTL, 10 |
+| Mutants caught | 26 of 30, 14 of 20 | mutants class passed | signoff-11 | met | same RTL |
+| RTL line and branch coverage | 90% | coverage class passed | signoff-11 | met | same RTL |
+| Outline | die 54,600 to 55,650 um2, aspect 1.3, 53% utilisation | die 55,334 um2, aspect 1.3001, 52.69% | signoff-11 | met | frozen, 55,334 um2 |
+| SLVT share of cells | at most 28% | 5.82% of 81,481 cells | signoff-11 | met | 5.88% of 83,157 |
+| Scan chains | 8 chains, balanced within 10% | 2,234 bits shifted clean through all eight on the final netlist | signoff-11 | met | the same on B0's netlist |
+| Four-state reset simulation | every control output known | 12 outputs known from 4 cfg_clk cycles into reset | signoff-11 | met | the same on B0's netlist |
+| cfg_clk against core_clk | mean arrivals within 30 ps | 21.6 ps at SS, -14.8 ps at FF, extracted | signoff-11 | met | frozen |
+| Setup, both modes, SS | no negative slack | +5.599 ps | signoff-11 | met | -28.1 ps, 59 endpoints, TNS -0.559 ns |
+| Hold, both modes, FF | no negative slack (B0 at 10 ps uncertainty) | -1.343 ps on one input, `host_tuser_payload_len[10]`, both modes; +3.221 ps in signoff-9, whose tree misses the clock-net limit | signoff-11 | not met | -3.1 ps, 10 endpoints |
+| Maximum transition | 150 ps (A0), 110 ps (B0) | no pin over 150 ps at SS, TT or FF, worst 146.7 ps at SS | signoff-11 | met | 447 pins over 110 ps at SS, worst 216.4 ps |
+| Clock-net transition | 110 ps at SS, A0 and B0 | no clock net over 110 ps, worst 107.4 ps, extracted (`make check-slew`); 146.9 ps at the clock root in signoff-8's tree | signoff-11 | met | frozen A0 tree: not met in b0-6, which froze signoff-4's tree |
+| Clock transition at sign-off | the command's clock limits | worst register clock pin 57.8 ps against 60 ps at TT | signoff-11 | met | one pin at 75.9 ps |
+| Hold buffers at B0 | under 8% of cell area | A0 2.36% | signoff-11 | A0 figure | 2.41% |
 | Cells changed by B0 | at most 4% of A0's logic cells, moves up to 2 um | | | | 1,261 added, 157 resized, 71 moved: 1.73% of 81,896, largest move 1.674 um |
-| Routing and DRC | clean | 0 router violations, no judged DRC marker | signoff-8 | met | met |
-| LVS | clean | passed | signoff-8 | met | passed |
-| Static IR drop per rail | 2% at 3 mW per macro | 1.48% on VDD, 0.73% on VSS | signoff-8 | met | 1.54% on VDD, 0.75% on VSS |
-| Clock insertion and skew (the command's) | | core_clk mean 413.6 ps at SS (own check); skew 158.8 ps | signoff-8 | | skew 188.5 ps |
-| Power | | 102.66 mW | signoff-8 | | 103.17 mW |
-| Standard cells | about 50,000 planned, corrected to 67,000 | 65,383 after synthesis | signoff-8 | see below | same netlist |
+| Routing and DRC | clean | 0 router violations, no judged DRC marker | signoff-11 | met | met |
+| LVS | clean | passed | signoff-11 | met | passed |
+| Static IR drop per rail | 2% at 3 mW per macro | 1.48% on VDD, 0.73% on VSS | signoff-11 | met | 1.54% on VDD, 0.75% on VSS |
+| Clock insertion and skew (the command's) | | core_clk mean 411.2 ps at SS (own check); skew 155.5 ps | signoff-11 | | skew 188.5 ps |
+| Power | | 102.665 mW | signoff-11 | | 103.17 mW |
+| Standard cells | about 50,000 planned, corrected to 67,000 | 65,383 after synthesis | signoff-11 | see below | same netlist |
 
 The cell count is a third above the requirements' estimate of 50,000 even at
 the smallest legal `DESC_DEPTH` (8), because every 512-bit stage is a register
