@@ -433,8 +433,10 @@ The following are not made or not measured yet:
 
 * A0's one hold miss comes from the hold stage's own routing, which took
   about 11 ps of hold from a host input next to the nets that it routed.
-  A second round of the hold stage (from commit e228464) has not yet run
-  through sign-off. A top level taking A0 as signed in run signoff-9 gets
+  A second round of the hold stage (from commit e228464) routed one delay
+  cell's two nets clean and read +3.20 ps of hold in both modes in the
+  flow's extraction (run signoff-11), and has not yet run through
+  sign-off. A top level taking A0 as signed in run signoff-9 gets
   clock nets over 110 ps at SS.
 
 * B0 has not been built to GDS from A0's current database. Its repair in

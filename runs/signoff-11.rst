@@ -241,18 +241,38 @@ first make ran A0's sign-off and own checks. The first make was stopped
 after A0's own checks and gate simulations, before B0, since B0 is built
 on A0's final database and that database misses hold.
 
-When this was recorded the second round's first session was still
-placing its delay cells; the session's end stops it. If the build folder
-survives, the same make at commit e228464 or later goes on from the first
-stage whose inputs changed.
+The second round put one delay cell in front of the missing register and
+changed two nets::
+
+   hold left: u_host_rx.port_payload_len[10]$_DFF_P_/D BUFx2_ASAP7_75t_R before u_host_rx.port_payload_len[10]$_DFF_P_/D, hold -2.3 -> 35.0 ps, setup there 297.0 -> 232.1 ps
+   eco_hold: 0 delay cells on scan inputs, 1 in functional mode
+   eco_hold: 2 nets changed
+
+Its router ended clean after 11, 1, 1 and 0 violations, and its extraction
+of the routed result read, in the flow's own figures::
+
+   ECO after, func:
+   worst slack max 5.60
+   worst slack min 3.20
+   ECO after, shift:
+   worst slack min 3.20
+
+so this time the routing took no hold from a neighbour below the margin.
+The round's routed database was written at 06:52; its swap stage was
+running when this was recorded, and the session's end stops it. The
+final database, A0's sign-off on it and B0 are still to run. If the build
+folder survives, the same make at commit 0c134a4 or later goes on from the
+round's swap stage.
 
 Left open
 =========
 
 * A0 misses hold at FF by 1.343 ps on one input, so A0 is not signed off
-  with the clock-net limit met. The second round of the hold stage has not
-  run through sign-off, and whether a round's routing leaves its
-  neighbours' hold intact is not shown.
+  with the clock-net limit met. The second round of the hold stage read
+  +3.20 ps of hold in both modes once routed, in the flow's extraction, but
+  has not run through its swaps, the final database or sign-off. Whether a
+  round's routing leaves its neighbours' hold intact is not shown in
+  general: the first round's did not, the second's did here.
 * B0 was not built in this run, and the views were not made.
 * The run is not one ``make signoff`` at a single commit: the stages up to
   the ECO's swaps ran at commit df576fa (the routed database and the stages

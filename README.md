@@ -39,8 +39,11 @@ the same folder, where the content stamps kept every earlier stage. The
 miss comes from the hold stage's own routing: routing its 12 nets took
 about 11 ps of hold from that input, whose register it had not touched,
 and swaps brought it back only to -2.32 ps in the flow's extraction.
-Commit e228464 adds a second round of the hold stage for such a miss;
-it has not yet run through sign-off.
+Commit e228464 adds a second round of the hold stage for such a miss. In
+the same build folder it put one delay cell in front of that register,
+routed its two nets clean and read +3.20 ps of hold in both modes and
++5.60 ps of setup in the flow's extraction; its swaps, the final database
+and sign-off had not run when this was written.
 
 The earlier A0 sign-off, run signoff-9 (SIGNOFF PASS at commit 44d703c,
 setup +0.019 ps, hold +3.221 ps), no longer stands for A0: its clock tree
