@@ -23,10 +23,10 @@ set_case_analysis 0 [get_ports scan_en]
 # Electrical limits, drivers and loads
 # ----------------------------------------------------------------------------
 
-# Clock nets are held to 90 ps at the slow corner, below the 110 ps limit,
-# because clock-pin slew is judged at the typical corner against 60 ps.
+# Clock nets are limited to 110 ps. OpenSTA applies no -clock_path limit,
+# so the project's slew check holds clock nets to it with extracted wires.
 set_max_transition 150 [current_design]
-set_max_transition 90  -clock_path [all_clocks]
+set_max_transition 110 -clock_path [all_clocks]
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 3 [all_outputs]

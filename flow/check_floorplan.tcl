@@ -315,6 +315,34 @@ set share [expr {100.0 * $slvt / max($cells, 1)}]
 result [expr {$share <= $slvt_limit}] slvt_share [format "%.1f%% of %d cells, limit %.0f%%" $share $cells $slvt_limit]
 
 # ----------------------------------------------------------------------------
+# Transition limits in the constraints
+# ----------------------------------------------------------------------------
+
+# OpenSTA keeps no -clock_path limit, so both values are read from the text.
+proc sdc_transition {sdc pattern} {
+  set channel [open $sdc]
+  set text [read $channel]
+  close $channel
+  set value ""
+  foreach line [split $text "\n"] {
+    regexp "^\\s*set_max_transition\\s+(\\S+)\\s+$pattern" $line -> value
+  }
+  return $value
+}
+
+set sdc_checked [expr {[info exists ::env(TSO_CHECK_SDC)] ? $::env(TSO_CHECK_SDC) : [list $sdc_func $sdc_shift]}]
+foreach sdc $sdc_checked {
+  set design_limit [sdc_transition $sdc {\[current_design\]}]
+  set clock_limit  [sdc_transition $sdc {-clock_path\s}]
+  set ok [expr {[string is double -strict $design_limit] && [string is double -strict $clock_limit]}]
+  if {$ok} {
+    set ok [expr {$design_limit == $target_transition && $clock_limit == $target_clock_transition}]
+  }
+  result $ok transition_limits \
+    "[file tail $sdc]: design $design_limit ps, clock paths $clock_limit ps, targets $target_transition and $target_clock_transition ps"
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 

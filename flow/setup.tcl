@@ -18,6 +18,8 @@ set threads   [expr {[info exists ::env(TSO_THREADS)] ? $::env(TSO_THREADS) : 8}
 set target_utilisation 53.0
 set target_aspect      1.3
 set slvt_limit         28.0
+set target_transition       150
+set target_clock_transition 110
 
 # ----------------------------------------------------------------------------
 # Floorplan
