@@ -17,5 +17,5 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # Electrical limits
 # ----------------------------------------------------------------------------
 
-# Clock paths keep A0's 90 ps.
+# Clock nets share the 110 ps limit of every other net.
 set_max_transition 110 [current_design]
