@@ -128,8 +128,8 @@ A send is a header template of ``hdr_len`` bytes followed directly by
 ``payload_len`` bytes of TCP payload, with no padding between them. The first
 beat carries the sideband and must be full, and the second beat must hold the
 rest of the template, so it carries at least ``hdr_len - 64`` bytes. Every
-beat but a send's last is full, except where section 3.4 asks the host to
-shorten one. ``host_tlast`` marks the beat that holds the send's last byte.
+beat but a send's last is full, except where section 3.4 allows a shorter
+one. ``host_tlast`` marks the beat that holds the send's last byte.
 
 The template always has the layout below, with no IPv4 options. Offsets are
 bytes from the start of the send.
@@ -159,8 +159,10 @@ segment is sent and ``DROP_COUNT`` counts it.
 Segments are cut from the payload bytes that actually arrive, at every
 ``mss`` bytes, and the send ends at ``host_tlast``. A send whose byte count
 at ``host_tlast`` differs from ``hdr_len + payload_len`` is still segmented
-as it arrived, and ``LENGTH_ERROR_COUNT`` counts it. Header latency
-(section 3.5) is only guaranteed for sends whose length agrees.
+as it arrived, and ``LENGTH_ERROR_COUNT`` counts it. A send with no payload
+byte sends no segment and counts as a length error. A dropped send counts in
+``DROP_COUNT`` alone. Header latency (section 3.5) is only guaranteed for
+sends whose length agrees.
 
 3.2 Segment format
 ------------------
@@ -226,8 +228,8 @@ No host beat may hold the last payload byte of two segments. Where a full
 beat would, the host ends the beat after the first of those bytes, with a
 shorter ``host_tkeep``, and sends the rest in the next beat. With an MSS of
 64 or more this arises only where the send's last segment is shorter than
-64 bytes. The engine accepts a shortened beat at any point of a send after the
-template.
+64 bytes. The host may shorten any beat after the template. The segments and
+the latency bound are the same.
 
 3.5 Throughput and header latency
 ---------------------------------
@@ -239,7 +241,8 @@ of 1,400 with a 106-byte header leaves in at most 1,200 cycles, counted from
 the first accepted host beat to the last cipher beat.
 
 The first beat of every segment leaves at most 10 cycles after the host beat
-that holds its last payload byte is accepted. To keep this bound,
+that holds its last payload byte is accepted. The bound holds while no beat
+waits for a credit. To keep this bound,
 ``host_tready`` is held low before a beat that may end a segment until the
 cipher port has few enough beats still to send ahead of that segment. The
 host can tell no difference but the stall. ``host_tready`` is also low for
@@ -260,7 +263,7 @@ cycle with ``cipher_credit`` high returns one credit, including cycles in
 which a beat leaves.
 
 The counter starts at zero. The first write to ``CREDIT_LIMIT`` after a reset
-of both domains adds the written value to it. Later writes change the
+of both domains adds the register's new value to it. Later writes change the
 register but never the counter, so that credits stay equal to the
 receiver's free space across a reset of either domain alone. The counter and
 the register that samples ``cipher_credit`` are cleared only while both
@@ -274,7 +277,8 @@ credits are a fault of the receiver.
 -------
 
 The registers are 32 bits wide. A write honours ``axil_wstrb`` on RW
-registers. Reserved bits read 0, and any address not listed gives SLVERR.
+registers. A write to an RO register gets OKAY and has no effect. Reserved
+bits read 0, and any address not listed gives SLVERR.
 
 ======= ================== ==== ==============================================
 Address Name               Type Description
@@ -285,7 +289,8 @@ Address Name               Type Description
 0x000C  STATUS             RO   bit 0 credits loaded, bit 1 SA command busy,
                                 bit 2 core in reset
 0x0010  SEND_COUNT         RO   sends accepted with a valid descriptor
-0x0014  SEGMENT_COUNT      RO   segments sent, aborted ones included
+0x0014  SEGMENT_COUNT      RO   segments sent, counted at each segment's last
+                                beat, the abort beat included
 0x0018  DROP_COUNT         RO   sends dropped for an invalid descriptor
 0x001C  LENGTH_ERROR_COUNT RO   sends whose length disagreed with the sideband
 0x0040  SA_INDEX           RW   bits 7:0, SA that SA_COMMAND acts on
@@ -293,10 +298,12 @@ Address Name               Type Description
 0x0048  SA_SALT            RW   salt to write, or salt read back
 0x004C  SA_ESN_LOW         RW   ESN bits 31:0 to write, or read back
 0x0050  SA_ESN_HIGH        RW   ESN bits 63:32 to write, or read back
-0x0054  SA_COMMAND         WO   bits 2:0, command; reads 0
+0x0054  SA_COMMAND         WO   bits 2:0, command, bits 31:3 ignored, reads 0
 ======= ================== ==== ==============================================
 
 The four counters are 32 bits wide, wrap, and are cleared by a core reset.
+The send, drop and length error counts may trail the host handshake while the
+staging buffer is full.
 ``STATUS`` bit 1 is high from the ``SA_COMMAND`` write until its response.
 ``CREDIT_LIMIT`` and the ``SA_*`` registers are cleared by a configuration
 reset.
@@ -320,10 +327,10 @@ Value Command       Action
 4     read counter  counter entry into SA_ESN_HIGH and SA_ESN_LOW
 ===== ============= ==========================================================
 
-Any other value completes at once with SLVERR and does nothing. A write to
-``SA_COMMAND`` while ``STATUS`` bit 1 is high is not possible on this port,
-because the slave takes no new write until the previous response has been
-accepted.
+Any other value, or a write without ``axil_wstrb`` bit 0, completes at once
+with SLVERR and does nothing. A write to ``SA_COMMAND`` while ``STATUS`` bit 1
+is high is not possible on this port, because the slave takes no new write
+until the previous response has been accepted.
 
 5.3 Order against traffic
 -------------------------
@@ -332,8 +339,10 @@ Each segment takes its ESN from the counter entry of its SA once its first
 payload byte has been accepted and before its first beat leaves, and the
 entry then holds ESN + 1.
 Segments of one SA therefore take consecutive numbers in their order, even
-back to back. The allocator serves segments and SA commands one at a time
-in a single order. A counter write is placed between two segments'
+back to back. ESN + 1 wraps to 0 after all ones. Software must rekey the SA
+before that, because ESP forbids a sequence counter that cycles. The
+allocator serves segments and SA commands one at a time in a single order.
+A counter write is placed between two segments'
 allocations: every segment allocated before it keeps its number, and the
 first segment of that SA allocated after it uses the written value. Which
 segment that is depends on timing, but no number is used twice and none is
