@@ -182,8 +182,10 @@ line of its own. A run marked planned has not been made yet.
        than SS. A 100 ps leaf at SS, legal under the planned 110 ps, reads
        about 65 ps at TT and fails.
      - medium
-     - The tree is built and repaired to 90 ps at SS, each macro clock pin has
-       a buffer of its own, and the flow reports clock slew at TT.
+     - Clock nets are split at 75 ps in the estimate after the tree and
+       repeated down to 110 ps on extracted wires in the timing ECO, each
+       macro clock pin has a buffer of its own, and the flow reports clock
+       slew at TT.
      - the clocks check of the whole sign-off run on the routed A0 (run
        route-2, passed at TT), and its electrical check, which fails on the
        leaf buffers behind two clock gates (61 pins over 150 ps at SS)

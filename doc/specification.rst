@@ -475,10 +475,12 @@ the chain is balanced on the mean of the two gaps after the tree, measured
 again at global routing, and trimmed with the extracted wires of the routed
 database in the timing ECO.
 
-The constraints limit clock nets to 110 ps transition at SS. Sign-off limits
-clock pins to 60 ps at TT, which is about 1.5 times faster than SS, so 110 ps
-at SS would read about 73 ps at TT and fail. For this reason the tree is built
-and repaired to a 90 ps target at SS, and the flow reports clock slew at TT.
+The constraints limit clock nets to 110 ps transition at SS. OpenSTA does
+not apply a limit given with ``-clock_path``, so the project's slew check
+holds every clock net to 110 ps with extracted wires. Sign-off limits clock
+pins to 60 ps at TT, which is about 1.5 times faster than SS, so 110 ps at SS
+would read about 73 ps at TT and fail. The tree is therefore built with
+margin, as described below, and the flow reports clock slew at TT.
 
 The tree builder joins up to fifteen leaf buffers with one wire at its last
 level. Behind the wide clock gates of the header store and the rebuild unit
