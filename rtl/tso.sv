@@ -64,9 +64,7 @@ module tso #(
   // Internal nets
   // --------------------------------------------------------------------------
 
-  logic                      core_early_n;
   logic                      core_rst_n_sync;
-  logic                      cfg_early_n;
   logic                      cfg_rst_n_sync;
   logic                      both_rst;
   logic                      cipher_beat;
@@ -182,21 +180,18 @@ module tso #(
   tso_reset_sync u_core_reset (
     .clk      (core_clk),
     .rst_in_n (core_rst_n),
-    .early_n  (core_early_n),
     .rst_n    (core_rst_n_sync)
   );
 
   tso_reset_sync u_cfg_reset (
     .clk      (cfg_clk),
     .rst_in_n (cfg_rst_n),
-    .early_n  (cfg_early_n),
     .rst_n    (cfg_rst_n_sync)
   );
 
   tso_host_rx u_host_rx (
     .clk                    (core_clk),
     .rst_n                  (core_rst_n_sync),
-    .early_n                (core_early_n),
     .both_rst               (both_rst),
     .host_tvalid            (host_tvalid),
     .host_tready            (host_tready),
@@ -441,7 +436,6 @@ module tso #(
   tso_cfg u_cfg (
     .clk                (cfg_clk),
     .rst_n              (cfg_rst_n_sync),
-    .early_n            (cfg_early_n),
     .core_rst_n         (core_rst_n_sync),
     .axil_awvalid       (axil_awvalid),
     .axil_awready       (axil_awready),

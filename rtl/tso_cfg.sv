@@ -6,7 +6,6 @@
 module tso_cfg (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        early_n,
   input  logic        core_rst_n,
 
   input  logic        axil_awvalid,
@@ -95,8 +94,11 @@ module tso_cfg (
   logic [3:0]  write_strobe;
   logic [31:0] write_mask;
 
-  assign axil_awready = awready_q & early_n;
-  assign axil_wready  = wready_q & early_n;
+  // Readies and response valids are gated by the synchronised reset and not
+  // by the pin, to avoid a handshake that the master and the slave see
+  // differently.
+  assign axil_awready = awready_q & rst_n;
+  assign axil_wready  = wready_q & rst_n;
   assign address_take = axil_awvalid & axil_awready;
   assign data_take    = axil_wvalid & axil_wready;
 
@@ -228,8 +230,6 @@ module tso_cfg (
   // Write response
   // --------------------------------------------------------------------------
 
-  // The response valids drop with the readies at the reset pin's fall,
-  // because an AXI4-Lite slave must hold them low during reset.
   logic bvalid_q;
   logic respond;
   logic bvalid_next;
@@ -237,7 +237,7 @@ module tso_cfg (
   logic data_held_next;
   assign respond           = (execute & !command_start) | command_done | command_cut;
   assign bvalid_next       = (bvalid_q & !axil_bready) | respond;
-  assign axil_bvalid       = bvalid_q & early_n;
+  assign axil_bvalid       = bvalid_q & rst_n;
   assign address_held_next = (address_held | address_take) & !execute;
   assign data_held_next    = (data_held | data_take) & !execute;
 
@@ -277,11 +277,11 @@ module tso_cfg (
   logic [31:0] read_value;
   logic        read_known;
 
-  assign axil_arready = arready_q & early_n;
+  assign axil_arready = arready_q & rst_n;
   assign read_take    = axil_arvalid & axil_arready;
   assign read_address = axil_araddr[15:2];
   assign rvalid_next  = (rvalid_q & !axil_rready) | read_take;
-  assign axil_rvalid  = rvalid_q & early_n;
+  assign axil_rvalid  = rvalid_q & rst_n;
 
   always_comb begin
     read_known = 1'b1;

@@ -19,7 +19,6 @@ module tso_host_rx #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         early_n,
   input  logic         both_rst,
 
   input  logic         host_tvalid,
@@ -75,7 +74,9 @@ module tso_host_rx #(
   logic [6:0]   port_hdr_len;
   logic [16:0]  port_payload_len;
 
-  assign host_tready = tready_q & early_n;
+  // Gated by the synchronised reset and not by the pin, to avoid a ready
+  // that the host and the port register sample differently.
+  assign host_tready = tready_q & rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -100,25 +101,27 @@ module tso_host_rx #(
   // --------------------------------------------------------------------------
 
   // in_send survives a core reset alone, so the rest of a send cut by it is
-  // recognised and dropped through its last beat.
+  // recognised and dropped through its last beat. orphan takes the next
+  // value of in_send, to count a beat still in the port register at the
+  // first reset edge.
   logic        in_send;
+  logic        in_send_next;
   logic        orphan;
   logic        port_first;
   logic        port_forward;
   logic        port_ok;
   logic        expecting_first;
 
+  assign in_send_next = both_rst   ? 1'b0
+                      : port_valid ? !port_last : in_send;
+
   always_ff @(posedge clk) begin
-    if (both_rst) begin
-      in_send <= 1'b0;
-    end else if (port_valid) begin
-      in_send <= !port_last;
-    end
+    in_send <= in_send_next;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      orphan <= in_send;
+      orphan <= in_send_next;
     end else if (port_valid && port_last) begin
       orphan <= 1'b0;
     end

@@ -1,34 +1,33 @@
 // ----------------------------------------------------------------------------
 // tso_reset_sync.sv
-// Reset synchroniser with early and timed outputs
+// Reset synchroniser with a pulse catcher
 // ----------------------------------------------------------------------------
 
 module tso_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
-  output logic early_n,
   output logic rst_n
 );
 
-  logic [1:0] early_stage;
-  logic [1:0] timed_stage;
+  logic       held_n;
+  logic [1:0] stage;
 
-  // Asserts at once, releases on the second edge
+  // Pulse catcher
+  // Set again only once rst_n has fallen, because a pulse that spans no
+  // clock edge must still give a whole reset.
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
-      early_stage <= 2'b00;
+      held_n <= 1'b0;
     end else begin
-      early_stage <= {early_stage[0], 1'b1};
+      held_n <= held_n | !rst_n;
     end
   end
 
-  assign early_n = early_stage[1];
-
-  // Timed copy for synchronous use
+  // Synchroniser
   always_ff @(posedge clk) begin
-    timed_stage <= {timed_stage[0], early_n};
+    stage <= {stage[0], held_n};
   end
 
-  assign rst_n = timed_stage[1];
+  assign rst_n = stage[1];
 
 endmodule
