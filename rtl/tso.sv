@@ -66,6 +66,8 @@ module tso #(
 
   logic                      core_rst_n_sync;
   logic                      cfg_rst_n_sync;
+  logic                      both_pins_n;
+  logic                      both_rst_n_sync;
   logic                      both_rst;
   logic                      cipher_beat;
   logic                      beat_valid;
@@ -164,9 +166,12 @@ module tso #(
   // Resets
   // --------------------------------------------------------------------------
 
-  // The credit counter and the retained send and segment flags are cleared
-  // only while both domains are in reset.
-  assign both_rst = !core_rst_n_sync && !cfg_rst_n_sync;
+  // A reset of both domains is judged at the pins by a synchroniser of its
+  // own, because the two synchronised resets lag their pins by different
+  // amounts. It clears the credit counter and the retained send and segment
+  // flags, and only while the core is in reset.
+  assign both_pins_n = core_rst_n | cfg_rst_n;
+  assign both_rst    = !both_rst_n_sync && !core_rst_n_sync;
 
   assign line_fire = line_valid && line_ready;
 
@@ -187,6 +192,12 @@ module tso #(
     .clk      (cfg_clk),
     .rst_in_n (cfg_rst_n),
     .rst_n    (cfg_rst_n_sync)
+  );
+
+  tso_reset_sync u_both_reset (
+    .clk      (core_clk),
+    .rst_in_n (both_pins_n),
+    .rst_n    (both_rst_n_sync)
   );
 
   tso_host_rx u_host_rx (
@@ -394,6 +405,7 @@ module tso #(
   tso_merge u_merge (
     .clk                 (core_clk),
     .rst_n               (core_rst_n_sync),
+    .cfg_rst_n           (cfg_rst_n_sync),
     .both_rst            (both_rst),
     .scan_en             (scan_en),
     .launch              (launch),

@@ -6,6 +6,7 @@
 module tso_merge (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          cfg_rst_n,
   input  logic          both_rst,
   input  logic          scan_en,
 
@@ -57,6 +58,8 @@ module tso_merge (
   // credit is only spent when the beat reaches the port register. A core reset
   // then drops the reservations without losing a credit.
   logic       credit_in;
+  logic       credit_load;
+  logic       limit_stale;
   logic       port_load;
   logic [1:0] in_flight;
   logic       credit_ok;
@@ -64,16 +67,24 @@ module tso_merge (
   logic       stage2_valid;
   logic       stage3_valid;
 
+  // After a reset of both domains, CREDIT_LIMIT is loaded only once the
+  // configuration domain has been seen in reset, and never while it is,
+  // because the core's part of that reset can end before the configuration
+  // registers are cleared.
+  assign credit_load = credit_written & !credit_loaded & !limit_stale & cfg_rst_n;
+
   always_ff @(posedge clk) begin
     if (both_rst) begin
       credit_in     <= 1'b0;
       credit_count  <= 10'd0;
       credit_loaded <= 1'b0;
+      limit_stale   <= 1'b1;
     end else begin
       credit_in     <= cipher_credit;
       credit_count  <= credit_count + {9'd0, credit_in} - {9'd0, port_load}
-                     + ((credit_written && !credit_loaded) ? credit_limit : 10'd0);
-      credit_loaded <= credit_loaded | credit_written;
+                     + (credit_load ? credit_limit : 10'd0);
+      credit_loaded <= credit_loaded | credit_load;
+      limit_stale   <= limit_stale & cfg_rst_n;
     end
   end
 
