@@ -66,7 +66,8 @@
       "+test=credits",
       "+test=sa_mix",
       "+test=limits",
-      "+test=malformed"
+      "+test=malformed",
+      "+test=reset_edges"
     ]
   },
   "spec": "doc/specification.rst",

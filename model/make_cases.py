@@ -5,6 +5,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import itertools
 import os
 import random
 import sys
@@ -44,11 +45,13 @@ OP_HOST_GAPS = 0x16
 OP_READ_ESN = 0x17
 OP_WAIT_HOST_READY = 0x18
 OP_WAIT_AXI_ISSUE = 0x19
+OP_READY_EDGES = 0x1A
 
 RESP_OKAY = 0
 RESP_SLVERR = 2
 RESP_DROPPED = 4
 RESP_OKAY_OR_SLVERR = 5
+RESP_OKAY_OR_DROP = 6
 RESP_SLVERR_IF_CUT = 8
 
 AXI_BACKGROUND = 0x01
@@ -63,9 +66,17 @@ POLICY_TRICKLE = 3
 SEG_ESN_RULE = 0x1
 SEG_LATENCY = 0x2
 SEG_NOTE = 0x4
+SEG_KEY_RULE = 0x8
+SEG_FOLLOW = 0x10
 
 ANY_VALUE = 0xFFFFFFFF
 HEADER_LENGTHS = (106, 110, 114, 118, 122, 126)
+PERIOD_PS = 943
+
+# Pins of the two resets closer than these may act either as one reset of
+# both domains or as two resets alone. Zero holds every case to its pins.
+RESET_SEPARATION_MIN_PS = 0
+RESET_OVERLAP_MIN_PS = 0
 
 
 def ascii_words(text, count=7):
@@ -130,6 +141,7 @@ class Run:
         self.segs = []
         self.policy = POLICY_ONCE
         self.rule_sas = set()
+        self.key_rule_sas = set()
         self.commands = 0
         self.send_beats = 0
         self.op(OP_RUN, watchdog)
@@ -238,10 +250,10 @@ class Run:
         self.op(OP_CHECK_CREDITS, self.model.credit_count if expected is None else expected, timeout)
 
     # resets
-    def core_fall(self, offset_ps=300, periods=0):
+    def core_fall(self, offset_ps=300, periods=0, abort_optional=False):
         self.model.core_in_reset = True
         self.model.reset_core_state()
-        self.op(OP_CORE_FALL, offset_ps, len(self.segs), periods)
+        self.op(OP_CORE_FALL, offset_ps, len(self.segs), periods, int(abort_optional))
 
     def core_rise(self, offset_ps=200, parity=2):
         self.model.core_in_reset = False
@@ -271,7 +283,7 @@ class Run:
     # traffic
     def send(self, sa, mss, hdr_len, payload_len, actual=None, template=None, payload=None,
              shorten=0.0, header_cut=None, tlast_first=False, latency=True, note=False, rule=False,
-             decoy=False):
+             decoy=False, follow=False, joined=False):
         if actual is None:
             actual = payload_len
         if template is None:
@@ -328,6 +340,10 @@ class Run:
                 flags |= SEG_LATENCY
             if note:
                 flags |= SEG_NOTE
+            if sa in self.key_rule_sas:
+                flags |= SEG_KEY_RULE
+            if (follow and segment.number > 0) or (joined and segment.number == 0):
+                flags |= SEG_FOLLOW
             esn = segment.esn or 0
             indices.append(len(self.segs))
             self.segs.append([len(self.expect), (segment.beats << 16) | flags,
@@ -375,13 +391,18 @@ def workload():
     standard_setup(run, 32, (1, 2))
 
     run.group("large_send_mss1400")
-    first_line, segments = run.send(1, 1400, 106, 65536)
+    first_line, segments = run.send(1, 1400, 106, 65536, follow=True)
     run.op(OP_MEASURE, first_line, segments[-1])
     run.segs[segments[-1]][1] |= SEG_NOTE
     run.wait_quiet()
 
     run.group("large_send_mss8192")
-    run.send(2, 8192, 106, 65536)
+    run.send(2, 8192, 106, 65536, follow=True)
+    run.wait_quiet()
+
+    # Each 100-byte segment is four cipher beats against under two host beats
+    run.group("small_mss_send")
+    run.send(1, 100, 106, 16384, follow=True)
     run.wait_quiet()
 
     run.group("workload_counters")
@@ -419,6 +440,17 @@ def short_sends():
     for _ in range(24):
         run.send(run.rng.choice((1, 2, 3, 4)), run.rng.choice(mss_choices),
                  run.rng.choice(HEADER_LENGTHS), run.rng.randint(1, 64))
+    run.wait_quiet()
+
+    # Two host beats and the stall after the first take three cycles, as
+    # long as the three cipher beats of the segment
+    run.group("two_beat_sends")
+    for index in range(200):
+        run.send(1 + index % 4, 1400, 106, 19, joined=index > 0)
+    run.wait_quiet()
+
+    run.group("segment_ends_at_mss1400")
+    run.send(2, 1400, 106, 4200, follow=True)
     run.wait_quiet()
 
     run.group("short_send_counters")
@@ -571,6 +603,17 @@ def malformed():
     run.sa_read_counter(1)
     run.sa_read_counter(2)
     run.check_credits()
+
+    # Segments beyond the declared length must still count towards the next send's hold
+    run.group("overlong_send_then_short")
+    run.op(OP_HOST_GAPS, 0)
+    for declared, extra, mss in ((2000, 16389, 8192), (2000, 9000, 8192), (500, 20000, 4000)):
+        run.send(1, mss, 106, declared, actual=declared + extra)
+        run.send(2, 1400, 106, 300)
+        run.wait_quiet()
+    run.op(OP_HOST_GAPS, 15)
+    run.check_counters()
+    run.check_credits()
     run.end()
     return run
 
@@ -665,6 +708,57 @@ def esn_write():
     run.sa_read_counter(5)
     run.sa_read_counter(6)
     run.sa_read_key(5)
+    run.check_counters()
+    run.check_credits()
+
+    # The segment needs all 8,192 bytes before it leaves, long after the
+    # write response, so it is built with the new key
+    run.group("key_write_before_first_beat")
+    run.sa_key(3, 0x11111111, 0xAAAAAAAA)
+    run.sa_counter(3, 0x3000)
+    run.write(tm.REG_SA_SPI, 0x22222222)
+    run.write(tm.REG_SA_SALT, 0xBBBBBBBB)
+    run.model.command(tm.CMD_WRITE_KEY)
+    run.key_rule_sas.add(3)
+    first_line, _ = run.send(3, 8192, 106, 8192)
+    run.wait_host_beat(first_line + 9)
+    run.write(tm.REG_SA_INDEX, 3)
+    run.write(tm.REG_SA_COMMAND, tm.CMD_WRITE_KEY)
+    run.wait_quiet()
+    run.sa_read_key(3)
+
+    run.group("key_write_random")
+    sas = (3, 5, 6)
+    run.key_rule_sas.update(sas)
+    for _ in range(40):
+        mss = run.rng.choice((64, 300, 1400, 4000, 8192))
+        run.send(run.rng.choice(sas), mss, run.rng.choice(HEADER_LENGTHS), run.rng.randint(1, 9000))
+    for _ in range(24):
+        run.wait_cycles(run.rng.randint(0, 120))
+        run.sa_key(run.rng.choice(sas), run.rng.getrandbits(32), run.rng.getrandbits(32))
+    run.wait_quiet()
+    run.key_rule_sas.clear()
+    for sa in sas:
+        run.sa_read_key(sa)
+    run.check_credits()
+
+    # The command is written at every offset to the sends, on both cfg_clk
+    # phases, so that the allocator takes it just before segment 1 asks
+    run.group("command_before_allocation")
+    run.setup_sa(9)
+    for command in (tm.CMD_WRITE_KEY, tm.CMD_WRITE_COUNTER, tm.CMD_READ_KEY, tm.CMD_READ_COUNTER):
+        for phase in (0, 1):
+            for delay in range(0, 26, 2):
+                run.write(tm.REG_SA_INDEX, 9)
+                if phase:
+                    run.wait_cycles(phase)
+                run.send(5, 8192, 106, 100)
+                run.send(5, 199, 106, 238)
+                if delay:
+                    run.wait_cycles(delay)
+                run.write(tm.REG_SA_COMMAND, command, flags=AXI_BACKGROUND)
+                run.join()
+                run.wait_quiet()
     run.check_counters()
     run.check_credits()
     run.end()
@@ -1075,8 +1169,199 @@ def command_reset():
     return run
 
 
+def reset_pair(run, first_low, separation_ps, overlap, check):
+    """Resets of both domains close together, then the check of their outcome.
+
+    With overlap, the second pin falls while the first is low and the first
+    rises separation_ps later. Otherwise the second falls separation_ps after
+    the first rose. Pins closer than the input limit may act either way.
+    """
+    limit = RESET_OVERLAP_MIN_PS if overlap else RESET_SEPARATION_MIN_PS
+    either = separation_ps < limit
+    second_low = "cfg" if first_low == "core" else "core"
+    periods, offset = divmod(200 + separation_ps, PERIOD_PS)
+
+    def fall(domain, offset_ps, periods=0):
+        if domain == "core":
+            run.core_fall(offset_ps, periods=periods, abort_optional=either)
+        else:
+            run.cfg_fall(offset_ps, periods=periods)
+
+    def rise(domain, offset_ps):
+        if domain == "core":
+            run.core_rise(offset_ps)
+        else:
+            run.cfg_rise(offset_ps)
+
+    fall(first_low, 200)
+    run.wait_cycles(5)
+    if overlap:
+        fall(second_low, 200)
+        run.model.reset_both()
+        if periods:
+            run.wait_cycles(periods)
+        rise(first_low, offset)
+        run.wait_cycles(10)
+        rise(second_low, 200)
+    else:
+        rise(first_low, 200)
+        fall(second_low, offset, periods)
+        run.wait_cycles(6)
+        rise(second_low, 200)
+    run.model.core_in_reset = False
+    run.wait_cycles(8)
+    check(either)
+
+
+def reset_edges():
+    run = Run("reset_edges", 1212)
+    standard_setup(run, 300, (1, 2, 3))
+
+    # Both pins low together: every register clears, the credit counter included
+    for first_low, phase, separation_ps in itertools.product(("core", "cfg"), (0, 1),
+                                                              (PERIOD_PS, 2 * PERIOD_PS, 4 * PERIOD_PS)):
+        run.group("both_low_%s_first_%dps_%d" % (first_low, separation_ps, phase))
+        if phase:
+            run.wait_cycles(phase)
+        def cleared(either):
+            if either:
+                run.read(tm.REG_STATUS, mask=0)
+                run.read(tm.REG_CREDIT_COUNT, mask=0)
+                run.reset_both(capacity=300)
+            else:
+                run.read(tm.REG_STATUS)
+                run.read(tm.REG_CREDIT_COUNT)
+                run.write(tm.REG_CREDIT_LIMIT, 300)
+            run.read(tm.REG_STATUS)
+            run.check_credits()
+        reset_pair(run, first_low, separation_ps, True, cleared)
+
+    # Two resets alone keep the credits and close the cut segment with an abort beat
+    for separation_ps in (50, PERIOD_PS, 2 * PERIOD_PS, 4 * PERIOD_PS, 8 * PERIOD_PS):
+        run.group("core_then_cfg_%dps" % separation_ps)
+        run.reset_both(capacity=40)
+        run.credit_policy(POLICY_DELAYED, 25, 0)
+        _, segments = run.send(1, 1400, 106, 3000)
+        run.wait_segment(segments[0], 10)
+
+        def kept(either):
+            run.model.forget_counter(1)
+            run.write(tm.REG_CREDIT_LIMIT, 40)
+            run.wait_host_idle()
+            run.send(2, 1400, 106, 1500)
+            run.wait_quiet(timeout=4000)
+            if not either:
+                run.check_credits()
+            run.credit_policy(POLICY_ONCE)
+        reset_pair(run, "core", separation_ps, False, kept)
+
+    for separation_cycles, phase in itertools.product((2, 3, 4, 5, 6, 8), (0, 1)):
+        run.group("cfg_then_core_%dps_%d" % (separation_cycles * PERIOD_PS, phase))
+        run.reset_both(capacity=300)
+        if phase:
+            run.wait_cycles(phase)
+
+        def kept(either):
+            run.read(tm.REG_STATUS, mask=0 if either else 0xFFFFFFFF)
+            run.read(tm.REG_CREDIT_COUNT, mask=0 if either else 0xFFFFFFFF)
+            if not either:
+                run.check_credits()
+        reset_pair(run, "cfg", separation_cycles * PERIOD_PS, False, kept)
+
+    run.group("cfg_then_core_open_segment")
+    run.reset_both(capacity=300)
+    _, segments = run.send(1, 8192, 106, 16384)
+    run.wait_segment(segments[0], 20)
+
+    def closed(either):
+        run.model.forget_counter(1)
+        run.wait_host_idle()
+        run.send(2, 1400, 106, 500)
+        run.wait_quiet(timeout=4000)
+        if not either:
+            run.check_credits()
+    reset_pair(run, "cfg", 2 * PERIOD_PS, False, closed)
+
+    # The fall comes just before the cfg_clk edge that takes or runs a read
+    # key command, so that a replay of the counter write ahead of it would
+    # rewind the ESNs of SA 1
+    run.group("command_at_cfg_reset")
+    run.reset_both(capacity=24)
+    run.setup_sa(1)
+    run.setup_sa(2)
+    run.op(OP_READY_EDGES, 1)
+    for periods in range(2, 9):
+        for early_ps in (20, 199):
+            run.sa_counter(1, run.rng.getrandbits(40))
+            run.send(1, 1400, 106, 2000)
+            run.wait_quiet()
+            run.write(tm.REG_SA_INDEX, 2)
+            run.write(tm.REG_SA_COMMAND, tm.CMD_READ_KEY, resp=RESP_OKAY_OR_DROP, flags=AXI_BACKGROUND,
+                      model=False)
+            run.cfg_fall(-early_ps, periods=periods)
+            run.join()
+            run.wait_cycles(6)
+            run.cfg_rise()
+            run.wait_cycles(6)
+            run.send(1, 1400, 106, 2000)
+            run.wait_quiet()
+            run.read_esn(1)
+    run.op(OP_READY_EDGES, 0)
+
+    # The host sees host_tready 200 ps late, so a ready that falls between
+    # edges shows as a beat that the host sent and the block never took
+    run.group("core_reset_before_edge")
+    run.reset_both(capacity=24)
+    run.setup_sa(1)
+    run.op(OP_READY_EDGES, 1)
+    for periods in range(2, 8):
+        for early_ps in (20, 100, 199):
+            run.send(1, 1400, 106, 60)
+            run.core_fall(-early_ps, periods=periods)
+            run.model.forget_counter(1)
+            run.wait_cycles(6)
+            run.core_rise()
+            run.wait_host_idle()
+            run.send(1, 1400, 106, 60)
+            run.wait_quiet(timeout=2000)
+            run.check_counters()
+    run.op(OP_READY_EDGES, 0)
+    run.check_credits()
+
+    # Pulses that span no rising edge still reset the core at its third edge
+    run.group("core_pulse_between_edges")
+    run.reset_both(capacity=24)
+    run.setup_sa(1)
+    run.setup_sa(2)
+    for beat in (8, 20, 33):
+        for fall_ps, rise_ps in ((300, 500), (50, 900), (600, 700)):
+            first_line, _ = run.send(1, 1400, 106, 4000)
+            run.wait_host_beat(first_line + beat)
+            run.core_fall(fall_ps)
+            run.core_rise(rise_ps)
+            run.model.forget_counter(1)
+            run.wait_host_idle()
+            run.send(2, 1400, 106, 1500)
+            run.wait_quiet(timeout=2000)
+            run.check_counters(segment_tolerance=1)
+            run.check_credits()
+
+    # A transfer that the slave takes after the pulse must be answered
+    run.group("cfg_pulse_between_edges")
+    for periods, fall_ps, rise_ps in ((0, 300, 500), (0, 50, 1800), (1, 57, 757)):
+        run.write(tm.REG_SA_INDEX, 0x11)
+        run.cfg_fall(fall_ps, periods=periods)
+        run.cfg_rise(rise_ps)
+        run.write(tm.REG_SA_INDEX, 0x5A, flags=AXI_BACKGROUND)
+        run.join()
+        run.read(tm.REG_SA_INDEX)
+        run.read(tm.REG_CREDIT_LIMIT)
+    run.end()
+    return run
+
+
 RUNS = (workload, short_sends, limits, malformed, sa_mix, esn_write, config, credits,
-        core_reset, cfg_reset, command_reset)
+        core_reset, cfg_reset, command_reset, reset_edges)
 
 
 def main():

@@ -14,10 +14,10 @@ module tso_tb;
   // Constants
   // ==========================================================================
 
-  localparam int OPS_MAX          = 1024;
-  localparam int HOST_MAX         = 4096;
-  localparam int EXPECT_MAX       = 4096;
-  localparam int SEGS_MAX         = 1024;
+  localparam int OPS_MAX          = 4096;
+  localparam int HOST_MAX         = 16384;
+  localparam int EXPECT_MAX       = 16384;
+  localparam int SEGS_MAX         = 4096;
   localparam int SEND_QUEUE       = 256;
   localparam int RING             = 1024;
   localparam int LATENCY_BOUND    = 10;
@@ -26,6 +26,12 @@ module tso_tb;
   localparam int BYTES_SHOWN      = 4;
   localparam int AXI_TIMEOUT      = 3000;
   localparam int QUIET_CYCLES     = 16;
+  localparam int KEYS_MAX         = 512;
+  localparam int STOP_EDGE        = 3;
+  localparam int SETTLE_CYCLES    = 16;
+  localparam int CREDIT_MARGIN    = 2;
+  localparam real HOST_READY_LAG  = 0.2;
+  localparam longint NEVER        = 64'h3FFF_FFFF_FFFF_FFFF;
 
   // operations
   localparam int OP_RUN             = 'h01;
@@ -53,6 +59,7 @@ module tso_tb;
   localparam int OP_READ_ESN        = 'h17;
   localparam int OP_WAIT_HOST_READY = 'h18;
   localparam int OP_WAIT_AXI_ISSUE  = 'h19;
+  localparam int OP_READY_EDGES     = 'h1A;
 
   // response codes
   localparam int RESP_OKAY           = 0;
@@ -77,12 +84,16 @@ module tso_tb;
   localparam int SEG_ESN_RULE = 1;
   localparam int SEG_LATENCY  = 2;
   localparam int SEG_NOTE     = 4;
+  localparam int SEG_KEY_RULE = 8;
+  localparam int SEG_FOLLOW   = 16;
 
   // registers
   localparam logic [15:0] REG_ID           = 16'h0000;
   localparam logic [15:0] REG_CREDIT_LIMIT = 16'h0004;
   localparam logic [15:0] REG_CREDIT_COUNT = 16'h0008;
   localparam logic [15:0] REG_SA_INDEX     = 16'h0040;
+  localparam logic [15:0] REG_SA_SPI       = 16'h0044;
+  localparam logic [15:0] REG_SA_SALT      = 16'h0048;
   localparam logic [15:0] REG_SA_ESN_LOW   = 16'h004C;
   localparam logic [15:0] REG_SA_ESN_HIGH  = 16'h0050;
   localparam logic [15:0] REG_SA_COMMAND   = 16'h0054;
@@ -209,6 +220,12 @@ module tso_tb;
   int     segment_total;
   bit     finishing;
 
+  // reset timing
+  longint fall_cycle;
+  int     cfg_fall_edges;
+  longint settled_from;
+  bit     ready_edges_on;
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -333,6 +350,8 @@ module tso_tb;
   int          host_gap_percent;
   logic [31:0] host_random;
   bit          first_beat_taken;
+  longint      host_offer [HOST_MAX];
+  logic        host_ready_seen;
 
   // decoy sideband
   logic [31:0] decoy_random;
@@ -341,6 +360,15 @@ module tso_tb;
 
   function automatic bit host_idle();
     return !host_active && queue_head == queue_tail && !host_tvalid;
+  endfunction
+
+  // The host samples host_tready through its own input path
+  always @(host_tready)
+    host_ready_seen <= #(HOST_READY_LAG) host_tready;
+
+  // The core stops at the third edge after a fall and stays stopped while the pin is low
+  function automatic bit core_stopped();
+    return core_cycle - fall_cycle == STOP_EDGE || (core_cycle - fall_cycle > STOP_EDGE && !core_rst_n);
   endfunction
 
   // A decoy is the sideband of another queued send, with every field made
@@ -374,12 +402,17 @@ module tso_tb;
     bit          gap;
     logic [519:0] line;
     int          count;
-    handshake = host_tvalid && host_tready;
+    handshake = host_tvalid && host_ready_seen;
+
+    // A beat counts as offered once the block may take it
+    if (host_tvalid && host_offer[host_line] < 0 && core_cycle >= settled_from && !first_beat_taken)
+      host_offer[host_line] = core_cycle;
 
     // port rules
     if (checks_on) begin
-      if (handshake && !core_rst_n)
-        report_error($sformatf("host beat %0d accepted while core_rst_n is low", host_line));
+      if (host_tready && core_stopped())
+        report_error($sformatf("host_tready is high at edge %0d after core_rst_n fell, with the core in reset",
+                               core_cycle - fall_cycle));
       if (first_beat_taken && host_tready && core_rst_n)
         report_error("host_tready is high in the cycle after a send's first beat");
     end
@@ -468,10 +501,13 @@ module tso_tb;
   int          beat_index;
   int          cut_state;
   int          cut_resume;
+  bit          cut_optional;
   int          beats_after_fall;
-  longint      fall_cycle;
   longint      segment_first_cycle;
+  longint      segment_end_cycle;
   logic [31:0] segment_esn_hi;
+  logic [31:0] segment_salt;
+  int          idle_reported;
   int          worst_latency;
   int          abort_beats;
   int          wrong_bytes;
@@ -502,9 +538,19 @@ module tso_tb;
   logic [63:0] read_seen_esn     [64];
   longint      read_seen_payload [64];
 
+  // key writes in issue order
+  int          key_count;
+  logic [7:0]  key_sa    [KEYS_MAX];
+  logic [31:0] key_spi   [KEYS_MAX];
+  logic [31:0] key_salt  [KEYS_MAX];
+  longint      key_issue [KEYS_MAX];
+  longint      key_done  [KEYS_MAX];
+
   // configuration shadow
   logic [31:0] shadow_limit;
   logic [7:0]  shadow_index;
+  logic [31:0] shadow_spi;
+  logic [31:0] shadow_salt;
   logic [31:0] shadow_esn_low;
   logic [31:0] shadow_esn_high;
 
@@ -528,6 +574,10 @@ module tso_tb;
                                number, sa, esn, write_value[sa]));
       good = 1'b1;
     end else if (esn_skip[sa] && step != 0 && step <= 64) begin
+      good = 1'b1;
+    end else if (write_pend[sa] && esn_skip[sa] && esn - write_value[sa] <= 64) begin
+      // segments lost to a core reset took the written value and some after it
+      write_pend[sa] = 1'b0;
       good = 1'b1;
     end
     if (!good)
@@ -558,6 +608,40 @@ module tso_tb;
     esn_skip[sa]  = 1'b0;
   endtask
 
+  // A segment carries the key of the last write answered before its first
+  // beat, or of a write issued since. A write without an OKAY response may
+  // or may not have been carried out, so it is never required.
+  task automatic check_key(input int number, input int sa, input logic [31:0] spi, input logic [31:0] salt,
+                           input longint first_beat);
+    int latest;
+    bit known;
+    bit found;
+    latest = -1;
+    known  = 1'b0;
+    found  = 1'b0;
+    for (int index = 0; index < key_count; index++)
+      if (key_sa[index] == sa) begin
+        known = 1'b1;
+        if (key_done[index] >= 0 && key_done[index] < first_beat)
+          latest = index;
+      end
+    if (!known)
+      return;
+    for (int index = latest < 0 ? 0 : latest; index < key_count; index++)
+      if (key_sa[index] == sa && key_issue[index] < first_beat && key_spi[index] == spi &&
+          key_salt[index] == salt)
+        found = 1'b1;
+    if (!found) begin
+      if (latest >= 0)
+        report_error($sformatf("segment %0d of SA %0d left at cycle %0d with SPI %08h and salt %08h, but the key write answered at cycle %0d gave SPI %08h and salt %08h",
+                               number, sa, first_beat, spi, salt, key_done[latest], key_spi[latest],
+                               key_salt[latest]));
+      else
+        report_error($sformatf("segment %0d of SA %0d left at cycle %0d with SPI %08h and salt %08h, which no key write gave",
+                               number, sa, first_beat, spi, salt));
+    end
+  endtask
+
   task automatic check_abort_beat();
     if (!cipher_tlast || cipher_tkeep != 0 || cipher_tdata != 0 || cipher_tuser_sa != 0 ||
         cipher_tuser_salt != 0 || cipher_tuser_esn_hi != 0 || cipher_tuser_length != 0)
@@ -574,6 +658,7 @@ module tso_tb;
       large_send_cycles = core_cycle - host_accept[measure_line];
       measure_on        = 1'b0;
     end
+    segment_end_cycle = core_cycle;
     beat_index     = 0;
     segment_index  = segment_index + 1;
     group_segments = group_segments + 1;
@@ -584,6 +669,7 @@ module tso_tb;
     logic [511:0] expected;
     logic [63:0]  esn;
     logic [31:0]  sequence_field;
+    logic [31:0]  spi_field;
     int           first_line;
     int           beats;
     int           flags;
@@ -613,14 +699,16 @@ module tso_tb;
       ring_count = ring_count + 1;
     end
 
-    // The beat already presented when core_rst_n falls is not one of the two
-    if (cut_state == 1 && !core_rst_n && core_cycle > fall_cycle + 1) begin
+    // The beat already presented when core_rst_n falls is not one of the two.
+    // The core runs to its third edge even when the pin has risen before it.
+    if (cut_state != 0 && core_cycle > fall_cycle + 1 &&
+        (core_cycle <= fall_cycle + STOP_EDGE || (cut_state == 1 && !core_rst_n))) begin
       beats_after_fall = beats_after_fall + 1;
       if (beats_after_fall > 2)
         report_error($sformatf("beat %0d launched after core_rst_n fell; at most two may leave",
                                beats_after_fall));
     end
-    if (cut_state == 2) begin
+    if (cut_state == 2 && core_cycle > fall_cycle + STOP_EDGE) begin
       cut_state = 0;
       if (beat_index > 0) begin
         if (cipher_tuser_abort) begin
@@ -629,8 +717,9 @@ module tso_tb;
           segment_index = cut_resume;
           return;
         end
-        report_error($sformatf("segment %0d was cut by the core reset after %0d beats but the next beat is no abort beat",
-                               segment_index, beat_index));
+        if (!cut_optional)
+          report_error($sformatf("segment %0d was cut by the core reset after %0d beats but the next beat is no abort beat",
+                                 segment_index, beat_index));
         beat_index = 0;
       end
       segment_index = cut_resume;
@@ -671,9 +760,14 @@ module tso_tb;
 
     // sideband
     if (beat_index == 0) begin
+      if ((flags & SEG_FOLLOW) != 0 && core_cycle != segment_end_cycle + 1)
+        report_error($sformatf("segment %0d starts %0d idle cycles after the previous segment's last beat",
+                               segment_index, core_cycle - segment_end_cycle - 1));
       segment_first_cycle = core_cycle;
       segment_esn_hi      = cipher_tuser_esn_hi;
-      if (cipher_tuser_sa !== segment[191:184] || cipher_tuser_salt !== segment[159:128] ||
+      segment_salt        = cipher_tuser_salt;
+      if (cipher_tuser_sa !== segment[191:184] ||
+          ((flags & SEG_KEY_RULE) == 0 && cipher_tuser_salt !== segment[159:128]) ||
           cipher_tuser_length !== segment[173:160] ||
           ((flags & SEG_ESN_RULE) == 0 && cipher_tuser_esn_hi !== segment[127:96]))
         report_error($sformatf("segment %0d sideband: sa %0d salt %08h esn_hi %08h length %0d, expected sa %0d salt %08h esn_hi %08h length %0d",
@@ -713,7 +807,8 @@ module tso_tb;
       wrong_shown = "";
     end
     for (int lane = 0; lane < count; lane++) begin
-      masked = (flags & SEG_ESN_RULE) != 0 && beat_index == 1 && lane >= 10 && lane < 22;
+      masked = beat_index == 1 && (((flags & SEG_ESN_RULE) != 0 && lane >= 10 && lane < 22) ||
+                                   ((flags & SEG_KEY_RULE) != 0 && lane >= 6 && lane < 10));
       if (!masked && cipher_tdata[8*lane +: 8] !== expected[8*lane +: 8]) begin
         if (wrong_bytes < BYTES_SHOWN)
           wrong_shown = {wrong_shown, $sformatf(" byte %0d %02h/%02h", 64 * beat_index + lane,
@@ -726,8 +821,11 @@ module tso_tb;
                              segment_index, sa, length, int'(segment[63:32]), int'(segment[31:0]),
                              wrong_bytes, wrong_shown));
 
-    // ESN fields
+    // key and ESN fields
     if (beat_index == 1) begin
+      spi_field = cipher_tdata[8*6 +: 32];
+      spi_field = {<<8{spi_field}};
+      check_key(segment_index, sa, spi_field, segment_salt, segment_first_cycle);
       esn            = cipher_tdata[8*14 +: 64];
       esn            = {<<8{esn}};
       sequence_field = cipher_tdata[8*10 +: 32];
@@ -744,11 +842,39 @@ module tso_tb;
       beat_index = beat_index + 1;
   endtask
 
+  // With credits at once, the port may pause after a segment only when the
+  // host is late with the next one. A segment whose last payload beat was
+  // offered LATENCY_BOUND cycles ago would be due now had it been taken then.
+  task automatic check_idle();
+    logic [255:0] segment;
+    int           flags;
+    longint       offered;
+    if (policy != POLICY_ONCE || cut_state != 0 || core_cycle < settled_from ||
+        bench_credits <= CREDIT_MARGIN || segment_index >= segment_total || idle_reported == segment_index)
+      return;
+    segment = segs_mem[segment_index];
+    flags   = int'(segment[207:192]);
+    if ((flags & SEG_LATENCY) == 0)
+      return;
+    offered = host_offer[int'(segment[31:0])];
+    if (beat_index > 0) begin
+      idle_reported = segment_index;
+      report_error($sformatf("cipher port idle inside segment %0d after beat %0d with %0d credits held",
+                             segment_index, beat_index, bench_credits));
+    end else if (core_cycle == segment_end_cycle + 1 && offered >= 0 && core_cycle - offered >= LATENCY_BOUND) begin
+      idle_reported = segment_index;
+      report_error($sformatf("cipher port idle after segment %0d with %0d credits held, while segment %0d waits with its last payload beat offered since cycle %0d",
+                             segment_index - 1, bench_credits, segment_index, offered));
+    end
+  endtask
+
   always @(posedge core_clk) begin : cipher_side
     bit credit_next;
     if (checks_on) begin
       if (cipher_tvalid)
         check_beat();
+      else
+        check_idle();
       if (cipher_credit) begin
         bench_credits     = bench_credits + 1;
         last_credit_cycle = core_cycle;
@@ -793,29 +919,40 @@ module tso_tb;
     cut_state        = 1;
     beats_after_fall = 0;
     fall_cycle       = core_cycle;
+    settled_from     = NEVER;
+    if (host_tvalid && host_accept[host_line] < 0)
+      host_offer[host_line] = -1;
     for (int sa = 0; sa < 256; sa++)
       esn_skip[sa] = 1'b1;
-    #0.001;
-    if (checks_on && host_tready)
-      report_error("host_tready is still high after core_rst_n fell");
   end
 
   always @(posedge core_rst_n) begin
     if (cut_state == 1)
       cut_state = 2;
+    settled_from = core_cycle + SETTLE_CYCLES;
   end
 
   always @(negedge cfg_rst_n) begin
     cfg_epoch       = cfg_epoch + 1;
+    cfg_fall_edges  = 0;
     shadow_limit    = 0;
     shadow_index    = 0;
+    shadow_spi      = 0;
+    shadow_salt     = 0;
     shadow_esn_low  = 0;
     shadow_esn_high = 0;
-    #0.001;
-    if (checks_on && (axil_awready || axil_wready || axil_arready))
-      report_error($sformatf("AXI4-Lite ready still high after cfg_rst_n fell (aw %0b w %0b ar %0b)",
-                             axil_awready, axil_wready, axil_arready));
   end
+
+  // Readies and the host's own view of them change only at clock edges
+  always @(host_tready)
+    if (checks_on && ready_edges_on && $realtime != edge_time)
+      report_error($sformatf("host_tready changed to %0b %0.0f ps after a core_clk edge", host_tready,
+                             ($realtime - edge_time) * 1000.0));
+
+  always @(axil_awready or axil_wready or axil_arready)
+    if (checks_on && ready_edges_on && $realtime != edge_time)
+      report_error($sformatf("AXI4-Lite readies changed to aw %0b w %0b ar %0b between clock edges",
+                             axil_awready, axil_wready, axil_arready));
 
   // ==========================================================================
   // AXI4-Lite master and monitor
@@ -832,13 +969,19 @@ module tso_tb;
   logic [31:0] previous_rdata;
   int   cfg_reset_edges;
 
+  // The configuration logic is in reset at the third cfg_clk edge after a
+  // fall, and at every later edge while the pin stays low
   always @(posedge cfg_clk) begin : axil_monitor
+    bit stopped;
+    cfg_fall_edges = cfg_fall_edges + 1;
+    stopped = cfg_fall_edges == STOP_EDGE || (cfg_fall_edges > STOP_EDGE && !cfg_rst_n);
     if (checks_on) begin
+      if (stopped && (axil_awready || axil_wready || axil_arready))
+        report_error($sformatf("AXI4-Lite ready high (aw %0b w %0b ar %0b) at cfg_clk edge %0d after cfg_rst_n fell, with the slave in reset",
+                               axil_awready, axil_wready, axil_arready, cfg_fall_edges));
       if (!cfg_rst_n) begin
         cfg_reset_edges = cfg_reset_edges + 1;
-        if ((axil_awvalid && axil_awready) || (axil_wvalid && axil_wready) || (axil_arvalid && axil_arready))
-          report_error("AXI4-Lite transfer accepted while cfg_rst_n is low");
-        if (cfg_reset_edges > 1 && (axil_bvalid || axil_rvalid))
+        if (cfg_reset_edges >= STOP_EDGE && (axil_bvalid || axil_rvalid))
           report_error($sformatf("AXI4-Lite response valid (bvalid %0b, rvalid %0b) at the %0d. cfg_clk edge with cfg_rst_n low",
                                  axil_bvalid, axil_rvalid, cfg_reset_edges));
       end else begin
@@ -896,9 +1039,23 @@ module tso_tb;
         end
       end
       REG_SA_INDEX:    shadow_index    = merge_strobes({24'd0, shadow_index}, data, strb)[7:0];
+      REG_SA_SPI:      shadow_spi      = merge_strobes(shadow_spi, data, strb);
+      REG_SA_SALT:     shadow_salt     = merge_strobes(shadow_salt, data, strb);
       REG_SA_ESN_LOW:  shadow_esn_low  = merge_strobes(shadow_esn_low, data, strb);
       REG_SA_ESN_HIGH: shadow_esn_high = merge_strobes(shadow_esn_high, data, strb);
       REG_SA_COMMAND: begin
+        if (data == 32'd1) begin
+          if (key_count >= KEYS_MAX)
+            finish_run($sformatf("more than %0d key writes in one run", KEYS_MAX));
+          else begin
+            key_sa[key_count]    = shadow_index;
+            key_spi[key_count]   = shadow_spi;
+            key_salt[key_count]  = shadow_salt;
+            key_issue[key_count] = core_cycle;
+            key_done[key_count]  = -1;
+            key_count            = key_count + 1;
+          end
+        end
         if (data == 32'd2) begin
           write_pend[shadow_index]  = 1'b1;
           write_value[shadow_index] = {shadow_esn_high, shadow_esn_low};
@@ -925,6 +1082,7 @@ module tso_tb;
     bit   response_taken;
     logic [1:0] response;
     logic [7:0] sa;
+    int   key_entry;
     epoch        = cfg_epoch;
     address_done = 1'b0;
     data_done    = 1'b0;
@@ -970,7 +1128,8 @@ module tso_tb;
     end
 
     // response
-    sa = shadow_index;
+    sa        = shadow_index;
+    key_entry = key_count;
     note_write_issue(addr, data, strb);
     if ((flags & AXI_BACKGROUND) != 0)
       background_issued = 1'b1;
@@ -1006,6 +1165,8 @@ module tso_tb;
     write_wait_b = 1'b0;
     if ((addr & 16'hFFFC) == REG_SA_COMMAND && data == 32'd2 && resp == RESP_OKAY && write_pend[sa])
       write_done[sa] = core_cycle;
+    if ((addr & 16'hFFFC) == REG_SA_COMMAND && data == 32'd1 && resp == RESP_OKAY && key_entry < key_count)
+      key_done[key_entry] = core_cycle;
   endtask
 
   task automatic axil_read(input logic [15:0] addr, input int flags, output int resp,
@@ -1167,7 +1328,7 @@ module tso_tb;
     int waited;
     waited = 0;
     forever begin
-      if (cut_state == 2 && beat_index == 0 && core_rst_n) begin
+      if (cut_state == 2 && beat_index == 0 && core_rst_n && core_cycle > fall_cycle + STOP_EDGE) begin
         cut_state     = 0;
         segment_index = cut_resume;
       end
@@ -1177,6 +1338,16 @@ module tso_tb;
       waited = waited + 1;
       if (waited > timeout) begin
         show_state("traffic did not finish");
+
+        // Segments that never leave are reported, and the run goes on from the next group
+        if (host_idle() && receiver_settled() && cut_state != 1) begin
+          report_error($sformatf("segments %0d to %0d never left (%0d cycles after the host went idle)",
+                                 segment_index, expected - 1, timeout));
+          cut_state     = 0;
+          beat_index    = 0;
+          segment_index = expected;
+          break;
+        end
         finish_run($sformatf("no quiet port within %0d cycles", timeout));
         return;
       end
@@ -1355,6 +1526,11 @@ module tso_tb;
     decoy_side = 0;
     decoy_len = 0;
     first_beat_taken = 1'b0;
+    host_ready_seen = 1'b0;
+    fall_cycle = 0;
+    cfg_fall_edges = 1000;
+    settled_from = NEVER;
+    ready_edges_on = 1'b0;
     capacity = 0;
     occupancy = 0;
     policy = POLICY_ONCE;
@@ -1372,10 +1548,14 @@ module tso_tb;
     beat_index = 0;
     cut_state = 0;
     cut_resume = 0;
+    cut_optional = 1'b0;
     beats_after_fall = 0;
-    fall_cycle = 0;
     segment_first_cycle = 0;
+    segment_end_cycle = 0;
     segment_esn_hi = 0;
+    segment_salt = 0;
+    idle_reported = -1;
+    key_count = 0;
     worst_latency = -1;
     abort_beats = 0;
     wrong_bytes = 0;
@@ -1386,6 +1566,8 @@ module tso_tb;
     large_send_cycles = -1;
     shadow_limit = 0;
     shadow_index = 0;
+    shadow_spi = 0;
+    shadow_salt = 0;
     shadow_esn_low = 0;
     shadow_esn_high = 0;
     cfg_epoch = 0;
@@ -1418,8 +1600,10 @@ module tso_tb;
       read_value[sa]  = 0;
       read_done[sa]   = 0;
     end
-    for (int line = 0; line < HOST_MAX; line++)
+    for (int line = 0; line < HOST_MAX; line++) begin
       host_accept[line] = -1;
+      host_offer[line]  = -1;
+    end
 
     // case files
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1479,7 +1663,8 @@ module tso_tb;
         end
 
         OP_CORE_FALL: begin
-          cut_resume = int'(word[2]);
+          cut_resume   = int'(word[2]);
+          cut_optional = word[4][0];
           periods    = int'(word[3]);
           offset_ps  = int'(word[1]);
           target     = edge_time + $itor(periods) * period_ns + $itor(offset_ps) / 1000.0;
@@ -1687,6 +1872,9 @@ module tso_tb;
               finish_run("host_tready did not rise");
           end while (!host_tready);
         end
+
+        OP_READY_EDGES:
+          ready_edges_on = word[1][0];
 
         default:
           finish_run($sformatf("unknown operation %08h at line %0d of ops.hex", word[0], pc + 1));
