@@ -267,7 +267,7 @@ class Run:
         self.op(OP_CFG_RISE, offset_ps)
 
     def reset_both(self, hold=8, capacity=None):
-        self.core_fall(100)
+        self.core_fall(100, abort_optional=True)
         self.cfg_fall(200)
         self.model.reset_both()
         self.model.core_in_reset = True
@@ -1276,6 +1276,8 @@ def reset_edges():
     def closed(either):
         run.model.forget_counter(1)
         run.wait_host_idle()
+        if either:
+            run.reset_both(capacity=300)
         run.send(2, 1400, 106, 500)
         run.wait_quiet(timeout=4000)
         if not either:
