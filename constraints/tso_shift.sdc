@@ -87,14 +87,10 @@ set_output_delay {*}$cfg_outside  -min 0            [get_ports {scan_out[7]}]
 # Resets
 # ----------------------------------------------------------------------------
 
-# core_rst_n asserts asynchronously. It reaches the clears of its
-# synchroniser's first two flops and, through their clear arcs, gates
-# host_tready at once. One period bounds both, and hold is left unchecked
-# because the release is synchronised inside the block.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
-
-# cfg_rst_n likewise reaches its synchroniser and the AXI4-Lite readies
-# (awready, wready, arready), bounded by one period.
-set_max_delay $cfg_period -ignore_clock_latency -from [get_ports cfg_rst_n]
-set_false_path -hold -from [get_ports cfg_rst_n]
+# Each reset pin asserts asynchronously and reaches only the clears of
+# synchroniser catch flops: its own and, through one OR gate, that of
+# u_both_reset. One core_clk period bounds both pins, so that their arrivals
+# at the OR gate lie within one core cycle of each other. Hold is left
+# unchecked because every release is synchronised inside the block.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]

@@ -75,7 +75,7 @@ set shift_hold_cell         HB1xp67_ASAP7_75t_R
 
 set scan_core_chains 7
 set scan_cfg_chains  1
-set scan_exclude     {u_core_reset u_cfg_reset}
+set scan_exclude     {u_core_reset u_cfg_reset u_both_reset}
 
 # ----------------------------------------------------------------------------
 # Libraries, slow corner

@@ -14,7 +14,7 @@ MODULE = re.compile(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", re.S | re.M)
 MODEL_OUTPUT = re.compile(r"^[ \t]*output[ \t]+(?:(?:logic|reg|wire)[ \t]*)?(?:\[[^\]]*\][ \t]*)?([\w \t,]+?)[ \t]*[;,)]?[ \t]*$", re.M)
 DECLARATION = re.compile(r"^(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*(.*)$", re.S)
 
-SYNCHRONISERS = ("u_core_reset.", "u_cfg_reset.")
+SYNCHRONISERS = ("u_core_reset.", "u_cfg_reset.", "u_both_reset.")
 
 
 def base_master(master):

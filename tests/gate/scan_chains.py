@@ -36,7 +36,7 @@ def main():
     # Reset synchronisers
     synchronisers = [name for name in netlist.instances if is_synchroniser(name)]
     if not synchronisers:
-        faults.append("no reset synchroniser flops found under u_core_reset or u_cfg_reset")
+        faults.append("no reset synchroniser flops found under u_core_reset, u_cfg_reset or u_both_reset")
     for name in synchronisers:
         if is_scan_flop(netlist.master(name)):
             faults.append(f"reset synchroniser flop {clean(name)} is a scan flop")
