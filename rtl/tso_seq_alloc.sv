@@ -37,13 +37,15 @@ module tso_seq_alloc (
   // Issue
   // --------------------------------------------------------------------------
 
-  // Operations are at least two cycles apart. The counter write-back then
-  // always finds a free macro cycle before the next operation replaces the
-  // forwarding register, and the forwarding register covers the one older
-  // operation whose write may still be pending.
+  // Operations on the counter table are at least two cycles apart. The
+  // write-back then always finds a free macro cycle before the next operation
+  // replaces the forwarding register, and the forwarding register covers the
+  // one older operation whose write may still be pending. Key commands use
+  // neither, so they take any cycle without a segment and hold nothing off.
   logic        issued_last;
   logic        command_busy;
   logic        command_pending;
+  logic        command_counter;
   logic        issue_segment;
   logic        issue_command;
   logic        issue_any;
@@ -58,7 +60,7 @@ module tso_seq_alloc (
   assign command_pending = (sa_req_toggle != sa_ack_toggle) & !command_busy & cfg_rst_n;
 
   assign issue_segment = rst_n & !issued_last & alloc_valid;
-  assign issue_command = rst_n & !issued_last & !alloc_valid & command_pending;
+  assign issue_command = rst_n & !(issued_last & command_counter) & !alloc_valid & command_pending;
   assign issue_any     = issue_segment | issue_command;
   assign issue_sa      = alloc_valid ? alloc_sa : sa_req_index;
   assign alloc_grant   = issue_segment;
@@ -67,12 +69,13 @@ module tso_seq_alloc (
   assign command_write_counter = sa_req_command == WRITE_COUNTER;
   assign command_read_key      = sa_req_command == READ_KEY;
   assign command_read_counter  = sa_req_command == READ_COUNTER;
+  assign command_counter       = command_write_counter | command_read_counter;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issued_last <= 1'b0;
     end else begin
-      issued_last <= issue_any;
+      issued_last <= issue_segment | (issue_command & command_counter);
     end
   end
 
