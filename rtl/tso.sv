@@ -132,6 +132,7 @@ module tso #(
   logic            [63:0]    alloc_esn;
   logic            [31:0]    alloc_spi;
   logic            [31:0]    alloc_salt;
+  logic                      key_written;
   logic                      sa_req_toggle;
   logic            [2:0]     sa_req_command;
   logic            [7:0]     sa_req_index;
@@ -343,6 +344,7 @@ module tso #(
     .alloc_esn      (alloc_esn),
     .alloc_spi      (alloc_spi),
     .alloc_salt     (alloc_salt),
+    .key_written    (key_written),
     .sa_req_toggle  (sa_req_toggle),
     .sa_req_command (sa_req_command),
     .sa_req_index   (sa_req_index),
@@ -380,6 +382,10 @@ module tso #(
     .alloc_esn     (alloc_esn),
     .alloc_spi     (alloc_spi),
     .alloc_salt    (alloc_salt),
+    .key_written   (key_written),
+    .key_sa        (sa_req_index),
+    .key_spi       (sa_req_spi),
+    .key_salt      (sa_req_salt),
     .beat1_issue   (beat1_issue),
     .launch        (launch),
     .launch_slot   (launch_slot),

@@ -347,6 +347,18 @@ module tso_merge (
 
   logic [511:0] lane_data;
   logic [63:0]  lane_keep;
+  logic [31:0]  first_spi;
+  logic [495:0] header_second;
+
+  // The SPI is taken with the salt at the first beat, so that a key write
+  // between the two header beats cannot pair the old salt with the new SPI.
+  always_ff @(posedge clk) begin
+    if (stage3_first) begin
+      first_spi <= header[591:560];
+    end
+  end
+
+  assign header_second = {header[1007:592], first_spi, header[559:512]};
 
   always_comb begin
     for (int b = 0; b < 64; b++) begin
@@ -363,7 +375,7 @@ module tso_merge (
       end else if (b >= 42 && !below_shift[b]) begin
         source = current[8 * b +: 8];
       end else if (lane_second[b / 8]) begin
-        source = header[8 * (b + 64) +: 8];
+        source = header_second[8 * b +: 8];
       end else begin
         source = previous[8 * b +: 8];
       end

@@ -32,6 +32,10 @@ module tso_rebuild (
   input  logic [63:0]           alloc_esn,
   input  logic [31:0]           alloc_spi,
   input  logic [31:0]           alloc_salt,
+  input  logic                  key_written,
+  input  logic [7:0]            key_sa,
+  input  logic [31:0]           key_spi,
+  input  logic [31:0]           key_salt,
 
   input  logic                  beat1_issue,
   output logic                  launch,
@@ -258,6 +262,7 @@ module tso_rebuild (
   // answers, which may be before the launch.
   logic header_clk;
   logic crypto_clk;
+  logic key_clk;
 
   tso_clock_gate u_header_gate (
     .clk         (clk),
@@ -273,11 +278,36 @@ module tso_rebuild (
     .gated_clk   (crypto_clk)
   );
 
+  // A key write replaces the SPI and salt held for its SA, and wins over an
+  // answer in the same cycle, which read the entry before the write. The SA
+  // is taken at the grant, not at the claim, so that a write for the next
+  // segment cannot reach the first beat of the one still leaving.
+  logic [7:0]  header_key_sa;
+  logic        key_update;
+  logic [31:0] header_spi;
+  logic [95:0] header_sequence;
+
+  always_ff @(posedge clk) begin
+    if (alloc_grant) begin
+      header_key_sa <= alloc_sa;
+    end
+  end
+
+  assign key_update = key_written & (key_sa == header_key_sa);
+
+  tso_clock_gate u_key_gate (
+    .clk         (clk),
+    .enable      (alloc_done | key_update),
+    .test_enable (scan_en),
+    .gated_clk   (key_clk)
+  );
+
   logic [559:0] header_front;
   logic [127:0] header_crypto;
   logic [319:0] header_back;
 
-  assign header = {header_back, header_crypto, header_front};
+  assign header        = {header_back, header_crypto, header_front};
+  assign header_crypto = {header_sequence, header_spi};
 
   always_ff @(posedge header_clk) begin
     header_front[15:0]    <= hs_rd_data[15:0];
@@ -305,13 +335,21 @@ module tso_rebuild (
     header_length         <= segment_length;
   end
 
+  always_ff @(posedge key_clk) begin
+    if (key_update) begin
+      header_spi  <= {key_spi[7:0], key_spi[15:8], key_spi[23:16], key_spi[31:24]};
+      header_salt <= key_salt;
+    end else begin
+      header_spi  <= {alloc_spi[7:0], alloc_spi[15:8], alloc_spi[23:16], alloc_spi[31:24]};
+      header_salt <= alloc_salt;
+    end
+  end
+
   always_ff @(posedge crypto_clk) begin
-    header_crypto[31:0]   <= {alloc_spi[7:0], alloc_spi[15:8], alloc_spi[23:16], alloc_spi[31:24]};
-    header_crypto[63:32]  <= {alloc_esn[7:0], alloc_esn[15:8], alloc_esn[23:16], alloc_esn[31:24]};
-    header_crypto[127:64] <= {alloc_esn[7:0], alloc_esn[15:8], alloc_esn[23:16], alloc_esn[31:24],
-                              alloc_esn[39:32], alloc_esn[47:40], alloc_esn[55:48], alloc_esn[63:56]};
-    header_salt           <= alloc_salt;
-    header_esn_hi         <= alloc_esn[63:32];
+    header_sequence[31:0]  <= {alloc_esn[7:0], alloc_esn[15:8], alloc_esn[23:16], alloc_esn[31:24]};
+    header_sequence[95:32] <= {alloc_esn[7:0], alloc_esn[15:8], alloc_esn[23:16], alloc_esn[31:24],
+                               alloc_esn[39:32], alloc_esn[47:40], alloc_esn[55:48], alloc_esn[63:56]};
+    header_esn_hi          <= alloc_esn[63:32];
   end
 
 endmodule

@@ -15,6 +15,7 @@ module tso_seq_alloc (
   output logic [63:0] alloc_esn,
   output logic [31:0] alloc_spi,
   output logic [31:0] alloc_salt,
+  output logic        key_written,
 
   input  logic        sa_req_toggle,
   input  logic [2:0]  sa_req_command,
@@ -90,6 +91,7 @@ module tso_seq_alloc (
   logic        stage1_segment;
   logic        stage1_set_counter;
   logic        stage1_read_counter;
+  logic        stage1_write_key;
   logic        stage1_ack;
   logic [7:0]  stage1_sa;
   logic        stage2_valid;
@@ -126,6 +128,7 @@ module tso_seq_alloc (
     stage1_segment      <= issue_segment;
     stage1_set_counter  <= issue_command & command_write_counter;
     stage1_read_counter <= issue_command & command_read_counter;
+    stage1_write_key    <= issue_command & command_write_key;
     stage1_sa           <= issue_sa;
     stage2_segment      <= stage1_segment;
     stage2_set_counter  <= stage1_set_counter;
@@ -236,6 +239,12 @@ module tso_seq_alloc (
   assign alloc_esn  = current_esn;
   assign alloc_spi  = key_q[63:32];
   assign alloc_salt = key_q[31:0];
+
+  // A key write also patches the header register one cycle after issue, so
+  // that it lands with or after the answer of any segment that read the old
+  // entry. The key fields are still valid then, because a configuration reset
+  // clears them no sooner than the third cycle after issue.
+  assign key_written = stage1_valid & stage1_write_key;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !cfg_rst_n) begin
