@@ -15,6 +15,7 @@ module tso_seq_alloc (
   output logic [63:0] alloc_esn,
   output logic [31:0] alloc_spi,
   output logic [31:0] alloc_salt,
+  output logic        key_written,
 
   input  logic        sa_req_toggle,
   input  logic [2:0]  sa_req_command,
@@ -37,13 +38,15 @@ module tso_seq_alloc (
   // Issue
   // --------------------------------------------------------------------------
 
-  // Operations are at least two cycles apart. The counter write-back then
-  // always finds a free macro cycle before the next operation replaces the
-  // forwarding register, and the forwarding register covers the one older
-  // operation whose write may still be pending.
+  // Operations on the counter table are at least two cycles apart. The
+  // write-back then always finds a free macro cycle before the next operation
+  // replaces the forwarding register, and the forwarding register covers the
+  // one older operation whose write may still be pending. Key commands use
+  // neither, so they take any cycle without a segment and hold nothing off.
   logic        issued_last;
   logic        command_busy;
   logic        command_pending;
+  logic        command_counter;
   logic        issue_segment;
   logic        issue_command;
   logic        issue_any;
@@ -58,7 +61,7 @@ module tso_seq_alloc (
   assign command_pending = (sa_req_toggle != sa_ack_toggle) & !command_busy & cfg_rst_n;
 
   assign issue_segment = rst_n & !issued_last & alloc_valid;
-  assign issue_command = rst_n & !issued_last & !alloc_valid & command_pending;
+  assign issue_command = rst_n & !(issued_last & command_counter) & !alloc_valid & command_pending;
   assign issue_any     = issue_segment | issue_command;
   assign issue_sa      = alloc_valid ? alloc_sa : sa_req_index;
   assign alloc_grant   = issue_segment;
@@ -67,12 +70,13 @@ module tso_seq_alloc (
   assign command_write_counter = sa_req_command == WRITE_COUNTER;
   assign command_read_key      = sa_req_command == READ_KEY;
   assign command_read_counter  = sa_req_command == READ_COUNTER;
+  assign command_counter       = command_write_counter | command_read_counter;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issued_last <= 1'b0;
     end else begin
-      issued_last <= issue_any;
+      issued_last <= issue_segment | (issue_command & command_counter);
     end
   end
 
@@ -87,6 +91,7 @@ module tso_seq_alloc (
   logic        stage1_segment;
   logic        stage1_set_counter;
   logic        stage1_read_counter;
+  logic        stage1_write_key;
   logic        stage1_ack;
   logic [7:0]  stage1_sa;
   logic        stage2_valid;
@@ -123,6 +128,7 @@ module tso_seq_alloc (
     stage1_segment      <= issue_segment;
     stage1_set_counter  <= issue_command & command_write_counter;
     stage1_read_counter <= issue_command & command_read_counter;
+    stage1_write_key    <= issue_command & command_write_key;
     stage1_sa           <= issue_sa;
     stage2_segment      <= stage1_segment;
     stage2_set_counter  <= stage1_set_counter;
@@ -233,6 +239,12 @@ module tso_seq_alloc (
   assign alloc_esn  = current_esn;
   assign alloc_spi  = key_q[63:32];
   assign alloc_salt = key_q[31:0];
+
+  // A key write also patches the header register one cycle after issue, so
+  // that it lands with or after the answer of any segment that read the old
+  // entry. The key fields are still valid then, because a configuration reset
+  // clears them no sooner than the third cycle after issue.
+  assign key_written = stage1_valid & stage1_write_key;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !cfg_rst_n) begin
