@@ -4,17 +4,13 @@
 // ----------------------------------------------------------------------------
 
 module tso_host_rx #(
-  // A segment's last beat is taken only when its first cipher beat can leave
-  // within LATENCY_BOUND cycles. Two estimates must allow it: the beats of
-  // earlier segments still unsent, at most HOLD_THRESHOLD, and the cycles
-  // until the cipher port is free, counted with PIPELINE_LATENCY cycles from
-  // a segment's last beat to its first cipher beat. The second also covers a
-  // port left idle while a short segment crosses the pipeline, which the
-  // beat count alone does not see. The beat count lags the port by up to one
-  // cycle either way, so its threshold keeps one cycle of margin.
-  parameter int HOLD_THRESHOLD   = 10,
+  // A segment's last beat is taken only when every earlier beat leaves the
+  // cipher port within LATENCY_BOUND - 1 cycles, which keeps one cycle for a
+  // grant that a counter command delays. PIPELINE_LATENCY is the path from
+  // that beat to the segment's first cipher beat. A segment whose last line
+  // the realigner emits in a second cycle takes one more.
   parameter int LATENCY_BOUND    = 10,
-  parameter int PIPELINE_LATENCY = 10,
+  parameter int PIPELINE_LATENCY = 9,
   parameter int MISMATCH_CYCLES  = 140
 ) (
   input  logic         clk,
@@ -221,6 +217,7 @@ module tso_host_rx #(
   logic        [16:0] rest;
   logic               has_next;
   logic        [7:0]  beats_current;
+  logic        [5:0]  end_low;
   logic signed [9:0]  owed_limit;
   logic signed [9:0]  free_limit;
   logic               start_ok;
@@ -245,6 +242,8 @@ module tso_host_rx #(
   logic        [16:0] rest_following;
   logic        [7:0]  beats_next;
   logic               short_send;
+  logic               flush;
+  logic               cut;
 
   assign track_beat   = port_valid & tracking;
   assign load         = port_first & port_ok;
@@ -263,6 +262,13 @@ module tso_host_rx #(
   assign advance   = track_beat & (below_64 | (below_128 & keep_at));
   assign step      = advance | priming;
   assign overshoot = distance_low - port_count[5:0];
+
+  // Realigner cycles after the end
+  // A segment longer than a line whose last beat carries more than its last
+  // line emits that line in a second realigner cycle. Bytes after the end
+  // take a further pass before the next beat is read.
+  assign flush = distance_low > end_low;
+  assign cut   = {1'b0, distance_low} + 7'd1 < port_count;
 
   assign size_following = (rest > {3'd0, send_mss}) ? send_mss : rest[13:0];
   assign rest_following = (rest > {3'd0, send_mss}) ? rest - {3'd0, send_mss} : 17'd0;
@@ -306,9 +312,10 @@ module tso_host_rx #(
       if (step) begin
         beats_current <= beats_next;
         beats_less    <= beats_next - 8'd1;
-        owed_limit    <= 10'(HOLD_THRESHOLD) - 10'(beats_next);
-        free_limit    <= 10'(LATENCY_BOUND + 1) - 10'(beats_next);
-        start_ok      <= 10'(PIPELINE_LATENCY - 1) + 10'(beats_next) <= 10'(LATENCY_BOUND + 1);
+        end_low       <= (next_size > 14'd64) ? next_size[5:0] - 6'd1 : 6'd63;
+        owed_limit    <= 10'(LATENCY_BOUND - 1) - 10'(beats_next);
+        free_limit    <= 10'(LATENCY_BOUND) - 10'(beats_next);
+        start_ok      <= 10'(PIPELINE_LATENCY) + 10'(beats_next) <= 10'(LATENCY_BOUND + 1);
         next_size     <= size_following;
         rest          <= rest_following;
         has_next      <= rest != 17'd0;
@@ -375,7 +382,10 @@ module tso_host_rx #(
 
   // A segment's first beat leaves after its pipeline or after the previous
   // segment, whichever is later
-  assign free_started = (free_cycles > 9'(PIPELINE_LATENCY - 1)) ? free_cycles : 9'(PIPELINE_LATENCY - 1);
+  logic [8:0] path_cycles;
+
+  assign path_cycles  = 9'(PIPELINE_LATENCY - 1) + {8'd0, flush};
+  assign free_started = (free_cycles > path_cycles) ? free_cycles : path_cycles;
   assign free_advance = free_started + {1'b0, beats_less};
   assign free_down    = (free_cycles != 9'd0) ? free_cycles - 9'd1 : 9'd0;
   assign free_next    = mismatch ? 9'(MISMATCH_CYCLES - 1)
@@ -395,9 +405,11 @@ module tso_host_rx #(
   // Ready
   // --------------------------------------------------------------------------
 
-  // A beat that may hold a segment end is taken only with no other beat in
-  // flight or buffered, so the decision always sees every earlier segment.
+  // A beat that may hold a segment end is decided one cycle ahead, so the
+  // beat taken in between is unseen. The risky beat is held a cycle when that
+  // beat may also end a segment or may keep the realigner busy.
   logic risky;
+  logic stall;
   logic owed_ok;
   logic free_ok;
   logic hold;
@@ -405,26 +417,37 @@ module tso_host_rx #(
   logic gap;
   logic within_one;
   logic within_two;
+  logic following_small;
+  logic rest_small;
 
   assign within_one = below_128 | (below_192 & track_beat & keep_at);
   assign within_two = below_192 | (below_256 & track_beat & keep_at);
 
+  // Short segments ahead
+  assign rest_small      = (rest != 17'd0) & ((rest < 17'd128) | (send_mss < 14'd128));
+  assign following_small = priming ? rest_small : has_next & (next_size < 14'd128);
+
   always_comb begin
     risky = 1'b0;
+    stall = 1'b0;
     if (load) begin
       risky = short_send;
     end else if (tracking && !priming && advance) begin
-      risky = has_next & (tready_q | (next_size < 14'd128));
+      risky = has_next & (tready_q ? next_size < 14'd192 : next_size < 14'd128);
+      stall = tready_q ? (cut | flush | ((next_size < 14'd128) & rest_small)) : (cut & flush);
     end else if (tracking) begin
       risky = tready_q ? within_two : within_one;
+      stall = tready_q & within_one & following_small;
     end
   end
 
-  assign owed_ok = advance ? $signed({1'b0, owed}) <= owed_limit
-                           : owed <= 9'(HOLD_THRESHOLD);
-  assign free_ok = advance ? start_ok & ($signed({1'b0, free_cycles}) <= free_limit)
-                           : free_cycles <= 9'(LATENCY_BOUND + 1);
-  assign hold    = risky & (tready_q | !owed_ok | !free_ok | (count_next != 2'd0));
+  // start_ok holds for the nominal path only. A segment that ends with a
+  // second realigner cycle needs PIPELINE_LATENCY + 2 cycles or more.
+  assign owed_ok = advance ? $signed({1'b0, owed_sent}) <= owed_limit
+                           : owed_sent <= 9'(LATENCY_BOUND - 1);
+  assign free_ok = advance ? start_ok & !flush & ($signed({1'b0, free_cycles}) <= free_limit)
+                           : free_cycles <= 9'(LATENCY_BOUND);
+  assign hold    = risky & (stall | !owed_ok | !free_ok | (count_next != 2'd0));
   assign room    = ({1'b0, count_next} + {2'd0, tready_q}) <= 3'd1;
   assign gap     = host_tvalid & tready_q & expecting_first;
 
