@@ -443,10 +443,13 @@ module tso_host_rx #(
 
   // start_ok holds for the nominal path only. A segment that ends with a
   // second realigner cycle needs PIPELINE_LATENCY + 2 cycles or more.
+  // That segment is released a cycle earlier when its end is in the next
+  // beat, because its grant comes at least a cycle before its sum and a
+  // counter command cannot lengthen its path.
   assign owed_ok = advance ? $signed({1'b0, owed_sent}) <= owed_limit
-                           : owed_sent <= 9'(LATENCY_BOUND - 1);
+                           : owed_sent <= 9'(LATENCY_BOUND - 1) + {8'd0, flush};
   assign free_ok = advance ? start_ok & !flush & ($signed({1'b0, free_cycles}) <= free_limit)
-                           : free_cycles <= 9'(LATENCY_BOUND);
+                           : free_cycles <= 9'(LATENCY_BOUND) + {8'd0, flush};
   assign hold    = risky & (stall | !owed_ok | !free_ok | (count_next != 2'd0));
   assign room    = ({1'b0, count_next} + {2'd0, tready_q}) <= 3'd1;
   assign gap     = host_tvalid & tready_q & expecting_first;
