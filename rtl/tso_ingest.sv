@@ -84,7 +84,7 @@ module tso_ingest #(
   assign template_beat = open_beat & expect_template;
   assign capacity_ok  = ({1'b0, queue_count} + (COUNT_BITS + 1)'(build_valid) + (COUNT_BITS + 1)'(sum_valid))
                         < (COUNT_BITS + 1)'(DESC_DEPTH);
-  assign first_stall  = beat_ok & (!capacity_ok | template_write_valid);
+  assign first_stall  = beat_ok & (!capacity_ok | template_pending);
 
   // Payload chunk
   assign chunk_data       = beat_data;
@@ -205,7 +205,7 @@ module tso_ingest #(
   // The gates load on every cycle in which their beat is offered, so that
   // the enables skip the ready and check logic. An offered beat holds its
   // data until it is taken, and no template is read while a beat is offered.
-  assign capture_low  = first_beat & capacity_ok & !template_write_valid;
+  assign capture_low  = first_beat & capacity_ok & !template_pending;
   assign capture_high = template_beat;
 
   tso_clock_gate u_template_low_gate (
@@ -230,19 +230,26 @@ module tso_ingest #(
     template_high <= beat_data;
   end
 
-  // The next send's first beat waits until the template is written
+  // Template write
+  // The template is written from the offered beat while that beat waits, so
+  // that the write is done before the next send's first beat. Only a write
+  // that a header read displaces is left pending, from the registers. The
+  // next send's first beat waits until it is done.
+  logic template_pending;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      template_write_valid <= 1'b0;
+      template_pending <= 1'b0;
     end else if (accept && template_beat) begin
-      template_write_valid <= 1'b1;
+      template_pending <= !template_write_accept;
     end else if (template_write_accept) begin
-      template_write_valid <= 1'b0;
+      template_pending <= 1'b0;
     end
   end
 
-  assign template_write_slot = send_slot;
-  assign template_write_data = {template_high, template_low};
+  assign template_write_valid = template_pending | template_beat;
+  assign template_write_slot  = send_slot;
+  assign template_write_data  = {template_pending ? template_high : beat_data, template_low};
 
   // --------------------------------------------------------------------------
   // Descriptor build
