@@ -94,9 +94,10 @@ set_output_delay {*}$cfg_outside  -min 0                           [get_ports {s
 # ----------------------------------------------------------------------------
 
 # Each reset pin asserts asynchronously and reaches only the clears of
-# synchroniser catch flops: its own and, through one OR gate, that of
-# u_both_reset. One core_clk period bounds both pins, so that their arrivals
-# at the OR gate lie within one core cycle of each other. Hold is left
-# unchecked because every release is synchronised inside the block.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
+# synchroniser flops: its own and, through one OR gate, those of
+# u_both_reset. Half a core_clk period bounds both pins, so that their
+# arrivals at the OR gate differ by less than that, and an overlap of one
+# core cycle at the pins always reaches u_both_reset. Hold is left unchecked
+# because every release is synchronised inside the block.
+set_max_delay [expr {$core_period / 2.0}] -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]

@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // tso_reset_sync.sv
-// Reset synchroniser with a pulse catcher
+// Reset synchroniser with a timed output
 // ----------------------------------------------------------------------------
 
 module tso_reset_sync (
@@ -9,25 +9,25 @@ module tso_reset_sync (
   output logic rst_n
 );
 
-  logic       held_n;
-  logic [1:0] stage;
+  logic [1:0] sync_stage;
+  logic [1:0] timed_stage;
 
-  // Pulse catcher
-  // Set again only once rst_n has fallen, because a pulse that spans no
-  // clock edge must still give a whole reset.
+  // Asserts at once, releases on the second edge
+  // A pulse that spans no clock edge still clears both flops, so it gives a
+  // whole reset.
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
-      held_n <= 1'b0;
+      sync_stage <= 2'b00;
     end else begin
-      held_n <= held_n | !rst_n;
+      sync_stage <= {sync_stage[0], 1'b1};
     end
   end
 
-  // Synchroniser
+  // Timed copy for synchronous use
   always_ff @(posedge clk) begin
-    stage <= {stage[0], held_n};
+    timed_stage <= {timed_stage[0], sync_stage[1]};
   end
 
-  assign rst_n = stage[1];
+  assign rst_n = timed_stage[1];
 
 endmodule

@@ -75,7 +75,13 @@ reason = "scan flops were swapped and stitched in A0's layout, whose final netli
 scheme = "reset"
 from   = ["core_rst_n", "cfg_rst_n"]
 modes  = ["func"]
-reason = "asynchronous reset pins, each released through its own two-flop synchroniser"
+reason = "asynchronous reset pins, each released through its own synchroniser and, through one OR gate, through the synchroniser that judges a reset of both"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "cfg_rst_n"]
+modes  = ["shift"]
+reason = "the same reset pins in scan shift, where the synchronisers stay off the chains and keep their structure"
 
 # ----------------------------------------------------------------------------
 # Netlist structure
