@@ -97,11 +97,15 @@ line of its own. A run marked planned has not been made yet.
        high at the next edge, and the beat is accepted and lost. The AXI4-Lite
        readies fail in the same way in a configuration reset.
      - medium
-     - Each ready output is gated by its domain's synchronised reset, which
-       asserts asynchronously. The path is bounded by ``set_max_delay``.
+     - Each ready is its own flop ANDed with its domain's timed reset, so it
+       changes only at an edge and is low at every edge at which its logic
+       is reset. A beat taken at the first two edges after the fall belongs
+       to the send that the reset cuts, and the in-send flag records it.
      - bench run ``core_reset`` (groups ``core_reset_mid_send``,
-       ``host_ready_at_core_reset``) and bench run ``cfg_reset`` (group
-       ``cfg_reset_mid_traffic``)
+       ``host_ready_at_core_reset``), bench run ``cfg_reset`` (group
+       ``cfg_reset_mid_traffic``) and bench run ``reset_edges`` (groups
+       ``core_pulse_between_edges``, ``core_reset_before_edge``,
+       ``cfg_pulse_between_edges``)
    * - L4
      - A core reset of 4 cycles with 20 of 24 credits unreturned. Restarting
        the counter from the register gives 44 credits for a 24-beat buffer, and
@@ -217,8 +221,8 @@ line of its own. A run marked planned has not been made yet.
        reset.
      - high
      - The assertion is synchronised too, by two more flops. Every synchronous
-       reset, credit update and SRAM enable comes from that timed signal, and
-       only the readies use the early one.
+       reset, credit update, SRAM enable, ready and response valid comes from
+       that timed signal.
      - bench run ``core_reset`` (groups ``reset_offset_-400ps``,
        ``reset_offset_-150ps``, ``reset_offset_-40ps``, ``reset_offset_+40ps``,
        ``reset_offset_+150ps``, ``reset_offset_+400ps``,

@@ -131,19 +131,26 @@ the views come from the same database.
 =========
 
 Each domain has an active-low reset pin, ``core_rst_n`` and ``cfg_rst_n``.
-Assertion is asynchronous, and release is synchronised inside the block by a
-synchroniser of four flops for each domain, so a top level may release either
-pin at any time. The path from each pin to its synchroniser and to the ready
-outputs that it gates is bounded by one period of its clock (943 ps and
-1886 ps) and has no hold check. The behaviour at the ports when one domain is
-reset alone is summarised below, and *sublette-tso interface*, section 6,
-gives it in full.
+Assertion is asynchronous, and release is synchronised inside the block, so a
+top level may assert and release either pin at any time and for any length.
+Each pin reaches only the clears of reset synchronisers, its own and, through
+an OR gate, that of a third synchroniser which takes a reset of both domains.
+That path is bounded by half a ``core_clk`` period (471.5 ps) and has no hold
+check. Both pins low together for at least one ``core_clk`` cycle is a reset
+of both, and a pin that falls at least one cycle after the other has risen
+gives two resets alone. A shorter overlap or gap acts as either, each applied
+whole. The behaviour at the ports when one domain is reset alone is
+summarised below, and *sublette-tso interface*, section 6, gives it in full.
+Edges are counted on the domain's own clock from the first after the pin
+changes.
 
 ============================ ============================================== ==========================================
 Ports                        ``core_rst_n`` low alone                       ``cfg_rst_n`` low alone
 ============================ ============================================== ==========================================
-``host_tready``              falls at once, without a clock edge, and stays unaffected, traffic continues
-                             low until the release is synchronised
+``host_tready``              changes only at an edge, can be high at the    unaffected, traffic continues
+                             first two edges after the fall, low from the
+                             third edge after the fall until the fifth
+                             after the rise
 ``host_*`` after release     the rest of an open send is accepted and       unaffected
                              dropped through ``host_tlast``
 ``cipher_*``                 a beat can still leave at each of the first    unaffected, traffic continues
@@ -151,16 +158,21 @@ Ports                        ``core_rst_n`` low alone                       ``cf
                              by one abort beat after release
 Credit counter               keeps counting returns                         keeps its value, and the next
                                                                             ``CREDIT_LIMIT`` write does not reload it
-AXI4-Lite readies and valids unaffected                                     fall at once, outstanding response dropped
+AXI4-Lite readies and valids unaffected                                     change only at an edge, can be high at the
+                                                                            first two edges after the fall, low from
+                                                                            the third, outstanding response dropped
 Configuration registers      keep their values and stay accessible          return to their reset values
 SA commands                  outstanding 4 cycles after the fall, or        one already taken by the core completes
                              started during reset, end with SLVERR          without a response
 Status counters              cleared                                        unaffected
 ============================ ============================================== ==========================================
 
-While both pins are low, every register is cleared, the credit counter
-included, and all readies are low. The SA tables and the staging and header
-memories keep their contents through any reset.
+A reset of both domains clears every register, the credit counter included,
+and all readies are low while it lasts. The SA tables and the staging and
+header memories keep their contents through any reset. A host or master that
+shares a reset pin with the block must drive its valids low from the pin's
+fall, because a transfer taken at the first two edges after the fall is cut
+by the reset.
 
 5. Port budgets
 ===============

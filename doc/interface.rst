@@ -262,12 +262,13 @@ only while the counter is above zero, and each beat takes one credit. Each
 cycle with ``cipher_credit`` high returns one credit, including cycles in
 which a beat leaves.
 
-The counter starts at zero. The first write to ``CREDIT_LIMIT`` after a reset
-of both domains adds the register's new value to it. Later writes change the
-register but never the counter, so that credits stay equal to the
-receiver's free space across a reset of either domain alone. The counter and
-the register that samples ``cipher_credit`` are cleared only while both
-resets are asserted. The counter holds 10 bits, and returns beyond 1,023
+The counter starts at zero. After a reset of both domains, the first write
+to ``CREDIT_LIMIT`` that is taken once the configuration domain has left
+reset adds the register's new value to it. Later writes change the register
+but never the counter, so that credits stay equal to the receiver's free
+space across a reset of either domain alone. The counter and the register
+that samples ``cipher_credit`` are cleared only by a reset of both domains
+(section 6.1). The counter holds 10 bits, and returns beyond 1,023
 credits are a fault of the receiver.
 
 5. Registers
@@ -348,8 +349,10 @@ first segment of that SA allocated after it uses the written value. Which
 segment that is depends on timing, but no number is used twice and none is
 lost unless software writes it so. A counter read returns the number that
 the next segment of that SA would use. A key write affects every segment
-whose first beat leaves after the write response. A key write during
-traffic on that SA is otherwise free in order.
+whose first beat leaves after the write response, including one that took
+its ESN before the write. A segment whose first beat leaves before the
+response may carry either key, but its SPI and salt always come from the
+same key.
 
 The header store is written once per send and read once per segment, on one
 macro port. A read has priority, and the order is otherwise free, because a
@@ -361,21 +364,32 @@ slot is never read before its send's template has been written.
 6.1 Reset of both domains
 -------------------------
 
-While both resets are asserted every register of the block is cleared,
-including the credit counter. The SA tables and the staging and header
-memories keep whatever they held. Both readies are low.
+A reset of both domains is taken when both pins are low together for at
+least one ``core_clk`` cycle. It clears every register of the block, the
+credit counter included, and the counter, its loaded flag, the register that
+samples ``cipher_credit`` and the flags of an open send and an open segment
+change at the same edges. No abort beat follows it. The SA tables and the
+staging and header memories keep whatever they held.
+
+Two resets are taken alone when one pin falls at least one ``core_clk`` cycle
+after the other has risen. A shorter overlap or gap acts either as a reset
+of both or as two resets alone, each applied whole. These two limits on the
+pins are the only ones, and a pulse on either pin may be of any length.
 
 6.2 Core reset alone
 --------------------
 
-``host_tready`` falls as soon as ``core_rst_n`` falls, without waiting for a
-clock edge, and no host beat is accepted from then until the reset has been
-released and synchronised. The assertion is synchronised too, and the core
-logic stops at the third rising edge of ``core_clk`` after ``core_rst_n``
-falls. The cipher port can therefore still present a beat at each of the
-first three edges after the fall, and each such beat takes a credit. Every send and segment inside the block is then
-lost, the status counters clear, and the ESNs already taken by lost segments
-are never used again.
+Edges below are rising edges of ``core_clk``, counted from the first after
+the pin changes. ``host_tready`` changes only at an edge. It can still be
+high at the first and second edges after ``core_rst_n`` falls, and a beat
+taken there belongs to the send that the reset cuts. The core logic is reset
+at every edge from the third after the fall through the fourth after the
+rise, however short the pulse, and ``host_tready`` is low at each of them.
+It rises again after the fifth edge after the rise. The cipher port can
+still present a beat at each of the first three edges after the fall, and
+each such beat takes a credit. Every send and segment inside the block is
+then lost, the status counters clear, and the ESNs already taken by lost
+segments are never used again.
 
 The credit counter keeps counting returns through the reset. Two facts are
 also kept, so that both streams are closed cleanly afterwards:
@@ -397,10 +411,16 @@ out. The configuration registers keep their values and stay accessible.
 6.3 Configuration reset alone
 -----------------------------
 
-The AXI4-Lite readies and response valids fall as soon as ``cfg_rst_n``
-falls, the registers return to their reset values and any outstanding
-response is dropped. ``axil_bresp`` and ``axil_rresp`` read OKAY from the
-reset until the next response. The core keeps running and traffic continues. An SA command that the core has
+Edges below are rising edges of ``cfg_clk``. The AXI4-Lite readies and
+response valids change only at an edge. They can still be high at the first
+and second edges after ``cfg_rst_n`` falls, and are low at every edge from
+the third after the fall through the fourth after the rise. The readies rise
+again after the fifth edge after the rise. A transfer taken at the first or
+second edge after the fall may be carried out, and its response is dropped
+unless it is accepted by the second edge. A master reset by the same pin
+must therefore drive its valids low from the fall. The registers return to
+their reset values at the third edge, and ``axil_bresp`` and ``axil_rresp``
+read OKAY from the third edge after the fall until the next response. The core keeps running and traffic continues. An SA command that the core has
 already taken completes in the core without a response. The credit counter
 keeps its value, and the next ``CREDIT_LIMIT`` write does not reload it.
 
@@ -409,4 +429,5 @@ keeps its value, and the next ``CREDIT_LIMIT`` write does not reload it.
 
 A port may accept a transfer in the first cycle in which its ready is high
 after a reset, and that transfer is processed normally. Each ready rises
-only when the logic behind it has left reset.
+only when the logic behind it has left reset, and is low at every edge at
+which that logic is reset.

@@ -272,41 +272,54 @@ request.
 5.2 Resets
 ----------
 
-Each domain has a reset synchroniser (``tso_reset_sync``, instances
-``u_core_reset`` and ``u_cfg_reset``) of four flops, none of them scanned. Its
-signals are listed below.
+Each reset pin has a synchroniser of four flops on its own clock
+(``tso_reset_sync``, instances ``u_core_reset`` and ``u_cfg_reset``), and a
+third synchroniser on ``core_clk``, ``u_both_reset``, is fed by the OR of the
+two pins, so that it is in reset only while both pins are low. None of the
+twelve flops is scanned. The signals are listed below, with edges of the
+synchroniser's clock counted from the first after the pin changes.
 
-======== ======================== ======================= =========================================
-Signal   Asserts                  Releases                Drives
-======== ======================== ======================= =========================================
-early_n  with the pin, at once    on the second edge      ready gates only
-rst_n    two edges after early_n  two edges after early_n all other resets, credit updates, SRAM
-                                                          write and chip enables
-both_rst both rst_n low           either rst_n high       credit counter and its loaded flag,
-                                                          ``cipher_credit`` input flop, in-send
-                                                          and in-segment flags
-======== ======================== ======================= =========================================
+=============== ===================== ============================= ============================================
+Signal          Low at edges          From                          Drives
+=============== ===================== ============================= ============================================
+rst_n           3rd after the fall to ``u_core_reset``,             every synchronous reset, ready and valid
+                4th after the rise    ``u_cfg_reset``               gates, credit updates, SRAM write and chip
+                                                                    enables
+both_rst (high) the same, for the     ``u_both_reset`` and the core credit counter and its loaded flag,
+                pins' overlap         ``rst_n``                     ``cipher_credit`` input flop, in-send and
+                                                                    in-segment flags
+=============== ===================== ============================= ============================================
 
-The first two flops have an asynchronous clear. Their output ``early_n`` is
-ANDed into the ready outputs (``host_tready`` and the three AXI4-Lite
-readies), so a port stops accepting as soon as its reset pin falls. A
-synchronously reset ready flop would take one more transfer. The next two
-flops are plain, and their output ``rst_n`` is the synchronous reset of the
-domain. No ASAP7 scan flop has an asynchronous clear, so all other flops use
-``rst_n`` synchronously.
+The first two flops of each synchroniser have an asynchronous clear and the
+next two are plain, so ``rst_n`` changes only at an edge and is timed as an
+ordinary one-cycle path. An asynchronous assertion therefore never reaches
+state that must survive the reset, and a credit update, an SRAM write or a
+counter is never half reset. A pulse that spans no edge still clears the
+first two flops and gives a whole reset of two edges.
 
-``rst_n`` is timed as an ordinary one-cycle path. If ``early_n`` drove the
-synchronous resets, its assertion at an arbitrary point in the cycle would
-reach some flops before an edge and others after it, and a credit update, an
-SRAM write or a counter could be half reset. With the timed signal an
-asynchronous assertion never reaches state that must survive the reset. The
-core runs on for the two cycles between ``early_n`` and ``rst_n``, which is
-why up to two more cipher beats can leave after ``core_rst_n`` falls.
+Every ready and response valid is its own flop ANDed with ``rst_n``, so it
+changes only at an edge and is low at every edge at which the logic behind
+it is reset. The host and the block, or the AXI4-Lite master and slave,
+therefore always agree on each transfer. A ready can still be high at the
+first and second edges after the fall, and such a transfer is taken by
+logic that is then reset. The cipher port can still present a beat at each
+of the first three edges after ``core_rst_n`` falls.
 
-Both synchronised resets are visible in both domains. The in-send and
-in-segment flags let a core reset alone close both streams cleanly, and the
-configuration slave answers SLVERR to an SA access that a core reset cuts. The
-behaviour at the ports is given in *sublette-tso interface*, section 6.
+The two synchronised resets lag their pins by different amounts in core
+cycles, so their overlap is not the pins' overlap. A reset of both is
+therefore judged by ``u_both_reset`` alone, and ``both_rst`` acts only while
+the core is in reset. After it, the credit counter is loaded only by a
+``CREDIT_LIMIT`` write taken after ``rst_n`` of the configuration domain has
+been seen low and has risen again, so that a value written before the reset
+is never loaded. Each reset pin is bounded by half a ``core_clk`` period to
+the synchroniser clears, so the pins' arrivals at the OR gate differ by less
+than that. An overlap of one core cycle at the pins is then always a reset
+of both, and a gap of one core cycle always leaves two resets alone.
+
+The in-send and in-segment flags let a core reset alone close both streams
+cleanly, and the configuration slave answers SLVERR to an SA access that a
+core reset cuts. The behaviour at the ports is given in *sublette-tso
+interface*, section 6.
 
 5.3 Modes
 ---------
@@ -338,9 +351,10 @@ AXI4-Lite      ``axil_*``   cfg_clk  1886 ps 755 ps  1886 - 755 - 28 = 1103 ps
 
 With 302 ps left at the cipher lanes, each of their inputs and outputs
 connects directly to a flop at the east edge. The merge shifter drives this
-row of port flops from the preceding stage. The path from a reset pin through
-``early_n`` to a ready output has no clock, so it is bounded by a
-``set_max_delay`` whose reason is written beside it in the constraints.
+row of port flops from the preceding stage. The reset pins reach only the
+synchroniser clears, and that path has no clock, so it is bounded by a
+``set_max_delay`` of half a ``core_clk`` period whose reason is written
+beside it in the constraints.
 
 Registers on port paths are not clock-gated. At sign-off their clock arrivals
 must lie within 30 ps of the group's mean at all corners, and an ``ICGx1``
