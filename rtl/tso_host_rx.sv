@@ -10,8 +10,7 @@ module tso_host_rx #(
   // that beat to the segment's first cipher beat. A segment whose last line
   // the realigner emits in a second cycle takes one more.
   parameter int LATENCY_BOUND    = 10,
-  parameter int PIPELINE_LATENCY = 9,
-  parameter int MISMATCH_CYCLES  = 140
+  parameter int PIPELINE_LATENCY = 9
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -208,12 +207,16 @@ module tso_host_rx #(
 
   // distance is the stream index of the current segment's last payload byte
   // minus that of the first byte not yet seen in the port register, plus 64.
+  // Past the declared length the realigner keeps cutting at the MSS, so the
+  // tracker does the same (overrun) and counts the segment cut by host_tlast.
   logic               tracking;
   logic               priming;
   logic signed [19:0] distance;
   logic        [13:0] send_mss;
   logic        [6:0]  send_hdr_len;
+  logic        [13:0] current_size;
   logic        [13:0] next_size;
+  logic               overrun;
   logic        [16:0] rest;
   logic               has_next;
   logic        [7:0]  beats_current;
@@ -236,8 +239,11 @@ module tso_host_rx #(
   logic               below_192;
   logic               below_256;
   logic               advance;
+  logic               extend;
+  logic               counted;
   logic               step;
   logic        [5:0]  overshoot;
+  logic               behind;
   logic        [13:0] size_following;
   logic        [16:0] rest_following;
   logic        [7:0]  beats_next;
@@ -263,14 +269,22 @@ module tso_host_rx #(
   assign step      = advance | priming;
   assign overshoot = distance_low - port_count[5:0];
 
+  // Declared end with payload after it
+  // The segment is not cut there but runs on to the MSS. An end that falls
+  // in an earlier beat is counted a beat late, and 64 is taken off its
+  // overshoot when the six-bit difference has wrapped.
+  assign extend  = advance & !has_next & (below_64 | cut | !port_last);
+  assign counted = advance & !extend;
+  assign behind  = below_64 & keep_at;
+
   // Realigner cycles after the end
   // A segment longer than a line whose last beat carries more than its last
   // line emits that line in a second realigner cycle. Bytes after the end
   // take a further pass before the next beat is read.
-  assign flush = distance_low > end_low;
+  assign flush = tracking & !priming & (distance_low > end_low);
   assign cut   = {1'b0, distance_low} + 7'd1 < port_count;
 
-  assign size_following = (rest > {3'd0, send_mss}) ? send_mss : rest[13:0];
+  assign size_following = ((rest != 17'd0) && (rest <= {3'd0, send_mss})) ? rest[13:0] : send_mss;
   assign rest_following = (rest > {3'd0, send_mss}) ? rest - {3'd0, send_mss} : 17'd0;
   assign beats_next     = beat_total(send_hdr_len, next_size);
   assign short_send     = {10'd0, port_hdr_len} + port_payload_len <= 17'd128;
@@ -293,7 +307,7 @@ module tso_host_rx #(
       priming <= load;
       if (load) begin
         tracking <= 1'b1;
-      end else if (track_beat && (port_last || (advance && !has_next))) begin
+      end else if (track_beat && port_last) begin
         tracking <= 1'b0;
       end
     end
@@ -306,10 +320,12 @@ module tso_host_rx #(
       next_size    <= first_size;
       rest         <= payload_short ? 17'd0 : port_payload_len - {3'd0, port_mss};
       has_next     <= 1'b1;
+      overrun      <= 1'b0;
       distance     <= payload_short ? 20'(port_hdr_len) + 20'(port_payload_len) - 20'sd1
                                     : 20'(port_hdr_len) + 20'(port_mss) - 20'sd1;
     end else begin
       if (step) begin
+        current_size  <= next_size;
         beats_current <= beats_next;
         beats_less    <= beats_next - 8'd1;
         end_low       <= (next_size > 14'd64) ? next_size[5:0] - 6'd1 : 6'd63;
@@ -318,10 +334,15 @@ module tso_host_rx #(
         start_ok      <= 10'(PIPELINE_LATENCY) + 10'(beats_next) <= 10'(LATENCY_BOUND + 1);
         next_size     <= size_following;
         rest          <= rest_following;
-        has_next      <= rest != 17'd0;
+        has_next      <= (rest != 17'd0) | overrun | extend;
       end
-      if (advance) begin
-        distance <= 20'(next_size) + 20'(overshoot);
+      if (extend) begin
+        overrun <= 1'b1;
+      end
+      if (extend) begin
+        distance <= distance + 20'(send_mss) - 20'(current_size) - 20'(port_count);
+      end else if (advance) begin
+        distance <= 20'(next_size) + 20'(overshoot) - {13'd0, behind, 6'd0};
       end else if (track_beat) begin
         distance <= distance - 20'(port_count);
       end
@@ -335,34 +356,49 @@ module tso_host_rx #(
   logic [8:0] owed_after;
   logic [8:0] free_started;
 
-  // A send whose length disagrees with its sideband has segments that were
-  // never counted, so the port is then taken as busy for a whole largest
-  // segment. Counting it any higher than the truth would hold the port for good.
-  logic        counting;
-  logic [17:0] send_bytes;
-  logic [17:0] send_total;
-  logic        mismatch;
+  // Segment cut by host_tlast
+  // Its beats are added a cycle late, so a beat that may end a segment is
+  // held in that cycle. Past an MSS it is sent as two segments. A two-beat
+  // segment delayed by the port holds the header register until its second
+  // beat, which makes the next launch a cycle late, so one cycle is added.
+  logic signed [19:0] past_end;
+  logic signed [19:0] open_bytes;
+  logic signed [19:0] tail_bytes;
+  logic               tail_pending;
+  logic        [13:0] tail_size;
+  logic               tail_split;
+  logic        [13:0] tail_first;
+  logic        [13:0] tail_second;
+  logic        [7:0]  tail_first_beats;
+  logic        [7:0]  tail_second_beats;
+  logic        [8:0]  tail_beats;
+  logic               tail_short;
+  logic        [8:0]  free_tail;
+
+  assign past_end   = 20'(port_count) + 20'sd63 - distance;
+  assign open_bytes = past_end + 20'(current_size);
+  assign tail_bytes = counted ? past_end : open_bytes;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      counting <= 1'b0;
-    end else if (load) begin
-      counting <= 1'b1;
-    end else if (port_valid && port_last) begin
-      counting <= 1'b0;
+      tail_pending <= 1'b0;
+    end else begin
+      tail_pending <= track_beat & port_last & (tail_bytes > 20'sd0);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      send_bytes <= 18'(port_count);
-      send_total <= 18'(port_hdr_len) + 18'(port_payload_len);
-    end else if (port_valid) begin
-      send_bytes <= send_bytes + 18'(port_count);
-    end
+    tail_size <= tail_bytes[13:0];
   end
 
-  assign mismatch = counting & port_valid & port_last & (send_bytes + 18'(port_count) != send_total);
+  assign tail_split  = tail_size > send_mss;
+  assign tail_first  = tail_split ? send_mss : tail_size;
+  assign tail_second = tail_size - send_mss;
+
+  assign tail_first_beats  = beat_total(send_hdr_len, tail_first);
+  assign tail_second_beats = beat_total(send_hdr_len, tail_second);
+  assign tail_beats        = {1'b0, tail_first_beats} + (tail_split ? {1'b0, tail_second_beats} : 9'd0);
+  assign tail_short        = (tail_split ? tail_second_beats : tail_first_beats) == 8'd2;
 
   // Both outcomes of a segment end are summed before the select, because
   // advance settles late. A segment has at least two beats, so a count that
@@ -377,8 +413,9 @@ module tso_host_rx #(
   assign owed_plus      = owed + {1'b0, beats_current};
   assign owed_plus_sent = owed + {1'b0, beats_less};
   assign owed_sent      = (owed != 9'd0) ? owed - {8'd0, cipher_beat} : 9'd0;
-  assign owed_after     = !advance   ? owed_sent
-                        : cipher_beat ? owed_plus_sent : owed_plus;
+  assign owed_after     = tail_pending ? owed_sent + tail_beats
+                        : !counted     ? owed_sent
+                        : cipher_beat  ? owed_plus_sent : owed_plus;
 
   // A segment's first beat leaves after its pipeline or after the previous
   // segment, whichever is later
@@ -388,8 +425,10 @@ module tso_host_rx #(
   assign free_started = (free_cycles > path_cycles) ? free_cycles : path_cycles;
   assign free_advance = free_started + {1'b0, beats_less};
   assign free_down    = (free_cycles != 9'd0) ? free_cycles - 9'd1 : 9'd0;
-  assign free_next    = mismatch ? 9'(MISMATCH_CYCLES - 1)
-                      : advance  ? free_advance : free_down;
+  assign free_tail    = ((free_cycles > 9'(PIPELINE_LATENCY - 1)) ? free_cycles : 9'(PIPELINE_LATENCY - 1))
+                      + tail_beats - {8'd0, !tail_short};
+  assign free_next    = tail_pending ? free_tail
+                      : counted      ? free_advance : free_down;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -450,7 +489,7 @@ module tso_host_rx #(
                            : owed_sent <= 9'(LATENCY_BOUND - 1) + {8'd0, flush};
   assign free_ok = advance ? start_ok & !flush & ($signed({1'b0, free_cycles}) <= free_limit)
                            : free_cycles <= 9'(LATENCY_BOUND) + {8'd0, flush};
-  assign hold    = risky & (stall | !owed_ok | !free_ok | (count_next != 2'd0));
+  assign hold    = risky & (stall | !owed_ok | !free_ok | tail_pending | (count_next != 2'd0));
   assign room    = ({1'b0, count_next} + {2'd0, tready_q}) <= 3'd1;
   assign gap     = host_tvalid & tready_q & expecting_first;
 
