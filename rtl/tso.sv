@@ -68,6 +68,7 @@ module tso #(
   logic                      cfg_rst_n_sync;
   logic                      both_pins_n;
   logic                      both_rst_n_sync;
+  logic                      counter_waiting;
   logic                      both_rst;
   logic                      cipher_beat;
   logic                      beat_valid;
@@ -215,6 +216,7 @@ module tso #(
     .host_tuser_hdr_len     (host_tuser_hdr_len),
     .host_tuser_payload_len (host_tuser_payload_len),
     .cipher_beat            (cipher_beat),
+    .counter_waiting        (counter_waiting),
     .beat_valid             (beat_valid),
     .beat_ready             (beat_ready),
     .beat_data              (beat_data),
@@ -340,27 +342,28 @@ module tso #(
   );
 
   tso_seq_alloc u_seq_alloc (
-    .clk            (core_clk),
-    .rst_n          (core_rst_n_sync),
-    .cfg_rst_n      (cfg_rst_n_sync),
-    .alloc_valid    (alloc_valid),
-    .alloc_sa       (alloc_sa),
-    .alloc_grant    (alloc_grant),
-    .alloc_done     (alloc_done),
-    .alloc_esn      (alloc_esn),
-    .alloc_spi      (alloc_spi),
-    .alloc_salt     (alloc_salt),
-    .key_written    (key_written),
-    .sa_req_toggle  (sa_req_toggle),
-    .sa_req_command (sa_req_command),
-    .sa_req_index   (sa_req_index),
-    .sa_req_spi     (sa_req_spi),
-    .sa_req_salt    (sa_req_salt),
-    .sa_req_esn     (sa_req_esn),
-    .sa_ack_toggle  (sa_ack_toggle),
-    .sa_ack_spi     (sa_ack_spi),
-    .sa_ack_salt    (sa_ack_salt),
-    .sa_ack_esn     (sa_ack_esn)
+    .clk             (core_clk),
+    .rst_n           (core_rst_n_sync),
+    .cfg_rst_n       (cfg_rst_n_sync),
+    .alloc_valid     (alloc_valid),
+    .alloc_sa        (alloc_sa),
+    .alloc_grant     (alloc_grant),
+    .alloc_done      (alloc_done),
+    .alloc_esn       (alloc_esn),
+    .alloc_spi       (alloc_spi),
+    .alloc_salt      (alloc_salt),
+    .key_written     (key_written),
+    .counter_waiting (counter_waiting),
+    .sa_req_toggle   (sa_req_toggle),
+    .sa_req_command  (sa_req_command),
+    .sa_req_index    (sa_req_index),
+    .sa_req_spi      (sa_req_spi),
+    .sa_req_salt     (sa_req_salt),
+    .sa_req_esn      (sa_req_esn),
+    .sa_ack_toggle   (sa_ack_toggle),
+    .sa_ack_spi      (sa_ack_spi),
+    .sa_ack_salt     (sa_ack_salt),
+    .sa_ack_esn      (sa_ack_esn)
   );
 
   tso_rebuild u_rebuild (

@@ -27,6 +27,7 @@ module tso_host_rx #(
   input  logic [16:0]  host_tuser_payload_len,
 
   input  logic         cipher_beat,
+  input  logic         counter_waiting,
 
   output logic         beat_valid,
   input  logic         beat_ready,
@@ -492,7 +493,7 @@ module tso_host_rx #(
                            : owed_sent <= 9'(LATENCY_BOUND - 1) + {8'd0, flush};
   assign free_ok = advance ? start_ok & !flush & ($signed({1'b0, free_cycles}) <= free_limit)
                            : free_cycles <= 9'(LATENCY_BOUND) + {8'd0, flush};
-  assign hold    = risky & (stall | !owed_ok | !free_ok | tail_pending | (count_next != 2'd0));
+  assign hold    = risky & (stall | !owed_ok | !free_ok | tail_pending | counter_waiting | (count_next != 2'd0));
   assign room    = ({1'b0, count_next} + {2'd0, tready_q}) <= 3'd1;
   assign gap     = host_tvalid & tready_q & expecting_first;
 

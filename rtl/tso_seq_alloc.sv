@@ -16,6 +16,7 @@ module tso_seq_alloc (
   output logic [31:0] alloc_spi,
   output logic [31:0] alloc_salt,
   output logic        key_written,
+  output logic        counter_waiting,
 
   input  logic        sa_req_toggle,
   input  logic [2:0]  sa_req_command,
@@ -77,6 +78,17 @@ module tso_seq_alloc (
       issued_last <= 1'b0;
     end else begin
       issued_last <= issue_segment | (issue_command & command_counter);
+    end
+  end
+
+  // Back-to-back segments can keep the counter table busy for a whole send.
+  // A waiting counter command therefore makes the host input hold the beats
+  // that end a segment, and the free cycle that it needs follows.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      counter_waiting <= 1'b0;
+    end else begin
+      counter_waiting <= command_pending & command_counter & !issue_command;
     end
   end
 
