@@ -224,9 +224,21 @@ The key table holds the SPI and salt of 256 SAs, and the counter table their
 mask, so only the sequence allocator writes the counter table. A counter write
 from the configuration port is gathered into a single 64-bit command, which
 passes down the allocator's pipeline, writes the macro and overwrites the
-forwarding register if the SA is the one in flight. Key writes take their turn
-against the allocator's reads in that pipeline too. The resulting order
-against traffic is given in *sublette-tso interface*, section 5.3.
+forwarding register if the SA is the one in flight. Each segment reads the
+key and counter tables and later writes its counter back, so operations that
+touch the counter table (segments, counter writes and reads) are issued at
+least two cycles apart. A key command touches only the key table, so it takes
+any cycle in which no segment issues and holds nothing off, and a segment
+never waits for one. A counter command issues only in a cycle with no segment
+request, and can delay the next segment's ESN grant by one cycle.
+
+A segment takes its key with its ESN, long before its first beat for a long
+segment. A key write therefore also loads its SPI and salt into the header
+register of ``tso_rebuild`` when the segment held there is of the written SA,
+one cycle after the write and with priority over an allocator answer in the
+same cycle. The merge takes SPI and salt together at a segment's first beat.
+The resulting order against traffic is given in *sublette-tso interface*,
+section 5.3.
 
 4.4 Models and timing views
 ---------------------------
