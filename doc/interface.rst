@@ -242,11 +242,15 @@ the first accepted host beat to the last cipher beat.
 
 The first beat of every segment leaves at most 10 cycles after the host beat
 that holds its last payload byte is accepted. The bound holds while no beat
-waits for a credit. To keep this bound,
-``host_tready`` is held low before a beat that may end a segment until the
-cipher port has few enough beats still to send ahead of that segment. The
-host can tell no difference but the stall. ``host_tready`` is also low for
-one cycle after each send's first beat.
+waits for a credit. To keep this bound, ``host_tready`` is held low before a
+beat that may end a segment until the cipher port has few enough beats still
+to send ahead of that segment. The host can tell no difference but the stall.
+``host_tready`` is also low for one cycle after each send's first beat, for
+one cycle after a send's last beat when a header read has delayed that send's
+template write, in the cycle after the last beat of a send whose length
+disagrees, and before a beat that may end a segment while an SA counter
+command waits for the allocator. A counter command can therefore leave the
+cipher port idle for a few cycles.
 
 3.6 Order
 ---------

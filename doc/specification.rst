@@ -97,7 +97,13 @@ merge select and east port register            1
 Total                                          9
 ============================================== ======
 
-The bound is 10 cycles, so one cycle is spare. The staging and header-store
+The bound is 10 cycles, so one cycle is spare. It covers the one cycle by
+which an SA counter command can delay a segment's ESN grant (section 4.3).
+A segment longer than one line whose last host beat carries more bytes than
+its last line takes 10 cycles, because the realigner emits that line in a
+second cycle and the launch waits until it is written. Such a segment needs
+no spare cycle, because its ESN request comes at least a cycle before its
+checksum is known. The staging and header-store
 read ports have a fixed latency of two cycles and do not stall, and a read has
 priority over a write to the same macro. For a short segment the header can
 leave while the last line is still waiting in the staging write register, and
@@ -134,7 +140,7 @@ cycle after the first beat, so that beat is accepted at about cycle 24, and
 the first header beat follows by cycle 34. If the merge starts each segment's
 header in the cycle after the previous segment's last beat, the 1,124 beats
 leave back to back and the last is presented near cycle 1,157, 43 cycles
-inside the limit of 1,200. The merge must therefore not leave an idle cycle
+inside the limit of 1,200. The testbench measures 1,156 cycles. The merge must therefore not leave an idle cycle
 between segments while credits are available.
 
 The testbench prints the send's cycle count as ``FIGURE large_send_cycles N``
@@ -155,16 +161,38 @@ slot than the previous one, and the header latency would pass 10 cycles by
 segment 2 and keep growing until the staging buffer filled (*sublette-tso
 design review*, finding O1).
 
-To stop this, ``host_tready`` is kept low ahead of any beat that can carry the
-last payload byte of a segment, and is released once the merge will reach that
-segment's first header beat within 8 cycles. ``tso_host_rx`` finds those beats
-from the MSS, header length and payload length in the sideband, so it does not
-stall before other beats. It keeps a count of the beats still owed to the
-cipher port. When a segment's last payload beat is accepted, the count is
-raised by that segment's beat count, ``(hdr_len + P + pad + 2) / 64`` rounded
-up, and each cipher beat lowers it by one. The stall costs no throughput,
-because the cipher port stays the bottleneck and the stalls only absorb the
-host's gain.
+To stop this, ``host_tready`` is kept low ahead of any beat that can carry
+the last payload byte of a segment, and is released once every earlier beat
+will leave within 9 cycles of that beat's acceptance, or 10 for a segment
+that needs the realigner's second cycle. The spare cycle of section 2.2 is
+kept for a counter command. ``tso_host_rx`` finds those beats from the MSS,
+header length and payload length in the sideband, so it does not stall before
+other beats. It keeps a count of the beats still owed to the cipher port and
+of the cycles until the port is free. When a segment's last payload beat is
+accepted, the count is raised by that segment's beat count,
+``(hdr_len + P + pad + 2) / 64`` rounded up, and each cipher beat lowers it
+by one. A beat that may end a segment is taken only with the skid buffer
+empty, so the decision always sees every earlier segment. The stall costs no
+throughput, because the cipher port stays the bottleneck and the stalls only
+absorb the host's gain.
+
+The segment-end tracker follows the realigner's cuts, which are made in the
+payload that actually arrives. A send longer than its sideband declares is
+cut on at every MSS bytes past the declared end, and the segment that
+``host_tlast`` cuts short is counted from its real size in the cycle after
+that beat, during which a beat that may end a segment is held. The counts
+therefore stay true bounds after a send whose length disagrees, and the
+following sends keep the 10-cycle bound.
+
+The hold is also applied while an SA counter command waits for the
+allocator, because back-to-back two-beat segments keep the counter table busy
+in every cycle. The port then drains the segments already taken, and the
+command finds its cycle.
+
+A send's template is written to the header store while the beat that
+completes it waits at the ingest input. Only a write that a header read
+displaces is left pending, and only such a write holds the next send's first
+beat.
 
 4. Memories
 ===========
