@@ -141,8 +141,9 @@ of both, and a pin that falls at least one cycle after the other has risen
 gives two resets alone. A shorter overlap or gap acts as either, each applied
 whole. The behaviour at the ports when one domain is reset alone is
 summarised below, and *sublette-tso interface*, section 6, gives it in full.
-Edges are counted on the domain's own clock from the first after the pin
-changes.
+Edges are counted on the domain's own clock from the first after the pin's
+change reaches the block, at most half a ``core_clk`` period after the pin,
+so counted from the pin each figure can be one edge later.
 
 ============================ ============================================== ==========================================
 Ports                        ``core_rst_n`` low alone                       ``cfg_rst_n`` low alone

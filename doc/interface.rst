@@ -245,11 +245,11 @@ that holds its last payload byte is accepted. The bound holds while no beat
 waits for a credit. To keep this bound, ``host_tready`` is held low before a
 beat that may end a segment until the cipher port has few enough beats still
 to send ahead of that segment. The host can tell no difference but the stall.
-``host_tready`` is also low for one cycle after each send's first beat, for
-one cycle after a send's last beat when a header read has delayed that send's
-template write, in the cycle after the last beat of a send whose length
-disagrees, and before a beat that may end a segment while an SA counter
-command waits for the allocator. A counter command can therefore leave the
+``host_tready`` is also low for one cycle after each send's first beat, and
+for one cycle after a send's last beat when a header read has delayed that
+send's template write. It is held low before a beat that may end a segment
+in the cycle after the last beat of a send whose length disagrees, and while
+an SA counter command waits for the allocator. A counter command can therefore leave the
 cipher port idle for a few cycles.
 
 3.6 Order
@@ -384,7 +384,9 @@ pins are the only ones, and a pulse on either pin may be of any length.
 --------------------
 
 Edges below are rising edges of ``core_clk``, counted from the first after
-the pin changes. ``host_tready`` changes only at an edge. It can still be
+the pin's change reaches the block's synchroniser, at most half a
+``core_clk`` period after the pin. Counted from the pin, each figure can be
+one edge later. ``host_tready`` changes only at an edge. It can still be
 high at the first and second edges after ``core_rst_n`` falls, and a beat
 taken there belongs to the send that the reset cuts. The core logic is reset
 at every edge from the third after the fall through the fourth after the
@@ -415,7 +417,7 @@ out. The configuration registers keep their values and stay accessible.
 6.3 Configuration reset alone
 -----------------------------
 
-Edges below are rising edges of ``cfg_clk``. The AXI4-Lite readies and
+Edges below are rising edges of ``cfg_clk``, counted as in section 6.2. The AXI4-Lite readies and
 response valids change only at an edge. They can still be high at the first
 and second edges after ``cfg_rst_n`` falls, and are low at every edge from
 the third after the fall through the fourth after the rise. The readies rise

@@ -162,10 +162,11 @@ segment 2 and keep growing until the staging buffer filled (*sublette-tso
 design review*, finding O1).
 
 To stop this, ``host_tready`` is kept low ahead of any beat that can carry
-the last payload byte of a segment, and is released once every earlier beat
-will leave within 9 cycles of that beat's acceptance, or 10 for a segment
-that needs the realigner's second cycle. The spare cycle of section 2.2 is
-kept for a counter command. ``tso_host_rx`` finds those beats from the MSS,
+the last payload byte of a segment, and is released once that segment's first header beat can leave within 9
+cycles of the beat's acceptance, behind every earlier beat, so that the
+spare cycle of section 2.2 is kept for a counter command. A segment that
+needs the realigner's second cycle is released when its header can leave
+within 10 cycles, because it needs no spare. ``tso_host_rx`` finds those beats from the MSS,
 header length and payload length in the sideband, so it does not stall before
 other beats. It keeps a count of the beats still owed to the cipher port and
 of the cycles until the port is free. When a segment's last payload beat is
@@ -264,7 +265,8 @@ A segment takes its key with its ESN, long before its first beat for a long
 segment. A key write therefore also loads its SPI and salt into the header
 register of ``tso_rebuild`` when the segment held there is of the written SA,
 one cycle after the write and with priority over an allocator answer in the
-same cycle. The merge takes SPI and salt together at a segment's first beat.
+same cycle. The merge takes SPI and salt together as a segment's first beat
+enters the port register, which is after its credit has been reserved.
 The resulting order against traffic is given in *sublette-tso interface*,
 section 5.3.
 
@@ -305,7 +307,8 @@ core can therefore be missed, and a one-cycle configuration pulse can be seen
 twice, so signals between the domains are levels, or toggles that hold until
 they are acknowledged. ``CREDIT_LIMIT`` and its written flag cross as levels.
 An SA command crosses as a request toggle with its fields held stable, and its
-result returns with an acknowledge toggle. Both toggles of each request pair
+result returns with an acknowledge toggle, and the core takes no command
+while the configuration domain is in reset. Both toggles of each request pair
 are cleared by a reset of either domain, so no reset creates or replays a
 request.
 
@@ -317,13 +320,15 @@ Each reset pin has a synchroniser of four flops on its own clock
 third synchroniser on ``core_clk``, ``u_both_reset``, is fed by the OR of the
 two pins, so that it is in reset only while both pins are low. None of the
 twelve flops is scanned. The signals are listed below, with edges of the
-synchroniser's clock counted from the first after the pin changes.
+synchroniser's clock counted from the first after the pin's change reaches
+the synchroniser. That change arrives at most half a ``core_clk`` period after
+the pin's, so counted from the pin each figure can be one edge later.
 
 =============== ===================== ============================= ============================================
 Signal          Low at edges          From                          Drives
 =============== ===================== ============================= ============================================
 rst_n           3rd after the fall to ``u_core_reset``,             every synchronous reset, ready and valid
-                4th after the rise    ``u_cfg_reset``               gates, credit updates, SRAM write and chip
+                4th after the rise    ``u_cfg_reset``               gates, beat issue, SRAM write and chip
                                                                     enables
 both_rst (high) the same, for the     ``u_both_reset`` and the core credit counter and its loaded flag,
                 pins' overlap         ``rst_n``                     ``cipher_credit`` input flop, in-send and
@@ -348,7 +353,9 @@ of the first three edges after ``core_rst_n`` falls.
 The two synchronised resets lag their pins by different amounts in core
 cycles, so their overlap is not the pins' overlap. A reset of both is
 therefore judged by ``u_both_reset`` alone, and ``both_rst`` acts only while
-the core is in reset. After it, the credit counter is loaded only by a
+the core is in reset. The credit counter is not held by a core reset alone,
+so it keeps counting returns and can be loaded while the core is in reset.
+After a reset of both, the counter is loaded only by a
 ``CREDIT_LIMIT`` write taken after ``rst_n`` of the configuration domain has
 been seen low and has risen again, so that a value written before the reset
 is never loaded. Each reset pin is bounded by half a ``core_clk`` period to
