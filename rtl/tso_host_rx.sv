@@ -489,11 +489,37 @@ module tso_host_rx #(
   // That segment is released a cycle earlier when its end is in the next
   // beat, because its grant comes at least a cycle before its sum and a
   // counter command cannot lengthen its path.
+  // Realigner passes ahead
+  // Counts the realigner cycles promised to beats already taken, with a cut
+  // and a second line cycle each costing one more, and tlast one for a
+  // possible flush. A risky beat may then follow a buffered beat that is in
+  // its last pass, since it reaches the realigner just after that pass.
+  logic [3:0] realign_busy;
+  logic [3:0] realign_cost;
+  logic [3:0] realign_busy_next;
+  logic       waiting_first;
+  logic       last_pass;
+  logic       skid_clear;
+
+  assign realign_cost      = port_forward ? 4'd1 + {3'd0, advance & cut} + {3'd0, advance & flush} + {3'd0, port_last} : 4'd0;
+  assign realign_busy_next = (realign_busy + realign_cost != 4'd0) ? realign_busy + realign_cost - 4'd1 : 4'd0;
+  assign waiting_first     = push ? port_first : pop ? entry[!read_pointer].first : entry[read_pointer].first;
+  assign last_pass         = (count_next == 2'd1) & !waiting_first & (realign_busy_next == 4'd1);
+  assign skid_clear        = (count_next == 2'd0) | (!tready_q & last_pass);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      realign_busy <= 4'd0;
+    end else begin
+      realign_busy <= realign_busy_next;
+    end
+  end
+
   assign owed_ok = advance ? $signed({1'b0, owed_sent}) <= owed_limit
                            : owed_sent <= 9'(LATENCY_BOUND - 1) + {8'd0, flush};
   assign free_ok = advance ? start_ok & !flush & ($signed({1'b0, free_cycles}) <= free_limit)
                            : free_cycles <= 9'(LATENCY_BOUND) + {8'd0, flush};
-  assign hold    = risky & (stall | !owed_ok | !free_ok | tail_pending | counter_waiting | (count_next != 2'd0));
+  assign hold    = risky & (stall | !owed_ok | !free_ok | tail_pending | counter_waiting | !skid_clear);
   assign room    = ({1'b0, count_next} + {2'd0, tready_q}) <= 3'd1;
   assign gap     = host_tvalid & tready_q & expecting_first;
 
