@@ -227,7 +227,6 @@ module tso_host_rx #(
   logic        [5:0]  end_low;
   logic signed [9:0]  owed_limit;
   logic signed [9:0]  free_limit;
-  logic               start_ok;
   logic        [8:0]  owed;
   logic        [8:0]  free_cycles;
 
@@ -335,7 +334,6 @@ module tso_host_rx #(
         end_low       <= (next_size > 14'd64) ? next_size[5:0] - 6'd1 : 6'd63;
         owed_limit    <= 10'(LATENCY_BOUND - 1) - 10'(beats_next);
         free_limit    <= 10'(LATENCY_BOUND) - 10'(beats_next);
-        start_ok      <= 10'(PIPELINE_LATENCY) + 10'(beats_next) <= 10'(LATENCY_BOUND + 1);
         next_size     <= size_following;
         rest          <= rest_following;
         has_next      <= (rest != 17'd0) | overrun | extend;
@@ -484,11 +482,6 @@ module tso_host_rx #(
     end
   end
 
-  // start_ok holds for the nominal path only. A segment that ends with a
-  // second realigner cycle needs PIPELINE_LATENCY + 2 cycles or more.
-  // That segment is released a cycle earlier when its end is in the next
-  // beat, because its grant comes at least a cycle before its sum and a
-  // counter command cannot lengthen its path.
   // Realigner passes ahead
   // Counts the realigner cycles promised to beats already taken, with a cut
   // and a second line cycle each costing one more, and tlast one for a
@@ -515,9 +508,24 @@ module tso_host_rx #(
     end
   end
 
-  assign owed_ok = advance ? $signed({1'b0, owed_sent}) <= owed_limit
+  // A segment whose last beat also fills a second realigner cycle needs
+  // PIPELINE_LATENCY + 1 cycles and keeps no spare, because its grant comes
+  // at least a cycle before its sum. Such a segment is released a cycle
+  // earlier when its end is in the next beat, whether that end is found
+  // before (flush) or while (flush_following) the previous segment ends.
+  logic [5:0] following_low;
+  logic [5:0] following_end_low;
+  logic       flush_following;
+  logic       start_fits;
+
+  assign following_low     = next_size[5:0] + overshoot;
+  assign following_end_low = (next_size > 14'd64) ? next_size[5:0] - 6'd1 : 6'd63;
+  assign flush_following   = !tready_q & (following_low > following_end_low);
+  assign start_fits        = {1'b0, beats_current} + {8'd0, flush} <= 9'(LATENCY_BOUND + 1 - PIPELINE_LATENCY) + {8'd0, flush_following};
+
+  assign owed_ok = advance ? $signed({1'b0, owed_sent}) <= owed_limit + $signed({9'd0, flush_following})
                            : owed_sent <= 9'(LATENCY_BOUND - 1) + {8'd0, flush};
-  assign free_ok = advance ? start_ok & !flush & ($signed({1'b0, free_cycles}) <= free_limit)
+  assign free_ok = advance ? start_fits & ($signed({1'b0, free_cycles}) <= free_limit + $signed({9'd0, flush_following}))
                            : free_cycles <= 9'(LATENCY_BOUND) + {8'd0, flush};
   assign hold    = risky & (stall | !owed_ok | !free_ok | tail_pending | counter_waiting | !skid_clear);
   assign room    = ({1'b0, count_next} + {2'd0, tready_q}) <= 3'd1;
