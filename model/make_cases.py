@@ -46,6 +46,8 @@ OP_READ_ESN = 0x17
 OP_WAIT_HOST_READY = 0x18
 OP_WAIT_AXI_ISSUE = 0x19
 OP_READY_EDGES = 0x1A
+OP_COMMAND_TIMES = 0x1B
+OP_RESET_OUTCOME = 0x1C
 
 RESP_OKAY = 0
 RESP_SLVERR = 2
@@ -73,10 +75,10 @@ ANY_VALUE = 0xFFFFFFFF
 HEADER_LENGTHS = (106, 110, 114, 118, 122, 126)
 PERIOD_PS = 943
 
-# Pins of the two resets closer than these may act either as one reset of
-# both domains or as two resets alone. Zero holds every case to its pins.
-RESET_SEPARATION_MIN_PS = 0
-RESET_OVERLAP_MIN_PS = 0
+# Pins of the two resets closer than one core_clk cycle may act either as one
+# reset of both domains or as two resets alone, each applied whole
+RESET_SEPARATION_MIN_PS = PERIOD_PS
+RESET_OVERLAP_MIN_PS = PERIOD_PS
 
 
 def ascii_words(text, count=7):
@@ -248,6 +250,12 @@ class Run:
 
     def check_credits(self, expected=None, timeout=20000):
         self.op(OP_CHECK_CREDITS, self.model.credit_count if expected is None else expected, timeout)
+
+    def reset_outcome(self, timeout=20000):
+        self.op(OP_RESET_OUTCOME, 0, timeout)
+
+    def reset_outcome_abort(self):
+        self.op(OP_RESET_OUTCOME, 1)
 
     # resets
     def core_fall(self, offset_ps=300, periods=0, abort_optional=False):
@@ -761,6 +769,58 @@ def esn_write():
                 run.wait_quiet()
     run.check_counters()
     run.check_credits()
+
+    # Sends at MSS 64 with the shortest header end a segment in every host
+    # beat, and two-beat sends of one short segment come in between, so the
+    # allocator is asked as often as valid descriptors allow. A new send's
+    # header beats and the stall after its first beat leave the port idle
+    # at send boundaries, so only segments inside a long send are held to
+    # back-to-back timing.
+    def dense_traffic(sends, follow):
+        for index in range(sends):
+            if index % 3 == 2:
+                for _ in range(6):
+                    run.send(5, 64, 106, run.rng.randint(1, 20))
+            else:
+                run.send(5, 64, 106, run.rng.randint(3000, 6000), follow=follow)
+
+    run.group("key_command_time")
+    run.key_rule_sas.update((5, 6))
+    run.op(OP_COMMAND_TIMES, 0)
+    dense_traffic(12, True)
+    for _ in range(48):
+        run.wait_cycles(run.rng.randint(0, 9))
+        if run.rng.random() < 0.7:
+            run.sa_key(run.rng.choice((5, 6)), run.rng.getrandbits(32), run.rng.getrandbits(32))
+        else:
+            run.write(tm.REG_SA_INDEX, run.rng.choice((5, 6)))
+            run.write(tm.REG_SA_COMMAND, tm.CMD_READ_KEY)
+    run.wait_quiet()
+    run.check_credits()
+
+    run.group("counter_command_time")
+    run.rule_sas.add(5)
+    run.setup_sa(6)
+    dense_traffic(12, False)
+    for index in range(64):
+        run.wait_cycles(run.rng.randint(0, 9))
+        choice = index % 4
+        if choice == 0:
+            run.sa_counter(5, run.rng.getrandbits(40))
+        elif choice == 1:
+            run.sa_counter(6, run.rng.getrandbits(40))
+            run.read_esn(6)
+        elif choice == 2:
+            run.read_esn(6)
+        else:
+            run.sa_key(6, run.rng.getrandbits(32), run.rng.getrandbits(32))
+    run.model.forget_counter(5)
+    run.wait_quiet()
+    run.op(OP_COMMAND_TIMES, 1)
+    run.key_rule_sas.clear()
+    run.rule_sas.clear()
+    run.read_esn(5)
+    run.check_credits()
     run.end()
     return run
 
@@ -1028,6 +1088,8 @@ def cfg_reset():
     run.check_credits()
 
     run.group("access_after_cfg_reset")
+    run.write(0x0100, 0x12345678)
+    run.read(0x0100, mask=0)
     run.cfg_fall(100)
     run.write(tm.REG_SA_INDEX, 4, flags=AXI_BACKGROUND)
     run.wait_cycles(5)
@@ -1219,14 +1281,13 @@ def reset_edges():
 
     # Both pins low together: every register clears, the credit counter included
     for first_low, phase, separation_ps in itertools.product(("core", "cfg"), (0, 1),
-                                                              (PERIOD_PS, 2 * PERIOD_PS, 4 * PERIOD_PS)):
+                                                              (300, PERIOD_PS, 2 * PERIOD_PS, 4 * PERIOD_PS)):
         run.group("both_low_%s_first_%dps_%d" % (first_low, separation_ps, phase))
         if phase:
             run.wait_cycles(phase)
         def cleared(either):
             if either:
-                run.read(tm.REG_STATUS, mask=0)
-                run.read(tm.REG_CREDIT_COUNT, mask=0)
+                run.reset_outcome()
                 run.reset_both(capacity=300)
             else:
                 run.read(tm.REG_STATUS)
@@ -1237,7 +1298,7 @@ def reset_edges():
         reset_pair(run, first_low, separation_ps, True, cleared)
 
     # Two resets alone keep the credits and close the cut segment with an abort beat
-    for separation_ps in (50, PERIOD_PS, 2 * PERIOD_PS, 4 * PERIOD_PS, 8 * PERIOD_PS):
+    for separation_ps in (50, 600, PERIOD_PS, 2 * PERIOD_PS, 4 * PERIOD_PS, 8 * PERIOD_PS):
         run.group("core_then_cfg_%dps" % separation_ps)
         run.reset_both(capacity=40)
         run.credit_policy(POLICY_DELAYED, 25, 0)
@@ -1246,11 +1307,16 @@ def reset_edges():
 
         def kept(either):
             run.model.forget_counter(1)
+            if either:
+                run.reset_outcome()
             run.write(tm.REG_CREDIT_LIMIT, 40)
             run.wait_host_idle()
             run.send(2, 1400, 106, 1500)
             run.wait_quiet(timeout=4000)
-            if not either:
+            if either:
+                run.reset_outcome_abort()
+                run.check_credits(ANY_VALUE)
+            else:
                 run.check_credits()
             run.credit_policy(POLICY_ONCE)
         reset_pair(run, "core", separation_ps, False, kept)

@@ -28,6 +28,8 @@ module tso_tb;
   localparam int QUIET_CYCLES     = 16;
   localparam int KEYS_MAX         = 512;
   localparam int STOP_EDGE        = 3;
+  localparam int RELEASE_EDGE     = 4;
+  localparam int READY_EDGE       = 6;
   localparam int SETTLE_CYCLES    = 16;
   localparam int CREDIT_MARGIN    = 2;
   localparam real HOST_READY_LAG  = 0.2;
@@ -60,6 +62,8 @@ module tso_tb;
   localparam int OP_WAIT_HOST_READY = 'h18;
   localparam int OP_WAIT_AXI_ISSUE  = 'h19;
   localparam int OP_READY_EDGES     = 'h1A;
+  localparam int OP_COMMAND_TIMES   = 'h1B;
+  localparam int OP_RESET_OUTCOME   = 'h1C;
 
   // response codes
   localparam int RESP_OKAY           = 0;
@@ -91,6 +95,7 @@ module tso_tb;
   localparam logic [15:0] REG_ID           = 16'h0000;
   localparam logic [15:0] REG_CREDIT_LIMIT = 16'h0004;
   localparam logic [15:0] REG_CREDIT_COUNT = 16'h0008;
+  localparam logic [15:0] REG_STATUS       = 16'h000C;
   localparam logic [15:0] REG_SA_INDEX     = 16'h0040;
   localparam logic [15:0] REG_SA_SPI       = 16'h0044;
   localparam logic [15:0] REG_SA_SALT      = 16'h0048;
@@ -222,9 +227,21 @@ module tso_tb;
 
   // reset timing
   longint fall_cycle;
+  longint rise_cycle;
   int     cfg_fall_edges;
+  int     cfg_rise_edges;
   longint settled_from;
   bit     ready_edges_on;
+  bit     okay_watch_b;
+  bit     okay_watch_r;
+
+  // SA command timing
+  bit     counter_open;
+  longint counter_busy_until;
+  bit     command_timing;
+  longint command_taken;
+  longint worst_key_command;
+  longint worst_counter_command;
 
   // ==========================================================================
   // Clocks
@@ -366,9 +383,9 @@ module tso_tb;
   always @(host_tready)
     host_ready_seen <= #(HOST_READY_LAG) host_tready;
 
-  // The core stops at the third edge after a fall and stays stopped while the pin is low
+  // The core is reset from the third edge after a fall through the fourth after the rise
   function automatic bit core_stopped();
-    return core_cycle - fall_cycle == STOP_EDGE || (core_cycle - fall_cycle > STOP_EDGE && !core_rst_n);
+    return core_cycle - fall_cycle >= STOP_EDGE && (!core_rst_n || core_cycle - rise_cycle <= RELEASE_EDGE);
   endfunction
 
   // A decoy is the sideband of another queued send, with every field made
@@ -413,6 +430,8 @@ module tso_tb;
       if (host_tready && core_stopped())
         report_error($sformatf("host_tready is high at edge %0d after core_rst_n fell, with the core in reset",
                                core_cycle - fall_cycle));
+      if (!host_tready && core_rst_n && core_cycle - rise_cycle == READY_EDGE && !first_beat_taken)
+        report_error("host_tready is still low at the sixth edge after core_rst_n rose");
       if (first_beat_taken && host_tready && core_rst_n)
         report_error("host_tready is high in the cycle after a send's first beat");
     end
@@ -503,6 +522,9 @@ module tso_tb;
   int          cut_resume;
   bit          cut_optional;
   int          beats_after_fall;
+  bit          cut_open;
+  bit          cut_aborted;
+  bit          outcome_both;
   longint      segment_first_cycle;
   longint      segment_end_cycle;
   logic [31:0] segment_esn_hi;
@@ -711,7 +733,9 @@ module tso_tb;
     if (cut_state == 2 && core_cycle > fall_cycle + STOP_EDGE) begin
       cut_state = 0;
       if (beat_index > 0) begin
+        cut_open = 1'b1;
         if (cipher_tuser_abort) begin
+          cut_aborted = 1'b1;
           check_abort_beat();
           beat_index    = 0;
           segment_index = cut_resume;
@@ -845,6 +869,8 @@ module tso_tb;
   // With credits at once, the port may pause after a segment only when the
   // host is late with the next one. A segment whose last payload beat was
   // offered LATENCY_BOUND cycles ago would be due now had it been taken then.
+  // A counter command holds such a beat while it waits, so a segment whose
+  // beat was offered before the command's response may leave late.
   task automatic check_idle();
     logic [255:0] segment;
     int           flags;
@@ -861,7 +887,8 @@ module tso_tb;
       idle_reported = segment_index;
       report_error($sformatf("cipher port idle inside segment %0d after beat %0d with %0d credits held",
                              segment_index, beat_index, bench_credits));
-    end else if (core_cycle == segment_end_cycle + 1 && offered >= 0 && core_cycle - offered >= LATENCY_BOUND) begin
+    end else if (core_cycle == segment_end_cycle + 1 && offered >= 0 && core_cycle - offered >= LATENCY_BOUND &&
+                 offered > counter_busy_until) begin
       idle_reported = segment_index;
       report_error($sformatf("cipher port idle after segment %0d with %0d credits held, while segment %0d waits with its last payload beat offered since cycle %0d",
                              segment_index - 1, bench_credits, segment_index, offered));
@@ -916,6 +943,8 @@ module tso_tb;
   int cfg_epoch;
 
   always @(negedge core_rst_n) begin
+    cut_open         = 1'b0;
+    cut_aborted      = 1'b0;
     cut_state        = 1;
     beats_after_fall = 0;
     fall_cycle       = core_cycle;
@@ -927,12 +956,19 @@ module tso_tb;
   end
 
   always @(posedge core_rst_n) begin
+    rise_cycle = core_cycle;
     if (cut_state == 1)
       cut_state = 2;
     settled_from = core_cycle + SETTLE_CYCLES;
   end
 
+  // A master on the same reset pin drops its valids at the fall
   always @(negedge cfg_rst_n) begin
+    axil_awvalid    = 1'b0;
+    axil_wvalid     = 1'b0;
+    axil_arvalid    = 1'b0;
+    okay_watch_b    = 1'b1;
+    okay_watch_r    = 1'b1;
     cfg_epoch       = cfg_epoch + 1;
     cfg_fall_edges  = 0;
     shadow_limit    = 0;
@@ -941,6 +977,13 @@ module tso_tb;
     shadow_salt     = 0;
     shadow_esn_low  = 0;
     shadow_esn_high = 0;
+  end
+
+  always @(posedge cfg_rst_n) begin
+    cfg_rise_edges = 0;
+    if (counter_busy_until == NEVER && counter_open)
+      counter_busy_until = core_cycle + 2 * RELEASE_EDGE;
+    counter_open = 1'b0;
   end
 
   // Readies and the host's own view of them change only at clock edges
@@ -967,25 +1010,41 @@ module tso_tb;
   logic previous_rready;
   logic [1:0] previous_rresp;
   logic [31:0] previous_rdata;
-  int   cfg_reset_edges;
-
-  // The configuration logic is in reset at the third cfg_clk edge after a
-  // fall, and at every later edge while the pin stays low
+  // The slave is in reset from the third cfg_clk edge after a fall through
+  // the fourth after the rise
   always @(posedge cfg_clk) begin : axil_monitor
     bit stopped;
     cfg_fall_edges = cfg_fall_edges + 1;
-    stopped = cfg_fall_edges == STOP_EDGE || (cfg_fall_edges > STOP_EDGE && !cfg_rst_n);
+    cfg_rise_edges = cfg_rise_edges + 1;
+    stopped = cfg_fall_edges >= STOP_EDGE && (!cfg_rst_n || cfg_rise_edges <= RELEASE_EDGE);
     if (checks_on) begin
       if (stopped && (axil_awready || axil_wready || axil_arready))
         report_error($sformatf("AXI4-Lite ready high (aw %0b w %0b ar %0b) at cfg_clk edge %0d after cfg_rst_n fell, with the slave in reset",
                                axil_awready, axil_wready, axil_arready, cfg_fall_edges));
-      if (!cfg_rst_n) begin
-        cfg_reset_edges = cfg_reset_edges + 1;
-        if (cfg_reset_edges >= STOP_EDGE && (axil_bvalid || axil_rvalid))
-          report_error($sformatf("AXI4-Lite response valid (bvalid %0b, rvalid %0b) at the %0d. cfg_clk edge with cfg_rst_n low",
-                                 axil_bvalid, axil_rvalid, cfg_reset_edges));
-      end else begin
-        cfg_reset_edges = 0;
+      if (stopped && (axil_bvalid || axil_rvalid))
+        report_error($sformatf("AXI4-Lite response valid (bvalid %0b, rvalid %0b) at cfg_clk edge %0d after cfg_rst_n fell, with the slave in reset",
+                               axil_bvalid, axil_rvalid, cfg_fall_edges));
+      if (cfg_rst_n && cfg_rise_edges == READY_EDGE && !(axil_awready && axil_wready && axil_arready))
+        report_error($sformatf("AXI4-Lite readies (aw %0b w %0b ar %0b) not high at the sixth cfg_clk edge after cfg_rst_n rose",
+                               axil_awready, axil_wready, axil_arready));
+
+      // The response registers take OKAY at the third edge after the fall, so
+      // the value is sampled from the fourth edge until the next response
+      if (cfg_fall_edges > STOP_EDGE) begin
+        if (okay_watch_b && !axil_bvalid && axil_bresp != 2'd0)
+          report_error($sformatf("axil_bresp is %0d at cfg_clk edge %0d after cfg_rst_n fell, before any response",
+                                 axil_bresp, cfg_fall_edges));
+        if (okay_watch_r && !axil_rvalid && axil_rresp != 2'd0)
+          report_error($sformatf("axil_rresp is %0d at cfg_clk edge %0d after cfg_rst_n fell, before any response",
+                                 axil_rresp, cfg_fall_edges));
+        if (axil_bvalid || axil_bresp != 2'd0)
+          okay_watch_b = 1'b0;
+        if (axil_rvalid || axil_rresp != 2'd0)
+          okay_watch_r = 1'b0;
+      end
+
+      // Responses taken at the first two edges after a fall belong to no access
+      if (cfg_rst_n && !stopped && cfg_fall_edges >= STOP_EDGE) begin
         if (axil_bvalid && !write_wait_b)
           report_error("write response without a write waiting for one");
         if (axil_rvalid && !read_wait_r)
@@ -1067,6 +1126,15 @@ module tso_tb;
     endcase
   endtask
 
+  // A transfer taken at the first two edges after a fall may be lost, so
+  // the master holds its valids low through them and while the pin is low
+  task automatic wait_cfg_reset(input int epoch);
+    while ((!cfg_rst_n || cfg_fall_edges < 2) && cfg_epoch == epoch) begin
+      @(posedge cfg_clk);
+      #0.001;
+    end
+  endtask
+
   // A task waiting on an edge resumes before the design's flops of that edge
   // are evaluated, so the master samples at the edge and drives 1 ps after it.
   // Address and data are changed once taken, so a slave that samples them
@@ -1083,6 +1151,8 @@ module tso_tb;
     logic [1:0] response;
     logic [7:0] sa;
     int   key_entry;
+    bit   command;
+    bit   counter;
     epoch        = cfg_epoch;
     address_done = 1'b0;
     data_done    = 1'b0;
@@ -1090,6 +1160,9 @@ module tso_tb;
     resp         = RESP_DROPPED;
     @(posedge cfg_clk);
     #0.001;
+    wait_cfg_reset(epoch);
+    if (cfg_epoch != epoch)
+      return;
     axil_awaddr  = addr;
     axil_wdata   = data;
     axil_wstrb   = strb;
@@ -1130,12 +1203,23 @@ module tso_tb;
     // response
     sa        = shadow_index;
     key_entry = key_count;
+    command   = (addr & 16'hFFFC) == REG_SA_COMMAND && strb[0] && data >= 1 && data <= 4;
+    counter   = command && (data == 32'd2 || data == 32'd4);
+    if (command)
+      command_taken = core_cycle;
+    if (counter) begin
+      counter_open       = 1'b1;
+      counter_busy_until = NEVER;
+    end
     note_write_issue(addr, data, strb);
     if ((flags & AXI_BACKGROUND) != 0)
       background_issued = 1'b1;
     write_wait_b = 1'b1;
     repeat ((flags >> 1) & 7) begin
       @(posedge cfg_clk);
+      if (command && axil_bvalid)
+        note_command_time(data, command_taken);
+      command = command && !axil_bvalid;
       #0.001;
       if (cfg_epoch != epoch) begin
         write_wait_b = 1'b0;
@@ -1148,6 +1232,9 @@ module tso_tb;
       @(posedge cfg_clk);
       response_taken = axil_bvalid && axil_bready;
       response       = axil_bresp;
+      if (command && axil_bvalid)
+        note_command_time(data, command_taken);
+      command = command && !axil_bvalid;
       #0.001;
       if (cfg_epoch != epoch) begin
         axil_bready  = 1'b0;
@@ -1163,6 +1250,10 @@ module tso_tb;
     resp = int'(response);
     axil_bready  = 1'b0;
     write_wait_b = 1'b0;
+    if (counter) begin
+      counter_open       = 1'b0;
+      counter_busy_until = core_cycle;
+    end
     if ((addr & 16'hFFFC) == REG_SA_COMMAND && data == 32'd2 && resp == RESP_OKAY && write_pend[sa])
       write_done[sa] = core_cycle;
     if ((addr & 16'hFFFC) == REG_SA_COMMAND && data == 32'd1 && resp == RESP_OKAY && key_entry < key_count)
@@ -1182,6 +1273,9 @@ module tso_tb;
     value  = 0;
     @(posedge cfg_clk);
     #0.001;
+    wait_cfg_reset(epoch);
+    if (cfg_epoch != epoch)
+      return;
     axil_araddr  = addr;
     axil_arvalid = 1'b1;
     do begin
@@ -1279,6 +1373,17 @@ module tso_tb;
         report_error($sformatf("read of %04h gave %08h, expected %08h%0s (mask %08h)", addr, value, expected,
                                tolerance > 0 ? $sformatf(" up to +%0d", tolerance) : "", mask));
     end
+  endtask
+
+  task automatic note_command_time(input logic [31:0] command, input longint taken);
+    longint cycles;
+    if (!command_timing)
+      return;
+    cycles = core_cycle - taken;
+    if ((command == 32'd1 || command == 32'd3) && cycles > worst_key_command)
+      worst_key_command = cycles;
+    if ((command == 32'd2 || command == 32'd4) && cycles > worst_counter_command)
+      worst_counter_command = cycles;
   endtask
 
   task automatic start_background();
@@ -1392,6 +1497,52 @@ module tso_tb;
         report_error($sformatf("credit count %0d differs from the receiver's free space %0d", bench_credits,
                                capacity - occupancy));
     end
+  endtask
+
+  // Resets closer than the pins' limits act either as a reset of both or as
+  // two resets alone. The credits loaded flag tells which, and the rest of
+  // the outcome must then agree with it.
+  task automatic decide_reset_outcome(input int timeout);
+    int          waited;
+    int          resp;
+    logic [31:0] status;
+    logic [31:0] count;
+    waited = 0;
+    while (!receiver_settled()) begin
+      next_edge();
+      waited = waited + 1;
+      if (waited > timeout) begin
+        finish_run("receiver did not settle");
+        return;
+      end
+    end
+    axil_read(REG_STATUS, 0, resp, status);
+    if (resp != RESP_OKAY)
+      report_error($sformatf("STATUS read ended with %0s", response_name(resp)));
+    axil_read(REG_CREDIT_COUNT, 0, resp, count);
+    if (resp != RESP_OKAY)
+      report_error($sformatf("CREDIT_COUNT read ended with %0s", response_name(resp)));
+    outcome_both = !status[0];
+    $display("NOTE cycle %0d: the resets acted as %0s", core_cycle,
+             outcome_both ? "one reset of both domains" : "two resets alone");
+    if (outcome_both) begin
+      if (count != 0)
+        report_error($sformatf("credits not loaded after a reset of both, but CREDIT_COUNT is %0d", count));
+      credits_loaded = 1'b0;
+    end else begin
+      if (longint'(count) != longint'(capacity - occupancy))
+        report_error($sformatf("CREDIT_COUNT %0d after two resets alone, but the receiver has %0d free entries",
+                               count, capacity - occupancy));
+      credits_loaded = 1'b1;
+    end
+    bench_credits = longint'(count);
+  endtask
+
+  task automatic check_reset_abort();
+    if (outcome_both && cut_aborted)
+      report_error("abort beat after a reset of both domains");
+    if (!outcome_both && cut_open && !cut_aborted)
+      report_error("segment cut by two resets alone was not closed by an abort beat");
   endtask
 
   task automatic read_esn(input int sa, input bit in_flight);
@@ -1550,6 +1701,9 @@ module tso_tb;
     cut_resume = 0;
     cut_optional = 1'b0;
     beats_after_fall = 0;
+    cut_open = 1'b0;
+    cut_aborted = 1'b0;
+    outcome_both = 1'b0;
     segment_first_cycle = 0;
     segment_end_cycle = 0;
     segment_esn_hi = 0;
@@ -1571,7 +1725,16 @@ module tso_tb;
     shadow_esn_low = 0;
     shadow_esn_high = 0;
     cfg_epoch = 0;
-    cfg_reset_edges = 0;
+    cfg_rise_edges = 1000;
+    rise_cycle = -1000;
+    okay_watch_b = 1'b0;
+    okay_watch_r = 1'b0;
+    counter_open = 1'b0;
+    counter_busy_until = -1;
+    command_timing = 1'b0;
+    command_taken = 0;
+    worst_key_command = -1;
+    worst_counter_command = -1;
     previous_bvalid = 1'b0;
     previous_bready = 1'b0;
     previous_bresp = 2'd0;
@@ -1875,6 +2038,26 @@ module tso_tb;
 
         OP_READY_EDGES:
           ready_edges_on = word[1][0];
+
+        OP_COMMAND_TIMES: begin
+          if (word[1] == 0) begin
+            command_timing        = 1'b1;
+            worst_key_command     = -1;
+            worst_counter_command = -1;
+          end else begin
+            command_timing = 1'b0;
+            $display("NOTE sa_command_cycles key %0d counter %0d", worst_key_command, worst_counter_command);
+            if (worst_key_command < 0 || worst_counter_command < 0)
+              report_error("SA command times were not measured");
+          end
+        end
+
+        OP_RESET_OUTCOME: begin
+          if (word[1] == 0)
+            decide_reset_outcome(int'(word[2]));
+          else
+            check_reset_abort();
+        end
 
         default:
           finish_run($sformatf("unknown operation %08h at line %0d of ops.hex", word[0], pc + 1));
