@@ -457,8 +457,11 @@ def short_sends():
         run.send(1 + index % 4, 1400, 106, 19, joined=index > 0)
     run.wait_quiet()
 
+    # Sixteen segments, so that the host's lead over the cipher port builds
+    # up for long enough to show a late segment
     run.group("segment_ends_at_mss1400")
     run.send(2, 1400, 106, 4200, follow=True)
+    run.send(2, 1400, 106, 16 * 1400, follow=True)
     run.wait_quiet()
 
     run.group("short_send_counters")
