@@ -48,6 +48,7 @@ OP_WAIT_AXI_ISSUE = 0x19
 OP_READY_EDGES = 0x1A
 OP_COMMAND_TIMES = 0x1B
 OP_RESET_OUTCOME = 0x1C
+OP_CREDIT_BURST = 0x1D
 
 RESP_OKAY = 0
 RESP_SLVERR = 2
@@ -1299,6 +1300,27 @@ def reset_edges():
             run.read(tm.REG_STATUS)
             run.check_credits()
         reset_pair(run, first_low, separation_ps, True, cleared)
+
+    # Credits returned on every cycle across the release of a reset of both
+    # count only from the fifth edge after the first pin rises
+    for hold, length, first_rise in ((8, 16, "cfg"), (8, 6, "core"), (1, 12, "cfg"), (3, 9, "core")):
+        run.group("credit_burst_%d_%d_%s" % (hold, length, first_rise))
+        run.core_fall(100, abort_optional=True)
+        run.cfg_fall(200)
+        run.model.reset_both()
+        run.wait_cycles(hold)
+        run.op(OP_CREDIT_BURST, length)
+        if first_rise == "cfg":
+            run.cfg_rise(150)
+            run.core_rise(250)
+        else:
+            run.core_rise(150)
+            run.wait_cycles(1)
+            run.cfg_rise(250)
+        run.model.core_in_reset = False
+        run.op(OP_CREDIT_BURST, 0, 2000)
+        run.reset_both(capacity=300)
+        run.check_credits()
 
     # Two resets alone keep the credits and close the cut segment with an abort beat
     for separation_ps in (50, 600, PERIOD_PS, 2 * PERIOD_PS, 4 * PERIOD_PS, 8 * PERIOD_PS):

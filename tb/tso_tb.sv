@@ -64,6 +64,7 @@ module tso_tb;
   localparam int OP_READY_EDGES     = 'h1A;
   localparam int OP_COMMAND_TIMES   = 'h1B;
   localparam int OP_RESET_OUTCOME   = 'h1C;
+  localparam int OP_CREDIT_BURST    = 'h1D;
 
   // response codes
   localparam int RESP_OKAY           = 0;
@@ -228,6 +229,8 @@ module tso_tb;
   // reset timing
   longint fall_cycle;
   longint rise_cycle;
+  longint both_fall_cycle;
+  longint both_rise_cycle;
   int     cfg_fall_edges;
   int     cfg_rise_edges;
   longint settled_from;
@@ -388,6 +391,14 @@ module tso_tb;
     return core_cycle - fall_cycle >= STOP_EDGE && (!core_rst_n || core_cycle - rise_cycle <= RELEASE_EDGE);
   endfunction
 
+  // The credit counter and the cipher_credit flop are cleared from the third
+  // edge after both pins are low through the fourth after either rises
+  function automatic bit both_stopped();
+    return core_cycle - both_fall_cycle >= STOP_EDGE &&
+           ((!core_rst_n && !cfg_rst_n) || (both_rise_cycle >= both_fall_cycle &&
+                                            core_cycle - both_rise_cycle <= RELEASE_EDGE));
+  endfunction
+
   // A decoy is the sideband of another queued send, with every field made
   // valid and different from the open send's own, so that a design taking
   // the sideband again after the first beat builds a wrong segment.
@@ -514,6 +525,7 @@ module tso_tb;
   bit          credits_loaded;
   longint      last_beat_cycle;
   longint      last_credit_cycle;
+  int          burst_left;
 
   // segment position
   int          segment_index;
@@ -906,7 +918,7 @@ module tso_tb;
         bench_credits     = bench_credits + 1;
         last_credit_cycle = core_cycle;
       end
-      if (!core_rst_n && !cfg_rst_n) begin
+      if (both_stopped()) begin
         bench_credits  = 0;
         credits_loaded = 1'b0;
       end
@@ -933,6 +945,12 @@ module tso_tb;
       ring_count = ring_count - 1;
       occupancy  = occupancy - 1;
     end
+
+    // burst returned without beats, across a reset of both
+    if (burst_left > 0) begin
+      burst_left  = burst_left - 1;
+      credit_next = 1'b1;
+    end
     cipher_credit <= credit_next;
   end
 
@@ -943,6 +961,8 @@ module tso_tb;
   int cfg_epoch;
 
   always @(negedge core_rst_n) begin
+    if (!cfg_rst_n)
+      both_fall_cycle = core_cycle;
     cut_open         = 1'b0;
     cut_aborted      = 1'b0;
     cut_state        = 1;
@@ -956,6 +976,8 @@ module tso_tb;
   end
 
   always @(posedge core_rst_n) begin
+    if (!cfg_rst_n)
+      both_rise_cycle = core_cycle;
     rise_cycle = core_cycle;
     if (cut_state == 1)
       cut_state = 2;
@@ -964,6 +986,8 @@ module tso_tb;
 
   // A master on the same reset pin drops its valids at the fall
   always @(negedge cfg_rst_n) begin
+    if (!core_rst_n)
+      both_fall_cycle = core_cycle;
     axil_awvalid    = 1'b0;
     axil_wvalid     = 1'b0;
     axil_arvalid    = 1'b0;
@@ -980,6 +1004,8 @@ module tso_tb;
   end
 
   always @(posedge cfg_rst_n) begin
+    if (!core_rst_n)
+      both_rise_cycle = core_cycle;
     cfg_rise_edges = 0;
     if (counter_busy_until == NEVER && counter_open)
       counter_busy_until = core_cycle + 2 * RELEASE_EDGE;
@@ -1010,6 +1036,7 @@ module tso_tb;
   logic previous_rready;
   logic [1:0] previous_rresp;
   logic [31:0] previous_rdata;
+
   // The slave is in reset from the third cfg_clk edge after a fall through
   // the fourth after the rise
   always @(posedge cfg_clk) begin : axil_monitor
@@ -1538,6 +1565,30 @@ module tso_tb;
     bench_credits = longint'(count);
   endtask
 
+  // Credits returned without beats are counted only from the fifth edge
+  // after a reset of both, and the receiver is then taken to hold that space
+  task automatic check_burst(input int timeout);
+    int          waited;
+    int          resp;
+    logic [31:0] count;
+    waited = 0;
+    while (burst_left > 0 || !receiver_settled()) begin
+      next_edge();
+      waited = waited + 1;
+      if (waited > timeout) begin
+        finish_run("credit burst did not end");
+        return;
+      end
+    end
+    axil_read(REG_CREDIT_COUNT, 0, resp, count);
+    if (resp != RESP_OKAY)
+      report_error($sformatf("CREDIT_COUNT read ended with %0s", response_name(resp)));
+    else if (longint'(count) != bench_credits)
+      report_error($sformatf("CREDIT_COUNT %0d after credits returned across a reset of both, expected %0d",
+                             count, bench_credits));
+    capacity = occupancy + int'(bench_credits);
+  endtask
+
   task automatic check_reset_abort();
     if (outcome_both && cut_aborted)
       report_error("abort beat after a reset of both domains");
@@ -1727,6 +1778,9 @@ module tso_tb;
     cfg_epoch = 0;
     cfg_rise_edges = 1000;
     rise_cycle = -1000;
+    both_fall_cycle = 0;
+    both_rise_cycle = -1000;
+    burst_left = 0;
     okay_watch_b = 1'b0;
     okay_watch_r = 1'b0;
     counter_open = 1'b0;
@@ -2050,6 +2104,13 @@ module tso_tb;
             if (worst_key_command < 0 || worst_counter_command < 0)
               report_error("SA command times were not measured");
           end
+        end
+
+        OP_CREDIT_BURST: begin
+          if (word[1] != 0)
+            burst_left = int'(word[1]);
+          else
+            check_burst(int'(word[2]));
         end
 
         OP_RESET_OUTCOME: begin
