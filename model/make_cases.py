@@ -460,6 +460,16 @@ def short_sends():
 
     # Sixteen segments, so that the host's lead over the cipher port builds
     # up for long enough to show a late segment
+    # Sends of two to five short segments keep the header store busy with
+    # reads, so that a template write is often displaced while the next
+    # send's first beat is already offered
+    run.group("template_write_displaced")
+    for _ in range(160):
+        run.send(run.rng.choice((1, 2, 3, 4)), run.rng.choice((64, 80, 100)),
+                 run.rng.choice(HEADER_LENGTHS), run.rng.randint(65, 300))
+    run.wait_quiet()
+    run.check_counters()
+
     run.group("segment_ends_at_mss1400")
     run.send(2, 1400, 106, 4200, follow=True)
     run.send(2, 1400, 106, 16 * 1400, follow=True)
