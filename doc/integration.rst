@@ -150,8 +150,8 @@ Ports                        ``core_rst_n`` low alone                       ``cf
 ============================ ============================================== ==========================================
 ``host_tready``              changes only at an edge, can be high at the    unaffected, traffic continues
                              first two edges after the fall, low from the
-                             third edge after the fall until the fifth
-                             after the rise
+                             third edge after the fall through the fourth
+                             after the rise, high again from the sixth
 ``host_*`` after release     the rest of an open send is accepted and       unaffected
                              dropped through ``host_tlast``
 ``cipher_*``                 a beat can still leave at each of the first    unaffected, traffic continues

@@ -234,9 +234,11 @@ the latency bound are the same.
 3.5 Throughput and header latency
 ---------------------------------
 
-While the cipher lanes return every credit at once, the cipher port sends
-one beat each cycle, and a segment's first beat follows the previous
-segment's last beat with no idle cycle between them. A 64 KB send at an MSS
+While the cipher lanes return every credit at once, a segment's first beat
+follows the previous segment's last beat with no idle cycle between them,
+unless the host had not yet offered the beat that holds the segment's last
+payload byte 10 cycles before, or an SA counter command is in progress
+(below). A 64 KB send at an MSS
 of 1,400 with a 106-byte header leaves in at most 1,200 cycles, counted from
 the first accepted host beat to the last cipher beat.
 
@@ -249,8 +251,9 @@ to send ahead of that segment. The host can tell no difference but the stall.
 for one cycle after a send's last beat when a header read has delayed that
 send's template write. It is held low before a beat that may end a segment
 in the cycle after the last beat of a send whose length disagrees, and while
-an SA counter command waits for the allocator. A counter command can therefore leave the
-cipher port idle for a few cycles.
+an SA counter command waits for the allocator. A counter command can
+therefore leave the cipher port idle for a few cycles, up to 10 cycles after
+its response.
 
 3.6 Order
 ---------
@@ -321,7 +324,11 @@ that its next segment will use). Neither table is cleared by any reset, and
 software must write both entries of every SA that it uses. A write to
 ``SA_COMMAND`` starts the command below on ``SA_INDEX``, and its write
 response is given only when the command has completed in the core. A read
-command's result is in the ``SA_*`` registers by then.
+command's result is in the ``SA_*`` registers by then. A key command's
+response follows within 8 ``core_clk`` cycles of the edge at which its write
+is taken, whatever the traffic. A counter command can also wait for the ESN
+requests of segments that the host input has already taken, and its
+response follows within 24 cycles.
 
 ===== ============= ==========================================================
 Value Command       Action
@@ -391,7 +398,7 @@ high at the first and second edges after ``core_rst_n`` falls, and a beat
 taken there belongs to the send that the reset cuts. The core logic is reset
 at every edge from the third after the fall through the fourth after the
 rise, however short the pulse, and ``host_tready`` is low at each of them.
-It rises again after the fifth edge after the rise. The cipher port can
+It can be high again from the sixth edge after the rise. The cipher port can
 still present a beat at each of the first three edges after the fall, and
 each such beat takes a credit. Every send and segment inside the block is
 then lost, the status counters clear, and the ESNs already taken by lost
@@ -417,17 +424,19 @@ out. The configuration registers keep their values and stay accessible.
 6.3 Configuration reset alone
 -----------------------------
 
-Edges below are rising edges of ``cfg_clk``, counted as in section 6.2. The AXI4-Lite readies and
-response valids change only at an edge. They can still be high at the first
-and second edges after ``cfg_rst_n`` falls, and are low at every edge from
-the third after the fall through the fourth after the rise. The readies rise
-again after the fifth edge after the rise. A transfer taken at the first or
-second edge after the fall may be carried out, and its response is dropped
-unless it is accepted by the second edge. A master reset by the same pin
-must therefore drive its valids low from the fall. The registers return to
-their reset values at the third edge, and ``axil_bresp`` and ``axil_rresp``
-read OKAY from the third edge after the fall until the next response. The core keeps running and traffic continues. An SA command that the core has
-already taken completes in the core without a response. The credit counter
+Edges below are rising edges of ``cfg_clk``, counted as in section 6.2. The
+AXI4-Lite readies and response valids change only at an edge. They can still
+be high at the first and second edges after ``cfg_rst_n`` falls, and are low
+at every edge from the third after the fall through the fourth after the
+rise. The readies can be high again from the sixth edge after the rise. A
+transfer taken at the first or second edge after the fall may be carried
+out, and its response is dropped unless it is accepted by the second edge. A
+master reset by the same pin must therefore drive its valids low from the
+fall. The registers return to their reset values at the third edge, and
+``axil_bresp`` and ``axil_rresp`` read OKAY at every edge from the fourth
+after the fall until the next response. The core keeps running and traffic
+continues. An SA command that the core has already taken completes in the
+core within three ``core_clk`` cycles, without a response. The credit counter
 keeps its value, and the next ``CREDIT_LIMIT`` write does not reload it.
 
 6.4 First cycle after reset

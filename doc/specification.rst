@@ -261,6 +261,17 @@ any cycle in which no segment issues and holds nothing off, and a segment
 never waits for one. A counter command issues only in a cycle with no segment
 request, and can delay the next segment's ESN grant by one cycle.
 
+Back-to-back segments of two beats could keep the counter table busy in
+every cycle, so while a counter command waits, the host input holds every
+beat that may end a segment (section 3.2). The segments whose last beats were
+taken before that hold have their first beats out within 10 cycles, and so
+their grants, and one more segment whose payload is already arriving can
+request once more. The allocator then has a free cycle within 16 cycles of
+the command, and with the 8 cycles of the request and response crossings a
+counter command is answered within 24 ``core_clk`` cycles. A key command
+waits at most one cycle, because a segment request is never pending for two
+cycles in a row, and is answered within 8.
+
 A segment takes its key with its ESN, long before its first beat for a long
 segment. A key write therefore also loads its SPI and salt into the header
 register of ``tso_rebuild`` when the segment held there is of the written SA,
