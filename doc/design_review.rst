@@ -257,3 +257,145 @@ line of its own. A run marked planned has not been made yet.
        in advance which beats can end a segment. A send whose length disagrees
        is counted in ``LENGTH_ERROR_COUNT``.
      - bench run ``workload`` (group ``segment_46_latency``)
+
+2. Findings after the first layout
+==================================
+
+Tests at the ports of ``tso`` after A0 had been laid out found the faults P1
+to P6 below against *sublette-tso interface*, the specification and the
+requirements. Their repairs changed the reset structure, the allocator, the
+key path and the hold on ``host_tready``, so the changed sections of the plan
+were reviewed again in the same way, with only the requirements and the plan
+as input. That review gave F1 to F3 and four points that the plan left open
+(U1 to U4). P7 and P8 were found while the faults were repaired.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A key write answered before a segment's first beat leaves, after the
+       segment has taken its ESN, leaves the segment with the old SPI and
+       salt, because the key was read with the ESN.
+     - high
+     - A key write also loads the SPI and salt held for the segment in the
+       rebuilder's header register when its SA matches, and the merge takes
+       both together as the first beat enters the port register.
+     - bench run ``esn_write`` (groups ``key_write_before_first_beat``,
+       ``key_write_random``)
+   * - P2
+     - A reset pulse that spans no rising edge left a ready high at an edge at
+       which its logic was reset, and a ready gated by the asynchronous
+       reset could fall between the host's sampling and the block's own.
+     - high
+     - Every ready and response valid is a flop ANDed with the timed reset, so
+       it changes only at an edge and is low at every reset edge. No
+       asynchronous clear reaches a flop outside the synchronisers.
+     - bench run ``reset_edges`` (groups ``core_pulse_between_edges``,
+       ``cfg_pulse_between_edges``, ``core_reset_before_edge``,
+       ``command_at_cfg_reset``)
+   * - P3
+     - Resets of the two domains close together were judged from the two
+       synchronised resets, whose lags differ, so two resets alone cleared the
+       credits, and a reset of both reloaded them from the old limit.
+     - high
+     - A third synchroniser on the OR of the pins judges a reset of both,
+       applied whole, and the counter is loaded only by a write after the
+       configuration reset. The pins are bounded by half a core period, and
+       interface 6.1 gives one-cycle limits on overlap and gap.
+     - bench run ``reset_edges`` (groups ``both_low_*``, ``core_then_cfg_*``,
+       ``cfg_then_core_*``, ``credit_burst_*``)
+   * - P4
+     - A send at MSS 100 left 92 idle cycles at the cipher port, and
+       back-to-back two-beat sends took four host cycles each.
+     - medium
+     - The hold follows the 9-cycle path, and 10 for a segment that needs the
+       realigner's second cycle, takes a segment end behind a beat in its last
+       realigner pass, and a template is written while its beat waits.
+     - bench runs ``workload`` (group ``small_mss_send``) and ``short_sends``
+       (groups ``two_beat_sends``, ``segment_ends_at_mss1400``,
+       ``template_write_displaced``)
+   * - P5
+     - A command taken by the allocator just before a segment's ESN request,
+       or a send longer than its sideband declares, put the next segment's
+       header 11 or 12 cycles after its last payload beat.
+     - high
+     - Key commands no longer hold off a segment, a counter command delays it
+       by one cycle at most, which the spare cycle covers, and the tracker
+       follows the realigner's cuts past the declared length.
+     - bench runs ``esn_write`` (group ``command_before_allocation``) and
+       ``malformed`` (group ``overlong_send_then_short``)
+   * - P6
+     - The constraints gave clock paths a 90 ps limit that OpenSTA never
+       applies and the block does not meet.
+     - low
+     - Both modes state the specification's 110 ps, which the project's slew
+       check holds clock nets to.
+     - the floorplan check in CI (item ``transition_limits``)
+   * - P7
+     - Back-to-back two-beat segments keep the counter table busy in every
+       cycle, so a counter command could wait without bound.
+     - medium
+     - While a counter command waits, the host input holds beats that may end
+       a segment.
+     - bench run ``esn_write`` (groups ``counter_command_time``,
+       ``key_command_time``)
+   * - P8
+     - Sends at MSS 65 to 82 and 129 to 146 with a 106-byte header left one
+       idle cycle at most segment boundaries, because a segment end was taken
+       only with the skid buffer empty.
+     - medium
+     - A segment end may follow a buffered beat that is in its last realigner
+       pass, and the next segment's second realigner cycle is counted.
+     - bench run ``short_sends`` (group ``template_write_displaced``)
+   * - F1
+     - A reset pin's change reaches the synchroniser up to half a period
+       later, so every edge count of interface 6 can be one edge later.
+     - medium
+     - Edges are counted from the synchroniser, and the documents say that
+       counted from the pin each figure can be one edge later.
+     - interface 6.2 and 6.3 as written
+   * - F2
+     - The configuration domain leaves reset before the core and
+       ``CREDIT_LIMIT`` is written while the core is in reset; if the core's
+       reset held the load, no credit would ever be loaded.
+     - high
+     - The counter and its load are not held by a core reset alone; the
+       specification's table no longer lists credit updates under ``rst_n``.
+     - bench run ``reset_edges`` (groups ``credit_burst_*``)
+   * - F3
+     - A first beat that waits for a credit after taking its key would miss a
+       later key write.
+     - medium
+     - No such wait exists: the first beat is issued only with a credit
+       reserved, and SPI and salt are taken as it enters the port register.
+     - bench run ``esn_write`` (group ``key_write_credit_starved``)
+   * - U1
+     - Whether "leave within 9 cycles" bounds the earlier beats or the
+       segment's own header.
+     - low
+     - Specification 3.2 states the release by when the segment's header can
+       leave.
+     - all bench runs check the 10-cycle bound for every segment
+   * - U2
+     - Whether the core can take a command while the configuration domain is
+       in reset.
+     - medium
+     - It cannot, which specification 5.1 now says.
+     - bench run ``cfg_reset`` (groups ``cfg_reset_no_false_req_*``)
+   * - U3
+     - Whether credit returns count during a core reset alone.
+     - medium
+     - They do (interface 6.2), and specification 5.2 says so.
+     - bench run ``core_reset`` (group ``credit_count_across_reset``)
+   * - U4
+     - Whether the cycle after a length-mismatched send holds every beat or
+       only a beat that may end a segment.
+     - low
+     - Only a beat that may end a segment, which interface 3.5 now says.
+     - bench run ``malformed`` (group ``overlong_send_then_short``)
