@@ -835,6 +835,46 @@ def esn_write():
     run.rule_sas.clear()
     run.read_esn(5)
     run.check_credits()
+
+    # A single credit, returned 30 to 80 cycles after each beat, holds every
+    # beat back. Aimed key writes alternate between a segment whose first
+    # beat waits for the credit and one whose second beat does, and a write
+    # at a random time follows each.
+    run.group("key_write_credit_starved")
+    run.reset_both(capacity=1)
+    run.credit_policy(POLICY_DELAYED, 30, 50)
+    sas = (3, 6, 9)
+    for sa in sas:
+        run.setup_sa(sa)
+    run.key_rule_sas.update(sas)
+    segments = []
+    while len(segments) < 40:
+        mss = run.rng.choice((64, 200, 600))
+        _, indices = run.send(run.rng.choice(sas), mss, run.rng.choice(HEADER_LENGTHS),
+                              run.rng.randint(1, 400))
+        segments += indices
+
+    # SPI and salt go ahead of the wait, so that only the command is left
+    # and its response falls inside the credit wait
+    for position in range(2, len(segments), 4):
+        segment = segments[position]
+        run.write(tm.REG_SA_INDEX, run.segs[segment][2] >> 24)
+        run.write(tm.REG_SA_SPI, run.rng.getrandbits(32))
+        run.write(tm.REG_SA_SALT, run.rng.getrandbits(32))
+        if position % 8 == 2:
+            previous = segment - 1
+            run.wait_segment(previous, (run.segs[previous][1] >> 16) - 1)
+        else:
+            run.wait_segment(segment, 0)
+        run.write(tm.REG_SA_COMMAND, tm.CMD_WRITE_KEY)
+        run.wait_cycles(run.rng.randint(0, 150))
+        run.sa_key(run.rng.choice(sas), run.rng.getrandbits(32), run.rng.getrandbits(32))
+
+    run.wait_quiet()
+    run.key_rule_sas.clear()
+    for sa in sas:
+        run.sa_read_key(sa)
+    run.check_credits()
     run.end()
     return run
 
