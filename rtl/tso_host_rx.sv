@@ -225,6 +225,7 @@ module tso_host_rx #(
   logic               has_next;
   logic        [7:0]  beats_current;
   logic        [5:0]  end_low;
+  logic        [5:0]  next_end_low;
   logic signed [9:0]  owed_limit;
   logic signed [9:0]  free_limit;
   logic        [8:0]  owed;
@@ -283,9 +284,11 @@ module tso_host_rx #(
   // Realigner cycles after the end
   // A segment longer than a line whose last beat carries more than its last
   // line emits that line in a second realigner cycle. Bytes after the end
-  // take a further pass before the next beat is read.
-  assign flush = tracking & !priming & (distance_low > end_low);
-  assign cut   = {1'b0, distance_low} + 7'd1 < port_count;
+  // take a further pass before the next beat is read. While priming, end_low
+  // is still loading, so the first segment of a send is judged by next_size.
+  assign next_end_low = (next_size > 14'd64) ? next_size[5:0] - 6'd1 : 6'd63;
+  assign flush        = tracking & (distance_low > (priming ? next_end_low : end_low));
+  assign cut          = {1'b0, distance_low} + 7'd1 < port_count;
 
   assign size_following = ((rest != 17'd0) && (rest <= {3'd0, send_mss})) ? rest[13:0] : send_mss;
   assign rest_following = (rest > {3'd0, send_mss}) ? rest - {3'd0, send_mss} : 17'd0;
@@ -331,7 +334,7 @@ module tso_host_rx #(
         current_size  <= next_size;
         beats_current <= beats_next;
         beats_less    <= beats_next - 8'd1;
-        end_low       <= (next_size > 14'd64) ? next_size[5:0] - 6'd1 : 6'd63;
+        end_low       <= next_end_low;
         owed_limit    <= 10'(LATENCY_BOUND - 1) - 10'(beats_next);
         free_limit    <= 10'(LATENCY_BOUND) - 10'(beats_next);
         next_size     <= size_following;
@@ -514,13 +517,11 @@ module tso_host_rx #(
   // earlier when its end is in the next beat, whether that end is found
   // before (flush) or while (flush_following) the previous segment ends.
   logic [5:0] following_low;
-  logic [5:0] following_end_low;
   logic       flush_following;
   logic       start_fits;
 
   assign following_low     = next_size[5:0] + overshoot;
-  assign following_end_low = (next_size > 14'd64) ? next_size[5:0] - 6'd1 : 6'd63;
-  assign flush_following   = !tready_q & (following_low > following_end_low);
+  assign flush_following   = !tready_q & (following_low > next_end_low);
   assign start_fits        = {1'b0, beats_current} + {8'd0, flush} <= 9'(LATENCY_BOUND + 1 - PIPELINE_LATENCY) + {8'd0, flush_following};
 
   assign owed_ok = advance ? $signed({1'b0, owed_sent}) <= owed_limit + $signed({9'd0, flush_following})
