@@ -487,18 +487,26 @@ module tso_host_rx #(
 
   // Realigner passes ahead
   // Counts the realigner cycles promised to beats already taken, with a cut
-  // and a second line cycle each costing one more, and tlast one for a
-  // possible flush. A risky beat may then follow a buffered beat that is in
-  // its last pass, since it reaches the realigner just after that pass.
+  // and a second line cycle each costing one more. A first beat takes no
+  // realigner cycle, so it is charged none and the count stops while it
+  // waits in ingest. tlast pays one cycle, shared by a possible flush of the
+  // last segment and the next first beat, and a second line cycle known to
+  // end the send falls into that same cycle. A risky beat may then follow a
+  // buffered beat that is in its last pass, since it reaches the realigner
+  // just after that pass.
   logic [3:0] realign_busy;
   logic [3:0] realign_cost;
   logic [3:0] realign_busy_next;
+  logic       send_end_known;
+  logic       first_stalled;
   logic       waiting_first;
   logic       last_pass;
   logic       skid_clear;
 
-  assign realign_cost      = port_forward ? 4'd1 + {3'd0, advance & cut} + {3'd0, advance & flush} + {3'd0, port_last} : 4'd0;
-  assign realign_busy_next = (realign_busy + realign_cost != 4'd0) ? realign_busy + realign_cost - 4'd1 : 4'd0;
+  assign send_end_known    = port_last & !cut & !below_64;
+  assign realign_cost      = port_forward ? {3'd0, !port_first} + {3'd0, advance & cut} + {3'd0, advance & flush & !send_end_known} + {3'd0, port_last} : 4'd0;
+  assign first_stalled     = beat_valid & beat_first & !beat_ready;
+  assign realign_busy_next = (realign_busy + realign_cost != 4'd0) ? realign_busy + realign_cost - {3'd0, !first_stalled} : 4'd0;
   assign waiting_first     = push ? port_first : pop ? entry[!read_pointer].first : entry[read_pointer].first;
   assign last_pass         = (count_next == 2'd1) & !waiting_first & (realign_busy_next == 4'd1);
   assign skid_clear        = (count_next == 2'd0) | (!tready_q & last_pass);
