@@ -338,10 +338,11 @@ proc tso_repair_shift_hold {margin delay_cell} {
       }
     }
     if {![llength $pins]} break
-    set block [ord::get_db_block]
-    set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     foreach pin $pins {
-      set iterm [$block findITerm [get_full_name $pin]]
+      # By object, not by name: the database escapes bus brackets that
+      # get_full_name leaves bare.
+      set iterm [sta::sta_to_db_pin $pin]
       lassign [$iterm getAvgXY] ok x y
       tso_insert_buffer $delay_cell [list $iterm] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] shift_hold
       incr inserted
