@@ -319,7 +319,7 @@ as input. That review gave F1 to F3 and four points that the plan left open
        realigner pass, and a template is written while its beat waits.
      - bench runs ``workload`` (group ``small_mss_send``) and ``short_sends``
        (groups ``two_beat_sends``, ``segment_ends_at_mss1400``,
-       ``template_write_displaced``)
+       ``short_segment_sends``)
    * - P5
      - A command taken by the allocator just before a segment's ESN request,
        or a send longer than its sideband declares, put the next segment's
@@ -352,7 +352,7 @@ as input. That review gave F1 to F3 and four points that the plan left open
      - medium
      - A segment end may follow a buffered beat that is in its last realigner
        pass, and the next segment's second realigner cycle is counted.
-     - bench run ``short_sends`` (group ``template_write_displaced``)
+     - bench run ``short_sends`` (group ``short_segment_sends``)
    * - F1
      - A reset pin's change reaches the synchroniser up to half a period
        later, so every edge count of interface 6 can be one edge later.

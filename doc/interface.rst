@@ -238,7 +238,10 @@ While the cipher lanes return every credit at once, a segment's first beat
 follows the previous segment's last beat with no idle cycle between them,
 unless the host had not yet offered the beat that holds the segment's last
 payload byte 10 cycles before, or an SA counter command is in progress
-(below). A 64 KB send at an MSS
+(below). The hold's estimates are cautious after beats that the host
+shortened (section 3.4), after a send whose length disagrees with its
+sideband, and at the first segments of a send that closely follows others,
+and the port can then idle for a cycle or two between segments. A 64 KB send at an MSS
 of 1,400 with a 106-byte header leaves in at most 1,200 cycles, counted from
 the first accepted host beat to the last cipher beat.
 

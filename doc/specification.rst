@@ -172,8 +172,19 @@ other beats. It keeps a count of the beats still owed to the cipher port and
 of the cycles until the port is free. When a segment's last payload beat is
 accepted, the count is raised by that segment's beat count,
 ``(hdr_len + P + pad + 2) / 64`` rounded up, and each cipher beat lowers it
-by one. A beat that may end a segment is taken only with the skid buffer
-empty, so the decision always sees every earlier segment. The stall costs no
+by one. A beat that may end a segment is taken only when the skid buffer is
+empty or holds one beat, not a send's first, in its last realigner pass, so
+the decision always sees every earlier segment. That is judged from a count
+of the realigner cycles promised to beats already taken: one for each beat,
+one more for a cut and for a second line cycle, none for a send's first beat,
+and one at ``host_tlast`` that a flush of the send's last segment and the
+next send's first beat share.
+
+The counts are exact for full beats within a send. After beats that the host
+shortened, after a send whose length disagrees and at the first segments of a
+send that closely follows others, they can overstate the realigner's work or
+the port's backlog by a cycle or two. A segment end is then taken late and
+the port can idle, while the 10-cycle bound still holds. The stall costs no
 throughput, because the cipher port stays the bottleneck and the stalls only
 absorb the host's gain.
 

@@ -460,10 +460,9 @@ def short_sends():
 
     # Sixteen segments, so that the host's lead over the cipher port builds
     # up for long enough to show a late segment
-    # Sends of two to five short segments keep the header store busy with
-    # reads, so that a template write is often displaced while the next
-    # send's first beat is already offered
-    run.group("template_write_displaced")
+    # Back-to-back sends of two to five short segments, each send's end
+    # close behind the previous segments
+    run.group("short_segment_sends")
     for _ in range(160):
         run.send(run.rng.choice((1, 2, 3, 4)), run.rng.choice((64, 80, 100)),
                  run.rng.choice(HEADER_LENGTHS), run.rng.randint(65, 300))
