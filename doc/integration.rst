@@ -412,16 +412,14 @@ B0 was built from A0 as run signoff-4 left it, before the swap stage.
 9. Open items
 =============
 
-A0 is not signed off: its last whole ``signoff`` run, run signoff-11, ends
-SIGNOFF FAIL on hold at FF, by 1.343 ps in both modes on the input
-``host_tuser_payload_len[10]``, with every other class and every own check
-passing. Run signoff-9's SIGNOFF PASS no longer stands, since its clock
-tree leaves clock nets over the specification's 110 ps at SS. B0 is not
-signed off. The A0 figures below come from run signoff-11, the B0 figures
-from run b0-6 of run signoff-4, built from an earlier A0. The views of
-section 7 and the figures of sections 1 to 8 are still those of the runs
-named there. The state of each item is listed below with the run that
-measured it.
+A0 is not signed off. Its RTL was repaired after its last whole
+``signoff`` run (run signoff-11) for the faults listed in *sublette-tso
+design review*, section 2, and the layout of the repaired RTL has not yet
+finished a sign-off run. The A0 figures below come from run signoff-11, on
+the RTL before the repairs, and the B0 figures from run b0-6 of run
+signoff-4, built from an earlier A0. The views of section 7 and the figures
+of sections 1 to 8 are still those of the runs named there. The state of
+each item is listed below with the run that measured it.
 
 ========================================= ============================================ ==========
 Item                                      Figure                                       Run
@@ -443,6 +441,15 @@ B0 hold buffers                           2.41% of cell area: met               
 ========================================= ============================================ ==========
 
 The following are not made or not measured yet:
+
+* A0 of the repaired RTL has not been laid out to a signed-off database.
+  Its first layout (run signoff-12) stopped in the tree stage on a fault of
+  the flow, since mended, and run signoff-13 was started at commit 4d22bf7.
+* The hold on ``host_tready`` of the repaired RTL estimates cautiously after
+  beats that the host shortened, after a send whose length disagrees and at
+  the first segments of a send that closely follows others, so the cipher
+  port can idle for a cycle or two there, with every segment within the
+  10-cycle bound.
 
 * A0's one hold miss comes from the hold stage's own routing, which took
   about 11 ps of hold from a host input next to the nets that it routed.

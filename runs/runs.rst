@@ -67,6 +67,7 @@ signoff-9  GDS, sign-off     +0.02 ps  0.00 ns    +3.22    not read 0      11,94
 signoff-10 ECO, routed       +5.60 ps  0.00 ns    -3.23    not read 0      not read
            session ended
 signoff-11 GDS, sign-off     +5.60 ps  0.00 ns    -1.34    not read 0      11,949 um2
+signoff-12 tree, stopped     -51.0 ps  -12.93 ns  -25.6    not run  none   11,631 um2
 ========== ================= ========= ========== ======== ======== ====== ===========
 
 Run place-1b is the alternative macro arrangement of record place-1. Runs
@@ -129,7 +130,10 @@ database at commit 6da55de, before the swaps, with SS and FF loaded, and
 its DRC figure the router's final count on the 108 nets that ECO changed;
 that ECO was then run again at commit 87bae76 (signoff-10.rst), and the
 run ended with its session in the ECO's routing at commit 7b1fae2. Run
-signoff-11's figures are its whole ``signoff`` run's on A0.
+signoff-11's figures are its whole ``signoff`` run's on A0. Run
+signoff-12 is the first layout of the repaired RTL (commit fd4df1f), and
+its figures are the tree stage's own after its repair, with placement
+parasitics, before the stage stopped.
 
 The records are:
 
@@ -184,6 +188,9 @@ The records are:
   stage's timer error, A0's sign-off with every clock net within 110 ps
   and one hold miss of 1.343 ps that the hold stage's own routing made,
   and a second round of the hold stage (signoff-11.rst)
+* signoff-12: the first layout of the RTL repaired after tests at the
+  ports, stopped in the tree stage by a scan input found by name, and the
+  flow's repair of that (signoff-12.rst)
 
 The file runs/signoff.csv holds the figures of the last whole ``signoff``
 run, written by the command's ``--record`` in ``make signoff``. Its rows
