@@ -18,43 +18,57 @@ are grey by density, and fillers are left out.
 
 ## Status
 
-A0 is not signed off. Its last whole sign-off run, run signoff-11, ends
-SIGNOFF FAIL on one item of one class: hold at FF misses by 1.343 ps, in
-both modes, on the input `host_tuser_payload_len[10]` into
-`u_host_rx.port_payload_len[10]`. Every other class passes, and so does
-every own check. Setup at SS is +5.599 ps, no pin is over 150 ps at any
-corner (worst 146.7 ps at SS), every clock net is within the
-specification's 110 ps at SS (worst 107.4 ps, extracted, `make
-check-slew`), cfg_clk's mean arrival is 21.6 ps after core_clk's at SS and
-14.8 ps before it at FF, and IR drop is 1.48% on VDD and 0.73% on VSS
-(runs/signoff-11.rst).
+A0 is not signed off. After its last whole sign-off run (run signoff-11),
+tests at the ports found faults in the RTL and the constraints: a key write
+that missed segments which had already taken their ESN, readies that could
+change between clock edges or stay high at a reset edge, resets of the two
+domains close together that cleared or reloaded the credits wrongly, idle
+cycles at the cipher port, header latencies of 11 and 12 cycles, and a
+clock-path limit in the SDC that no tool applies. The RTL was reopened for
+them, and they are listed with their repairs and the bench groups that
+cover them in *sublette-tso design review*, section 2 (P1 to P8). The
+repaired RTL passes the bench, coverage and mutants (`make function`) and
+CI's flow through placement, but its layout has not finished a sign-off
+run yet: run signoff-12 stopped in the tree stage on a fault of the flow
+(runs/signoff-12.rst), and run signoff-13, `make signoff` from an empty
+folder at commit 4d22bf7, was still running when this was written. It
+routed clean in 54 minutes of detailed routing, and after the timing ECO
+its own extraction read setup -3.72 ps at one endpoint, hold -3.25 ps and
+`cfg_clk` 32.8 ps after `core_clk` at SS, against 30 ps, before the
+later swaps and hold stages (runs/signoff-13.rst).
 
-Run signoff-11 is `make signoff FLOW_THREADS=12 SIGNOFF_ARGS="--record -j
-12"` in a fresh clone with `build/` an empty folder, started at commit
-f43e74b. It took 1 h 38 min to the routed database. The clone was pulled
-to commit df576fa (the swap stage's script only) before the swap stage
-began, and to commit 3d25628 (the hold stage's script only) after the hold
-stage had stopped on an error of the timer; the same make then went on in
-the same folder, where the content stamps kept every earlier stage. The
-miss comes from the hold stage's own routing: routing its 12 nets took
-about 11 ps of hold from that input, whose register it had not touched,
-and swaps brought it back only to -2.32 ps in the flow's extraction.
-Commit e228464 adds a second round of the hold stage for such a miss. In
-the same build folder it put one delay cell in front of that register,
-routed its two nets clean and read +3.20 ps of hold in both modes and
-+5.60 ps of setup in the flow's extraction; its swaps, the final database
-and sign-off had not run when this was written.
+The figures of run signoff-11 below are therefore those of the RTL before
+the repairs, and they stand only as the last signed-off attempt of the
+flow. Run signoff-11 ended SIGNOFF FAIL on one item: hold at FF missed by
+1.343 ps, in both modes, on the input `host_tuser_payload_len[10]`. Every
+other class and every own check passed there, with setup at SS +5.599 ps,
+no pin over 150 ps at any corner (worst 146.7 ps at SS), every clock net
+within the specification's 110 ps at SS (worst 107.4 ps, extracted, `make
+check-slew`), cfg_clk's mean arrival 21.6 ps after core_clk's at SS and
+14.8 ps before it at FF, and IR drop 1.48% on VDD and 0.73% on VSS
+(runs/signoff-11.rst). Commit e228464 added a second round of the hold
+stage for that miss, which read +3.20 ps of hold in the flow's extraction
+on run signoff-11's database.
 
-The earlier A0 sign-off, run signoff-9 (SIGNOFF PASS at commit 44d703c,
-setup +0.019 ps, hold +3.221 ps), no longer stands for A0: its clock tree
-leaves clock nets over the specification's 110 ps at SS (the clock root's
-input `clkbuf_0_core_clk/A` at 146.9 ps in the command's report on run
-signoff-8's final database), which no check read then. From commit
-6da55de the timing ECO repeats clock nets down to 110 ps, and `make
-check-slew` judges clock nets against it.
+Three weaknesses of the repaired RTL are known. The hold on `host_tready`
+estimates cautiously after beats that the host shortened, after a send
+whose length disagrees with its sideband, and at the first segments of a
+send that closely follows others, so random runs still find the cipher port
+idle for a cycle or two there (every segment keeps the 10-cycle bound;
+*sublette-tso interface*, section 3.5). After a send longer than its
+sideband declares, whose last beat holds two segment ends, the next
+segment can use the spare cycle that a counter command would need. The
+realigner pass count that the hold uses was seen, in scratch runs, to
+promise a pass one cycle early in a few cycles of length-mismatched sends,
+with no segment over 10 cycles. Three mutants survive the bench (two in
+the hold's estimates, one in the ingest unit's template capture), within
+the mutant bars. Simulation with probes inside the design found that none
+of them changes what the documents state at the ports, so no test was
+written for them.
 
-* A0 (`signoff/tso.toml`): SIGNOFF FAIL in run signoff-11, on hold at FF
-  by 1.343 ps on one endpoint; 26 classes passed.
+* A0 (`signoff/tso.toml`): no sign-off run on the repaired RTL yet. Run
+  signoff-11, on the RTL before the repairs, ended SIGNOFF FAIL on hold at
+  FF by 1.343 ps on one endpoint; 26 classes passed.
 * B0 (`signoff/tso_b0.toml`): SIGNOFF FAIL in run b0-6 (run signoff-4's
   `make signoff`), which stands: setup -28.1 ps on 59 endpoints, hold
   -3.1 ps at FF at 10 ps of uncertainty, 447 pins over 110 ps at SS, and
@@ -96,14 +110,16 @@ notes*.
 
 The table lists the targets against what run signoff-11 measured for A0
 (its whole `signoff` run, own checks and gate simulations on the final
-database), and run b0-6 for B0.
+database), on the RTL before the repairs, and run b0-6 for B0. The first
+four rows are measured on the repaired RTL (commit 40ca8c4) by `make
+function`, which runs the same bench, coverage and mutant checks.
 
 | Target | Specification | A0 measured | Run | A0 status | B0 (run b0-6) |
 |---|---|---|---|---|---|
-| 64 KB send at MSS 1,400 | at most 1,200 cycles | 1,163 cycles | signoff-11 | met | same RTL, 1,163 |
-| Header latency, every segment | at most 10 cycles | 10 cycles | signoff-11 | met | same RTL, 10 |
-| Mutants caught | 26 of 30, 14 of 20 | mutants class passed | signoff-11 | met | same RTL |
-| RTL line and branch coverage | 90% | coverage class passed | signoff-11 | met | same RTL |
+| 64 KB send at MSS 1,400 | at most 1,200 cycles | 1,156 cycles | function, 40ca8c4 | met | B0 not rebuilt on this RTL |
+| Header latency, every segment | at most 10 cycles | 10 cycles | function, 40ca8c4 | met | B0 not rebuilt on this RTL |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | function, 40ca8c4 | met | same checks |
+| RTL line and branch coverage | 90% | coverage class passed | function, 40ca8c4 | met | same checks |
 | Outline | die 54,600 to 55,650 um2, aspect 1.3, 53% utilisation | die 55,334 um2, aspect 1.3001, 52.69% | signoff-11 | met | frozen, 55,334 um2 |
 | SLVT share of cells | at most 28% | 5.82% of 81,481 cells | signoff-11 | met | 5.88% of 83,157 |
 | Scan chains | 8 chains, balanced within 10% | 2,234 bits shifted clean through all eight on the final netlist | signoff-11 | met | the same on B0's netlist |
@@ -121,7 +137,7 @@ database), and run b0-6 for B0.
 | Static IR drop per rail | 2% at 3 mW per macro | 1.48% on VDD, 0.73% on VSS | signoff-11 | met | 1.54% on VDD, 0.75% on VSS |
 | Clock insertion and skew (the command's) | | core_clk mean 411.2 ps at SS (own check); skew 155.5 ps | signoff-11 | | skew 188.5 ps |
 | Power | | 102.665 mW | signoff-11 | | 103.17 mW |
-| Standard cells | about 50,000 planned, corrected to 67,000 | 65,383 after synthesis | signoff-11 | see below | same netlist |
+| Standard cells | about 50,000 planned, corrected to 67,000 | 65,383 after synthesis; 65,907 for the repaired RTL (run signoff-12) | signoff-11 | see below | same netlist |
 
 The cell count is a third above the requirements' estimate of 50,000 even at
 the smallest legal `DESC_DEPTH` (8), because every 512-bit stage is a register
@@ -133,15 +149,12 @@ size of about 67,000 cells stands within it.
 
 ## RTL freeze
 
-The RTL is frozen at commit 3d613ee. The first full pass (runs cts-1 to
-cts-3) called for three changes, which that commit holds: the AXI4-Lite
-response codes reset to OKAY, the template clock gates load on every offered
-beat, and the send and drop counters take registered events. A later change
-to `rtl/` needs a reason from a report, a review finding or a failing test,
-named in its commit. One such change followed: commit 55e08cd keeps the
-staging read port's select and bank registers as eight copies, one per group
-of eight byte lanes, because every failing setup path of run route-2 started
-at the single `u_stage.select_forward` that steered all 512 bits.
+The RTL was frozen at commit 3d613ee, and commit 55e08cd then kept the
+staging read port's select and bank registers as eight copies, because
+every failing setup path of run route-2 started at the single
+`u_stage.select_forward`. After run signoff-11 the RTL was reopened for the
+faults P1 to P8 of the design review, section 2, and each change names its
+fault in its commit message. The repaired RTL is that of commit 4d22bf7.
 
 ## Tools
 
