@@ -38,6 +38,85 @@ foreach corner $::tso_corners { read_spef -corner $corner $::env(ECO_HOLD_SPEF) 
 eco_snapshot
 eco_read_parasitics $::env(ECO_HOLD_SPEF)
 eco_read_mode $sdc_func
+
+# ----------------------------------------------------------------------------
+# cfg_clk against core_clk
+# ----------------------------------------------------------------------------
+
+# The ECO trims cfg_clk's delay chain (flow/eco.tcl) before its clock
+# repeaters are routed. Routed, the repeaters and the chain's shortened
+# head left cfg_clk's mean arrival 32.7 ps later than core_clk's at SS and
+# 7.5 ps earlier at FF (run signoff-13), over the specification's 30 ps at
+# SS. A buffer more or less in the chain is about 24 ps and needs routing,
+# whose estimate was 20 ps off in that run. A flavour swap of a chain
+# buffer keeps its wires, so the extracted wires time it exactly: on that
+# database, BUFx2 L to SL at the chain's head took 6.2 ps off cfg_clk's
+# arrival at SS and 2.4 ps at FF, and at each later buffer 2.9 and 0.9 ps.
+# The chain's buffers are swapped one at a time from the port (to a faster
+# flavour while cfg_clk is late on the mean of the corners, to a slower one
+# while it is early) for as long as each swap lowers the larger of the two
+# corners' gaps and that gap is over the balance aim; a swap that does not
+# lower it is undone. The swapped buffers keep their nets' routes.
+proc cfg_gaps {} {
+  set core [tso_mean_latency core_clk]
+  set cfg  [tso_mean_latency cfg_clk]
+  return [dict map {corner arrival} $cfg { expr {$arrival - [dict get $core $corner]} }]
+}
+proc cfg_gap_line {gaps} {
+  set line ""
+  dict for {corner gap} $gaps { append line [format " %6.1f ps at %s" $gap [string toupper $corner]] }
+  return $line
+}
+proc cfg_worst_gap {gaps} {
+  return [tcl::mathfunc::max {*}[lmap gap [dict values $gaps] { expr {abs($gap)} }]]
+}
+proc cfg_chain_buffers {} {
+  set chain {}
+  set net [tso_cfg_chain_net]
+  while {1} {
+    set loads [tso_net_loads $net]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![string match cfg_clk_delay* [$inst getName]]} break
+    lappend chain $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $chain
+}
+proc trim_cfg_flavours {aim} {
+  set gaps [cfg_gaps]
+  puts "cfg_clk flavours: cfg_clk later than core_clk by[cfg_gap_line $gaps]"
+  set worst [cfg_worst_gap $gaps]
+  set mean  [expr {[tcl::mathop::+ {*}[dict values $gaps]] / [dict size $gaps]}]
+  set order [expr {$mean > 0 ? "R L SL" : "SL L R"}]
+  set swapped 0
+  foreach inst [cfg_chain_buffers] {
+    if {$worst <= $aim} break
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> base flavour]} continue
+    set next [lsearch -exact $order $flavour]
+    if {$next < 0 || $next == [llength $order] - 1} continue
+    set twin $base[lindex $order [expr {$next + 1}]]
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    set trial [cfg_gaps]
+    set trial_worst [cfg_worst_gap $trial]
+    if {$trial_worst >= $worst} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      puts "cfg_clk flavours: [$inst getName] to $twin undone:[cfg_gap_line $trial]"
+      break
+    }
+    dict set ::eco_original [$inst getName] $twin
+    set gaps $trial
+    set worst $trial_worst
+    incr swapped
+    puts "cfg_clk flavours: [$inst getName] $master to $twin:[cfg_gap_line $gaps]"
+  }
+  puts [format "cfg_clk flavours: %d chain buffers swapped, larger gap %.1f ps (aim %.1f)" $swapped $worst $aim]
+  return $swapped
+}
+if {[trim_cfg_flavours $cfg_balance_aim]} { eco_read_mode $sdc_func }
+tso_report_clock_latency
+
 report_eco "hold, before, func"
 eco_read_mode $sdc_shift
 report_eco "hold, before, shift"
