@@ -8,7 +8,7 @@
 # result there as they do the ECO's. ECO_HOLD_INPUT and ECO_HOLD_SPEF name
 # the swapped ECO database and its extraction.
 
-set ::tso_corners {ss ff}
+set ::tso_corners {ss tt ff}
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/clock_utils.tcl
 source $flow_dir/eco_utils.tcl
@@ -19,10 +19,17 @@ source $flow_dir/eco_utils.tcl
 # against 162, after four delay cells had gone in and their trials had come
 # out again, run signoff-11). Invalidating every delay after each edit
 # empties those queues, keeps the extracted parasitics, and costs a full
-# update at each of the stage's few dozen queries.
+# update at each of the stage's few dozen queries. The nets of clock sinks
+# moved below are estimated with the others that the stage changed.
 rename tso_estimate_changed tso_estimate_changed_nets
 proc tso_estimate_changed {} {
   set estimated [tso_estimate_changed_nets]
+  if {$estimated && [info exists ::moved_sink_nets]} {
+    foreach name $::moved_sink_nets {
+      set net [get_nets -quiet $name]
+      if {$net ne ""} { est::estimate_parasitic_net $net }
+    }
+  }
   sta::delays_invalid
   return $estimated
 }
@@ -40,6 +47,79 @@ eco_read_parasitics $::env(ECO_HOLD_SPEF)
 eco_read_mode $sdc_func
 
 # ----------------------------------------------------------------------------
+# Clock sinks over the clock-pin limit
+# ----------------------------------------------------------------------------
+
+# The sign-off command holds every clock sink to 60 ps at TT (ASAP7). The
+# tree put the sink u_hdr_store.hs_rd_data[402]/CLK on a net of its third
+# level, among the branches to seven buffers, and it read 67.8 ps at TT
+# after routing; the swap stages can do nothing for it, its driver being a
+# BUFx12f of the fastest flavour (run signoff-13). A sink over the aim on a
+# net that also drives clock buffers is moved behind the nearest of them,
+# as its neighbours are; a sink on a net of sinks alone gets a repeater on
+# its branch (eco_repair_slew_left). The aim leaves 5 ps for the sign-off
+# command's own extraction. The moved sink's net and its new net are routed
+# again with the stage's other changed nets.
+set sink_slew_aim 55.0
+set ::moved_sink_nets {}
+proc clock_sinks_over {scene aim} {
+  set_max_transition $aim [current_design]
+  sta::redirect_string_begin
+  set failed [catch {report_check_types -max_slew -violators -scenes $scene} message]
+  set text [sta::redirect_string_end]
+  if {$failed} { error "clock_sinks_over: report at $scene: $message" }
+  set sinks {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)/(CLK)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> inst_name term limit slew slack]} continue
+    set cell [get_cells -quiet [string map {[ \\[ ] \\]} $inst_name]]
+    if {[llength $cell] != 1} { error "clock_sinks_over: instance $inst_name of the report not found" }
+    set iterm [[sta::sta_to_db_inst $cell] findITerm $term]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    lappend sinks [list $iterm $slew]
+  }
+  return $sinks
+}
+proc repair_clock_sinks {aim} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set mended 0
+  foreach item [clock_sinks_over tt $aim] {
+    lassign $item sink slew
+    set net  [$sink getNet]
+    set name "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+    lassign [$sink getAvgXY] ok sx sy
+    set nearest ""
+    foreach load [tso_net_loads $net] {
+      set inst [$load getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [llength [tso_net_loads $output]] == 0} continue
+      lassign [$load getAvgXY] ok x y
+      set distance [expr {(abs($x - $sx) + abs($y - $sy)) / double($dbu)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list $inst $distance $output] }
+    }
+    if {$nearest ne ""} {
+      lassign $nearest buffer distance output
+      $sink disconnect
+      $sink connect $output
+      lappend ::moved_sink_nets [$net getName] [$output getName]
+      puts [format "clock sink: %s %.1f ps at TT on %s, moved behind %s (%.1f um away)" \
+              $name $slew [$net getName] [$buffer getName] $distance]
+    } else {
+      set placed [eco_repair_slew_left [dict create [$net getName] [list $sink]] 25.0 BUFx4f_ASAP7_75t_R]
+      puts [format "clock sink: %s %.1f ps at TT on %s, %d repeater placed" $name $slew [$net getName] $placed]
+    }
+    incr mended
+  }
+  tso_estimate_changed
+  return $mended
+}
+set sinks_mended [repair_clock_sinks $sink_slew_aim]
+eco_read_mode $sdc_func
+puts "clock sink: $sinks_mended sinks over $sink_slew_aim ps at TT mended, [llength [clock_sinks_over tt $sink_slew_aim]] left in the estimate"
+eco_read_mode $sdc_func
+
+# ----------------------------------------------------------------------------
 # cfg_clk against core_clk
 # ----------------------------------------------------------------------------
 
@@ -54,7 +134,7 @@ eco_read_mode $sdc_func
 # arrival at SS and 2.4 ps at FF, and at each later buffer 2.9 and 0.9 ps.
 # The chain's buffers are swapped one at a time from the port (to a faster
 # flavour while cfg_clk is late on the mean of the corners, to a slower one
-# while it is early) for as long as each swap lowers the larger of the two
+# while it is early) for as long as each swap lowers the largest of the
 # corners' gaps and that gap is over the balance aim; a swap that does not
 # lower it is undone. The swapped buffers keep their nets' routes.
 proc cfg_gaps {} {
@@ -160,7 +240,7 @@ report_eco "hold, after legalisation, shift"
 # Changed nets
 # ----------------------------------------------------------------------------
 
-set rerouted [lsort [eco_changed_nets]]
+set rerouted [lsort -unique [concat [eco_changed_nets] $::moved_sink_nets]]
 foreach name $rerouted {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
