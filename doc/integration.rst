@@ -412,26 +412,26 @@ B0 was built from A0 as run signoff-4 left it, before the swap stage.
 9. Open items
 =============
 
-A0 is not signed off. Its RTL was repaired after its last whole
-``signoff`` run (run signoff-11) for the faults listed in *sublette-tso
-design review*, section 2, and the layout of the repaired RTL has not yet
-finished a sign-off run. The A0 figures below come from run signoff-11, on
-the RTL before the repairs, and the B0 figures from run b0-6 of run
-signoff-4, built from an earlier A0. The views of section 7 and the figures
-of sections 1 to 8 are still those of the runs named there. The state of
-each item is listed below with the run that measured it.
+A0 of the repaired RTL is signed off: its RTL was repaired after run
+signoff-11 for the faults listed in *sublette-tso design review*, section
+2, and run signoff-13 laid it out and ended SIGNOFF PASS with every own
+check passing. The A0 figures below come from run signoff-13, and the B0
+figures from run b0-6 of run signoff-4, built from an A0 before the
+repairs. The views of section 7 and the figures of sections 1 to 8 are
+still those of the runs named there. The state of each item is listed
+below with the run that measured it.
 
 ========================================= ============================================ ==========
 Item                                      Figure                                       Run
 ========================================= ============================================ ==========
-A0 setup at SS                            +5.599 ps: met                               signoff-11
-A0 hold at FF, both modes                 -1.343 ps on one input: not met              signoff-11
-A0 transition, every corner               no pin over 150 ps, worst 146.7 ps: met      signoff-11
-A0 nets between 110 and 150 ps at SS      722 (``make check-slew``), worst 146.7 ps    signoff-11
-A0 clock pin transition at TT             57.8 ps against 60 ps: met                   signoff-11
-A0 clock nets at SS, limit 110 ps         none over, worst 107.4 ps, extracted: met    signoff-11
-A0 ``cfg_clk`` against ``core_clk``       21.6 ps at SS, -14.8 ps at FF: met           signoff-11
-A0 static IR drop                         1.48% on VDD, 0.73% on VSS: met              signoff-11
+A0 setup at SS                            +1.073 ps: met                               signoff-13
+A0 hold at FF, both modes                 +3.138 ps: met                               signoff-13
+A0 transition, every corner               no pin over 150 ps, worst 146.7 ps: met      signoff-13
+A0 nets between 110 and 150 ps at SS      718 (``make check-slew``), worst 146.7 ps    signoff-13
+A0 clock pin transition at TT             42.9 ps against 60 ps: met                   signoff-13
+A0 clock nets at SS, limit 110 ps         none over, worst 104.2 ps, extracted: met    signoff-13
+A0 ``cfg_clk`` against ``core_clk``       9.3 ps at SS, -17.0 ps at FF: met            signoff-13
+A0 static IR drop                         1.51% on VDD, 0.73% on VSS: met              signoff-13
 B0 setup at SS                            -28.1 ps, 59 endpoints, TNS -0.559 ns        b0-6
 B0 hold at FF, 10 ps uncertainty          -3.1 ps, 10 endpoints                        b0-6
 B0 transition at SS                       447 pins over 110 ps, worst 216.4 ps         b0-6
@@ -442,25 +442,15 @@ B0 hold buffers                           2.41% of cell area: met               
 
 The following are not made or not measured yet:
 
-* A0 of the repaired RTL has not been laid out to a signed-off database.
-  Its first layout (run signoff-12) stopped in the tree stage on a fault of
-  the flow, since mended, and run signoff-13 was started at commit 4d22bf7.
 * The hold on ``host_tready`` of the repaired RTL estimates cautiously after
   beats that the host shortened, after a send whose length disagrees and at
   the first segments of a send that closely follows others, so the cipher
   port can idle for a cycle or two there, with every segment within the
   10-cycle bound.
-
-* A0's one hold miss comes from the hold stage's own routing, which took
-  about 11 ps of hold from a host input next to the nets that it routed.
-  A second round of the hold stage (from commit e228464) routed one delay
-  cell's two nets clean and read +3.20 ps of hold in both modes in the
-  flow's extraction (run signoff-11), and has not yet run through
-  sign-off. A top level taking A0 as signed in run signoff-9 gets
-  clock nets over 110 ps at SS.
-
-* B0 has not been built to GDS from A0's current database. Its repair in
-  the new order ran on run signoff-8's database (run b0-7) and was stopped
-  before routing.
+* B0 has not been built from the repaired RTL's A0. In run signoff-13 its
+  first stage could not read A0's extraction, whose folder a second A0
+  ``signoff`` run had emptied.
+* B0's repair in the new order ran on run signoff-8's database (run b0-7)
+  and was stopped before routing.
 * No Liberty model exists for the shift mode, and none has been compared
   with flat timing of the netlist and SPEF at the top.

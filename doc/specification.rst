@@ -556,7 +556,11 @@ synchronous and the configuration registers are read by core logic. The
 chain's buffers and the core tree do not scale alike between the corners, so
 the chain is balanced on the mean of the two gaps after the tree, measured
 again at global routing, and trimmed with the extracted wires of the routed
-database in the timing ECO.
+database in the timing ECO. After the ECO's routing, the hold stage swaps the
+chain's buffers between threshold flavours, which keeps their wires, one at a
+time while each swap lowers the largest gap over the corners. A register
+clock pin over 55 ps at TT is moved there behind the nearest clock buffer of
+its net, or given a repeater where its net drives registers alone.
 
 The constraints limit clock nets to 110 ps transition at SS. OpenSTA does
 not apply a limit given with ``-clock_path``, so the project's slew check

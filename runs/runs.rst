@@ -68,7 +68,7 @@ signoff-10 ECO, routed       +5.60 ps  0.00 ns    -3.23    not read 0      not r
            session ended
 signoff-11 GDS, sign-off     +5.60 ps  0.00 ns    -1.34    not read 0      11,949 um2
 signoff-12 tree, stopped     -51.0 ps  -12.93 ns  -25.6    not run  none   11,631 um2
-signoff-13 ECO, routed       -3.72 ps  -0.004 ns  -3.25    not read 0      not read
+signoff-13 GDS, sign-off     +1.07 ps  0.00 ns    +3.14    not read 0      12,392 um2
 ========== ================= ========= ========== ======== ======== ====== ===========
 
 Run place-1b is the alternative macro arrangement of record place-1. Runs
@@ -134,9 +134,8 @@ run ended with its session in the ECO's routing at commit 7b1fae2. Run
 signoff-11's figures are its whole ``signoff`` run's on A0. Run
 signoff-12 is the first layout of the repaired RTL (commit fd4df1f), and
 its figures are the tree stage's own after its repair, with placement
-parasitics, before the stage stopped. Run signoff-13's figures are the
-ECO's report on its routed database, with the flow's extraction, before
-the later stages.
+parasitics, before the stage stopped. Run signoff-13's figures are its whole
+``signoff`` run's on A0 (the repaired RTL), which ended SIGNOFF PASS.
 
 The records are:
 
@@ -194,14 +193,18 @@ The records are:
 * signoff-12: the first layout of the RTL repaired after tests at the
   ports, stopped in the tree stage by a scan input found by name, and the
   flow's repair of that (signoff-12.rst)
-* signoff-13: ``make signoff`` on the repaired RTL, routed clean and taken
-  through the timing ECO before the landing, a clock net behind the
-  staging write gate at 311 ps mended by a repeater (signoff-13.rst)
+* signoff-13: ``make signoff`` on the repaired RTL, a clock net behind the
+  staging write gate at 311 ps mended by a repeater, cfg_clk balanced
+  after the ECO by flavour swaps in its delay chain, a clock sink moved off
+  a third-level net, and A0 signed off (SIGNOFF PASS, every own check
+  passed); B0 not built in it (signoff-13.rst)
 
 The file runs/signoff.csv holds the figures of the last whole ``signoff``
 run, written by the command's ``--record`` in ``make signoff``. Its rows
-for A0 (``tso``) now come from run signoff-11 and those for B0
-(``tso_b0``) from run signoff-4.
+for A0 (``tso``) now come from run signoff-13. Its rows for B0
+(``tso_b0``) are still run signoff-4's: in run signoff-13 B0 was not
+built, and the command's record of that B0 run, which held only the
+bench and synthesis figures of a run without a database, was not kept.
 
 The project's own checks were each seen to fail once on a bad input:
 

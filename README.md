@@ -6,11 +6,11 @@ the MSS, gives every segment its own patched outer IPv4, UDP, VXLAN, inner
 Ethernet, inner IPv4, ESP and TCP header and an ESP trailer, and streams the
 segments to the AES-GCM cipher lanes on a second 512-bit stream with credits.
 It is one flat block, `tso`, in ASAP7 at 1.06 GHz (943 ps), with ten SRAM
-macros and about 65,000 standard cells.
+macros and about 68,000 standard cells.
 
-![A0's final database, run signoff-11](runs/signoff-11.png)
+![A0's final database, run signoff-13](runs/signoff-13.png)
 
-The picture shows A0's final database of run signoff-11 (`make picture
+The picture shows A0's final database of run signoff-13 (`make picture
 PICTURE_DB=build/tso/final.odb`): the staging buffer
 along the north edge, the header store and SA tables along the south edge,
 host pins spread over the west edge and cipher pins on the east edge. Cells
@@ -18,37 +18,29 @@ are grey by density, and fillers are left out.
 
 ## Status
 
-A0 is not signed off. After its last whole sign-off run (run signoff-11),
-tests at the ports found faults in the RTL and the constraints: a key write
-that missed segments which had already taken their ESN, readies that could
-change between clock edges or stay high at a reset edge, resets of the two
-domains close together that cleared or reloaded the credits wrongly, idle
-cycles at the cipher port, header latencies of 11 and 12 cycles, and a
-clock-path limit in the SDC that no tool applies. The RTL was reopened for
-them, and they are listed with their repairs and the bench groups that
-cover them in *sublette-tso design review*, section 2 (P1 to P8). The
-repaired RTL passes the bench, coverage and mutants (`make function`) and
-CI's flow through placement, but its layout has not finished a sign-off
-run yet: run signoff-12 stopped in the tree stage on a fault of the flow
-(runs/signoff-12.rst), and run signoff-13, `make signoff` from an empty
-folder at commit 4d22bf7, was still running when this was written. It
-routed clean in 54 minutes of detailed routing, and after the timing ECO
-its own extraction read setup -3.72 ps at one endpoint, hold -3.25 ps and
-`cfg_clk` 32.8 ps after `core_clk` at SS, against 30 ps, before the
-later swaps and hold stages (runs/signoff-13.rst).
-
-The figures of run signoff-11 below are therefore those of the RTL before
-the repairs, and they stand only as the last signed-off attempt of the
-flow. Run signoff-11 ended SIGNOFF FAIL on one item: hold at FF missed by
-1.343 ps, in both modes, on the input `host_tuser_payload_len[10]`. Every
-other class and every own check passed there, with setup at SS +5.599 ps,
-no pin over 150 ps at any corner (worst 146.7 ps at SS), every clock net
-within the specification's 110 ps at SS (worst 107.4 ps, extracted, `make
-check-slew`), cfg_clk's mean arrival 21.6 ps after core_clk's at SS and
-14.8 ps before it at FF, and IR drop 1.48% on VDD and 0.73% on VSS
-(runs/signoff-11.rst). Commit e228464 added a second round of the hold
-stage for that miss, which read +3.20 ps of hold in the flow's extraction
-on run signoff-11's database.
+A0 is signed off on the repaired RTL. After an earlier sign-off attempt
+(run signoff-11), tests at the ports found faults in the RTL and the
+constraints: a key write that missed segments which had already taken
+their ESN, readies that could change between clock edges or stay high at a
+reset edge, resets of the two domains close together that cleared or
+reloaded the credits wrongly, idle cycles at the cipher port, header
+latencies of 11 and 12 cycles, and a clock-path limit in the SDC that no
+tool applies. The RTL was reopened for them, and they are listed with
+their repairs and the bench groups that cover them in *sublette-tso design
+review*, section 2 (P1 to P8). Run signoff-13, `make signoff` from an
+empty folder at commit 4d22bf7, taken up at commit ab026f1 after a
+session's end (only the hold stage's script changed, so no earlier stage
+ran again), built A0 of the repaired RTL. Its `signoff` run failed only on
+the pending row of A0's slack, which nothing failed under any more. With
+the row removed (commit 39d99f2), `signoff` on the same final database
+ended SIGNOFF PASS with 27 classes passed: setup at SS +1.073 ps, hold at
+FF +3.138 ps in both modes, no pin over 150 ps at any corner (worst
+146.7 ps at SS), every clock pin within 60 ps at TT (worst 42.9 ps), IR
+drop 1.51% on VDD and 0.73% on VSS. Every own check and both gate
+simulations passed on that database, with every clock net within the
+specification's 110 ps at SS (worst 104.2 ps, extracted, `make
+check-slew`) and `cfg_clk`'s mean arrival 9.3 ps after `core_clk`'s at SS
+and 17.0 ps before it at FF (runs/signoff-13.rst).
 
 Three weaknesses of the repaired RTL are known. The hold on `host_tready`
 estimates cautiously after beats that the host shortened, after a send
@@ -66,9 +58,9 @@ the mutant bars. Simulation with probes inside the design found that none
 of them changes what the documents state at the ports, so no test was
 written for them.
 
-* A0 (`signoff/tso.toml`): no sign-off run on the repaired RTL yet. Run
-  signoff-11, on the RTL before the repairs, ended SIGNOFF FAIL on hold at
-  FF by 1.343 ps on one endpoint; 26 classes passed.
+* A0 (`signoff/tso.toml`): SIGNOFF PASS on the repaired RTL, run
+  signoff-13 (final database of `make signoff` at commit ab026f1, the
+  command again at commit 39d99f2 after the pending row's removal).
 * B0 (`signoff/tso_b0.toml`): SIGNOFF FAIL in run b0-6 (run signoff-4's
   `make signoff`), which stands: setup -28.1 ps on 59 endpoints, hold
   -3.1 ps at FF at 10 ps of uncertainty, 447 pins over 110 ps at SS, and
@@ -80,22 +72,30 @@ written for them.
   29 resized and 9 moved (1.42%, largest move 1.026 um) with setup
   +0.81 ps and hold +2.04 ps in its estimate, and was stopped before its
   routing of 1,935 nets (run b0-7). B0 was not built in run signoff-11,
-  which was stopped before it because A0's final database misses hold.
+  which was stopped before it because A0's final database missed hold,
+  nor in run signoff-13, whose second A0 `signoff` run emptied the folder
+  of A0's extraction that B0's first stage reads. B0 of the repaired RTL
+  has no result yet.
 * Release 1.0 is not made.
 
 On this machine a whole `make signoff` takes longer than a working
-session: run signoff-11 reached A0's sign-off about 4 h 50 min after its
-start, with 36 minutes lost to the hold stage's stop, and B0, its
-sign-off and the views took 1 h 7 min more in run signoff-4.
+session: in run signoff-13 A0's final database came about 5 h 45 min of
+stage time after the start, and its `signoff` run took 17 minutes more on
+12 jobs; B0, its sign-off and the views took 1 h 7 min more in run
+signoff-4.
 
 A0's timing ECO runs on the routed database in this order: threshold-voltage
 swaps, which keep every wire; cfg_clk's trim; repeaters on clock nets over
 110 ps at SS (over 150 ps before commit 6da55de); repeaters, stronger
 drivers and delay cells for data nets where swaps can't mend a path, with
 only the changed nets routed again among the others' wires; swaps once
-more; the hold stage, which puts a delay cell on each endpoint still under
-3 ps of hold, routes those nets alone and swaps again; and, from commit
-e228464, a second round of the hold stage. Three causes were found on the way. The clock tree's root
+more; the hold stage, which moves a clock sink over 55 ps at TT behind
+the nearest clock buffer of its net (from commit ab026f1), balances
+`cfg_clk` against `core_clk` by flavour swaps in `cfg_clk`'s delay chain,
+which keep every wire (from commit 84031b7), puts a delay cell on each
+endpoint still under 3 ps of hold, routes those nets alone and swaps
+again; and, from commit e228464, a second round of the hold stage.
+Three causes were found on the way. The clock tree's root
 nets carry a double-spacing rule, under which the router flagged their
 untouched pin stubs next to the rails and never mended them, so the kept
 nets are routed without it and get it back afterwards (run signoff-8). The
@@ -108,11 +108,12 @@ second round.
 The top level's view of the block is given in *sublette-tso integration
 notes*.
 
-The table lists the targets against what run signoff-11 measured for A0
-(its whole `signoff` run, own checks and gate simulations on the final
-database), on the RTL before the repairs, and run b0-6 for B0. The first
-four rows are measured on the repaired RTL (commit 40ca8c4) by `make
-function`, which runs the same bench, coverage and mutant checks.
+The table lists the targets against what run signoff-13 measured for A0
+on the repaired RTL (its whole `signoff` run, own checks and gate
+simulations on the final database), and run b0-6 for B0, which was built
+from the RTL before the repairs. The first four rows are measured by `make
+function` at commit 40ca8c4, whose RTL is that of the layout, and the
+`signoff` run of run signoff-13 read the same bench and mutant figures.
 
 | Target | Specification | A0 measured | Run | A0 status | B0 (run b0-6) |
 |---|---|---|---|---|---|
@@ -120,24 +121,24 @@ function`, which runs the same bench, coverage and mutant checks.
 | Header latency, every segment | at most 10 cycles | 10 cycles | function, 40ca8c4 | met | B0 not rebuilt on this RTL |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | function, 40ca8c4 | met | same checks |
 | RTL line and branch coverage | 90% | coverage class passed | function, 40ca8c4 | met | same checks |
-| Outline | die 54,600 to 55,650 um2, aspect 1.3, 53% utilisation | die 55,334 um2, aspect 1.3001, 52.69% | signoff-11 | met | frozen, 55,334 um2 |
-| SLVT share of cells | at most 28% | 5.82% of 81,481 cells | signoff-11 | met | 5.88% of 83,157 |
-| Scan chains | 8 chains, balanced within 10% | 2,234 bits shifted clean through all eight on the final netlist | signoff-11 | met | the same on B0's netlist |
-| Four-state reset simulation | every control output known | 12 outputs known from 4 cfg_clk cycles into reset | signoff-11 | met | the same on B0's netlist |
-| cfg_clk against core_clk | mean arrivals within 30 ps | 21.6 ps at SS, -14.8 ps at FF, extracted | signoff-11 | met | frozen |
-| Setup, both modes, SS | no negative slack | +5.599 ps | signoff-11 | met | -28.1 ps, 59 endpoints, TNS -0.559 ns |
-| Hold, both modes, FF | no negative slack (B0 at 10 ps uncertainty) | -1.343 ps on one input, `host_tuser_payload_len[10]`, both modes; +3.221 ps in signoff-9, whose tree misses the clock-net limit | signoff-11 | not met | -3.1 ps, 10 endpoints |
-| Maximum transition | 150 ps (A0), 110 ps (B0) | no pin over 150 ps at SS, TT or FF, worst 146.7 ps at SS | signoff-11 | met | 447 pins over 110 ps at SS, worst 216.4 ps |
-| Clock-net transition | 110 ps at SS, A0 and B0 | no clock net over 110 ps, worst 107.4 ps, extracted (`make check-slew`); 146.9 ps at the clock root in signoff-8's tree | signoff-11 | met | frozen A0 tree: not met in b0-6, which froze signoff-4's tree |
-| Clock transition at sign-off | the command's clock limits | worst register clock pin 57.8 ps against 60 ps at TT | signoff-11 | met | one pin at 75.9 ps |
-| Hold buffers at B0 | under 8% of cell area | A0 2.36% | signoff-11 | A0 figure | 2.41% |
+| Outline | die 54,600 to 55,650 um2, aspect 1.3, 53% utilisation | die 55,334 um2, aspect 1.3001, 53.16% | signoff-13 | met | frozen, 55,334 um2 |
+| SLVT share of cells | at most 28% | 6.89% of 85,235 cells | signoff-13 | met | 5.88% of 83,157 |
+| Scan chains | 8 chains, balanced within 10% | 2,242 bits shifted clean through all eight on the final netlist | signoff-13 | met | the same on B0's netlist |
+| Four-state reset simulation | every control output known | 12 outputs known from 4 cfg_clk cycles into reset | signoff-13 | met | the same on B0's netlist |
+| cfg_clk against core_clk | mean arrivals within 30 ps | 9.3 ps at SS, -17.0 ps at FF, extracted | signoff-13 | met | frozen |
+| Setup, both modes, SS | no negative slack | +1.073 ps | signoff-13 | met | -28.1 ps, 59 endpoints, TNS -0.559 ns |
+| Hold, both modes, FF | no negative slack (B0 at 10 ps uncertainty) | +3.138 ps | signoff-13 | met | -3.1 ps, 10 endpoints |
+| Maximum transition | 150 ps (A0), 110 ps (B0) | no pin over 150 ps at SS, TT or FF, worst 146.7 ps at SS | signoff-13 | met | 447 pins over 110 ps at SS, worst 216.4 ps |
+| Clock-net transition | 110 ps at SS, A0 and B0 | no clock net over 110 ps, worst 104.2 ps, extracted (`make check-slew`) | signoff-13 | met | frozen A0 tree: not met in b0-6, which froze signoff-4's tree |
+| Clock transition at sign-off | the command's clock limits | worst register clock pin 42.9 ps against 60 ps at TT | signoff-13 | met | one pin at 75.9 ps |
+| Hold buffers at B0 | under 8% of cell area | A0 2.59% | signoff-13 | A0 figure | 2.41% |
 | Cells changed by B0 | at most 4% of A0's logic cells, moves up to 2 um | | | | 1,261 added, 157 resized, 71 moved: 1.73% of 81,896, largest move 1.674 um |
-| Routing and DRC | clean | 0 router violations, no judged DRC marker | signoff-11 | met | met |
-| LVS | clean | passed | signoff-11 | met | passed |
-| Static IR drop per rail | 2% at 3 mW per macro | 1.48% on VDD, 0.73% on VSS | signoff-11 | met | 1.54% on VDD, 0.75% on VSS |
-| Clock insertion and skew (the command's) | | core_clk mean 411.2 ps at SS (own check); skew 155.5 ps | signoff-11 | | skew 188.5 ps |
-| Power | | 102.665 mW | signoff-11 | | 103.17 mW |
-| Standard cells | about 50,000 planned, corrected to 67,000 | 65,383 after synthesis; 65,907 for the repaired RTL (run signoff-12) | signoff-11 | see below | same netlist |
+| Routing and DRC | clean | 0 router violations, no judged DRC marker | signoff-13 | met | met |
+| LVS | clean | passed | signoff-13 | met | passed |
+| Static IR drop per rail | 2% at 3 mW per macro | 1.51% on VDD, 0.73% on VSS | signoff-13 | met | 1.54% on VDD, 0.75% on VSS |
+| Clock insertion and skew (the command's) | | core_clk mean 413.1 ps at SS (own check); skew 127.6 ps | signoff-13 | | skew 188.5 ps |
+| Power | | 104.36 mW | signoff-13 | | 103.17 mW |
+| Standard cells | about 50,000 planned, corrected to 67,000 | 67,745 after synthesis (the command's count) | signoff-13 | see below | A0's netlist before the repairs (run b0-6) |
 
 The cell count is a third above the requirements' estimate of 50,000 even at
 the smallest legal `DESC_DEPTH` (8), because every 512-bit stage is a register
