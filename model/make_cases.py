@@ -71,6 +71,7 @@ SEG_LATENCY = 0x2
 SEG_NOTE = 0x4
 SEG_KEY_RULE = 0x8
 SEG_FOLLOW = 0x10
+SEG_MAY_IDLE = 0x20
 
 ANY_VALUE = 0xFFFFFFFF
 HEADER_LENGTHS = (106, 110, 114, 118, 122, 126)
@@ -292,7 +293,7 @@ class Run:
     # traffic
     def send(self, sa, mss, hdr_len, payload_len, actual=None, template=None, payload=None,
              shorten=0.0, header_cut=None, tlast_first=False, latency=True, note=False, rule=False,
-             decoy=False, follow=False, joined=False):
+             decoy=False, follow=False, joined=False, may_idle=False):
         if actual is None:
             actual = payload_len
         if template is None:
@@ -353,6 +354,8 @@ class Run:
                 flags |= SEG_KEY_RULE
             if (follow and segment.number > 0) or (joined and segment.number == 0):
                 flags |= SEG_FOLLOW
+            if may_idle:
+                flags |= SEG_MAY_IDLE
             esn = segment.esn or 0
             indices.append(len(self.segs))
             self.segs.append([len(self.expect), (segment.beats << 16) | flags,
@@ -424,6 +427,68 @@ def workload():
     return run
 
 
+def counter_command_latency(run):
+    """Counter commands taken during sends of 13 short segments on SA 1.
+
+    Each send meets its command a few cycles later than the last, and the
+    sends start on alternate cfg_clk phases, so that the commands fall beside
+    every segment in turn. SA 1 is read through the bench, which judges the
+    value against the ESNs in flight.
+    """
+    def sweep(group, sizes, trials, first, step):
+        run.group(group)
+        for mss, hdr_len in sizes:
+            for index in range(trials):
+                kind = index % 3
+                run.write(tm.REG_SA_INDEX, 1 if kind == 2 else 2)
+                if kind == 1:
+                    run.write(tm.REG_SA_ESN_LOW, run.rng.getrandbits(32))
+                    run.write(tm.REG_SA_ESN_HIGH, run.rng.getrandbits(8))
+                if index % 2:
+                    run.wait_cycles(1)
+                first_line, _ = run.send(1, mss, hdr_len, 13 * mss)
+                run.wait_host_beat(first_line)
+                run.wait_cycles(first + step * index)
+                if kind == 0:
+                    run.write(tm.REG_SA_COMMAND, tm.CMD_READ_COUNTER)
+                elif kind == 1:
+                    run.write(tm.REG_SA_COMMAND, tm.CMD_WRITE_COUNTER)
+                else:
+                    run.read_esn(1, in_flight=True)
+                run.wait_quiet()
+                if kind == 0:
+                    run.read(tm.REG_SA_ESN_LOW)
+                    run.read(tm.REG_SA_ESN_HIGH)
+
+    # three cipher beats a segment
+    for mss in (65, 73):
+        for hdr_len in (106, 114):
+            sweep("counter_command_mss%d_hdr%d" % (mss, hdr_len), ((mss, hdr_len),), 24, 0, 2)
+
+    # four and five cipher beats a segment
+    for mss in (129, 199):
+        sweep("counter_command_mss%d" % mss, ((mss, 106), (mss, 114)), 8, 3, 7)
+
+
+def overlong_send_latency(run):
+    """Sends whose length agrees, each straight after one longer than declared.
+
+    Send A declares 400 payload bytes at an MSS of 200 and carries 1,000 + r,
+    so that its last segment holds r bytes. For r up to 64 - (hdr_len +
+    1,000) mod 64, a full beat would hold the last bytes of segments 4 and 5,
+    so the host ends that beat after segment 4 and sends the r bytes alone in
+    the last beat. Each header length takes every third r from 1 to 118, and
+    also the largest r sent alone and the one after it.
+    """
+    for offset, hdr_len in enumerate((106, 110, 114)):
+        run.group("send_after_overlong_hdr%d" % hdr_len)
+        tail = 64 - (hdr_len + 1000) % 64
+        for extra in sorted(set(range(1 + offset, 119, 3)) | {tail, tail + 1}):
+            run.send(7, 200, hdr_len, 400, actual=1000 + extra)
+            run.send(8, 200, 106, 600, may_idle=True)
+            run.wait_quiet()
+
+
 def short_sends():
     run = Run("short_sends", 202)
     standard_setup(run, 24, (1, 2, 3, 4))
@@ -477,6 +542,22 @@ def short_sends():
     run.group("short_send_counters")
     run.check_counters()
     run.check_credits()
+
+    # The sign-off tool takes at most twelve bench runs, so the header
+    # latency cases with credits at once come here, after a reset of both
+    # domains
+    run.group("latency_setup")
+    standard_setup(run, 1023, (1, 2, 7, 8))
+    counter_command_latency(run)
+    overlong_send_latency(run)
+
+    run.group("latency_counters")
+    run.check_counters()
+    run.check_credits()
+    run.sa_read_counter(2)
+    run.read_esn(1)
+    run.sa_read_counter(7)
+    run.sa_read_counter(8)
     run.end()
     return run
 
