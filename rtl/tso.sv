@@ -126,6 +126,7 @@ module tso #(
   logic                      hs_rd_valid;
   logic            [5:0]     hs_rd_slot;
   logic            [1023:0]  hs_rd_data;
+  logic                      alloc_request;
   logic                      alloc_valid;
   logic            [7:0]     alloc_sa;
   logic                      alloc_grant;
@@ -345,6 +346,7 @@ module tso #(
     .clk             (core_clk),
     .rst_n           (core_rst_n_sync),
     .cfg_rst_n       (cfg_rst_n_sync),
+    .alloc_request   (alloc_request),
     .alloc_valid     (alloc_valid),
     .alloc_sa        (alloc_sa),
     .alloc_grant     (alloc_grant),
@@ -384,6 +386,7 @@ module tso #(
     .hs_rd_valid   (hs_rd_valid),
     .hs_rd_slot    (hs_rd_slot),
     .hs_rd_data    (hs_rd_data),
+    .alloc_request (alloc_request),
     .alloc_valid   (alloc_valid),
     .alloc_sa      (alloc_sa),
     .alloc_grant   (alloc_grant),

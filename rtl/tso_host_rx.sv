@@ -363,9 +363,7 @@ module tso_host_rx #(
 
   // Segment cut by host_tlast
   // Its beats are added a cycle late, so a beat that may end a segment is
-  // held in that cycle. Past an MSS it is sent as two segments. A two-beat
-  // segment delayed by the port holds the header register until its second
-  // beat, which makes the next launch a cycle late, so one cycle is added.
+  // held in that cycle. Past an MSS it is sent as two segments.
   logic signed [19:0] past_end;
   logic signed [19:0] open_bytes;
   logic signed [19:0] tail_bytes;
@@ -377,7 +375,6 @@ module tso_host_rx #(
   logic        [7:0]  tail_first_beats;
   logic        [7:0]  tail_second_beats;
   logic        [8:0]  tail_beats;
-  logic               tail_short;
   logic        [8:0]  free_tail;
 
   assign past_end   = 20'(port_count) + 20'sd63 - distance;
@@ -403,7 +400,6 @@ module tso_host_rx #(
   assign tail_first_beats  = beat_total(send_hdr_len, tail_first);
   assign tail_second_beats = beat_total(send_hdr_len, tail_second);
   assign tail_beats        = {1'b0, tail_first_beats} + (tail_split ? {1'b0, tail_second_beats} : 9'd0);
-  assign tail_short        = (tail_split ? tail_second_beats : tail_first_beats) == 8'd2;
 
   // Both outcomes of a segment end are summed before the select, because
   // advance settles late. A segment has at least two beats, so a count that
@@ -431,7 +427,7 @@ module tso_host_rx #(
   assign free_advance = free_started + {1'b0, beats_less};
   assign free_down    = (free_cycles != 9'd0) ? free_cycles - 9'd1 : 9'd0;
   assign free_tail    = ((free_cycles > 9'(PIPELINE_LATENCY - 1)) ? free_cycles : 9'(PIPELINE_LATENCY - 1))
-                      + tail_beats - {8'd0, !tail_short};
+                      + tail_beats - 9'd1;
   assign free_next    = tail_pending ? free_tail
                       : counted      ? free_advance : free_down;
 

@@ -25,6 +25,7 @@ module tso_rebuild (
   output logic [5:0]            hs_rd_slot,
   input  logic [1023:0]         hs_rd_data,
 
+  output logic                  alloc_request,
   output logic                  alloc_valid,
   output logic [7:0]            alloc_sa,
   input  logic                  alloc_grant,
@@ -68,6 +69,7 @@ module tso_rebuild (
   logic request;
 
   assign request = seg_valid & desc_valid & !requested & (!header_claimed | beat1_issue);
+  assign alloc_request = request;
   assign launch  = seg_valid & seg_done & (granted | alloc_grant) & !launched;
 
   always_ff @(posedge clk) begin

@@ -8,6 +8,7 @@ module tso_seq_alloc (
   input  logic        rst_n,
   input  logic        cfg_rst_n,
 
+  input  logic        alloc_request,
   input  logic        alloc_valid,
   input  logic [7:0]  alloc_sa,
   output logic        alloc_grant,
@@ -44,6 +45,9 @@ module tso_seq_alloc (
   // replaces the forwarding register, and the forwarding register covers the
   // one older operation whose write may still be pending. Key commands use
   // neither, so they take any cycle without a segment and hold nothing off.
+  // A counter command also gives way to a segment's request in the same
+  // cycle, so that the grant always follows the request directly and a
+  // launch never waits for it.
   logic        issued_last;
   logic        command_busy;
   logic        command_pending;
@@ -62,7 +66,7 @@ module tso_seq_alloc (
   assign command_pending = (sa_req_toggle != sa_ack_toggle) & !command_busy & cfg_rst_n;
 
   assign issue_segment = rst_n & !issued_last & alloc_valid;
-  assign issue_command = rst_n & !(issued_last & command_counter) & !alloc_valid & command_pending;
+  assign issue_command = rst_n & !((issued_last | alloc_request) & command_counter) & !alloc_valid & command_pending;
   assign issue_any     = issue_segment | issue_command;
   assign issue_sa      = alloc_valid ? alloc_sa : sa_req_index;
   assign alloc_grant   = issue_segment;

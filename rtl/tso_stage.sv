@@ -53,14 +53,16 @@ module tso_stage (
   logic [3:0]  slot_first;
   logic [3:0]  slot_last;
 
-  logic        write_valid;
-  logic        write_fire;
+  logic [1:0]  write_valid;
+  logic [1:0]  write_fire;
+  logic        write_bank;
+  logic [3:0]  first_bank;
   logic        line_fire;
   logic [1:0]  line_slot;
   logic [6:0]  line_index;
   logic        allocate;
 
-  assign line_ready = (!write_valid | write_fire) & !(line_segment_first & used[2]);
+  assign line_ready = (!write_valid[write_bank] | write_fire[write_bank]) & !(line_segment_first & used[2]);
   assign line_fire  = line_valid & line_ready;
   assign allocate   = line_fire & line_segment_first;
   assign line_slot  = line_segment_first ? tail : write_slot;
@@ -104,6 +106,7 @@ module tso_stage (
     end
     if (allocate) begin
       slot_first[tail] <= line_send_first;
+      first_bank[tail] <= write_bank;
     end
     if (line_fire && line_segment_last) begin
       slot_bytes[line_slot] <= {line_index, 6'd0} + {7'd0, line_count};
@@ -128,47 +131,63 @@ module tso_stage (
   assign seg_last  = slot_last[head];
 
   // --------------------------------------------------------------------------
-  // Write register
+  // Write registers
   // --------------------------------------------------------------------------
 
-  logic [1:0]   write_slot_q;
-  logic [6:0]   write_line_q;
-  logic [511:0] write_data_q;
-  logic         write_blocked;
-  logic         write_clk;
+  // Lines take the two banks in turn, whatever their segment, and each bank
+  // has its own write register. The reads of a segment alternate banks too,
+  // with a free cycle between segments, so a read never holds a bank for two
+  // cycles, a line waits at most one, and the realigner never stops for a
+  // read.
+  logic [1:0]   write_slot_q [2];
+  logic [6:0]   write_line_q [2];
+  logic [511:0] write_data_q [2];
+  logic [1:0]   bank_read;
+  logic         read_bank_now;
 
-  // A read to the same bank takes the macro, and the line waits
-  assign write_blocked = rd_valid & (rd_slot[0] == write_slot_q[0]);
-  assign write_fire    = write_valid & !write_blocked;
+  assign read_bank_now = first_bank[rd_slot] ^ rd_line[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_valid <= 1'b0;
-    end else if (line_fire) begin
-      write_valid <= 1'b1;
-    end else if (write_fire) begin
-      write_valid <= 1'b0;
+      write_bank  <= 1'b0;
+      write_valid <= 2'b00;
+    end else begin
+      if (line_fire) begin
+        write_bank <= !write_bank;
+      end
+      for (int bank = 0; bank < 2; bank++) begin
+        if (line_fire && write_bank == 1'(bank)) begin
+          write_valid[bank] <= 1'b1;
+        end else if (write_fire[bank]) begin
+          write_valid[bank] <= 1'b0;
+        end
+      end
     end
   end
 
-  tso_clock_gate u_write_gate (
-    .clk         (clk),
-    .enable      (line_fire),
-    .test_enable (scan_en),
-    .gated_clk   (write_clk)
-  );
+  for (genvar bank = 0; bank < 2; bank++) begin : g_write
+    logic write_clk;
 
-  always_ff @(posedge write_clk) begin
-    write_slot_q <= line_slot;
-    write_line_q <= line_index;
-    write_data_q <= line_data;
+    assign write_fire[bank] = write_valid[bank] & !bank_read[bank];
+
+    tso_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (line_fire & (write_bank == 1'(bank))),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      write_slot_q[bank] <= line_slot;
+      write_line_q[bank] <= line_index;
+      write_data_q[bank] <= line_data;
+    end
   end
 
   // --------------------------------------------------------------------------
   // Banks
   // --------------------------------------------------------------------------
 
-  logic [1:0]   bank_read;
   logic [1:0]   bank_enable;
   logic [7:0]   bank_address [2];
   logic [255:0] bank_low_out [2];
@@ -176,9 +195,9 @@ module tso_stage (
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      bank_read[bank]    = rd_valid & (rd_slot[0] == 1'(bank));
-      bank_enable[bank]  = bank_read[bank] | (write_fire & (write_slot_q[0] == 1'(bank)));
-      bank_address[bank] = bank_read[bank] ? {rd_slot[1], rd_line} : {write_slot_q[1], write_line_q};
+      bank_read[bank]    = rd_valid & (read_bank_now == 1'(bank));
+      bank_enable[bank]  = bank_read[bank] | write_fire[bank];
+      bank_address[bank] = bank_read[bank] ? {rd_slot, rd_line[6:1]} : {write_slot_q[bank], write_line_q[bank][6:1]};
     end
   end
 
@@ -187,7 +206,7 @@ module tso_stage (
     .enable     (bank_enable[0]),
     .write      (!bank_read[0]),
     .address    (bank_address[0]),
-    .write_data (write_data_q[255:0]),
+    .write_data (write_data_q[0][255:0]),
     .read_data  (bank_low_out[0])
   );
 
@@ -196,7 +215,7 @@ module tso_stage (
     .enable     (bank_enable[0]),
     .write      (!bank_read[0]),
     .address    (bank_address[0]),
-    .write_data (write_data_q[511:256]),
+    .write_data (write_data_q[0][511:256]),
     .read_data  (bank_high_out[0])
   );
 
@@ -205,7 +224,7 @@ module tso_stage (
     .enable     (bank_enable[1]),
     .write      (!bank_read[1]),
     .address    (bank_address[1]),
-    .write_data (write_data_q[255:0]),
+    .write_data (write_data_q[1][255:0]),
     .read_data  (bank_low_out[1])
   );
 
@@ -214,7 +233,7 @@ module tso_stage (
     .enable     (bank_enable[1]),
     .write      (!bank_read[1]),
     .address    (bank_address[1]),
-    .write_data (write_data_q[511:256]),
+    .write_data (write_data_q[1][511:256]),
     .read_data  (bank_high_out[1])
   );
 
@@ -222,7 +241,7 @@ module tso_stage (
   // Read port
   // --------------------------------------------------------------------------
 
-  // A line still in the write register is not in the macro yet. It stays
+  // A line still in its write register is not in the macro yet. It stays
   // there for the next cycle because the read blocks its write, so it is
   // copied into a register of its own then.
   logic         forward;
@@ -236,7 +255,8 @@ module tso_stage (
   logic         bank1_clk;
   logic         forward_clk;
 
-  assign forward = rd_valid & write_valid & (write_slot_q == rd_slot) & (write_line_q == rd_line);
+  assign forward = rd_valid & write_valid[read_bank_now] & (write_slot_q[read_bank_now] == rd_slot)
+                 & (write_line_q[read_bank_now] == rd_line);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -250,7 +270,7 @@ module tso_stage (
 
   always_ff @(posedge clk) begin
     if (rd_valid) begin
-      read_bank <= rd_slot[0];
+      read_bank <= read_bank_now;
     end
   end
 
@@ -298,7 +318,7 @@ module tso_stage (
   end
 
   always_ff @(posedge forward_clk) begin
-    forward_data <= write_data_q;
+    forward_data <= write_data_q[read_bank];
   end
 
   always_comb begin
