@@ -171,9 +171,10 @@ Status counters              cleared                                        unaf
 A reset of both domains clears every register, the credit counter included,
 and all readies are low while it lasts. The SA tables and the staging and
 header memories keep their contents through any reset. A host or master that
-shares a reset pin with the block must drive its valids low from the pin's
-fall, because a transfer taken at the first two edges after the fall is cut
-by the reset.
+shares a reset pin with the block holds its valids low from the pin's fall
+through the third edge of the domain's clock after it, however short the
+pulse, and a master takes no response there. A transfer taken at the first
+two edges after the fall is cut by the reset.
 
 5. Port budgets
 ===============

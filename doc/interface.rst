@@ -254,7 +254,10 @@ to send ahead of that segment. The host can tell no difference but the stall.
 for one cycle after a send's last beat when a header read has delayed that
 send's template write. It is held low before a beat that may end a segment
 in the cycle after the last beat of a send whose length disagrees, and while
-an SA counter command waits for the allocator. A counter command can
+an SA counter command waits for the allocator. ``host_tready`` can also be
+low for a cycle or two before the beat ahead of one that may end a segment,
+and in up to two of the three cycles after a beat that ends a segment inside
+a send. A counter command can
 therefore leave the cipher port idle for a few cycles, up to 10 cycles after
 its response.
 
@@ -398,7 +401,10 @@ the pin's change reaches the block's synchroniser, at most half a
 ``core_clk`` period after the pin. Counted from the pin, each figure can be
 one edge later. ``host_tready`` changes only at an edge. It can still be
 high at the first and second edges after ``core_rst_n`` falls, and a beat
-taken there belongs to the send that the reset cuts. The core logic is reset
+taken there belongs to the send that the reset cuts. A host that shares a
+reset pin with the block holds ``host_tvalid`` low from the pin's fall
+through the third edge of ``core_clk`` after it, however short the pulse.
+The core logic is reset
 at every edge from the third after the fall through the fourth after the
 rise, however short the pulse, and ``host_tready`` is low at each of them.
 It can be high again from the sixth edge after the rise. The cipher port can
@@ -434,8 +440,9 @@ at every edge from the third after the fall through the fourth after the
 rise. The readies can be high again from the sixth edge after the rise. A
 transfer taken at the first or second edge after the fall may be carried
 out, and its response is dropped unless it is accepted by the second edge. A
-master reset by the same pin must therefore drive its valids low from the
-fall. The registers return to their reset values at the third edge, and
+master that shares a reset pin with the block holds its valids low from the
+pin's fall through the third edge of ``cfg_clk`` after it, however short the
+pulse, and takes no response there. The registers return to their reset values at the third edge, and
 ``axil_bresp`` and ``axil_rresp`` read OKAY at every edge from the fourth
 after the fall until the next response. The core keeps running and traffic
 continues. An SA command that the core has already taken completes in the
@@ -446,6 +453,7 @@ keeps its value, and the next ``CREDIT_LIMIT`` write does not reload it.
 ---------------------------
 
 A port may accept a transfer in the first cycle in which its ready is high
-after a reset, and that transfer is processed normally. Each ready rises
+after the edges at which the ready is low for a reset, and that transfer is
+processed normally. Each ready rises
 only when the logic behind it has left reset, and is low at every edge at
 which that logic is reset.

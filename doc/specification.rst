@@ -167,8 +167,7 @@ cycles of the beat's acceptance, behind every earlier beat, so that the
 spare cycle of section 2.2 is kept for a counter command. A segment that
 needs the realigner's second cycle is released when its header can leave
 within 10 cycles, because it needs no spare. ``tso_host_rx`` finds those beats from the MSS,
-header length and payload length in the sideband, so it does not stall before
-other beats. It keeps a count of the beats still owed to the cipher port and
+header length and payload length in the sideband. It keeps a count of the beats still owed to the cipher port and
 of the cycles until the port is free. When a segment's last payload beat is
 accepted, the count is raised by that segment's beat count,
 ``(hdr_len + P + pad + 2) / 64`` rounded up, and each cipher beat lowers it
