@@ -139,9 +139,9 @@ module tso_stage (
   // with a free cycle between segments, so a read never holds a bank for two
   // cycles, a line waits at most one, and the realigner never stops for a
   // read.
-  logic [1:0]   write_slot_q [2];
-  logic [6:0]   write_line_q [2];
-  logic [511:0] write_data_q [2];
+  logic [1:0][1:0]   write_slot_q;
+  logic [1:0][6:0]   write_line_q;
+  logic [1:0][511:0] write_data_q;
   logic [1:0]   bank_read;
   logic         read_bank_now;
 
