@@ -71,7 +71,6 @@ SEG_LATENCY = 0x2
 SEG_NOTE = 0x4
 SEG_KEY_RULE = 0x8
 SEG_FOLLOW = 0x10
-SEG_MAY_IDLE = 0x20
 
 ANY_VALUE = 0xFFFFFFFF
 HEADER_LENGTHS = (106, 110, 114, 118, 122, 126)
@@ -293,7 +292,7 @@ class Run:
     # traffic
     def send(self, sa, mss, hdr_len, payload_len, actual=None, template=None, payload=None,
              shorten=0.0, header_cut=None, tlast_first=False, latency=True, note=False, rule=False,
-             decoy=False, follow=False, joined=False, may_idle=False):
+             decoy=False, follow=False, joined=False):
         if actual is None:
             actual = payload_len
         if template is None:
@@ -354,8 +353,6 @@ class Run:
                 flags |= SEG_KEY_RULE
             if (follow and segment.number > 0) or (joined and segment.number == 0):
                 flags |= SEG_FOLLOW
-            if may_idle:
-                flags |= SEG_MAY_IDLE
             esn = segment.esn or 0
             indices.append(len(self.segs))
             self.segs.append([len(self.expect), (segment.beats << 16) | flags,
@@ -485,7 +482,7 @@ def overlong_send_latency(run):
         tail = 64 - (hdr_len + 1000) % 64
         for extra in sorted(set(range(1 + offset, 119, 3)) | {tail, tail + 1}):
             run.send(7, 200, hdr_len, 400, actual=1000 + extra)
-            run.send(8, 200, 106, 600, may_idle=True)
+            run.send(8, 200, 106, 600)
             run.wait_quiet()
 
 

@@ -91,7 +91,6 @@ module tso_tb;
   localparam int SEG_NOTE     = 4;
   localparam int SEG_KEY_RULE = 8;
   localparam int SEG_FOLLOW   = 16;
-  localparam int SEG_MAY_IDLE = 32;
 
   // registers
   localparam logic [15:0] REG_ID           = 16'h0000;
@@ -883,10 +882,7 @@ module tso_tb;
   // host is late with the next one. A segment whose last payload beat was
   // offered LATENCY_BOUND cycles ago would be due now had it been taken then.
   // A counter command holds such a beat while it waits, so a segment whose
-  // beat was offered before the command's response may leave late. After a
-  // send whose length disagrees the hold may also take the beat late, so a
-  // segment flagged SEG_MAY_IDLE may follow an idle cycle; its header
-  // latency is still checked.
+  // beat was offered before the command's response may leave late.
   task automatic check_idle();
     logic [255:0] segment;
     int           flags;
@@ -903,8 +899,8 @@ module tso_tb;
       idle_reported = segment_index;
       report_error($sformatf("cipher port idle inside segment %0d after beat %0d with %0d credits held",
                              segment_index, beat_index, bench_credits));
-    end else if (core_cycle == segment_end_cycle + 1 && (flags & SEG_MAY_IDLE) == 0 && offered >= 0 &&
-                 core_cycle - offered >= LATENCY_BOUND && offered > counter_busy_until) begin
+    end else if (core_cycle == segment_end_cycle + 1 && offered >= 0 && core_cycle - offered >= LATENCY_BOUND &&
+                 offered > counter_busy_until) begin
       idle_reported = segment_index;
       report_error($sformatf("cipher port idle after segment %0d with %0d credits held, while segment %0d waits with its last payload beat offered since cycle %0d",
                              segment_index - 1, bench_credits, segment_index, offered));
