@@ -72,6 +72,12 @@ SEG_NOTE = 0x4
 SEG_KEY_RULE = 0x8
 SEG_FOLLOW = 0x10
 
+# bench tables
+OPS_MAX = 4096
+HOST_MAX = 16384
+EXPECT_MAX = 16384
+SEGS_MAX = 4096
+
 ANY_VALUE = 0xFFFFFFFF
 HEADER_LENGTHS = (106, 110, 114, 118, 122, 126)
 PERIOD_PS = 943
@@ -369,6 +375,12 @@ class Run:
 
     # output
     def write_files(self, root):
+        # rows the bench tables hold
+        for table, rows, limit in (("ops", self.ops, OPS_MAX), ("host", self.host, HOST_MAX),
+                                   ("expect", self.expect, EXPECT_MAX), ("segs", self.segs, SEGS_MAX)):
+            if len(rows) > limit:
+                raise ValueError("run %s has %d %s rows, over the bench's %d" % (self.name, len(rows), table, limit))
+
         folder = os.path.join(root, self.name)
         os.makedirs(folder, exist_ok=True)
         self.ops[0][2:5] = [len(self.segs), len(self.host), len(self.expect)]
@@ -486,6 +498,85 @@ def overlong_send_latency(run):
             run.wait_quiet()
 
 
+def tail_past_mss_latency(run):
+    """Sends whose length agrees, each straight after one longer than declared
+    whose cut-short segment runs past the MSS.
+
+    Send A on SA 7 declares whole * mss + part payload bytes and carries
+    (whole + 1) * mss + extra. The segment that the sideband ends after part
+    bytes runs on to the MSS with the bytes that arrive, and the extra bytes
+    after it make one more segment, cut by host_tlast. While extra is at most
+    63 - end, where end is the MSS cut's byte lane, a full last beat would
+    hold both ends, so the host ends it at the MSS cut and sends the extra
+    bytes alone. Send B on SA 8 follows at once.
+    """
+    def pair(mss, hdr_len, whole, part, extra, second):
+        first_line, _ = run.send(7, mss, hdr_len, whole * mss + part, actual=(whole + 1) * mss + extra)
+        run.send(8, *second)
+        return first_line
+
+    def lane_of_cut(mss, hdr_len, whole):
+        return (hdr_len + (whole + 1) * mss - 1) % 64
+
+    # declared end well before the cut
+    for hdr_len in (106, 110, 114):
+        run.group("tail_past_mss200_hdr%d" % hdr_len)
+        for whole in (0, 1):
+            alone = 63 - lane_of_cut(200, hdr_len, whole)
+            for extra in sorted(set(range(1, alone + 1, max(1, alone // 6))) | {alone + 1}):
+                pair(200, hdr_len, whole, 1, extra, (200, 106, 200))
+                run.wait_quiet()
+
+    # declared end in the beat of the MSS cut
+    run.group("tail_past_mss_same_beat")
+    index = 0
+    for mss in (64, 100, 129, 300):
+        for hdr_len in HEADER_LENGTHS:
+            for whole in (0, 1):
+                end = lane_of_cut(mss, hdr_len, whole)
+                part = max(1, mss - end) if index % 2 else mss - 1
+                extra = (1, max(1, (63 - end) // 2), 64 - end)[index % 3]
+                second = (64, 106, 20) if index % 4 < 2 else (1400, 110, 100)
+                pair(mss, hdr_len, whole, part, extra, second)
+                run.wait_quiet()
+                index += 1
+
+    # Commands from six cycles before the pair to 17 cycles after A's first
+    # beat; one taken before the pair is written in the background, so that
+    # the sends are queued while it waits
+    run.group("tail_past_mss_commands")
+    run.setup_sa(9)
+    geometries = ((200, 106, 0, 1, 1, (200, 106, 200)), (100, 110, 0, 83, 3, (64, 106, 20)))
+    for geometry in geometries:
+        for index, offset in enumerate(range(-6, 18)):
+            kind = index % 3
+            sa = (7, 8)[index % 2]
+            run.write(tm.REG_SA_INDEX, sa if kind == 2 and offset >= 0 else 9)
+            if kind == 1:
+                run.write(tm.REG_SA_ESN_LOW, run.rng.getrandbits(32))
+                run.write(tm.REG_SA_ESN_HIGH, run.rng.getrandbits(8))
+            if (index // 2) % 2:
+                run.wait_cycles(1)
+            command = tm.CMD_WRITE_COUNTER if kind == 1 else tm.CMD_READ_COUNTER
+            if offset < 0:
+                run.write(tm.REG_SA_COMMAND, command, flags=AXI_BACKGROUND)
+                run.wait_cycles(-offset)
+                pair(*geometry)
+                run.join()
+            else:
+                first_line = pair(*geometry)
+                run.wait_host_beat(first_line)
+                run.wait_cycles(offset)
+                if kind == 2:
+                    run.read_esn(sa, in_flight=True)
+                else:
+                    run.write(tm.REG_SA_COMMAND, command)
+            run.wait_quiet()
+            if kind == 0 or (kind == 2 and offset < 0):
+                run.read(tm.REG_SA_ESN_LOW)
+                run.read(tm.REG_SA_ESN_HIGH)
+
+
 def short_sends():
     run = Run("short_sends", 202)
     standard_setup(run, 24, (1, 2, 3, 4))
@@ -547,6 +638,7 @@ def short_sends():
     standard_setup(run, 1023, (1, 2, 7, 8))
     counter_command_latency(run)
     overlong_send_latency(run)
+    tail_past_mss_latency(run)
 
     run.group("latency_counters")
     run.check_counters()
