@@ -71,6 +71,9 @@ SEG_LATENCY = 0x2
 SEG_NOTE = 0x4
 SEG_KEY_RULE = 0x8
 SEG_FOLLOW = 0x10
+# The port may idle a cycle or two before a segment of a send that follows
+# one whose length disagrees (sublette-tso interface, section 3.5).
+SEG_MAY_IDLE = 0x20
 
 # bench tables
 OPS_MAX = 4096
@@ -298,7 +301,7 @@ class Run:
     # traffic
     def send(self, sa, mss, hdr_len, payload_len, actual=None, template=None, payload=None,
              shorten=0.0, header_cut=None, tlast_first=False, latency=True, note=False, rule=False,
-             decoy=False, follow=False, joined=False):
+             decoy=False, follow=False, joined=False, may_idle=False):
         if actual is None:
             actual = payload_len
         if template is None:
@@ -359,6 +362,8 @@ class Run:
                 flags |= SEG_KEY_RULE
             if (follow and segment.number > 0) or (joined and segment.number == 0):
                 flags |= SEG_FOLLOW
+            if may_idle:
+                flags |= SEG_MAY_IDLE
             esn = segment.esn or 0
             indices.append(len(self.segs))
             self.segs.append([len(self.expect), (segment.beats << 16) | flags,
@@ -508,11 +513,12 @@ def tail_past_mss_latency(run):
     after it make one more segment, cut by host_tlast. While extra is at most
     63 - end, where end is the MSS cut's byte lane, a full last beat would
     hold both ends, so the host ends it at the MSS cut and sends the extra
-    bytes alone. Send B on SA 8 follows at once.
+    bytes alone. Send B on SA 8 follows at once, its segments flagged
+    SEG_MAY_IDLE.
     """
     def pair(mss, hdr_len, whole, part, extra, second):
         first_line, _ = run.send(7, mss, hdr_len, whole * mss + part, actual=(whole + 1) * mss + extra)
-        run.send(8, *second)
+        run.send(8, *second, may_idle=True)
         return first_line
 
     def lane_of_cut(mss, hdr_len, whole):

@@ -21,6 +21,7 @@ module tso_tb;
   localparam int SEND_QUEUE       = 256;
   localparam int RING             = 1024;
   localparam int LATENCY_BOUND    = 10;
+  localparam int MAY_IDLE_CYCLES  = 2;
   localparam int LARGE_SEND_BOUND = 1200;
   localparam int ERRORS_SHOWN     = 25;
   localparam int BYTES_SHOWN      = 4;
@@ -91,6 +92,9 @@ module tso_tb;
   localparam int SEG_NOTE     = 4;
   localparam int SEG_KEY_RULE = 8;
   localparam int SEG_FOLLOW   = 16;
+  // The port may idle a cycle or two before a segment of a send that follows
+  // one whose length disagrees (sublette-tso interface, section 3.5).
+  localparam int SEG_MAY_IDLE = 32;
 
   // registers
   localparam logic [15:0] REG_ID           = 16'h0000;
@@ -882,10 +886,12 @@ module tso_tb;
   // host is late with the next one. A segment whose last payload beat was
   // offered LATENCY_BOUND cycles ago would be due now had it been taken then.
   // A counter command holds such a beat while it waits, so a segment whose
-  // beat was offered before the command's response may leave late.
+  // beat was offered before the command's response may leave late. A
+  // segment flagged SEG_MAY_IDLE may leave MAY_IDLE_CYCLES later still.
   task automatic check_idle();
     logic [255:0] segment;
     int           flags;
+    int           allowed;
     longint       offered;
     if (policy != POLICY_ONCE || cut_state != 0 || core_cycle < settled_from ||
         bench_credits <= CREDIT_MARGIN || segment_index >= segment_total || idle_reported == segment_index)
@@ -895,15 +901,20 @@ module tso_tb;
     if ((flags & SEG_LATENCY) == 0)
       return;
     offered = host_offer[int'(segment[31:0])];
+    allowed = (flags & SEG_MAY_IDLE) != 0 ? MAY_IDLE_CYCLES : 0;
     if (beat_index > 0) begin
       idle_reported = segment_index;
       report_error($sformatf("cipher port idle inside segment %0d after beat %0d with %0d credits held",
                              segment_index, beat_index, bench_credits));
-    end else if (core_cycle == segment_end_cycle + 1 && offered >= 0 && core_cycle - offered >= LATENCY_BOUND &&
-                 offered > counter_busy_until) begin
+    end else if (core_cycle == segment_end_cycle + 1 + allowed && offered >= 0 &&
+                 segment_end_cycle + 1 - offered >= LATENCY_BOUND && offered > counter_busy_until) begin
       idle_reported = segment_index;
-      report_error($sformatf("cipher port idle after segment %0d with %0d credits held, while segment %0d waits with its last payload beat offered since cycle %0d",
-                             segment_index - 1, bench_credits, segment_index, offered));
+      if (allowed == 0)
+        report_error($sformatf("cipher port idle after segment %0d with %0d credits held, while segment %0d waits with its last payload beat offered since cycle %0d",
+                               segment_index - 1, bench_credits, segment_index, offered));
+      else
+        report_error($sformatf("cipher port idle for %0d cycles after segment %0d with %0d credits held, while segment %0d, which may follow %0d idle cycles, waits with its last payload beat offered since cycle %0d",
+                               allowed + 1, segment_index - 1, bench_credits, segment_index, allowed, offered));
     end
   endtask
 
