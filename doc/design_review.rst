@@ -325,9 +325,9 @@ as input. That review gave F1 to F3 and four points that the plan left open
        or a send longer than its sideband declares, put the next segment's
        header 11 or 12 cycles after its last payload beat.
      - high
-     - Key commands no longer hold off a segment, a counter command delays it
-       by one cycle at most, which the spare cycle covers, and the tracker
-       follows the realigner's cuts past the declared length.
+     - Key commands no longer hold off a segment, a counter command never
+       takes the cycle of a segment's request (P9), and the tracker follows
+       the realigner's cuts past the declared length.
      - bench runs ``esn_write`` (group ``command_before_allocation``) and
        ``malformed`` (group ``overlong_send_then_short``)
    * - P6
@@ -399,3 +399,40 @@ as input. That review gave F1 to F3 and four points that the plan left open
      - low
      - Only a beat that may end a segment, which interface 3.5 now says.
      - bench run ``malformed`` (group ``overlong_send_then_short``)
+
+3. Findings after the repaired layout
+=====================================
+
+Tests at the ports of ``tso`` after the repaired A0 had been laid out found
+the two faults below, in which a segment of a send whose length agrees left
+11 cycles after its last payload beat. The repairs changed the allocator's
+issue rule, the staging buffer's write side and one estimate of the hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P9
+     - A counter command taken in the cycle of a segment's ESN request put
+       the grant a cycle after the checksum of a back-to-back short segment,
+       so segments of 13-segment sends at MSS 65 and 73 took 11 cycles.
+     - high
+     - A counter command is not issued in the cycle of a segment's request,
+       so every grant follows its request in the next cycle.
+     - bench run ``short_sends`` (groups ``counter_command_*``,
+       ``tail_past_mss_commands``)
+   * - P10
+     - After a send longer than declared, whose short last segment made the
+       staging queue two deep, a read of the segment two ahead blocked the
+       single write register, and the realigner stopped for a cycle after the
+       next send's segment end had been taken (11 cycles).
+     - high
+     - Lines take the banks in turn, each bank has its own write register,
+       and a two-beat tail no longer adds a cycle to the hold's estimate.
+     - bench run ``short_sends`` (groups ``send_after_overlong_*``,
+       ``tail_past_mss200_*``)

@@ -97,16 +97,19 @@ merge select and east port register            1
 Total                                          9
 ============================================== ======
 
-The bound is 10 cycles, so one cycle is spare. It covers the one cycle by
-which an SA counter command can delay a segment's ESN grant (section 4.3).
-A segment longer than one line whose last host beat carries more bytes than
-its last line takes 10 cycles, because the realigner emits that line in a
-second cycle and the launch waits until it is written. Such a segment needs
-no spare cycle, because its ESN request comes at least a cycle before its
-checksum is known. The staging and header-store
-read ports have a fixed latency of two cycles and do not stall, and a read has
+The bound is 10 cycles. A segment longer than one line whose last host beat
+carries more bytes than its last line takes 10 cycles, because the realigner
+emits that line in a second cycle and the launch waits until it is written.
+A segment requests its ESN once it heads the staging queue, that is once the
+previous segment's last line has been read, and the previous segment's second
+beat has been issued. The grant follows in the next cycle, because a counter
+command never takes the cycle of a request (section 4.3), so it comes no
+later than the segment's checksum or the cycle in which the port is free for
+the segment, whichever is later. The realigner never
+waits for the staging buffer (section 4.2). The staging and header-store read
+ports have a fixed latency of two cycles and do not stall, and a read has
 priority over a write to the same macro. For a short segment the header can
-leave while the last line is still waiting in the staging write register, and
+leave while the last line is still waiting in its staging write register, and
 ``tso_stage`` then serves the read from that register. The allocator fetches,
 increments and forwards an SA's ESN within one cycle, so two segments of the
 same SA in consecutive cycles get consecutive numbers.
@@ -161,23 +164,23 @@ slot than the previous one, and the header latency would pass 10 cycles by
 segment 2 and keep growing until the staging buffer filled (*sublette-tso
 design review*, finding O1).
 
-To stop this, ``host_tready`` is kept low ahead of any beat that can carry
-the last payload byte of a segment, and is released once that segment's first header beat can leave within 9
-cycles of the beat's acceptance, behind every earlier beat, so that the
-spare cycle of section 2.2 is kept for a counter command. A segment that
-needs the realigner's second cycle is released when its header can leave
-within 10 cycles, because it needs no spare. ``tso_host_rx`` finds those beats from the MSS,
-header length and payload length in the sideband. It keeps a count of the beats still owed to the cipher port and
-of the cycles until the port is free. When a segment's last payload beat is
-accepted, the count is raised by that segment's beat count,
-``(hdr_len + P + pad + 2) / 64`` rounded up, and each cipher beat lowers it
-by one. A beat that may end a segment is taken only when the skid buffer is
-empty or holds one beat, not a send's first, in its last realigner pass, so
-the decision always sees every earlier segment. That is judged from a count
-of the realigner cycles promised to beats already taken: one for each beat,
-one more for a cut and for a second line cycle, none for a send's first beat,
-and one at ``host_tlast`` that a flush of the send's last segment and the
-next send's first beat share.
+To stop this, ``host_tready`` is kept low ahead of any beat that can carry the
+last payload byte of a segment, and is released once that segment's first
+header beat can leave within 9 cycles of the beat's acceptance, behind every
+earlier beat, which keeps a cycle in hand. A segment that needs the
+realigner's second cycle is released when its header can leave within 10
+cycles. ``tso_host_rx`` finds those beats from the MSS, header length and
+payload length in the sideband. It keeps a count of the beats still owed to
+the cipher port and of the cycles until the port is free. When a segment's
+last payload beat is accepted, the count is raised by that segment's beat
+count, ``(hdr_len + P + pad + 2) / 64`` rounded up, and each cipher beat
+lowers it by one. A beat that may end a segment is taken only when the skid
+buffer is empty or holds one beat, not a send's first, in its last realigner
+pass, so the decision always sees every earlier segment. That is judged from a
+count of the realigner cycles promised to beats already taken: one for each
+beat, one more for a cut and for a second line cycle, none for a send's first
+beat, and one at ``host_tlast`` that a flush of the send's last segment and
+the next send's first beat share.
 
 The counts are exact for full beats within a send. After beats that the host
 shortened, after a send whose length disagrees and at the first segments of a
@@ -251,9 +254,19 @@ Each bank is a 512-bit line by 256 lines, and the two banks carry 1,024 bits a
 cycle, so one line can be written into one bank while the merge reads a line
 from the other. A 256-bit macro of 128 words is not in the kit, so the
 256-word one is used and the capacity doubles to 32 KB, four slots of 8 KB. A
-segment's slot is its segment number modulo 4. Slot bit 0 selects the bank and
-bit 1 the half of the bank, so consecutive segments alternate between banks.
-The ``_low`` macro of a bank holds bytes 0 to 31 of each line.
+segment's slot is its segment number modulo 4. Lines take the two banks in
+turn, in the order in which they arrive, and a slot keeps the bank of its
+line 0. Line L of a slot is in that bank when L is even and in the other one
+when L is odd, at address 64 x slot + L / 2 (rounded down). The ``_low``
+macro of a bank holds bytes 0 to 31 of each line.
+
+A read takes its bank for the cycle and has priority, so each bank has a
+write register of its own, and a line waits there while its bank is read.
+The merge reads a segment's lines in consecutive cycles, so its reads also
+alternate between the banks, and at least one cycle without a read separates
+two segments, because every segment has more beats than lines. No bank is
+read in two cycles in a row, a line waits at most one cycle, and the
+realigner never waits for the buffer.
 
 4.3 SA tables
 -------------
@@ -268,8 +281,9 @@ key and counter tables and later writes its counter back, so operations that
 touch the counter table (segments, counter writes and reads) are issued at
 least two cycles apart. A key command touches only the key table, so it takes
 any cycle in which no segment issues and holds nothing off, and a segment
-never waits for one. A counter command issues only in a cycle with no segment
-request, and can delay the next segment's ESN grant by one cycle.
+never waits for one. A counter command issues only in a cycle in which no
+segment request is made or pending, so a segment's ESN grant always comes in
+the cycle after its request.
 
 Back-to-back segments of two beats could keep the counter table busy in
 every cycle, so while a counter command waits, the host input holds every
