@@ -6,7 +6,7 @@ the MSS, gives every segment its own patched outer IPv4, UDP, VXLAN, inner
 Ethernet, inner IPv4, ESP and TCP header and an ESP trailer, and streams the
 segments to the AES-GCM cipher lanes on a second 512-bit stream with credits.
 It is one flat block, `tso`, in ASAP7 at 1.06 GHz (943 ps), with ten SRAM
-macros and about 68,000 standard cells.
+macros and about 70,000 standard cells.
 
 ![A0's final database, run signoff-13](runs/signoff-13.png)
 
@@ -18,7 +18,17 @@ are grey by density, and fillers are left out.
 
 ## Status
 
-A0 is signed off on the repaired RTL. After an earlier sign-off attempt
+A0 of the RTL as it stands is not signed off yet. Tests at the ports of
+the repaired A0 found two more causes of 11-cycle segments (a counter
+command taken in the cycle of a segment's ESN request, and a staging write
+blocked by a read after a send longer than declared), listed with their
+repairs and bench groups in *sublette-tso design review*, section 3 (P9
+and P10). The RTL was reopened for them (commits aca905e and dd951cc), and
+run signoff-14, `make signoff` from an empty folder at commit dd951cc, is
+laying that RTL out (runs/runs.rst). The sign-off below, run signoff-13,
+is of the RTL before that change (commit 4d22bf7).
+
+A0 was signed off on the repaired RTL. After an earlier sign-off attempt
 (run signoff-11), tests at the ports found faults in the RTL and the
 constraints: a key write that missed segments which had already taken
 their ESN, readies that could change between clock edges or stay high at a
@@ -42,23 +52,22 @@ specification's 110 ps at SS (worst 104.2 ps, extracted, `make
 check-slew`) and `cfg_clk`'s mean arrival 9.3 ps after `core_clk`'s at SS
 and 17.0 ps before it at FF (runs/signoff-13.rst).
 
-Three weaknesses of the repaired RTL are known. The hold on `host_tready`
+One weakness of the mended RTL is known. The hold on `host_tready`
 estimates cautiously after beats that the host shortened, after a send
 whose length disagrees with its sideband, and at the first segments of a
-send that closely follows others, so random runs still find the cipher port
-idle for a cycle or two there (every segment keeps the 10-cycle bound;
-*sublette-tso interface*, section 3.5). After a send longer than its
-sideband declares, whose last beat holds two segment ends, the next
-segment can use the spare cycle that a counter command would need. The
-realigner pass count that the hold uses was seen, in scratch runs, to
-promise a pass one cycle early in a few cycles of length-mismatched sends,
-with no segment over 10 cycles. Three mutants survive the bench (two in
-the hold's estimates, one in the ingest unit's template capture), within
-the mutant bars. Simulation with probes inside the design found that none
+send that closely follows others, so the cipher port can idle for a cycle
+or two there (*sublette-tso interface*, section 3.5). The bench's idle
+check gives the first segment of a send after one whose length disagrees
+two idle cycles, in the `tail_past_*` groups of run `short_sends` that
+need them. Scratch runs of random traffic, not committed, found such idle
+cycles and no segment over 10 cycles. Three mutants survive the bench (two
+in the hold's estimates, one in the ingest unit's template capture),
+within the mutant bars, the same three as before the mend. On the RTL
+before the mend, simulation with probes inside the design found that none
 of them changes what the documents state at the ports, so no test was
-written for them.
+written for them; that was not repeated on the mended RTL.
 
-* A0 (`signoff/tso.toml`): SIGNOFF PASS on the repaired RTL, run
+* A0 (`signoff/tso.toml`): SIGNOFF PASS on the repaired RTL (commit 4d22bf7), run
   signoff-13 (final database of `make signoff` at commit ab026f1, the
   command again at commit 39d99f2 after the pending row's removal).
 * B0 (`signoff/tso_b0.toml`): SIGNOFF FAIL in run b0-6 (run signoff-4's
@@ -109,18 +118,19 @@ The top level's view of the block is given in *sublette-tso integration
 notes*.
 
 The table lists the targets against what run signoff-13 measured for A0
-on the repaired RTL (its whole `signoff` run, own checks and gate
-simulations on the final database), and run b0-6 for B0, which was built
-from the RTL before the repairs. The first four rows are measured by `make
-function` at commit 40ca8c4, whose RTL is that of the layout, and the
-`signoff` run of run signoff-13 read the same bench and mutant figures.
+on the repaired RTL of commit 4d22bf7 (its whole `signoff` run, own checks
+and gate simulations on the final database), and run b0-6 for B0, which
+was built from the RTL before the repairs. The first four rows are
+measured by `make function` at commit 91d7f38, on the mended RTL of commit
+dd951cc, which run signoff-14 lays out; the layout rows are not yet
+measured on that RTL.
 
 | Target | Specification | A0 measured | Run | A0 status | B0 (run b0-6) |
 |---|---|---|---|---|---|
-| 64 KB send at MSS 1,400 | at most 1,200 cycles | 1,156 cycles | function, 40ca8c4 | met | B0 not rebuilt on this RTL |
-| Header latency, every segment | at most 10 cycles | 10 cycles | function, 40ca8c4 | met | B0 not rebuilt on this RTL |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | function, 40ca8c4 | met | same checks |
-| RTL line and branch coverage | 90% | coverage class passed | function, 40ca8c4 | met | same checks |
+| 64 KB send at MSS 1,400 | at most 1,200 cycles | 1,156 cycles | function, 91d7f38 | met | B0 not rebuilt on this RTL |
+| Header latency, every segment | at most 10 cycles | 10 cycles | function, 91d7f38 | met | B0 not rebuilt on this RTL |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | function, 91d7f38 | met | same checks |
+| RTL line and branch coverage | 90% | coverage class passed | function, 91d7f38 | met | same checks |
 | Outline | die 54,600 to 55,650 um2, aspect 1.3, 53% utilisation | die 55,334 um2, aspect 1.3001, 53.16% | signoff-13 | met | frozen, 55,334 um2 |
 | SLVT share of cells | at most 28% | 6.89% of 85,235 cells | signoff-13 | met | 5.88% of 83,157 |
 | Scan chains | 8 chains, balanced within 10% | 2,242 bits shifted clean through all eight on the final netlist | signoff-13 | met | the same on B0's netlist |
@@ -138,15 +148,15 @@ function` at commit 40ca8c4, whose RTL is that of the layout, and the
 | Static IR drop per rail | 2% at 3 mW per macro | 1.51% on VDD, 0.73% on VSS | signoff-13 | met | 1.54% on VDD, 0.75% on VSS |
 | Clock insertion and skew (the command's) | | core_clk mean 413.1 ps at SS (own check); skew 127.6 ps | signoff-13 | | skew 188.5 ps |
 | Power | | 104.36 mW | signoff-13 | | 103.17 mW |
-| Standard cells | about 50,000 planned, corrected to 67,000 | 67,745 after synthesis (the command's count) | signoff-13 | see below | A0's netlist before the repairs (run b0-6) |
+| Standard cells | about 50,000 planned, corrected to 67,000, about 70,000 with the mended staging buffer | 67,745 after synthesis (the command's count); 69,682 on the mended RTL (flow's synthesis report, run signoff-14) | signoff-13 | see below | A0's netlist before the repairs (run b0-6) |
 
-The cell count is a third above the requirements' estimate of 50,000 even at
+The cell count is two fifths above the requirements' estimate of 50,000 even at
 the smallest legal `DESC_DEPTH` (8), because every 512-bit stage is a register
 of scan flops with only an inverted output. The planned size was corrected in
 the specification, section 12, and nothing was added or removed to reach a
 size. The locked limits' `cells` of 100,000 is not a planned size but a
 ceiling: sign-off fails synthesis above 1.5 times it, so the block's planned
-size of about 67,000 cells stands within it.
+size of about 70,000 cells stands within it.
 
 ## RTL freeze
 
@@ -156,6 +166,8 @@ every failing setup path of run route-2 started at the single
 `u_stage.select_forward`. After run signoff-11 the RTL was reopened for the
 faults P1 to P8 of the design review, section 2, and each change names its
 fault in its commit message. The repaired RTL is that of commit 4d22bf7.
+After run signoff-13 it was reopened for P9 and P10 (section 3 of the
+review), and the mended RTL is that of commit dd951cc.
 
 ## Tools
 
