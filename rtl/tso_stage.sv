@@ -62,7 +62,7 @@ module tso_stage (
   logic [6:0]  line_index;
   logic        allocate;
 
-  assign line_ready = (!write_valid[write_bank] | write_fire[write_bank]) & !(line_segment_first & used[2]);
+  assign line_ready = !(line_segment_first & used[2]);
   assign line_fire  = line_valid & line_ready;
   assign allocate   = line_fire & line_segment_first;
   assign line_slot  = line_segment_first ? tail : write_slot;
@@ -137,8 +137,9 @@ module tso_stage (
   // Lines take the two banks in turn, whatever their segment, and each bank
   // has its own write register. The reads of a segment alternate banks too,
   // with a free cycle between segments, so a read never holds a bank for two
-  // cycles, a line waits at most one, and the realigner never stops for a
-  // read.
+  // cycles in a row. A bank's register was loaded two lines ago and has had
+  // two cycles to write, so it is free or writing when its next line comes,
+  // and line_ready need not wait for the read.
   logic [1:0][1:0]   write_slot_q;
   logic [1:0][6:0]   write_line_q;
   logic [1:0][511:0] write_data_q;
