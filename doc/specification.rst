@@ -703,6 +703,6 @@ count is still a third above the planned figure, because every 512-bit stage
 of the datapath is a register of scan flops with only an inverted output, and
 inverters and buffers make up about a fifth of the cells. The planned size of
 the block is corrected to about 67,000 cells and 8,600 um2 of standard cells
-before scan, with the function unchanged. A write register for each staging
-bank (section 4.2) adds about 1,900 cells, and the block synthesises to
-about 70,000.
+before scan, with the function unchanged. With a write register for each
+staging bank (section 4.2) the block synthesises to 70,445 cells (run
+``signoff-15``), and the planned size is about 70,000.

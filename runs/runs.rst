@@ -69,6 +69,7 @@ signoff-10 ECO, routed       +5.60 ps  0.00 ns    -3.23    not read 0      not r
 signoff-11 GDS, sign-off     +5.60 ps  0.00 ns    -1.34    not read 0      11,949 um2
 signoff-12 tree, stopped     -51.0 ps  -12.93 ns  -25.6    not run  none   11,631 um2
 signoff-13 GDS, sign-off     +1.07 ps  0.00 ns    +3.14    not read 0      12,392 um2
+signoff-14 tree, stopped     -262.0 ps not read   -110.4   not run  none   12,020 um2
 ========== ================= ========= ========== ======== ======== ====== ===========
 
 Run place-1b is the alternative macro arrangement of record place-1. Runs
@@ -135,7 +136,10 @@ signoff-11's figures are its whole ``signoff`` run's on A0. Run
 signoff-12 is the first layout of the repaired RTL (commit fd4df1f), and
 its figures are the tree stage's own after its repair, with placement
 parasitics, before the stage stopped. Run signoff-13's figures are its whole
-``signoff`` run's on A0 (the repaired RTL), which ended SIGNOFF PASS.
+``signoff`` run's on A0 (the repaired RTL), which ended SIGNOFF PASS. Run
+signoff-14 is the first layout of the RTL mended for P9 and P10 (design
+review, section 3), and its figures are the tree stage's own before its
+repair, with placement parasitics, and the cell area at placement.
 
 The records are:
 
@@ -198,6 +202,9 @@ The records are:
   after the ECO by flavour swaps in its delay chain, a clock sink moved off
   a third-level net, and A0 signed off (SIGNOFF PASS, every own check
   passed); B0 not built in it (signoff-13.rst)
+* signoff-14: the first layout of the mended RTL, stopped in synthesis by
+  write registers kept as memories and at the tree stage by the write
+  gates' enables behind the read decision (signoff-14.rst)
 
 The file runs/signoff.csv holds the figures of the last whole ``signoff``
 run, written by the command's ``--record`` in ``make signoff``. Its rows

@@ -23,10 +23,12 @@ the repaired A0 found two more causes of 11-cycle segments (a counter
 command taken in the cycle of a segment's ESN request, and a staging write
 blocked by a read after a send longer than declared), listed with their
 repairs and bench groups in *sublette-tso design review*, section 3 (P9
-and P10). The RTL was reopened for them (commits aca905e and dd951cc), and
-run signoff-14, `make signoff` from an empty folder at commit dd951cc, is
-laying that RTL out (runs/runs.rst). The sign-off below, run signoff-13,
-is of the RTL before that change (commit 4d22bf7).
+and P10). The RTL was reopened for them (commits aca905e, dd951cc and
+3a9e8bd), and run signoff-15, `make signoff` from an empty folder at
+commit 3a9e8bd, is laying that RTL out (runs/runs.rst). Run signoff-14
+was stopped twice on the way, in synthesis and at the tree stage, and both
+causes were mended in the RTL (runs/signoff-14.rst). The sign-off below,
+run signoff-13, is of the RTL before that change (commit 4d22bf7).
 
 A0 was signed off on the repaired RTL. After an earlier sign-off attempt
 (run signoff-11), tests at the ports found faults in the RTL and the
@@ -121,16 +123,15 @@ The table lists the targets against what run signoff-13 measured for A0
 on the repaired RTL of commit 4d22bf7 (its whole `signoff` run, own checks
 and gate simulations on the final database), and run b0-6 for B0, which
 was built from the RTL before the repairs. The first four rows are
-measured by `make function` at commit 91d7f38, on the mended RTL of commit
-dd951cc, which run signoff-14 lays out; the layout rows are not yet
-measured on that RTL.
+measured by `make function` at commit 3a9e8bd, on the mended RTL, which
+run signoff-15 lays out; the layout rows are not yet measured on that RTL.
 
 | Target | Specification | A0 measured | Run | A0 status | B0 (run b0-6) |
 |---|---|---|---|---|---|
-| 64 KB send at MSS 1,400 | at most 1,200 cycles | 1,156 cycles | function, 91d7f38 | met | B0 not rebuilt on this RTL |
-| Header latency, every segment | at most 10 cycles | 10 cycles | function, 91d7f38 | met | B0 not rebuilt on this RTL |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | function, 91d7f38 | met | same checks |
-| RTL line and branch coverage | 90% | coverage class passed | function, 91d7f38 | met | same checks |
+| 64 KB send at MSS 1,400 | at most 1,200 cycles | 1,156 cycles | function, 3a9e8bd | met | B0 not rebuilt on this RTL |
+| Header latency, every segment | at most 10 cycles | 10 cycles | function, 3a9e8bd | met | B0 not rebuilt on this RTL |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | function, 3a9e8bd | met | same checks |
+| RTL line and branch coverage | 90% | coverage class passed | function, 3a9e8bd | met | same checks |
 | Outline | die 54,600 to 55,650 um2, aspect 1.3, 53% utilisation | die 55,334 um2, aspect 1.3001, 53.16% | signoff-13 | met | frozen, 55,334 um2 |
 | SLVT share of cells | at most 28% | 6.89% of 85,235 cells | signoff-13 | met | 5.88% of 83,157 |
 | Scan chains | 8 chains, balanced within 10% | 2,242 bits shifted clean through all eight on the final netlist | signoff-13 | met | the same on B0's netlist |
@@ -148,7 +149,7 @@ measured on that RTL.
 | Static IR drop per rail | 2% at 3 mW per macro | 1.51% on VDD, 0.73% on VSS | signoff-13 | met | 1.54% on VDD, 0.75% on VSS |
 | Clock insertion and skew (the command's) | | core_clk mean 413.1 ps at SS (own check); skew 127.6 ps | signoff-13 | | skew 188.5 ps |
 | Power | | 104.36 mW | signoff-13 | | 103.17 mW |
-| Standard cells | about 50,000 planned, corrected to 67,000, about 70,000 with the mended staging buffer | 67,745 after synthesis (the command's count); 69,682 on the mended RTL (flow's synthesis report, run signoff-14) | signoff-13 | see below | A0's netlist before the repairs (run b0-6) |
+| Standard cells | about 50,000 planned, corrected to 67,000, about 70,000 with the mended staging buffer | 67,745 after synthesis (the command's count); 70,445 on the mended RTL (flow's synthesis report, run signoff-15) | signoff-13 | see below | A0's netlist before the repairs (run b0-6) |
 
 The cell count is two fifths above the requirements' estimate of 50,000 even at
 the smallest legal `DESC_DEPTH` (8), because every 512-bit stage is a register
@@ -167,7 +168,7 @@ every failing setup path of run route-2 started at the single
 faults P1 to P8 of the design review, section 2, and each change names its
 fault in its commit message. The repaired RTL is that of commit 4d22bf7.
 After run signoff-13 it was reopened for P9 and P10 (section 3 of the
-review), and the mended RTL is that of commit dd951cc.
+review), and the mended RTL is that of commit 3a9e8bd.
 
 ## Tools
 
