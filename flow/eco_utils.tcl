@@ -369,6 +369,18 @@ proc eco_repair_slew_left {nets span data_buffer} {
         puts [format "slew left: net %s, %.1f um to its far pins, the way over macros: a stronger driver instead" $name $distance]
       }
     }
+
+    # A data net whose driver has no stronger cell, such as a scan flop
+    # (the flow keeps their flavours out), gets the repeater beside its
+    # driver however near its loads are: run signoff-15 left 212 ps at SS
+    # behind u_hdr_store.hs_rd_data[534] with its loads 18.3 um away.
+    if {$site eq "" && !$clock && ![string match BUF* $driver_master]} {
+      foreach f {0.2 0.1 0.3 0.0} {
+        set x [expr {$dx + $f * ($cx - $dx)}]
+        set y [expr {$dy + $f * ($cy - $dy)}]
+        if {![eco_on_macro $x $y [expr {2 * $dbu}]]} { set site [list $x $y]; break }
+      }
+    }
     if {$site ne ""} {
       set master [expr {$clock ? $driver_master : $data_buffer}]
       if {$clock && ![string match BUF* $master]} { set master BUFx12f_ASAP7_75t_L }
