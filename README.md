@@ -25,9 +25,12 @@ blocked by a read after a send longer than declared), listed with their
 repairs and bench groups in *sublette-tso design review*, section 3 (P9
 and P10). The RTL was reopened for them (commits aca905e, dd951cc and
 3a9e8bd), and run signoff-15, `make signoff` from an empty folder at
-commit 3a9e8bd, is laying that RTL out (runs/runs.rst). Run signoff-14
-was stopped twice on the way, in synthesis and at the tree stage, and both
-causes were mended in the RTL (runs/signoff-14.rst). The sign-off below,
+commit 3a9e8bd, taken up at commit cce46c2 after the timing ECO (whose
+repeater rule had skipped one scan flop's net over the transition limit),
+is laying that RTL out; it had routed clean and closed setup by swaps, and
+was in the ECO at the time of writing (runs/signoff-15.rst). Run
+signoff-14 was stopped twice on the way, in synthesis and at the tree
+stage, and both causes were mended in the RTL (runs/signoff-14.rst). The sign-off below,
 run signoff-13, is of the RTL before that change (commit 4d22bf7).
 
 A0 was signed off on the repaired RTL. After an earlier sign-off attempt
