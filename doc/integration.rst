@@ -413,10 +413,12 @@ B0 was built from A0 as run signoff-4 left it, before the swap stage.
 9. Open items
 =============
 
-A0 of the repaired RTL is signed off: its RTL was repaired after run
-signoff-11 for the faults listed in *sublette-tso design review*, section
-2, and run signoff-13 laid it out and ended SIGNOFF PASS with every own
-check passing. The A0 figures below come from run signoff-13, and the B0
+A0 of the RTL as it stands is not signed off. Its RTL was repaired after
+run signoff-11 for the faults listed in *sublette-tso design review*,
+section 2, and run signoff-13 laid that RTL out and ended SIGNOFF PASS with
+every own check passing. The RTL was then mended for the faults of section
+3 of the review, and run signoff-15 is laying the mended RTL out. The A0
+figures below come from run signoff-13, of the RTL before the mend, and the B0
 figures from run b0-6 of run signoff-4, built from an A0 before the
 repairs. The views of section 7 and the figures of sections 1 to 8 are
 still those of the runs named there. The state of each item is listed
@@ -443,14 +445,15 @@ B0 hold buffers                           2.41% of cell area: met               
 
 The following are not made or not measured yet:
 
-* The hold on ``host_tready`` of the repaired RTL estimates cautiously after
+* A0 of the mended RTL has no sign-off result yet (run signoff-15).
+* The hold on ``host_tready`` of the mended RTL estimates cautiously after
   beats that the host shortened, after a send whose length disagrees and at
   the first segments of a send that closely follows others, so the cipher
   port can idle for a cycle or two there, with every segment within the
   10-cycle bound.
-* B0 has not been built from the repaired RTL's A0. In run signoff-13 its
-  first stage could not read A0's extraction, whose folder a second A0
-  ``signoff`` run had emptied.
+* B0 has not been built from the A0 of the repaired or the mended RTL. In
+  run signoff-13 its first stage could not read A0's extraction, whose
+  folder a second A0 ``signoff`` run had emptied.
 * B0's repair in the new order ran on run signoff-8's database (run b0-7)
   and was stopped before routing.
 * No Liberty model exists for the shift mode, and none has been compared
