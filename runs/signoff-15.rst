@@ -92,8 +92,9 @@ not run at commit 3a9e8bd when the make was stopped.
 Not done
 ========
 
-At the time of landing the make at commit cce46c2 was in the extraction of
-the routed database. The ECO, its hold rounds, the final database, the
+At the time of landing the make at commit cce46c2 was rebuilding the stages
+after detailed routing, from the extraction on. The ECO, its hold rounds,
+the final database, the
 ``signoff`` run, the own checks, the gate simulations, B0 and the views had
 not run on it. Their figures and the layout picture follow in this record
 once the run is complete.
