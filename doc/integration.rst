@@ -413,12 +413,10 @@ B0 was built from A0 as run signoff-4 left it, before the swap stage.
 9. Open items
 =============
 
-A0 of the RTL as it stands is not signed off. Its RTL was repaired after
-run signoff-11 for the faults listed in *sublette-tso design review*,
-section 2, and run signoff-13 laid that RTL out and ended SIGNOFF PASS with
-every own check passing. The RTL was then mended for the faults of section
-3 of the review, and run signoff-15 is laying the mended RTL out. The A0
-figures below come from run signoff-13, of the RTL before the mend, and the B0
+A0 of the RTL as it stands is signed off. Its RTL was mended for the
+faults listed in *sublette-tso design review*, sections 2 and 3, and run
+signoff-15 laid the mended RTL out and ended SIGNOFF PASS with every own
+check passing. The A0 figures below come from run signoff-15, and the B0
 figures from run b0-6 of run signoff-4, built from an A0 before the
 repairs. The views of section 7 and the figures of sections 1 to 8 are
 still those of the runs named there. The state of each item is listed
@@ -427,14 +425,14 @@ below with the run that measured it.
 ========================================= ============================================ ==========
 Item                                      Figure                                       Run
 ========================================= ============================================ ==========
-A0 setup at SS                            +1.073 ps: met                               signoff-13
-A0 hold at FF, both modes                 +3.138 ps: met                               signoff-13
-A0 transition, every corner               no pin over 150 ps, worst 146.7 ps: met      signoff-13
-A0 nets between 110 and 150 ps at SS      718 (``make check-slew``), worst 146.7 ps    signoff-13
-A0 clock pin transition at TT             42.9 ps against 60 ps: met                   signoff-13
-A0 clock nets at SS, limit 110 ps         none over, worst 104.2 ps, extracted: met    signoff-13
-A0 ``cfg_clk`` against ``core_clk``       9.3 ps at SS, -17.0 ps at FF: met            signoff-13
-A0 static IR drop                         1.51% on VDD, 0.73% on VSS: met              signoff-13
+A0 setup at SS                            +3.784 ps: met                               signoff-15
+A0 hold at FF, both modes                 +3.126 ps: met                               signoff-15
+A0 transition, every corner               no pin over 150 ps, worst 146.7 ps: met      signoff-15
+A0 nets between 110 and 150 ps at SS      974 (``make check-slew``), worst 146.7 ps    signoff-15
+A0 clock pin transition at TT             42.9 ps against 60 ps: met                   signoff-15
+A0 clock nets at SS, limit 110 ps         none over, worst 106.8 ps, extracted: met    signoff-15
+A0 ``cfg_clk`` against ``core_clk``       11.1 ps at SS, -17.9 ps at FF: met           signoff-15
+A0 static IR drop                         1.30% on VDD, 0.64% on VSS: met              signoff-15
 B0 setup at SS                            -28.1 ps, 59 endpoints, TNS -0.559 ns        b0-6
 B0 hold at FF, 10 ps uncertainty          -3.1 ps, 10 endpoints                        b0-6
 B0 transition at SS                       447 pins over 110 ps, worst 216.4 ps         b0-6
@@ -445,7 +443,6 @@ B0 hold buffers                           2.41% of cell area: met               
 
 The following are not made or not measured yet:
 
-* A0 of the mended RTL has no sign-off result yet (run signoff-15).
 * The hold on ``host_tready`` of the mended RTL estimates cautiously after
   beats that the host shortened, after a send whose length disagrees and at
   the first segments of a send that closely follows others, so the cipher

@@ -70,7 +70,7 @@ signoff-11 GDS, sign-off     +5.60 ps  0.00 ns    -1.34    not read 0      11,94
 signoff-12 tree, stopped     -51.0 ps  -12.93 ns  -25.6    not run  none   11,631 um2
 signoff-13 GDS, sign-off     +1.07 ps  0.00 ns    +3.14    not read 0      12,392 um2
 signoff-14 tree, stopped     -262.0 ps not read   -110.4   not run  none   12,020 um2
-signoff-15 ECO, running      +3.78 ps  0.00 ns    +2.32    not read 0      13,095 um2
+signoff-15 GDS, sign-off     +3.78 ps  0.00 ns    +3.13    not read 0      12,913 um2
 ========== ================= ========= ========== ======== ======== ====== ===========
 
 Run place-1b is the alternative macro arrangement of record place-1. Runs
@@ -141,10 +141,9 @@ parasitics, before the stage stopped. Run signoff-13's figures are its whole
 signoff-14 is the first layout of the RTL mended for P9 and P10 (design
 review, section 3), and its figures are the tree stage's own before its
 repair, with placement parasitics, and the cell area at placement. Run
-signoff-15's slacks are its timing ECO's own extraction at commit 3a9e8bd,
-its DRC figure the router's, and its cell area that of global routing; the
-make was taken up at commit cce46c2 from the extraction and was running at
-the session's end.
+signoff-15's figures are its whole ``signoff`` run's on A0 (the mended
+RTL of commit 3a9e8bd, laid out with the flow of commit cce46c2), which
+ended SIGNOFF PASS.
 
 The records are:
 
@@ -212,12 +211,13 @@ The records are:
   gates' enables behind the read decision (signoff-14.rst)
 * signoff-15: ``make signoff`` on the mended RTL, routed clean, setup closed
   by swaps after routing, a scan flop's net over the transition limit that
-  the ECO skipped, and the make taken up with the ECO's repeater rule
-  mended; in progress (signoff-15.rst)
+  the ECO skipped, the make taken up with the ECO's repeater rule mended,
+  three clock sinks moved in the hold stage, and A0 signed off (SIGNOFF
+  PASS, every own check passed) (signoff-15.rst)
 
 The file runs/signoff.csv holds the figures of the last whole ``signoff``
 run, written by the command's ``--record`` in ``make signoff``. Its rows
-for A0 (``tso``) now come from run signoff-13. Its rows for B0
+for A0 (``tso``) now come from run signoff-15. Its rows for B0
 (``tso_b0``) are still run signoff-4's: in run signoff-13 B0 was not
 built, and the command's record of that B0 run, which held only the
 bench and synthesis figures of a run without a database, was not kept.

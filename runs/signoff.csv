@@ -1,19 +1,19 @@
 name,figure,value
 tso,bench_header_latency_cycles,10
 tso,bench_large_send_cycles,1156
-tso,cell_area_um2,12391.8
+tso,cell_area_um2,12912.8
 tso,core_area_um2,54313.4
 tso,die_area_um2,55333.5
 tso,excepted_endpoints,24
 tso,exceptions,6
-tso,hold_slack_ns,0.003138
+tso,hold_slack_ns,0.003126
 tso,max_delays_ns,5.4715
 tso,period_ns,0.943
-tso,power_mw,104.36
-tso,setup_slack_ns,0.001073
-tso,synth_cells,67745
-tso,timed_endpoints,61984
-tso,wire_length_um,1.06128e+06
+tso,power_mw,105.485
+tso,setup_slack_ns,0.003784
+tso,synth_cells,70435
+tso,timed_endpoints,64094
+tso,wire_length_um,1.14789e+06
 tso_b0,bench_header_latency_cycles,10
 tso_b0,bench_large_send_cycles,1163
 tso_b0,cell_area_um2,12135.6

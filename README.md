@@ -8,9 +8,9 @@ segments to the AES-GCM cipher lanes on a second 512-bit stream with credits.
 It is one flat block, `tso`, in ASAP7 at 1.06 GHz (943 ps), with ten SRAM
 macros and about 70,000 standard cells.
 
-![A0's final database, run signoff-13](runs/signoff-13.png)
+![A0's final database, run signoff-15](runs/signoff-15.png)
 
-The picture shows A0's final database of run signoff-13 (`make picture
+The picture shows A0's final database of run signoff-15 (`make picture
 PICTURE_DB=build/tso/final.odb`): the staging buffer
 along the north edge, the header store and SA tables along the south edge,
 host pins spread over the west edge and cipher pins on the east edge. Cells
@@ -18,44 +18,35 @@ are grey by density, and fillers are left out.
 
 ## Status
 
-A0 of the RTL as it stands is not signed off yet. Tests at the ports of
-the repaired A0 found two more causes of 11-cycle segments (a counter
-command taken in the cycle of a segment's ESN request, and a staging write
-blocked by a read after a send longer than declared), listed with their
-repairs and bench groups in *sublette-tso design review*, section 3 (P9
-and P10). The RTL was reopened for them (commits aca905e, dd951cc and
-3a9e8bd), and run signoff-15, `make signoff` from an empty folder at
-commit 3a9e8bd, taken up at commit cce46c2 after the timing ECO (whose
-repeater rule had skipped one scan flop's net over the transition limit),
-is laying that RTL out; it had routed clean and closed setup by swaps, and
-was in the ECO at the time of writing (runs/signoff-15.rst). Run
-signoff-14 was stopped twice on the way, in synthesis and at the tree
-stage, and both causes were mended in the RTL (runs/signoff-14.rst). The sign-off below,
-run signoff-13, is of the RTL before that change (commit 4d22bf7).
+A0 is signed off on the RTL as it stands. Tests at the ports of the
+repaired A0 found two more causes of 11-cycle segments (a counter command
+taken in the cycle of a segment's ESN request, and a staging write blocked
+by a read after a send longer than declared), listed with their repairs
+and bench groups in *sublette-tso design review*, section 3 (P9 and P10).
+The RTL was reopened for them (commits aca905e, dd951cc and 3a9e8bd). Run
+signoff-15, `make signoff` from an empty folder at commit 3a9e8bd, taken
+up after the timing ECO at commit cce46c2 (whose repeater rule had skipped
+one scan flop's net over the transition limit) and after a session's end
+at commit f61e310 (records only since cce46c2), built A0 of that RTL. Its
+`signoff` run ended SIGNOFF PASS with 27 classes passed: setup at SS
++3.784 ps, hold at FF +3.126 ps in both modes, no pin over 150 ps at any
+corner (worst 146.7 ps at SS), every clock pin within 60 ps at TT (worst
+42.9 ps), IR drop 1.30% on VDD and 0.64% on VSS. Every own check and both
+gate simulations passed on that database, with every clock net within the
+specification's 110 ps at SS (worst 106.8 ps, extracted, `make
+check-slew`) and `cfg_clk`'s mean arrival 11.1 ps after `core_clk`'s at SS
+and 17.9 ps before it at FF (runs/signoff-15.rst). Run signoff-14 was
+stopped twice on the way, in synthesis and at the tree stage, and both
+causes were mended in the RTL (runs/signoff-14.rst).
 
-A0 was signed off on the repaired RTL. After an earlier sign-off attempt
-(run signoff-11), tests at the ports found faults in the RTL and the
-constraints: a key write that missed segments which had already taken
-their ESN, readies that could change between clock edges or stay high at a
-reset edge, resets of the two domains close together that cleared or
-reloaded the credits wrongly, idle cycles at the cipher port, header
-latencies of 11 and 12 cycles, and a clock-path limit in the SDC that no
-tool applies. The RTL was reopened for them, and they are listed with
-their repairs and the bench groups that cover them in *sublette-tso design
-review*, section 2 (P1 to P8). Run signoff-13, `make signoff` from an
-empty folder at commit 4d22bf7, taken up at commit ab026f1 after a
-session's end (only the hold stage's script changed, so no earlier stage
-ran again), built A0 of the repaired RTL. Its `signoff` run failed only on
-the pending row of A0's slack, which nothing failed under any more. With
-the row removed (commit 39d99f2), `signoff` on the same final database
-ended SIGNOFF PASS with 27 classes passed: setup at SS +1.073 ps, hold at
-FF +3.138 ps in both modes, no pin over 150 ps at any corner (worst
-146.7 ps at SS), every clock pin within 60 ps at TT (worst 42.9 ps), IR
-drop 1.51% on VDD and 0.73% on VSS. Every own check and both gate
-simulations passed on that database, with every clock net within the
-specification's 110 ps at SS (worst 104.2 ps, extracted, `make
-check-slew`) and `cfg_clk`'s mean arrival 9.3 ps after `core_clk`'s at SS
-and 17.0 ps before it at FF (runs/signoff-13.rst).
+Before that, A0 of the RTL repaired for the faults P1 to P8 (*sublette-tso
+design review*, section 2: a key write that missed segments which had
+already taken their ESN, readies that could change between clock edges or
+stay high at a reset edge, resets of the two domains close together, idle
+cycles at the cipher port, header latencies of 11 and 12 cycles, and a
+clock-path limit in the SDC that no tool applies) was signed off in run
+signoff-13 (commit 4d22bf7, SIGNOFF PASS, runs/signoff-13.rst). That
+result is of the RTL before P9 and P10 and no longer stands for A0.
 
 One weakness of the mended RTL is known. The hold on `host_tready`
 estimates cautiously after beats that the host shortened, after a send
@@ -72,9 +63,9 @@ before the mend, simulation with probes inside the design found that none
 of them changes what the documents state at the ports, so no test was
 written for them; that was not repeated on the mended RTL.
 
-* A0 (`signoff/tso.toml`): SIGNOFF PASS on the repaired RTL (commit 4d22bf7), run
-  signoff-13 (final database of `make signoff` at commit ab026f1, the
-  command again at commit 39d99f2 after the pending row's removal).
+* A0 (`signoff/tso.toml`): SIGNOFF PASS on the mended RTL (commit
+  3a9e8bd), run signoff-15 (final database of `make signoff` taken up at
+  commit f61e310).
 * B0 (`signoff/tso_b0.toml`): SIGNOFF FAIL in run b0-6 (run signoff-4's
   `make signoff`), which stands: setup -28.1 ps on 59 endpoints, hold
   -3.1 ps at FF at 10 ps of uncertainty, 447 pins over 110 ps at SS, and
@@ -101,7 +92,9 @@ signoff-4.
 A0's timing ECO runs on the routed database in this order: threshold-voltage
 swaps, which keep every wire; cfg_clk's trim; repeaters on clock nets over
 110 ps at SS (over 150 ps before commit 6da55de); repeaters, stronger
-drivers and delay cells for data nets where swaps can't mend a path, with
+drivers and delay cells for data nets where swaps can't mend a path (a
+repeater beside the driver where the driver has no stronger cell, from
+commit cce46c2), with
 only the changed nets routed again among the others' wires; swaps once
 more; the hold stage, which moves a clock sink over 55 ps at TT behind
 the nearest clock buffer of its net (from commit ab026f1), balances
@@ -122,12 +115,12 @@ second round.
 The top level's view of the block is given in *sublette-tso integration
 notes*.
 
-The table lists the targets against what run signoff-13 measured for A0
-on the repaired RTL of commit 4d22bf7 (its whole `signoff` run, own checks
+The table lists the targets against what run signoff-15 measured for A0
+on the mended RTL of commit 3a9e8bd (its whole `signoff` run, own checks
 and gate simulations on the final database), and run b0-6 for B0, which
 was built from the RTL before the repairs. The first four rows are
-measured by `make function` at commit 3a9e8bd, on the mended RTL, which
-run signoff-15 lays out; the layout rows are not yet measured on that RTL.
+measured by `make function` at commit 3a9e8bd; run signoff-15's `signoff`
+run measured the same latency, send time and mutant counts.
 
 | Target | Specification | A0 measured | Run | A0 status | B0 (run b0-6) |
 |---|---|---|---|---|---|
@@ -135,24 +128,24 @@ run signoff-15 lays out; the layout rows are not yet measured on that RTL.
 | Header latency, every segment | at most 10 cycles | 10 cycles | function, 3a9e8bd | met | B0 not rebuilt on this RTL |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | function, 3a9e8bd | met | same checks |
 | RTL line and branch coverage | 90% | coverage class passed | function, 3a9e8bd | met | same checks |
-| Outline | die 54,600 to 55,650 um2, aspect 1.3, 53% utilisation | die 55,334 um2, aspect 1.3001, 53.16% | signoff-13 | met | frozen, 55,334 um2 |
-| SLVT share of cells | at most 28% | 6.89% of 85,235 cells | signoff-13 | met | 5.88% of 83,157 |
-| Scan chains | 8 chains, balanced within 10% | 2,242 bits shifted clean through all eight on the final netlist | signoff-13 | met | the same on B0's netlist |
-| Four-state reset simulation | every control output known | 12 outputs known from 4 cfg_clk cycles into reset | signoff-13 | met | the same on B0's netlist |
-| cfg_clk against core_clk | mean arrivals within 30 ps | 9.3 ps at SS, -17.0 ps at FF, extracted | signoff-13 | met | frozen |
-| Setup, both modes, SS | no negative slack | +1.073 ps | signoff-13 | met | -28.1 ps, 59 endpoints, TNS -0.559 ns |
-| Hold, both modes, FF | no negative slack (B0 at 10 ps uncertainty) | +3.138 ps | signoff-13 | met | -3.1 ps, 10 endpoints |
-| Maximum transition | 150 ps (A0), 110 ps (B0) | no pin over 150 ps at SS, TT or FF, worst 146.7 ps at SS | signoff-13 | met | 447 pins over 110 ps at SS, worst 216.4 ps |
-| Clock-net transition | 110 ps at SS, A0 and B0 | no clock net over 110 ps, worst 104.2 ps, extracted (`make check-slew`) | signoff-13 | met | frozen A0 tree: not met in b0-6, which froze signoff-4's tree |
-| Clock transition at sign-off | the command's clock limits | worst register clock pin 42.9 ps against 60 ps at TT | signoff-13 | met | one pin at 75.9 ps |
-| Hold buffers at B0 | under 8% of cell area | A0 2.59% | signoff-13 | A0 figure | 2.41% |
+| Outline | die 54,600 to 55,650 um2, aspect 1.3, 53% utilisation | die 55,334 um2, aspect 1.3001, 53.80% | signoff-15 | met | frozen, 55,334 um2 |
+| SLVT share of cells | at most 28% | 6.29% of 89,659 cells | signoff-15 | met | 5.88% of 83,157 |
+| Scan chains | 8 chains, balanced within 10% | 2,317 bits shifted clean through all eight on the final netlist | signoff-15 | met | the same on B0's netlist |
+| Four-state reset simulation | every control output known | 12 outputs known from 4 cfg_clk cycles into reset | signoff-15 | met | the same on B0's netlist |
+| cfg_clk against core_clk | mean arrivals within 30 ps | 11.1 ps at SS, -17.9 ps at FF, extracted | signoff-15 | met | frozen |
+| Setup, both modes, SS | no negative slack | +3.784 ps | signoff-15 | met | -28.1 ps, 59 endpoints, TNS -0.559 ns |
+| Hold, both modes, FF | no negative slack (B0 at 10 ps uncertainty) | +3.126 ps | signoff-15 | met | -3.1 ps, 10 endpoints |
+| Maximum transition | 150 ps (A0), 110 ps (B0) | no pin over 150 ps at SS, TT or FF, worst 146.7 ps at SS | signoff-15 | met | 447 pins over 110 ps at SS, worst 216.4 ps |
+| Clock-net transition | 110 ps at SS, A0 and B0 | no clock net over 110 ps, worst 106.8 ps, extracted (`make check-slew`) | signoff-15 | met | frozen A0 tree: not met in b0-6, which froze signoff-4's tree |
+| Clock transition at sign-off | the command's clock limits | worst register clock pin 42.9 ps against 60 ps at TT | signoff-15 | met | one pin at 75.9 ps |
+| Hold buffers at B0 | under 8% of cell area | A0 2.35% | signoff-15 | A0 figure | 2.41% |
 | Cells changed by B0 | at most 4% of A0's logic cells, moves up to 2 um | | | | 1,261 added, 157 resized, 71 moved: 1.73% of 81,896, largest move 1.674 um |
-| Routing and DRC | clean | 0 router violations, no judged DRC marker | signoff-13 | met | met |
-| LVS | clean | passed | signoff-13 | met | passed |
-| Static IR drop per rail | 2% at 3 mW per macro | 1.51% on VDD, 0.73% on VSS | signoff-13 | met | 1.54% on VDD, 0.75% on VSS |
-| Clock insertion and skew (the command's) | | core_clk mean 413.1 ps at SS (own check); skew 127.6 ps | signoff-13 | | skew 188.5 ps |
-| Power | | 104.36 mW | signoff-13 | | 103.17 mW |
-| Standard cells | about 50,000 planned, corrected to 67,000, about 70,000 with the mended staging buffer | 67,745 after synthesis (the command's count); 70,445 on the mended RTL (flow's synthesis report, run signoff-15) | signoff-13 | see below | A0's netlist before the repairs (run b0-6) |
+| Routing and DRC | clean | 0 router violations, no judged DRC marker | signoff-15 | met | met |
+| LVS | clean | passed | signoff-15 | met | passed |
+| Static IR drop per rail | 2% at 3 mW per macro | 1.30% on VDD, 0.64% on VSS | signoff-15 | met | 1.54% on VDD, 0.75% on VSS |
+| Clock insertion and skew (the command's) | | core_clk mean 432.7 ps at SS (own check); skew 135.9 ps | signoff-15 | | skew 188.5 ps |
+| Power | | 105.5 mW | signoff-15 | | 103.17 mW |
+| Standard cells | about 50,000 planned, corrected to 67,000, about 70,000 with the mended staging buffer | 70,435 after synthesis (the command's count; the flow's synthesis report reads 70,445) | signoff-15 | see below | A0's netlist before the repairs (run b0-6) |
 
 The cell count is two fifths above the requirements' estimate of 50,000 even at
 the smallest legal `DESC_DEPTH` (8), because every 512-bit stage is a register
