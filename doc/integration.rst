@@ -337,7 +337,11 @@ both.
 In run signoff-4, ``make check-views`` passed the 11 views of A0 in 93 s
 and those of B0 in 100 s, and ``make views-selftest`` failed on all six
 faulty copies. The run time of ``make views`` was not recorded there. On the
-database of run signoff-2a, ``make views-a0`` took 7 min on 2 threads.
+database of run signoff-2a, ``make views-a0`` took 7 min on 2 threads. In run
+signoff-15, ``make views-a0 check-views views-selftest`` on A0's final
+database of the mended RTL, in a folder of its own while B0 was being
+built, read back A0's 11 views in 169 s, and the six faulty copies
+failed.
 
 7.4 Notes on the views
 ----------------------
@@ -448,9 +452,11 @@ The following are not made or not measured yet:
   the first segments of a send that closely follows others, so the cipher
   port can idle for a cycle or two there, with every segment within the
   10-cycle bound.
-* B0 has not been built from the A0 of the repaired or the mended RTL. In
-  run signoff-13 its first stage could not read A0's extraction, whose
-  folder a second A0 ``signoff`` run had emptied.
+* B0 of the mended RTL has no sign-off result. In run signoff-15 it was
+  built from A0's final database through the swaps after its routing,
+  with the flow's own figures of setup +0.68 ps, hold +0.52 ps at 10 ps
+  of uncertainty and 34 pins over 110 ps at SS (worst 161.5 ps); its final
+  database and its ``signoff`` run had not run.
 * B0's repair in the new order ran on run signoff-8's database (run b0-7)
   and was stopped before routing.
 * No Liberty model exists for the shift mode, and none has been compared

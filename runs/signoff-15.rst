@@ -207,12 +207,51 @@ On the final database, with the command's extraction:
 * four-state reset simulation: 12 control outputs known in 73 samples from
   4 ``cfg_clk`` cycles into reset.
 
+A0's views were made from the final database while B0 was being built,
+in a folder of their own (``make views-a0 check-views views-selftest
+VIEWS_REVISIONS=a0 VIEWS_DIR=... CHECK_OUT=...`` on 3 threads): the
+check read back all 11 views (169 s), and each of the six faulty copies
+failed.
+
 The layout picture is signoff-15.png (``make picture
 PICTURE_DB=build/tso/final.odb``).
 
 B0
 ==
 
-After the gate simulations the make went on to B0 (``make b0``) from A0's
-final database and the ``signoff`` run's parasitics, at 12:16. B0's
-result follows in this record once that stage and its sign-off have run.
+After the gate simulations the make went on to B0 (``make b0``, run b0-8) from A0's
+final database and the ``signoff`` run's parasitics, at 12:16. The flow's
+own figures, with B0's constraints (hold at 10 ps of uncertainty, a
+transition limit of 110 ps, registers and clock tree frozen):
+
+=================================== ============ ========= ================
+Stage (finished at)                 Setup at SS  Hold      Pins over 110 ps
+                                                           at SS
+=================================== ============ ========= ================
+A0's final database, before swaps   not read     not read  4,733
+swaps on A0's database (12:37)      +3.78 ps     -1.77 ps  1,578
+repair, after legalisation,         +4.05 ps     +2.24 ps  not read
+estimate (12:43)
+changed nets routed, extracted      +3.78 ps     -1.86 ps  61
+(13:11)                                          TNS
+                                                 -6.76 ps
+swaps after routing (13:24)         +0.68 ps     +0.52 ps  34
+=================================== ============ ========= ================
+
+The swaps on A0's database sped up 934 drivers for transition and slowed
+8 cells for hold. The repair added 1,322 cells and resized 34 (one resize
+over 2 um was taken back to A0's cell), and legalisation moved 15 cells,
+the largest by 1.080 um. Its 2,360 changed nets were routed among A0's
+wires in 27 minutes (17,578, 980, 609, 7, 1, 1 and 0 violations). The
+last swaps sped up 46 drivers for transition and 46 cells for setup. The
+34 pins over 110 ps at SS in their last list of pins left (worst
+``_080655_/A`` at 161.5 ps) have drivers with no faster flavour, or a
+frozen register as driver. The counts of pins before that are the swap
+stage's report of pins over 110 ps at SS. Run b0-6, on the RTL before the repairs, read -28.1 ps,
+-3.1 ps and 447 pins (worst 216.4 ps) at sign-off.
+
+B0's final database, its ``signoff`` run, its own checks, its gate
+simulations and its views had not run when the session's work was
+landed, so B0 of the mended RTL has no sign-off result. Its stages have
+content stamps: ``make b0`` in the same folder at the same commit takes
+it up after the swaps.
