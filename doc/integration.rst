@@ -420,8 +420,9 @@ B0 was built from A0 as run signoff-4 left it, before the swap stage.
 A0 of the RTL as it stands is signed off. Its RTL was mended for the
 faults listed in *sublette-tso design review*, sections 2 and 3, and run
 signoff-15 laid the mended RTL out and ended SIGNOFF PASS with every own
-check passing. The A0 figures below come from run signoff-15, and the B0
-figures from run b0-6 of run signoff-4, built from an A0 before the
+check passing. The A0 figures below come from run signoff-15, B0's setup, hold and
+transition from run b0-8 within it, and B0's changed instances and hold
+buffers from run b0-6 of run signoff-4, built from an A0 before the
 repairs. The views of section 7 and the figures of sections 1 to 8 are
 still those of the runs named there. The state of each item is listed
 below with the run that measured it.
@@ -437,9 +438,9 @@ A0 clock pin transition at TT             42.9 ps against 60 ps: met            
 A0 clock nets at SS, limit 110 ps         none over, worst 106.8 ps, extracted: met    signoff-15
 A0 ``cfg_clk`` against ``core_clk``       11.1 ps at SS, -17.9 ps at FF: met           signoff-15
 A0 static IR drop                         1.30% on VDD, 0.64% on VSS: met              signoff-15
-B0 setup at SS                            -28.1 ps, 59 endpoints, TNS -0.559 ns        b0-6
-B0 hold at FF, 10 ps uncertainty          -3.1 ps, 10 endpoints                        b0-6
-B0 transition at SS                       447 pins over 110 ps, worst 216.4 ps         b0-6
+B0 setup at SS                            +0.684 ps: met                               b0-8
+B0 hold at FF, 10 ps uncertainty          +0.797 ps: met                               b0-8
+B0 transition at SS                       34 pins over 110 ps, worst 161.5 ps          b0-8
 B0 changed instances                      1,489 of 81,896 (1.73%), largest move        b0-6
                                           1.674 um: met
 B0 hold buffers                           2.41% of cell area: met                      b0-6
@@ -452,11 +453,10 @@ The following are not made or not measured yet:
   the first segments of a send that closely follows others, so the cipher
   port can idle for a cycle or two there, with every segment within the
   10-cycle bound.
-* B0 of the mended RTL has no sign-off result. In run signoff-15 it was
-  built from A0's final database through the swaps after its routing,
-  with the flow's own figures of setup +0.68 ps, hold +0.52 ps at 10 ps
-  of uncertainty and 34 pins over 110 ps at SS (worst 161.5 ps); its final
-  database and its ``signoff`` run had not run.
+* B0 of the mended RTL (run b0-8 of run signoff-15) is not signed off:
+  its ``signoff`` run read setup +0.684 ps and hold +0.797 ps at 10 ps of
+  uncertainty, met, and 34 pins over 110 ps at SS (worst 161.5 ps), not
+  met.
 * B0's repair in the new order ran on run signoff-8's database (run b0-7)
   and was stopped before routing.
 * No Liberty model exists for the shift mode, and none has been compared

@@ -71,7 +71,7 @@ signoff-12 tree, stopped     -51.0 ps  -12.93 ns  -25.6    not run  none   11,63
 signoff-13 GDS, sign-off     +1.07 ps  0.00 ns    +3.14    not read 0      12,392 um2
 signoff-14 tree, stopped     -262.0 ps not read   -110.4   not run  none   12,020 um2
 signoff-15 GDS, sign-off     +3.78 ps  0.00 ns    +3.13    not read 0      12,913 um2
-b0-8       swaps, routed     +0.68 ps  0.00 ns    +0.52    not read 0      not read
+b0-8       GDS, sign-off     +0.68 ps  0.00 ns    +0.80    not read 0      13,057 um2
 ========== ================= ========= ========== ======== ======== ====== ===========
 
 Run place-1b is the alternative macro arrangement of record place-1. Runs
@@ -145,9 +145,9 @@ repair, with placement parasitics, and the cell area at placement. Run
 signoff-15's figures are its whole ``signoff`` run's on A0 (the mended
 RTL of commit 3a9e8bd, laid out with the flow of commit cce46c2), which
 ended SIGNOFF PASS. Run b0-8 is B0 within run signoff-15, built from
-its A0; its figures are the flow's own after the swaps that follow B0's
-routing, with B0's constraints (hold at 10 ps of uncertainty), and its DRC
-figure the router's on B0's 2,360 changed nets.
+its A0; its figures are its ``signoff`` run's (hold at 10 ps of
+uncertainty), which ended SIGNOFF FAIL on 34 pins over 110 ps at SS and on
+a pending slack row that nothing failed under.
 
 The records are:
 
@@ -217,8 +217,8 @@ The records are:
   by swaps after routing, a scan flop's net over the transition limit that
   the ECO skipped, the make taken up with the ECO's repeater rule mended,
   three clock sinks moved in the hold stage, and A0 signed off (SIGNOFF
-  PASS, every own check passed); B0 built in it as run b0-8 through the
-  swaps after its routing, with no sign-off result (signoff-15.rst)
+  PASS, every own check passed); B0 built in it as run b0-8, setup and
+  hold met and 34 pins over B0's transition limit (signoff-15.rst)
 
 The file runs/signoff.csv holds the figures of the last whole ``signoff``
 run, written by the command's ``--record`` in ``make signoff``. Its rows

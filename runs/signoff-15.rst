@@ -250,8 +250,13 @@ frozen register as driver. The counts of pins before that are the swap
 stage's report of pins over 110 ps at SS. Run b0-6, on the RTL before the repairs, read -28.1 ps,
 -3.1 ps and 447 pins (worst 216.4 ps) at sign-off.
 
-B0's final database, its ``signoff`` run, its own checks, its gate
-simulations and its views had not run when the session's work was
-landed, so B0 of the mended RTL has no sign-off result. Its stages have
-content stamps: ``make b0`` in the same folder at the same commit takes
-it up after the swaps.
+B0's ``signoff`` run (``signoff run signoff/tso_b0.toml``, 12 jobs, ended
+13:51) read setup at SS +0.684 ps and hold at FF +0.797 ps at 10 ps of
+uncertainty in both modes, 34 pins over 110 ps at SS (20 at TT, 16 at FF,
+worst ``_080655_/A`` at 161.5 ps), the worst clock pin 42.7 ps at TT, and
+1,322 cells added, 958 resized and 15 moved on A0 (``frozen`` passed). It
+ended SIGNOFF FAIL with 26 classes passed: ``slack`` failed only because
+nothing failed under the pending row ``tso_b0:slack`` any more, and
+``electrical`` stayed open under its pending row. The records' commit removes the slack row and gives the electrical row run b0-8's figure.
+B0's own checks, gate simulations and views had not run when the
+session's work was landed.

@@ -80,12 +80,13 @@ written for them; that was not repeated on the mended RTL.
   which was stopped before it because A0's final database missed hold,
   nor in run signoff-13, whose second A0 `signoff` run emptied the folder
   of A0's extraction that B0's first stage reads. In run signoff-15, B0
-  of the mended RTL was built through the swaps after its routing, where
-  the flow's own figures read setup +0.68 ps, hold +0.52 ps at 10 ps of
-  uncertainty and 34 pins over 110 ps at SS (worst 161.5 ps), with 1,322
-  cells added, 34 resized and 15 moved (largest move 1.080 um); its final
-  database and `signoff` run had not run when this was written
-  (runs/signoff-15.rst), so B0 of the mended RTL has no sign-off result.
+  of the mended RTL (run b0-8) read, in its `signoff` run, setup +0.684 ps
+  and hold +0.797 ps at 10 ps of uncertainty, with 34 pins over 110 ps at
+  SS (worst 161.5 ps), the one class left open (pending row
+  `tso_b0:electrical`); 1,322 cells added, 958 resized and 15 moved, and
+  `frozen` passed. That run ended SIGNOFF FAIL on the transition row and on
+  the slack row, under which nothing failed any more and which is now
+  removed (runs/signoff-15.rst). B0's own checks and views did not run.
 * Release 1.0 is not made.
 
 On this machine a whole `make signoff` takes longer than a working
